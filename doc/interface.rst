@@ -1,0 +1,428 @@
+======================================
+dE/dx trigger block: interface
+======================================
+
+This is what ``dedx_trigger`` shows at its ports and registers. Timing budgets are given in
+the constraints (``constraints/``), the internal design in ``specification.rst``.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``clk_hit``
+     - in
+     - 1
+     -
+     - west
+     - 80.16 MHz from the chip PLL (12.475 ns)
+   * - ``rst_hit_n``
+     - in
+     - 1
+     - asynchronous
+     - west
+     - hit-side reset, active low
+   * - ``hit0_valid`` to ``hit3_valid``
+     - in
+     - 1
+     - ``clk_hit``
+     - west
+     - hit word valid, one stream each
+   * - ``hit0_data`` to ``hit3_data``
+     - in
+     - 32
+     - ``clk_hit``
+     - west
+     - hit word or, on stream 0 with wire 255, configuration word
+   * - ``trk_valid``
+     - in
+     - 1
+     - ``clk_hit``
+     - south
+     - track record valid
+   * - ``trk_data``
+     - in
+     - 39
+     - ``clk_hit``
+     - south
+     - track record
+   * - ``clk_lnk``
+     - in
+     - 1
+     -
+     - east
+     - 64.13 MHz from the link serializer PLL (15.593 ns), asynchronous to ``clk_hit``
+   * - ``rst_lnk_n``
+     - in
+     - 1
+     - asynchronous
+     - east
+     - link-side reset, active low
+   * - ``trg_valid``
+     - out
+     - 1
+     - ``clk_lnk``
+     - east
+     - trigger word valid, registered
+   * - ``trg_data``
+     - out
+     - 40
+     - ``clk_lnk``
+     - east
+     - trigger word, registered, all zero while ``trg_valid`` is low
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - south
+     - 25 MHz test clock, shift mode only
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - 1 in shift and capture modes
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - south
+     - 1 in shift mode
+   * - ``scan_in``
+     - in
+     - 8
+     - ``scan_clk``
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - ``scan_clk``
+     - south
+     - scan chain outputs, 0 outside shift mode in the RTL
+
+The block has no back-pressure on any port. A hit, record or configuration word presented
+with its valid high is taken at the rising edge of ``clk_hit``, and a trigger word is
+launched at the rising edge of ``clk_lnk`` whenever the FIFO holds one.
+
+Word formats
+============
+
+Hit word (``hitK_data``)
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - ``[31:24]``
+     - wire
+     - wire number, 0 to 255 (255 on stream 0 marks a configuration word)
+   * - ``[23]``
+     - edge
+     - 1 leading, 0 trailing
+   * - ``[22:7]``
+     - timestamp
+     - TDC bins, 32 bins per bunch crossing (two ``clk_hit`` cycles), wraps at 2^16
+   * - ``[6:0]``
+     - tag
+     - track tag
+
+Configuration word (``hit0_data`` with wire 255)
+------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - ``[31:24]``
+     - 255
+     - reserved wire
+   * - ``[23]``
+     - read
+     - 1 read, 0 write
+   * - ``[22:16]``
+     - address
+     - register address
+   * - ``[15:0]``
+     - data
+     - write data, ignored by a read
+
+Wire 255 on streams 1 to 3 is an ordinary wire.
+
+Track record (``trk_data``)
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - ``[38:32]``
+     - tag
+     - track tag
+   * - ``[31:16]``
+     - path length
+     - mm
+   * - ``[15:0]``
+     - station time
+     - TDC bins
+
+Trigger word (``trg_data``)
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Track word (type 01)
+     - Readback word (type 10)
+     - Error word (type 11)
+   * - ``[39:38]``
+     - 01
+     - 10
+     - 11
+   * - ``[37:31]``
+     - tag
+     - register address
+     - tag of the dropped record
+   * - ``[30]``
+     - veto (fast track)
+     - 0
+     - 0
+   * - ``[29]``
+     - flag (slow track of high dE/dx)
+     - 0
+     - 0
+   * - ``[28]``
+     - overflow (a 17th or later hit was dropped)
+     - 0
+     - 0
+   * - ``[27:23]``
+     - hit count ``n``, 0 to 16
+     - 0
+     - 0
+   * - ``[22]``
+     - lost (a hit was dropped for lack of crossbar room)
+     - 0
+     - 0
+   * - ``[21:16]``
+     - 0
+     - 0
+     - 0
+   * - ``[15:14]``
+     - 0
+     - register data
+     - cause
+   * - ``[13:0]``
+     - truncated mean
+     - register data
+     - cause
+
+The only error cause is 1, a track record dropped because the track queue was full. Type
+00 is never sent.
+
+Registers
+=========
+
+Registers are 16 bits wide and addressed by 7 bits. They are written and read through
+configuration words on stream 0, and they return to their defaults on ``rst_hit_n``. Unused
+bits and unused addresses read 0. Writes to read-only or unused addresses are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Default
+     - Access
+     - Description
+   * - 0x00
+     - ``id``
+     - ``[15:0]``
+     - 0xDED0 + ``ENGINES``
+     - read
+     - block identity and engine count
+   * - 0x01
+     - ``tot_max``
+     - ``[11:0]``
+     - 4095
+     - read, write
+     - longest ToT that pairs, in TDC bins
+   * - 0x02
+     - ``beta_scale``
+     - ``[11:0]``
+     - 256
+     - read, write
+     - a track is fast when path length x 16 > ``beta_scale`` x station time
+   * - 0x03
+     - ``min_hits``
+     - ``[4:0]``
+     - 4
+     - read, write
+     - fewest hits of a flagged track
+   * - 0x04
+     - ``mean_threshold``
+     - ``[13:0]``
+     - 4096
+     - read, write
+     - a flagged track's mean is above this
+   * - 0x08 to 0x0B
+     - ``orphan_count`` of streams 0 to 3
+     - ``[15:0]``
+     - 0
+     - counter
+     - edges replaced without a pair
+   * - 0x0C
+     - ``overflow_count``
+     - ``[15:0]``
+     - 0
+     - counter
+     - hits dropped as 17th or later of a slot
+   * - 0x0D
+     - ``lost_count``
+     - ``[15:0]``
+     - 0
+     - counter
+     - hits dropped for lack of crossbar room
+   * - 0x0E
+     - ``record_drop_count``
+     - ``[15:0]``
+     - 0
+     - counter
+     - records dropped because the track queue was full
+   * - 0x0F
+     - ``readback_drop_count``
+     - ``[15:0]``
+     - 0
+     - counter
+     - reads dropped because a readback word was pending
+   * - 0x10
+     - ``discard_count``
+     - ``[15:0]``
+     - 0
+     - counter
+     - track results discarded during a link reset
+   * - 0x11
+     - ``error_drop_count``
+     - ``[15:0]``
+     - 0
+     - counter
+     - error words dropped because one was pending
+   * - 0x20 + 8s + j
+     - breakpoint ``bp[j]`` of stream ``s``, j = 1 to 7
+     - ``[11:0]``
+     - 512 j
+     - read, write
+     - address 0x20 + 8s reads 0 and ignores writes
+   * - 0x40 + 8s + g
+     - slope of segment ``g`` of stream ``s``
+     - ``[9:0]``
+     - 64
+     - read, write
+     - units of 1/64
+   * - 0x60 + 8s + g
+     - offset of segment ``g`` of stream ``s``
+     - ``[13:0]``
+     - 512 g
+     - read, write
+     - charge at the segment's breakpoint
+
+The default curve is the identity, so a hit's charge equals its ToT. Counters saturate at
+65,535, and any write to a counter clears it.
+
+Transfers
+=========
+
+Track processing
+----------------
+
+A track's hits are its paired edges: one leading and one trailing edge with the same tag on
+one wire of one stream. The charge of a hit is computed as in the specification's charge
+conversion. A track record must arrive after the first edge of its last hit, and no edge of
+the track may arrive more than 16 ``clk_hit`` cycles after the record. The record's trigger
+word gives ``n``, the number of hits that were written to the slot (at most 16), and the
+truncated mean of their charges. A tag must not be used by a new track's first edge within
+512 ``clk_hit`` cycles of the previous record with that tag. Records must not arrive at more
+than one a cycle, nor on average at more than ``ENGINES`` / 8 a cycle.
+
+Track words leave in the order of their records. Readback and error words leave in the order
+of their requests. A readback or error word and a track word that are both waiting for the
+FIFO are written alternately, so their relative order is otherwise free.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - two edges of one wire in consecutive cycles (or two or three cycles apart)
+     - each is decided against the entry left by the one before it, as if the edges came
+       one at a time
+   * - two edges that pair but whose ToT exceeds ``tot_max``, or with another tag
+     - the second replaces the first and one orphan is counted; no hit
+   * - hits of one tag on several streams in one cycle
+     - consecutive indices in stream order, stream 0 first
+   * - a 17th and later hit of a slot
+     - dropped, counted in ``overflow_count``, overflow bit set in the track word
+   * - a hit whose crossbar queue (stream and bank) has no room
+     - dropped before its index is used, counted in ``lost_count``, lost bit set; ``n`` does
+       not count it
+   * - a record whose slot is still being written
+     - dispatch waits until no write of its tag is pending, so every hit that reached the
+       allocator before dispatch is in the mean
+   * - a record that finds the track queue (32 records) full
+     - dropped and counted in ``record_drop_count``; an error word with its tag follows, and
+       its slot is cleared W cycles later
+   * - a configuration write and a hit in conversion
+     - a hit registered at a hit port in the same cycle as the configuration word, or later,
+       is converted with the new value; a hit registered two or more cycles earlier uses the
+       old value
+   * - a configuration read closer than two cycles to the previous read
+     - dropped and counted in ``readback_drop_count`` if the previous readback word has not
+       yet been written to the FIFO
+   * - a readback of a counter and the events that it counts
+     - the readback gives the value after every event registered before the cycle in which
+       the read is decoded
+   * - readback words and track words waiting together
+     - written alternately
+   * - a full FIFO
+     - engine results are held, and further records wait in the track queue
+   * - ``rst_hit_n`` asserted in any cycle of a FIFO transfer
+     - every word not yet launched at ``trg_valid`` is lost; no stale or repeated word
+       follows, and ``trg_valid`` is low from the third ``clk_lnk`` edge after assertion
+   * - ``rst_lnk_n`` asserted in any cycle of a FIFO transfer
+     - ``trg_valid`` falls at once; every word in the FIFO is lost, and results finished while
+       the hit side's copy of the reset is asserted are discarded and counted in
+       ``discard_count``
+   * - both resets together
+     - as the hit reset; the configuration returns to its defaults
+   * - the first cycles after ``rst_hit_n`` is released
+     - hit, configuration and track words are ignored until the pairing sweep ends (see
+       below)
+   * - the first cycles after ``rst_lnk_n`` is released
+     - ``trg_valid`` stays low until a word is written after the hit side's copy of the
+       reset is released
+
+Reset timing
+------------
+
+Both resets must be held for at least 62.4 ns. After ``rst_hit_n`` rises, counting the first
+rising edge of ``clk_hit`` at which the pin is high as edge 1, the first hit, configuration
+or track word that is taken is the one presented at edge 261. Words presented at earlier
+edges are ignored.

@@ -1,0 +1,546 @@
+=====================================
+dE/dx trigger block: specification
+=====================================
+
+The block ``dedx_trigger`` flags slow, heavily ionizing tracks in one muon chamber for the
+level-1 trigger and vetoes fast ones. It takes four hit streams from the TDC deserializers,
+pairs the leading and trailing edge of every hit into a time over threshold (ToT), converts
+each ToT to a charge, collects the charges of a track in an SRAM slot and, when the track
+record arrives, forms a truncated mean of the charges. Every track record gives one 40-bit
+trigger word with a veto bit for fast tracks and a flag for slow tracks of high dE/dx.
+The block is laid out flat on sky130hd with eight ``sky130_sram_1kbyte_1rw1r_32x256_8``
+macros. Ports, word formats and registers are given in the interface specification
+(``interface.rst``), the findings of the design review in ``design_review.rst``.
+
+Units and data flow
+===================
+
+Data flow from west to east. Every unit runs on ``clk_hit`` except the read side of the
+trigger FIFO, which runs on ``clk_lnk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Count
+     - Storage
+     - Cycles
+   * - input registers, configuration split
+     - ``hit_input``
+     - 4
+     -
+     - 1
+   * - edge pairing
+     - ``edge_pairing``
+     - 4
+     - ``u_pair_ram_0`` to ``u_pair_ram_3``
+     - 3
+   * - charge conversion
+     - ``charge_conversion``
+     - 4
+     -
+     - 3
+   * - slot allocation
+     - ``slot_allocator``
+     - 1
+     - 128 hit counts and flags in flops
+     - 1
+   * - write crossbar
+     - ``write_crossbar``
+     - 1
+     - 16 queues of 2 entries
+     - 2 or more
+   * - hit banks
+     - ``sram_256x32``
+     - 4
+     - ``u_hit_ram_0`` to ``u_hit_ram_3``
+     - 1
+   * - track queue, dispatch and slot read
+     - ``track_queue``
+     - 1
+     - 32 records
+     - window W, then 4
+   * - sort engines with beta and veto
+     - ``sort_engine``, ``beta_veto``
+     - ``ENGINES``
+     -
+     - see below
+   * - trigger arbiter
+     - ``trigger_arbiter``
+     - 1
+     -
+     - 1
+   * - trigger FIFO
+     - ``trigger_fifo``
+     - 1
+     - 16 x 40 flops
+     - see below
+   * - packet decoder and registers
+     - ``packet_decoder``, ``config_registers``
+     - 1
+     -
+     - 1
+   * - clock controllers
+     - ``clock_controller``
+     - 2
+     -
+     -
+
+``ENGINES`` is 2, chosen at the first synthesis within the range 1 to 3 so that the placed
+design comes nearest to 39,000 cells (see `Sizes and margins`_).
+
+Hit path
+--------
+
+Cycle 0 is the rising edge of ``clk_hit`` at which ``hit_input`` registers a hit word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+     - Work done in the cycle
+   * - 0
+     - input register
+     - wire number drives the read address of the stream's pairing RAM
+   * - 1
+     - edge register S1
+     - the RAM latches the address at the start of the cycle and drives the entry after the
+       falling edge
+   * - 2
+     - read-data register S2
+     - pairing decision against the entry or a newer bypassed update
+   * - 3
+     - decision register S3
+     - updated entry on the RAM's write port, pair (tag, ToT) to conversion
+   * - 4
+     - conversion C1
+     - segment selected, operands and curve values registered
+   * - 5
+     - conversion C2
+     - 12 x 10 product registered
+   * - 6
+     - conversion C3
+     - shift, offset and saturation: the hit (tag, charge)
+   * - 7
+     - allocation register A
+     - slot index, bank, word and half of the hit
+   * - 8 and later
+     - crossbar queue, bank write register
+     - the bank's macro latches the write and writes at the following falling edge
+
+Edge pairing
+------------
+
+Each pairing RAM keeps one 25-bit entry per wire: open, polarity, timestamp and tag. A
+leading and a trailing edge of one hit arrive on the same wire in either order, up to eight
+bunch crossings (16 cycles) apart. For each new edge the unit reads the wire's entry and
+decides:
+
+* The edge pairs when the entry is open, has the opposite polarity and the same tag, and the
+  ToT, the trailing minus the leading timestamp modulo 2^16, is at most ``tot_max``. The
+  entry is then emptied and the pair (tag, ToT) goes to conversion.
+* Otherwise an open entry is replaced by the new edge and one orphan is counted for the
+  stream. An empty entry simply takes the new edge.
+
+Because ``tot_max`` has 12 bits, every paired ToT is below 4,096, and a timestamp that wraps
+from 65,535 to 0 between the edges gives the correct small ToT.
+
+The RAM's read data arrive after the falling edge of cycle 1 and are registered at the start
+of cycle 2, so the decision has one full cycle. The update is written through port 0 from
+the decision register: the macro latches it at the start of cycle 4 and writes it at the
+falling edge of cycle 4. An edge of the same wire that arrives one, two or three cycles later
+reads an entry that does not yet hold the update. At a distance of three cycles the read and
+the write of the address fall on the same falling edge, which the macro leaves undefined.
+Three bypass registers (S3, S4 and S5) therefore hold the last three updates with their wire
+numbers, and the decision takes the newest one that matches the wire in place of the read
+data. An edge four or more cycles later reads the written entry. No stall is needed. The
+pipeline model (see `Protocol models`_) checks that every decision sees exactly the entry of
+a one-edge-at-a-time reference.
+
+After ``rst_hit_n`` is released every pairing RAM is swept: all 256 entries are written empty,
+one a cycle. The sweep is part of the reset. The hit ports and the track port accept nothing
+until it ends, and the first accepted word is given in the interface specification.
+
+Charge conversion
+-----------------
+
+Each stream has its own eight-segment curve: breakpoints ``bp[1]`` to ``bp[7]`` (12 bits,
+``bp[0]`` is 0), slopes (10 bits, in units of 1/64) and offsets (14 bits). The segment ``s``
+is the highest ``j`` from 1 to 7 with ``bp[j] <= tot``, or 0 if there is none, so the
+difference ``tot - bp[s]`` is never negative, even for breakpoints that do not ascend. The
+charge is
+
+    charge = min(16383, offset[s] + (((tot - bp[s]) x slope[s]) >> 6))
+
+The curve values are registered with the operands in C1, so a hit uses the values of one
+configuration. The 12 x 10 unsigned product has its own cycle.
+
+Hit buffers
+-----------
+
+A track's hits are kept in a slot of 16 positions, one slot for each of the 128 tags. The
+slot allocator gives each hit the next index ``i`` of its tag's slot. Hits of one tag in one
+cycle take consecutive indices in stream order (stream 0 first). A 17th and later hit is
+dropped and sets the slot's overflow flag.
+
+The index selects the bank ``b = (i[1:0] + h(tag)) mod 4``, with
+``h(tag) = tag[1:0] xor tag[3:2] xor tag[5:4] xor {0, tag[6]}``, the word ``{tag, i[3]}`` and
+the half ``i[2]`` of that word. One slot therefore spans two words in each bank, and each
+half is written alone under a two-byte mask, so no word needs a read-modify-write. The
+rotation by ``h(tag)`` spreads the first hits of many tracks over the four banks. Without it
+every first hit goes to bank 0, and 32 interleaved tracks lose at least 8 hits while three
+banks are idle.
+
+The write crossbar has a two-entry queue for each stream and bank, and each bank takes one
+write a cycle, served round robin from the stream after the one served last. Before it uses
+an index the allocator takes a credit of the selected queue. A queue's two credits return as
+its entries are written. A hit that finds no credit is dropped before its index is used,
+counted as lost, and sets the slot's lost flag, so the hit count never covers a position that
+was not written.
+
+Track queue and dispatch
+------------------------
+
+A track record (tag, path length, station time) follows the last hit of its track. The
+input contract allows an edge of the track to arrive up to 16 cycles after the record, so
+the record waits in the track queue for a window of W cycles before its slot is read. W
+covers the 16 cycles of lateness plus the hit path from the input register to the
+allocation register:
+
+    W = 16 + 7 + 1 = 24 cycles
+
+The seven cycles are those of the hit path table (cycle 0 to the allocation register in
+cycle 7). The one extra cycle lets the allocator's count update settle before dispatch
+reads it. A hit that is still in the crossbar at that time is caught by a second condition:
+the record is dispatched only when no allocation register, crossbar queue or bank write
+register holds a hit of its tag.
+
+The queue keeps 32 records in arrival order. The head is dispatched once its window has
+elapsed, no write of its tag is pending, and the engine whose turn it is (engines are used in
+strict rotation) is free. Dispatch reads the tag's hit count and flags and clears them in the
+same cycle, which releases the slot. The slot's eight words are then read through port 1 of
+the four banks in two cycles and handed to the engine with the record. Positions at or above
+the hit count ``n`` are invalid.
+
+A record that finds the queue full is dropped, counted, and reported by an error word. Its
+hits may still be on the way, so its tag enters a W-cycle delay line, at whose end the slot
+is cleared.
+
+Sort engines
+------------
+
+Each engine takes one track every 8 cycles. It forms the keys ``{valid, charge}``, so an
+invalid position sorts below every real charge, including a saturated one. A partial sorting
+network, folded over 8 cycles, merges two keys a cycle into a sorted list of the five largest.
+The engine drops the ``k(n) = (5n + 8) >> 4`` largest charges (five of 16, three of 8, none
+of 1) and forms the mean of the other ``m = n - k(n)`` charges:
+
+    mean = min(16383, (S x r(n)) >> 16),  r(n) = ceil(65536 / m)
+
+where ``S`` is the sum of the valid charges less the ``k(n)`` largest. The 17-entry table
+``r(n)`` gives 0 for an empty slot, whose mean is 0.
+
+Beta and veto
+-------------
+
+Beside each engine, ``beta_veto`` compares the path length with the configured velocity
+scale times the station time:
+
+    fast = path_length x 16 > beta_scale x station_time
+
+A fast track is vetoed. A track that is not fast, has at least ``min_hits`` hits and a mean
+above ``mean_threshold`` is flagged.
+
+Trigger words and configuration
+-------------------------------
+
+The arbiter writes at most one word a cycle into the trigger FIFO. It takes engine results in
+the same rotation as dispatch, so track words leave in record order. Readback and error words
+come from the packet decoder, and when both kinds wait, the arbiter alternates between them.
+An engine's result is held while the FIFO is full.
+
+Configuration words arrive on stream 0 under the reserved wire 255. A write updates a
+register in the cycle after the word is registered. A read produces one readback word. The
+decoder holds one pending readback word, so reads must be at least two cycles apart, and a
+read that finds the pending word occupied is dropped and counted. An error word is held the
+same way.
+
+The FIFO has 16 words of 40 flops on the ``clk_hit`` side, 5-bit Gray pointers passed through
+two-flop synchronizers, and a read side that puts out one word per ``clk_lnk`` cycle in a
+register at the east edge.
+
+Memories and word formats
+=========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Instances
+     - Address
+     - Word
+   * - pairing RAM
+     - ``u_pair_ram_0`` to ``u_pair_ram_3``
+     - wire (8 bits)
+     - ``[24]`` open, ``[23]`` polarity (1 leading), ``[22:7]`` timestamp, ``[6:0]`` tag,
+       ``[31:25]`` zero
+   * - hit bank
+     - ``u_hit_ram_0`` to ``u_hit_ram_3``
+     - ``{tag, i[3]}``
+     - ``[29:16]`` charge of half 1, ``[13:0]`` charge of half 0, other bits zero
+
+Each macro is a 256 x 32 memory with a write port (port 0) and a read port (port 1) on the
+same clock, used behind the ``sram_256x32`` wrapper. Both ports latch their inputs at the
+rising edge. The write happens at the falling edge of that cycle, and port 1's data become
+valid after the falling edge and are registered by the user at the next rising edge. A read
+and a write of one address at the same falling edge give undefined read data. Pairing avoids
+it by its bypasses, and dispatch by its pending condition, which leaves at least one cycle
+between the last write of a slot and its read.
+
+Clocking and modes
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty (hold, setup)
+     - Reaches
+   * - ``clk_hit``
+     - 12.475 ns
+     - 0.05, 0.375 ns
+     - every hit-side flop and macro, through controller A (``u_occ_hit``)
+   * - ``clk_lnk``
+     - 15.593 ns
+     - 0.05, 0.47 ns
+     - FIFO read side and trigger outputs, through controller B (``u_occ_lnk``)
+   * - ``scan_clk``
+     - 40 ns
+     - 0.05, 1.2 ns
+     - every scan flop while shifting, through both controllers
+
+``clk_hit`` and ``clk_lnk`` come from separate PLLs and are asynchronous. The only crossings
+are the FIFO's Gray pointers, its data words, which are read only after the write pointer
+that covers them has crossed, and the reset copies. Every Gray pointer bit is bounded below
+the shorter period, so no more than one pointer step is ever in flight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Flops are clocked by
+   * - func
+     - 0
+     - 0
+     - the PLL clocks through the controllers
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk``; the PLL clocks reach only the controllers' own flops
+   * - capture
+     - 1
+     - 0
+     - two pulses of each PLL clock from its controller
+
+Each clock controller holds a latch-based clock gate on its PLL clock and a clock mux that
+selects ``scan_clk`` while ``test_mode`` and ``scan_en`` are both high. The gate's enable comes
+from a small state machine on the PLL clock, which sees ``test_mode`` and ``scan_en`` through
+two-flop synchronizers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Gate
+     - Next state
+   * - FUNC
+     - open
+     - CLOSED when ``test_mode`` is seen high
+   * - CLOSED
+     - closed
+     - SHIFT when both are seen high; FUNC when both are seen low
+   * - SHIFT
+     - closed
+     - PULSE1 when ``scan_en`` is seen low; EXIT when ``test_mode`` is seen low
+   * - PULSE1, PULSE2
+     - open
+     - one cycle each, then DONE
+   * - DONE
+     - closed
+     - SHIFT when ``scan_en`` is seen high; EXIT when ``test_mode`` is seen low
+   * - EXIT
+     - closed
+     - FUNC when both are seen low; CLOSED when ``test_mode`` is seen high
+
+The controller's flops are reset by the domain's reset pin in func mode only, so a reset
+applied during a test never opens the gate. They are not scanned. Every other flop of the two
+fast domains is clocked only through a controller output. Functional clock gates
+(``sky130_fd_sc_hd__sdlclkp`` behind the ``clock_gate`` wrapper, test enable on ``scan_en``)
+sit at the leaves in place of leaf buffers.
+
+The test protocol keeps ``scan_clk`` low around every change of ``test_mode`` and
+``scan_en``, so the mux select moves only while the gate is closed and ``scan_clk`` is quiet.
+Shift is entered by raising ``test_mode`` while ``scan_en`` is low and then, at least four
+PLL cycles later, raising ``scan_en``. A capture is started by lowering ``scan_en``. Shift is
+left by lowering ``test_mode`` first and ``scan_en`` at least four PLL cycles later. The
+opposite order would present the capture condition (``test_mode`` high and ``scan_en``
+falling) and fire two pulses. The controller opens the gate for func mode only once it has
+seen both low. The clock controller simulation of the final netlist steps through func,
+shift, capture, shift and func.
+
+Resets
+======
+
+``rst_hit_n`` and ``rst_lnk_n`` are active low. Each is asserted asynchronously in its own
+domain and released through a two-flop ``reset_sync``. In shift and capture modes
+``test_mode`` bypasses the synchronizers, so both resets are controllable from the pins.
+
+A reset of one domain alone empties the FIFO on both sides. Each reset reaches the other
+domain through two flops, for assertion and release alike, so no clear in the far domain
+starts within a cycle of that domain. The FIFO then follows a handshake in which a pointer is
+cleared only after the far side has stopped:
+
+1. The reset stops its own side at once (no writes on the ``clk_hit`` side, no reads and an
+   empty output register on the ``clk_lnk`` side).
+2. Its copy in the far domain stops the far side two or three far cycles later.
+3. Each side clears its own pointer, its copy of the far pointer and that copy's synchronizer
+   chain only when the far side reports, again through two flops, that it has stopped.
+4. Writes and reads resume only when both the stop and the clear of their side have ended.
+
+While the ``clk_hit`` side's copy of the link reset is asserted, the arbiter takes every
+engine result and readback or error word and discards it, counting the discarded track
+results. Engines therefore never stall on a link reset, which keeps the tag reuse bound
+(see `Sizes and margins`_). A hit reset clears all hit-side state, returns the configuration
+registers to their defaults and starts the pairing sweep.
+
+Minimum reset length
+--------------------
+
+A reset pulse must be caught by the two-flop copy in the far domain, so it must stay
+asserted for at least two edges of the slower clock after it reaches its own domain, and it
+must flush every synchronizer and pipeline that has no reset of its own. The worst case is
+the hit reset seen by the ``clk_lnk`` side:
+
+    t_min = 2 x 15.593 ns (capture by the far copy) + 15.593 ns (edge uncertainty of an
+    asynchronous start) + 12.475 ns (local assertion margin) = 59.3 ns
+
+Both resets are therefore specified with a minimum length of 62.4 ns, four ``clk_lnk``
+periods or five ``clk_hit`` periods. The hit reset is followed by the 256-cycle pairing
+sweep, which the block performs by itself.
+
+Floorplan
+=========
+
+The core is a rectangle of width to height 1 : 1.5, with the long edges on the west and east,
+sized for 46% starting utilization (standard cells after synthesis and macros, over the core
+area). The four pairing RAMs stand in a column about 120 um inside the west core edge, stream
+0 at the south, with channels of about 190 um between them. Each stream's hit pins sit on the
+west edge opposite its channel, which holds its input registers, hold delay and pairing logic.
+The four bank RAMs form a second column about 100 um inside the east core edge, with the FIFO
+read side, the trigger output registers and controller B in the east channel. The middle
+region holds conversion and configuration near the pairing column, allocation and crossbar
+near the banks' write ports, the engines near their read ports, and the track queue near the
+south pins. Controller A sits near the middle of the ``clk_hit`` sinks and is fed from the
+``clk_hit`` pin at mid-height of the west edge. Every macro is placed in orientation N or FN
+on the manufacturing grid with a halo. Signals use met1 to met4, and met5 carries power only.
+``VPWR`` and ``VGND`` have met1 followpin rails, met4 vertical and met5 horizontal straps, and
+a macro grid that joins each SRAM's ``vccd1`` and ``vssd1`` straps.
+
+Sizes and margins
+=================
+
+Outline
+-------
+
+The eight macros take 8 x 479.78 x 397.5 um = 1.526 mm2. With the standard-cell area ``A`` of
+the first synthesis the core area is ``(A + 1.526 mm2) / 0.46`` and its width
+``sqrt(area / 1.5)``. The plan's estimate of ``A`` = 0.45 mm2 gives 4.30 mm2, or 1.69 x
+2.54 mm. The figures of the synthesized design and the final outline are recorded in the
+README.
+
+Latency
+-------
+
+The limit is 48 ``clk_hit`` cycles from the edge that registers ``trk_valid`` to the
+trigger word in the FIFO, plus 5 ``clk_lnk`` cycles to the port, 676.7 ns in all. The
+budget is W (24) for the window, 1 for dispatch, 3 for the slot read, at most 12 in the
+engine, 1 in the arbiter and 1 for the FIFO write, 42 cycles. The FIFO's read side adds two
+``clk_lnk`` cycles of pointer synchronization, one for the read and one for the output
+register, 4 of the allowed 5, which an assertion on the read side checks.
+
+Throughput
+----------
+
+A hit takes two words, so four streams carry at most two hits a cycle, and a 16-hit track
+takes at least 8 cycles at the input, whatever the number of engines. With ``ENGINES``
+engines of 8 cycles each the record rate must not exceed ``ENGINES / 8`` a cycle, so 8-hit
+tracks at four words a cycle (one every 4 cycles) load two engines exactly.
+
+Track queue depth
+-----------------
+
+Each record stays in the queue for at least W cycles. At the highest sustained rate of one
+record every 4 cycles (two engines) about W / 4 = 6 records are waiting. A burst of 16
+records in 16 cycles, during which 4 leave, then needs 6 + 16 - 4 = 18 entries, and 22 if
+the sustained rate continues around the burst. With three engines the figures rise to 25.
+The queue therefore has 32 entries, so every record of such a burst gives a trigger word.
+
+Tag reuse interval
+------------------
+
+A tag must not be used by a new track's first edge before its previous record has been
+dispatched, or the new track's hits would take the next indices of the old slot. The longest
+time from a record to its dispatch, without link reset stalls, is the window, the 31
+records ahead of it at 8 / ``ENGINES`` cycles each, and the transient hold of the engines
+while the FIFO is full:
+
+    24 + 31 x 8 + 40 = 312 cycles for one engine, 188 for two
+
+The input contract therefore requires at least 512 ``clk_hit`` cycles from a record to the
+next edge with its tag. At the highest record rate of two engines, 128 tags used in turn
+return every 512 cycles. Because results are discarded during a link reset, the bound holds
+through one.
+
+FIFO depth
+----------
+
+The arbiter writes at most one word a cycle and the link drains 0.8 words per ``clk_hit``
+cycle. Sustained, engine results (at most ``ENGINES / 8``) and readback words (at most 0.5,
+from the two-cycle read spacing) stay below the link's rate for one and two engines. The
+FIFO must also cover the round trip of the pointers, two to three cycles of each clock or
+about seven words. Sixteen words leave room for that and for the bursts after a full FIFO.
+
+Insertion budget
+----------------
+
+The insertion delay from the PLL pin through the controller to any flop may not exceed
+3.5 ns. At ss the budget is 0.5 ns from the pin to the controller, 1.0 ns through its gate
+and mux, and 1.7 ns of tree including the functional clock gates at the leaves, 3.2 ns in
+all.
+
+Hit input delay window
+----------------------
+
+The hit ports' maximum input delay of 8.1 ns counts from the mean clock arrival at the input
+registers, which leaves ``12.475 - 8.1 = 4.375`` ns for the path inside the block, less
+0.375 ns of uncertainty and the flop's setup time, about 3.8 ns at ss. The minimum delay of
+1.0 ns counts from the ``clk_hit`` port edge (the virtual clock ``clk_hit_source``), while
+the input register's clock arrives a full insertion delay later. With 3.2 ns of insertion at
+ss the path must be at least ``3.2 - 1.0 + 0.05`` ns plus the hold time, about 2.3 ns. The
+input paths thus need between about 2.3 and 3.8 ns at ss. The hold delay buffers sit in each
+stream's channel beside its input registers, and the flow reports every hit input's window at
+ss and ff.
+
+Protocol models
+===============
+
+Two Murphi models in ``model/`` check the protocols before the RTL. The first covers the
+edge and slot messages at the smallest size at which they collide (two wires, two tags,
+edges reordered within the window, track records, slot release and tag reuse). The second
+steps the pairing pipeline cycle by cycle with the SRAM's timing, the RAM entries and the
+three bypass registers. Their findings are given in ``model/README.rst``.
