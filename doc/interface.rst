@@ -422,7 +422,7 @@ Where requests meet
 Reset timing
 ------------
 
-Both resets must be held for at least 62.4 ns. After ``rst_hit_n`` rises, counting the first
+Both resets must be held for at least 78.0 ns. After ``rst_hit_n`` rises, counting the first
 rising edge of ``clk_hit`` at which the pin is high as edge 1, the first hit, configuration
 or track word that is taken is the one presented at edge 261. Words presented at earlier
 edges are ignored.

@@ -60,7 +60,7 @@ trigger FIFO, which runs on ``clk_lnk``.
      - ``track_queue``
      - 1
      - 32 records
-     - window W, then 4
+     - window W, then 3
    * - sort engines with beta and veto
      - ``sort_engine``, ``beta_veto``
      - ``ENGINES``
@@ -209,19 +209,21 @@ the record waits in the track queue for a window of W cycles before its slot is 
 covers the 16 cycles of lateness plus the hit path from the input register to the
 allocation register:
 
-    W = 16 + 7 + 1 = 24 cycles
+    W = 16 + 7 = 23 cycles
 
 The seven cycles are those of the hit path table (cycle 0 to the allocation register in
-cycle 7). The one extra cycle lets the allocator's count update settle before dispatch
-reads it. A hit that is still in the crossbar at that time is caught by a second condition:
-the record is dispatched only when no allocation register, crossbar queue or bank write
-register holds a hit of its tag.
+cycle 7). The last allowed edge is registered 16 cycles after the record, so its hit enters
+the allocation register, and the tag's count is raised, at the edge that starts cycle 23
+after the record, in which dispatch may read the count. A hit that is still in the crossbar
+at that time is caught by a second condition: the record is dispatched only when no
+allocation register, crossbar queue or bank write register holds a hit of its tag.
 
 The queue keeps 32 records in arrival order. The head is dispatched once its window has
 elapsed, no write of its tag is pending, and the engine whose turn it is (engines are used in
 strict rotation) is free. Dispatch reads the tag's hit count and flags and clears them in the
-same cycle, which releases the slot. The slot's eight words are then read through port 1 of
-the four banks in two cycles and handed to the engine with the record. Positions at or above
+same cycle, which releases the slot. The slot's eight words are read through port 1 of the
+four banks, the first word of each bank in the dispatch cycle and the second in the next,
+and the engine is started three cycles after dispatch with the record and the 16 charges. Positions at or above
 the hit count ``n`` are invalid.
 
 A record that finds the queue full is dropped, counted, and reported by an error word. Its
@@ -421,17 +423,26 @@ registers to their defaults and starts the pairing sweep.
 Minimum reset length
 --------------------
 
-A reset pulse must be caught by the two-flop copy in the far domain, so it must stay
-asserted for at least two edges of the slower clock after it reaches its own domain, and it
-must flush every synchronizer and pipeline that has no reset of its own. The worst case is
-the hit reset seen by the ``clk_lnk`` side:
+A reset must last until the FIFO handshake has cleared the far side's copy of the pointer
+that it resets, because a synchronizer chain is cleared only while its clear is held. Each
+two-flop copy takes two edges of its clock, or three when the first flop goes metastable,
+and each stop signal is one flop. The worst case is the hit reset alone. The write pointer
+is cleared after the ``clk_lnk`` copy of the reset (three edges), the link side's stop flop
+(one edge), the ``clk_hit`` copy of that stop (three edges) and the pointer flop (one edge),
+and it must be cleared before the read side samples it again, one ``clk_hit`` period of
+Gray-path bound later:
 
-    t_min = 2 x 15.593 ns (capture by the far copy) + 15.593 ns (edge uncertainty of an
-    asynchronous start) + 12.475 ns (local assertion margin) = 59.3 ns
+    t_hit = 2 x 15.593 + 3 x 12.475 = 68.6 ns
 
-Both resets are therefore specified with a minimum length of 62.4 ns, four ``clk_lnk``
-periods or five ``clk_hit`` periods. The hit reset is followed by the 256-cycle pairing
-sweep, which the block performs by itself.
+For the link reset alone the read side's clear must be set before its stop falls, which
+takes the ``clk_hit`` copy (three edges), the write side's stop flop (one edge) and the
+``clk_lnk`` copy of that stop:
+
+    t_lnk = 4 x 12.475 + 15.593 = 65.5 ns
+
+Both resets are therefore specified with a minimum length of five ``clk_lnk`` periods,
+78.0 ns, which covers either figure with one period of margin. The hit reset is followed by
+the 256-cycle pairing sweep, which the block performs by itself.
 
 Floorplan
 =========
@@ -468,8 +479,8 @@ Latency
 
 The limit is 48 ``clk_hit`` cycles from the edge that registers ``trk_valid`` to the
 trigger word in the FIFO, plus 5 ``clk_lnk`` cycles to the port, 676.7 ns in all. The
-budget is W (24) for the window, 1 for dispatch, 3 for the slot read, at most 12 in the
-engine, 1 in the arbiter and 1 for the FIFO write, 42 cycles. The FIFO's read side adds two
+budget is W (23) for the window, 3 from dispatch to the engine's start, at most 12 in the
+engine, 1 in the arbiter and 1 for the FIFO write, 40 cycles. The FIFO's read side adds two
 ``clk_lnk`` cycles of pointer synchronization, one for the read and one for the output
 register, 4 of the allowed 5, which an assertion on the read side checks.
 
@@ -499,7 +510,7 @@ time from a record to its dispatch, without link reset stalls, is the window, th
 records ahead of it at 8 / ``ENGINES`` cycles each, and the transient hold of the engines
 while the FIFO is full:
 
-    24 + 31 x 8 + 40 = 312 cycles for one engine, 188 for two
+    23 + 31 x 8 + 40 = 311 cycles for one engine, 187 for two
 
 The input contract therefore requires at least 512 ``clk_hit`` cycles from a record to the
 next edge with its tag. At the highest record rate of two engines, 128 tags used in turn

@@ -1,0 +1,229 @@
+======================================
+dE/dx trigger block: design review
+======================================
+
+The plan was reviewed against the statement of work by working concrete cases through it,
+and the specification was reviewed again once it was written. Each fault below was shown
+with a failing case. The table gives the fix that is now in the specification, or the reason
+for none, and the test or run that covers it. Bench runs are named by their plusargs
+(``test=NAME``) and are run by ``signoff run --only lock,design,bench``.
+
+Review of the plan
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A 16-hit track is 32 edge words and the four streams carry four words a cycle, so it
+       needs 8 cycles whatever the number of engines. A limit of 4.0 cycles per track could
+       never be met.
+     - high
+     - ``cycles_per_track`` (16-hit tracks) is limited to 8.0 and ``engine_cycles_per_track``
+       (8-hit tracks) to 8 / ``ENGINES``. The record rate is bounded by ``ENGINES`` / 8.
+     - bench runs ``test=workload`` and ``test=engine_rate``; sign-off goals
+   * - 2
+     - OpenSTA keeps one reference pin per port and clock, so a ``-min`` against the port edge
+       and a ``-max`` at the mean arrival on ``clk_hit`` overwrote each other. Setup then saw
+       7.7 ns inside the block instead of 4.4, or hold never saw the insertion delay.
+     - high
+     - The minimum is written with ``-add_delay`` on the virtual clock ``clk_hit_source``.
+     - ``constraints/hit_streams.sdc``; ``signoff run --early`` in every mode (CI); full
+       timing comes with the first full pass
+   * - 3
+     - With 12 words written and 9 read, a hit reset alone cleared the write pointer and the
+       read side put out 23 stale words. A link reset alone resent 9 words.
+     - high
+     - Each reset reaches the other domain through two flops and empties both sides of the
+       FIFO by a handshake in which a pointer is cleared only after the far side has stopped.
+     - bench runs ``test=resets`` and ``test=reset_sweep``
+   * - 4
+     - The allocator raised the count before the crossbar dropped the hit, so the engine read
+       the previous track's charge at that position as valid.
+     - medium
+     - The allocator takes a queue credit before it uses an index and drops a hit without
+       one.
+     - bench run ``test=contention``, with ``lost_count`` read back
+   * - 5
+     - 128 reads back to back gained 0.2 words a cycle on the 16-word FIFO and lost 10 to 15
+       readback words, while strict priority held engine results for 128 cycles.
+     - medium
+     - Reads must be two cycles apart, the decoder keeps one pending word and drops a read
+       that finds it occupied, and the arbiter alternates.
+     - bench run ``test=config``
+   * - 6
+     - A Gray pointer bound of one ``clk_lnk`` period (15.593 ns) exceeds the write period,
+       so two steps could be in flight and an entry be read before it is written.
+     - medium
+     - Every pointer bit is bounded below 12.475 ns.
+     - ``constraints/crossings.sdc``; ``signoff run --early`` (CI); bounded paths in full
+       timing come with the first full pass
+   * - 7
+     - With n = 10 and one charge of 16,383, pads of the same value pushed the real charge out
+       and gave a mean of 1,080 instead of 2,718.
+     - medium
+     - Invalid positions sort below every real charge.
+     - bench run ``test=slots`` (every n with saturated charges)
+   * - 8
+     - Tracks of 11 hits or fewer dropped only pads, so a delta ray stayed in the mean.
+     - medium
+     - The engine drops k(n) = (5n + 8) >> 4 charges and divides by n - k(n).
+     - bench run ``test=slots``
+   * - 9
+     - Raising ``scan_en`` and then ``test_mode`` in func mode moved the clock mux at an
+       arbitrary phase and gave a 0.3 ns pulse, below the SRAM's minimum pulse width.
+     - medium
+     - ``test_mode`` changes only while ``scan_en`` is low and ``scan_clk`` is low, and the
+       gate's enable comes from flops on the PLL clock.
+     - ``tests/clock_controller_tb.sv`` (``make occ``) on the RTL; the simulation of the final
+       netlist comes with the first full pass
+   * - 10
+     - 50 ``clk_hit`` plus 3 ``clk_lnk`` cycles (670.5 ns) passed the 676.7 ns limit while
+       missing the 48-cycle part.
+     - medium
+     - A second figure, ``latency_hit_cycles``, with ``clk_lnk`` at a tenth of its period, and
+       an assertion on the FIFO's read side.
+     - bench runs ``test=latency`` and ``test=latency_hit``
+   * - 11
+     - At ss the planned stages added up to 3.9 ns of insertion against 3.5 ns, and the hit
+       inputs' delay window closed.
+     - medium
+     - Stage budget of 0.5, 1.0 and 1.7 ns, functional clock gates at the leaves, and a
+       reported window for every hit input.
+     - hit input windows reported at placement (``runs/``); the insertion and skew script
+       comes with the first full pass
+   * - 12
+     - The planned size was locked at 78,000 cells, twice the statement's 39,000.
+     - medium
+     - Not changed, because synthesis settings alone move the cell count by up to 1.8 times.
+       ``ENGINES`` keeps the placed design near 39,000, and the count is reported against it.
+     - first synthesis counts (``runs/``); README table
+   * - 13
+     - An opposite edge outside the window, or with another tag, paired with a stale entry and
+       lost a real hit.
+     - minor
+     - It replaces the entry and counts an orphan.
+     - bench run ``test=edges``
+   * - 14
+     - The hit path is 11 or 12 cycles, so a window of 26 was short.
+     - minor
+     - W is derived from the RTL's hit path depth.
+     - specification (track queue); bench run ``test=latency_hit`` and ``test=edges`` (edges
+       at the lateness limit)
+   * - 15
+     - Port 1's address pins are not only on the north and east sides of the macro.
+     - minor
+     - Pin sides are taken from the LEF.
+     - floorplan script and layout picture
+   * - 16
+     - In shift mode the link-side port registers sit on controller B's small tree, away from
+       the mean of ``scan_clk``'s arrival.
+     - minor
+     - ``scan_clk``'s paths to the two controllers are balanced.
+     - sign-off clocks check in shift mode, with the first full pass
+
+Second review of the plan
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - Sixteen records arrive with two engines idle. The last record's tag is dispatched about
+       83 cycles later, but nothing stopped the source from starting a new track with that tag
+       after 40 cycles, whose hits then took the old slot's next indices.
+     - high
+     - The input contract gives a tag reuse interval of 512 cycles, derived from the longest
+       record-to-dispatch time, and results are discarded during a link reset so that the
+       bound holds.
+     - bench run ``test=queue`` (reuse at the limit)
+   * - 18
+     - A record dropped at a full queue released its slot at once, and its late hits then
+       stayed in the slot and were counted into the next track with that tag.
+     - high
+     - The dropped record's tag passes a W-cycle delay line, at whose end the slot is cleared.
+     - bench run ``test=queue``
+   * - 19
+     - A 16-entry queue also holds the records of the reorder window, so a burst of 16 on top
+       of the sustained rate needed 19 to 23 entries and dropped tracks.
+     - high
+     - The queue has 32 entries.
+     - bench run ``test=queue`` (burst on the sustained rate)
+   * - 20
+     - Leaving shift by lowering ``scan_en`` first presented the capture condition and fired two
+       pulses of each PLL clock.
+     - medium
+     - ``test_mode`` is lowered first, and the controller opens the gate for func mode only
+       when both are seen low.
+     - ``tests/clock_controller_tb.sv`` (``make occ``); the final-netlist simulation comes
+       with the first full pass
+   * - 21
+     - Thirty-two tracks with interleaved first hits sent every hit to bank 0, which dropped at
+       least 8 of 32 hits while three banks were idle.
+     - medium
+     - The bank is rotated by a hash of the tag.
+     - bench run ``test=contention``
+   * - 22
+     - An asynchronous clear of the link-side output register by the hit reset changed
+       ``trg_data`` within a cycle in which the serializer sampled it. A copy that asserted
+       through flops let the write pointer clear and cross before the read side stopped, and a
+       stale word was sent.
+     - high
+     - Both edges of each reset copy are synchronized, and a pointer is cleared only after the
+       far side has stopped.
+     - bench run ``test=reset_sweep`` (a reset in each cycle of a transfer)
+
+Review of the specification
+===========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
+     - A reset pin asserted during a test returned the controller to its functional state and
+       opened its gate, so capture saw a free-running clock.
+     - medium
+     - The controller's flops are reset only in func mode.
+     - ``tests/clock_controller_tb.sv`` (``make occ``)
+   * - 24
+     - With the FIFO full, several engines held results at once, and a lowest-index-first
+       arbiter sent them out of record order.
+     - medium
+     - Engines are loaded and emptied in strict rotation.
+     - bench run ``test=fifo_full``
+   * - 25
+     - A record dropped at a full queue gave no trigger word, so the rule that every record
+       gives one word did not hold and the loss was visible only in a counter.
+     - minor
+     - The drop is reported by an error word with the record's tag.
+     - bench run ``test=queue``
+   * - 26
+     - Breakpoints that do not ascend made ``tot - bp[s]`` negative.
+     - minor
+     - The segment is the highest breakpoint at or below the ToT.
+     - bench run ``test=config``
+   * - 27
+     - An edge three cycles behind another on its wire is read at the falling edge at which the
+       earlier update is written, and the macro leaves that read undefined. Two bypass
+       registers are not enough.
+     - high
+     - Three bypass registers, newest first.
+     - pipeline model (``make model``); bench run ``test=edges``
