@@ -1,0 +1,29 @@
+module sram_256x32 (
+  input  logic        clk,
+  input  logic        wr_en,
+  input  logic [7:0]  wr_addr,
+  input  logic [3:0]  wr_mask,
+  input  logic [31:0] wr_data,
+  input  logic        rd_en,
+  input  logic [7:0]  rd_addr,
+  output logic [31:0] rd_data
+);
+
+  // port 0 writes only, so its read data stay open
+  /* verilator lint_off PINCONNECTEMPTY */
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_sram (
+    .clk0   (clk),
+    .csb0   (~wr_en),
+    .web0   (1'b0),
+    .wmask0 (wr_mask),
+    .addr0  (wr_addr),
+    .din0   (wr_data),
+    .dout0  (),
+    .clk1   (clk),
+    .csb1   (~rd_en),
+    .addr1  (rd_addr),
+    .dout1  (rd_data)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+endmodule
