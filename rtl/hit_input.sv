@@ -1,0 +1,65 @@
+module hit_input #(
+  parameter bit CONFIG_STREAM = 1'b0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        ready,
+  input  logic        hit_valid,
+  input  logic [31:0] hit_data,
+  output logic        edge_valid,
+  output logic [7:0]  edge_wire,
+  output logic        edge_leading,
+  output logic [15:0] edge_time,
+  output logic [6:0]  edge_tag,
+  output logic        cfg_valid,
+  output logic        cfg_read,
+  output logic [6:0]  cfg_addr,
+  output logic [15:0] cfg_wdata
+);
+
+  localparam logic [7:0] CONFIG_WIRE = 8'd255;
+
+  logic        word_valid;
+  logic [31:0] word;
+  logic        config_word;
+
+  // input register
+  // The wire decode stays behind the register because the hit ports leave little
+  // of the cycle inside the block.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+    end else begin
+      word_valid <= hit_valid & ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word <= hit_data;
+  end
+
+  // word fields
+  assign config_word = CONFIG_STREAM && (word[31:24] == CONFIG_WIRE);
+
+  assign edge_valid = word_valid & ~config_word;
+  assign edge_wire = word[31:24];
+  assign edge_leading = word[23];
+  assign edge_time = word[22:7];
+  assign edge_tag = word[6:0];
+
+  // configuration packets
+  generate
+    if (CONFIG_STREAM) begin : g_config
+      assign cfg_valid = word_valid & config_word;
+      assign cfg_read = word[23];
+      assign cfg_addr = word[22:16];
+      assign cfg_wdata = word[15:0];
+    end else begin : g_no_config
+      assign cfg_valid = 1'b0;
+      assign cfg_read = 1'b0;
+      assign cfg_addr = '0;
+      assign cfg_wdata = '0;
+    end
+  endgenerate
+
+endmodule
