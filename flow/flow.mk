@@ -1,0 +1,144 @@
+ifndef LAYOUT_RUN
+include tools/tools.mk
+endif
+
+FLOW_BUILD ?= build/flow
+FLOW_NETLIST ?= build/synth/dedx_trigger.v
+FLOW_SDC_DIR ?= constraints
+FLOW_REPORTS := $(FLOW_BUILD)/reports
+FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC_DIR=$(FLOW_SDC_DIR) \
+  FLOW_THREADS=$(TOOL_THREADS)
+FLOW_MODES := func shift capture
+
+FLOW_COMMON := flow/setup.tcl flow/lib/common.tcl $(wildcard flow/settings/*.tcl)
+FLOW_SDC := $(wildcard $(FLOW_SDC_DIR)/*.sdc)
+SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_SOURCES := $(SRAM_VIEWS)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+  $(SRAM_VIEWS)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+
+.PHONY: floorplan scan place flow-reports check-floorplan check-floorplan-bad FORCE
+FORCE:
+
+# A stage is redone when the content of its inputs changes: each .sum lists their
+# hashes and is rewritten only when the list differs, so dates alone never count.
+define input_sum
+	@mkdir -p $(@D)
+	@{ echo "$(LAYOUT_VERSION)"; echo "$(FLOW_ENV)"; \
+	  sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	@mkdir -p $(FLOW_REPORTS)
+	@echo "$(1): $(FLOW_BUILD)/$(1).log"
+	@start=$$(date +%s); \
+	$(FLOW_ENV) $(LAYOUT_RUN) flow/stages/$(2) > $(FLOW_BUILD)/$(1).log 2>&1 \
+	  || { rm -f $(FLOW_BUILD)/$(1).odb; tail -20 $(FLOW_BUILD)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" > $(FLOW_REPORTS)/$(1)_runtime.txt
+	$(call sdc_misses,$(FLOW_BUILD)/$(1).log,$(FLOW_BUILD)/$(1).odb)
+endef
+
+# a constraint that matches nothing stops the flow
+define sdc_misses
+	@if grep -E "$(LAYOUT_SDC_MISSES)" $(1); then \
+	  echo "$(1): a constraint matches nothing"; rm -f $(2); exit 1; fi
+endef
+
+# run-time SRAM views
+$(FLOW_BUILD)/views.sum: $(SRAM_SOURCES) flow/setup.tcl flow/lib/macro_views.tcl FORCE
+	$(input_sum)
+
+$(FLOW_BUILD)/views/stamp: $(FLOW_BUILD)/views.sum
+	FLOW_BUILD=$(FLOW_BUILD) tclsh flow/lib/macro_views.tcl
+	@touch $@
+
+# floorplan, power grid and pins
+$(FLOW_BUILD)/floorplan.sum: $(FLOW_COMMON) flow/floorplan.tcl flow/stages/1_floorplan.tcl \
+  $(FLOW_NETLIST) $(FLOW_BUILD)/views/stamp FORCE
+	$(input_sum)
+
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.sum
+	$(call run_stage,floorplan,1_floorplan.tcl)
+
+# scan flops, global placement, chains
+$(FLOW_BUILD)/scan.sum: $(FLOW_COMMON) flow/lib/scan.tcl flow/stages/2_scan.tcl $(FLOW_SDC) \
+  $(FLOW_BUILD)/floorplan.odb FORCE
+	$(input_sum)
+
+$(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/scan.sum
+	$(call run_stage,scan,2_scan.tcl)
+
+# detailed placement and repair
+$(FLOW_BUILD)/place.sum: $(FLOW_COMMON) flow/clock.tcl flow/stages/3_place.tcl $(FLOW_SDC) \
+  $(FLOW_BUILD)/scan.odb FORCE
+	$(input_sum)
+
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.sum
+	$(call run_stage,place,3_place.tcl)
+
+# timing in every mode, hit input windows and a picture of the placed block
+$(FLOW_REPORTS)/place_timing.rpt: $(FLOW_BUILD)/place.odb flow/lib/report_timing.tcl
+	@rm -f $@ $(FLOW_REPORTS)/place_windows.rpt
+	@for mode in $(FLOW_MODES); do \
+	  REPORT_STAGE=place REPORT_MODE=$$mode $(FLOW_ENV) $(LAYOUT_RUN) flow/lib/report_timing.tcl \
+	    > $(FLOW_BUILD)/place_$$mode.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/place_$$mode.log; rm -f $@; exit 1; }; \
+	  if grep -E "$(LAYOUT_SDC_MISSES)" $(FLOW_BUILD)/place_$$mode.log; then \
+	    echo "$$mode: a constraint matches nothing"; rm -f $@; exit 1; fi; \
+	done
+	@set -- $(FLOW_MODES); \
+	grep '^ ' $(FLOW_REPORTS)/place_unconstrained_$$1.txt | sort -u > $@.untimed; shift; \
+	for mode; do \
+	  grep '^ ' $(FLOW_REPORTS)/place_unconstrained_$$mode.txt | sort -u | comm -12 $@.untimed - > $@.next; \
+	  mv $@.next $@.untimed; \
+	done; \
+	if [ -s $@.untimed ]; then \
+	  echo "endpoints untimed in every mode:"; head $@.untimed; rm -f $@; exit 1; fi; \
+	rm -f $@.untimed
+	@cat $@
+
+$(FLOW_REPORTS)/place.png: $(FLOW_BUILD)/place.odb flow/lib/layout_image.tcl
+	IMAGE_DEF=$(FLOW_BUILD)/place.def IMAGE_PNG=$@ FLOW_BUILD=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen \
+	  taskset -c $(LAYOUT_CPUS) openroad -no_init -no_splash -exit flow/lib/layout_image.tcl \
+	  > $(FLOW_BUILD)/place_image.log 2>&1 || { tail -20 $(FLOW_BUILD)/place_image.log; exit 1; }
+
+$(FLOW_REPORTS)/place_congestion.png: $(FLOW_BUILD)/place.odb flow/lib/congestion_image.tcl
+	IMAGE_DEF=$(FLOW_BUILD)/place.def IMAGE_PNG=$@ FLOW_BUILD=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen \
+	  taskset -c $(LAYOUT_CPUS) openroad -no_init -no_splash -exit flow/lib/congestion_image.tcl \
+	  > $(FLOW_BUILD)/place_congestion.log 2>&1 || { tail -20 $(FLOW_BUILD)/place_congestion.log; exit 1; }
+
+$(FLOW_REPORTS)/place_congestion.rpt: $(FLOW_BUILD)/place.odb
+	{ grep -E -A10 "$(LAYOUT_CONGESTION_TABLE)" $(FLOW_BUILD)/place.log; \
+	  grep -E "$(LAYOUT_CONGESTION_LINES)" $(FLOW_BUILD)/place.log; } > $@
+
+floorplan: $(FLOW_BUILD)/floorplan.odb
+scan: $(FLOW_BUILD)/scan.odb
+place: $(FLOW_BUILD)/place.odb
+flow-reports: $(FLOW_REPORTS)/place_timing.rpt $(FLOW_REPORTS)/place.png \
+  $(FLOW_REPORTS)/place_congestion.rpt $(FLOW_REPORTS)/place_congestion.png
+
+# the floorplan and scan targets, held against the placed block
+CHECK_ENV = FLOW_BUILD=$(FLOW_BUILD) CHECK_START_DEF=$(FLOW_BUILD)/floorplan.def \
+  CHECK_DEF=$(FLOW_BUILD)/place.def
+
+check-floorplan: $(FLOW_BUILD)/place.odb
+	$(CHECK_ENV) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# A layout with a turned macro, a pin on the wrong edge, a short scan chain and
+# met5 among the signal layers must fail the check, each for its own reason.
+BAD_DIR := $(FLOW_BUILD)/check_bad
+check-floorplan-bad: $(FLOW_BUILD)/place.odb
+	@mkdir -p $(BAD_DIR)
+	FLOW_BUILD=$(FLOW_BUILD) BAD_SOURCE_DEF=$(FLOW_BUILD)/place.def BAD_DEF=$(BAD_DIR)/place.def \
+	  openroad -no_init -no_splash -exit tests/cases/floorplan_bad/make_bad_def.tcl > $(BAD_DIR)/make.log 2>&1 \
+	  || { tail -20 $(BAD_DIR)/make.log; exit 1; }
+	@if $(CHECK_ENV) CHECK_DEF=$(BAD_DIR)/place.def \
+	  CHECK_SETTINGS=tests/cases/floorplan_bad/settings.tcl \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BAD_DIR)/check.log 2>&1; then \
+	  echo "check_floorplan passed a bad layout"; exit 1; fi
+	@for fault in "orientation" "edge" "chain" "signal layers"; do \
+	  grep -q "FAIL.*$$fault" $(BAD_DIR)/check.log \
+	    || { echo "check_floorplan missed the fault: $$fault"; cat $(BAD_DIR)/check.log; exit 1; }; \
+	done
+	@grep FAIL $(BAD_DIR)/check.log
+	@echo "check_floorplan failed the bad layout as expected"

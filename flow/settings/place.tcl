@@ -1,0 +1,9 @@
+# global placement
+set place_density 0.60
+set place_routing_target 0.9
+
+# conb_1 beside some cells breaks npc.2
+set tie_padding 1
+
+# clock controllers and the clock that each one drives
+set clock_controllers {u_occ_hit clk_hit u_occ_lnk clk_lnk}

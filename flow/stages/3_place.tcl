@@ -1,0 +1,28 @@
+source [file join [file dirname [file normalize [info script]]] .. setup.tcl]
+source $flow_dir/lib/common.tcl
+load_settings
+set_threads
+
+open_stage scan
+read_constraints $main_mode
+
+source $flow_dir/clock.tcl
+
+set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Setup only, since hold waits for the clock tree. Logic cones are sized and
+# buffered but not rebuilt, which keeps the equivalence proof short.
+estimate_parasitics -placement
+repair_timing -setup -skip_remap
+detailed_placement
+check_placement
+global_connect
+check_supplies
+
+# congestion estimate
+global_route -allow_congestion -verbose
+
+save_stage place

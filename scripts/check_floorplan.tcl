@@ -1,0 +1,489 @@
+set root_dir [file dirname [file dirname [file normalize [info script]]]]
+source $root_dir/flow/setup.tcl
+foreach stage {floorplan scan place} {
+  source $flow_dir/settings/$stage.tcl
+}
+if {[info exists env(CHECK_SETTINGS)] && $env(CHECK_SETTINGS) ne ""} {
+  source $env(CHECK_SETTINGS)
+}
+
+# targets
+set target_utilization 0.46
+set utilization_tolerance 0.01
+set target_aspect 1.5
+set aspect_tolerance 0.01
+set macro_count 8
+set macro_orientations {R0 MY}
+set signal_layer_range {met1 met4}
+set power_layer met5
+set row_min_width 14.0
+set pin_edges {
+  hit*_* west
+  clk_hit west
+  rst_hit_n west
+  trk_* south
+  scan_* south
+  test_mode south
+  trg_* east
+  clk_lnk east
+  rst_lnk_n east
+}
+set clock_pin_window 20.0
+set chain_count 8
+set chain_balance 0.10
+
+set passed 0
+set failed 0
+proc check {name ok detail} {
+  if {$ok} {
+    puts "PASS $name: $detail"
+    incr ::passed
+  } else {
+    puts "FAIL $name: $detail"
+    incr ::failed
+  }
+}
+
+proc load_layout {def} {
+  if {![file exists $def]} {
+    error "no layout at $def"
+  }
+  set db [odb::dbDatabase_create]
+  odb::read_lef $db $::tech_lef
+  odb::read_lef $db $::cell_lef
+  odb::read_lef $db $::sram_lef
+  return [[odb::read_def [$db getTech] $def] getBlock]
+}
+
+proc um {block value} {
+  return [expr {double($value) / [$block getDbUnitsPerMicron]}]
+}
+
+proc layer_index {name} {
+  return [lsearch {li1 met1 met2 met3 met4 met5} $name]
+}
+
+proc is_tap {master} {
+  return [string match "CORE_WELLTAP" [$master getType]]
+}
+
+proc macro_row {inst} {
+  set box [$inst getBBox]
+  return [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# settings
+lassign $signal_layer_range lowest highest
+set ok [expr {[layer_index [lindex $signal_layers 0]] >= [layer_index $lowest]
+              && [layer_index [lindex $signal_layers 1]] <= [layer_index $highest]}]
+check "signal layers" $ok "signal_layers $signal_layers within $signal_layer_range"
+set ok [expr {[layer_index [lindex $clock_layers 1]] <= [layer_index $highest]}]
+check "clock layers" $ok "clock_layers $clock_layers within $signal_layer_range"
+set ok 1
+foreach layer [list $pin_layer_vertical_edges $pin_layer_horizontal_edges] {
+  if {[layer_index $layer] < [layer_index $lowest] || [layer_index $layer] > [layer_index $highest]} {
+    set ok 0
+  }
+}
+check "pin layers" $ok "$pin_layer_vertical_edges and $pin_layer_horizontal_edges within $signal_layer_range"
+check "power pin layer" [expr {$power_pin_layer eq $power_layer}] "power pins on $power_pin_layer"
+check "utilization setting" [expr {abs($core_utilization - $target_utilization) < 1e-6}] \
+  "core_utilization $core_utilization"
+check "halo setting" [expr {$macro_halo > 0 && $min_row_width >= $row_min_width}] \
+  "macro_halo $macro_halo um, min_row_width $min_row_width um"
+check "chain setting" [expr {$scan_chains == $chain_count}] "scan_chains $scan_chains"
+
+# outline at the start
+set start [load_layout $env(CHECK_START_DEF)]
+set core [$start getCoreArea]
+set core_width [um $start [$core dx]]
+set core_height [um $start [$core dy]]
+set area 0.0
+foreach inst [$start getInsts] {
+  set master [$inst getMaster]
+  if {[is_tap $master]} {
+    continue
+  }
+  set area [expr {$area + [um $start [$master getWidth]] * [um $start [$master getHeight]]}]
+}
+set utilization [expr {$area / ($core_width * $core_height)}]
+check "starting utilization" [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+  [format "%.2f%% of a %.1f x %.1f um core" [expr {100 * $utilization}] $core_width $core_height]
+set aspect [expr {$core_height / $core_width}]
+check "aspect" [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] \
+  [format "height over width %.3f, west and east long" $aspect]
+
+# macros
+set block [load_layout $env(CHECK_DEF)]
+set core [$block getCoreArea]
+set grid [[[$block getDataBase] getTech] getManufacturingGrid]
+set macros {}
+set bad_orientation {}
+set off_grid {}
+set outside {}
+set no_halo {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lappend macros $inst
+  if {[$inst getOrient] ni $macro_orientations} {
+    lappend bad_orientation "[$inst getName] [$inst getOrient]"
+  }
+  lassign [$inst getLocation] x y
+  if {$x % $grid || $y % $grid} {
+    lappend off_grid [$inst getName]
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend outside [$inst getName]
+  }
+  set halo [$inst getHalo]
+  set need [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+  if {$halo eq "NULL" || [$halo xMin] < $need || [$halo yMin] < $need
+      || [$halo xMax] < $need || [$halo yMax] < $need} {
+    lappend no_halo [$inst getName]
+  }
+}
+check "macro count" [expr {[llength $macros] == $macro_count}] "[llength $macros] macros"
+check "macro orientation" [expr {[llength $bad_orientation] == 0}] \
+  [expr {[llength $bad_orientation] ? "not N or FN: $bad_orientation" : "all N or FN"}]
+check "macro grid" [expr {[llength $off_grid] == 0}] \
+  [expr {[llength $off_grid] ? "off the manufacturing grid: $off_grid" : "all on the manufacturing grid"}]
+check "macros in core" [expr {[llength $outside] == 0}] \
+  [expr {[llength $outside] ? "outside the core: $outside" : "all inside the core"}]
+check "macro halos" [expr {[llength $no_halo] == 0}] \
+  [expr {[llength $no_halo] ? "halo under $macro_halo um: $no_halo" : "every halo at least $macro_halo um"}]
+
+# keep-outs: no row and no standard cell within a macro's halo
+set keepouts {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+  lappend keepouts [list [$inst getName] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+proc inside_keepout {keepouts xmin ymin xmax ymax} {
+  foreach keepout $keepouts {
+    lassign $keepout name left bottom right top
+    if {$xmin < $right && $xmax > $left && $ymin < $top && $ymax > $bottom} {
+      return $name
+    }
+  }
+  return ""
+}
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set macro [inside_keepout $keepouts [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {$macro ne ""} {
+    lappend intruders "[$inst getName] by $macro"
+  }
+}
+check "keep-outs" [expr {[llength $intruders] == 0}] \
+  [expr {[llength $intruders] ? "[llength $intruders] cells in halos, first [lindex $intruders 0]" \
+           : "no cell within a halo"}]
+set short_rows 0
+set rows_in_halo 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[um $block [$box dx]] < $row_min_width} {
+    incr short_rows
+  }
+  if {[inside_keepout $keepouts [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne ""} {
+    incr rows_in_halo
+  }
+}
+check "rows" [expr {$short_rows == 0 && $rows_in_halo == 0}] \
+  "$short_rows rows under $row_min_width um, $rows_in_halo rows within a halo"
+
+# columns: pairing RAMs west with stream 0 south, bank RAMs east
+set order_ok 1
+set previous_top -1
+set pairing_x {}
+set bank_x {}
+for {set k 0} {$k < 4} {incr k} {
+  foreach column {pairing bank} {
+    set pattern [format [set ${column}_pattern] $k]
+    set found {}
+    foreach inst $macros {
+      if {[string match $pattern [$inst getName]]} {
+        lappend found $inst
+      }
+    }
+    if {[llength $found] != 1} {
+      set order_ok 0
+      continue
+    }
+    set box [[lindex $found 0] getBBox]
+    lappend ${column}_x [$box xMin]
+    if {$column eq "pairing"} {
+      if {[$box yMin] <= $previous_top} {
+        set order_ok 0
+      }
+      set previous_top [$box yMax]
+      set channel_bottom($k) [$box yMax]
+      if {$k > 0} {
+        set channel_top([expr {$k - 1}]) [$box yMin]
+      }
+    }
+  }
+}
+set channel_top(3) [$core yMax]
+if {[llength $pairing_x] == 4 && [llength $bank_x] == 4} {
+  if {[lindex [lsort -integer $pairing_x] end] >= [lindex [lsort -integer $bank_x] 0]} {
+    set order_ok 0
+  }
+} else {
+  set order_ok 0
+}
+check "macro columns" $order_ok "pairing RAMs west from stream 0 at the south, bank RAMs east"
+
+# pins
+set die [$block getDieArea]
+set edge_tolerance [expr {[$block getDbUnitsPerMicron]}]
+set wrong_edge {}
+set wrong_layer {}
+set wrong_channel {}
+set clock_pins {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    lappend wrong_edge "$name unplaced"
+    continue
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set layer [[[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer] getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    if {$layer ne $power_layer} {
+      lappend wrong_layer "$name on $layer"
+    }
+    continue
+  }
+  if {[layer_index $layer] > [layer_index $highest]} {
+    lappend wrong_layer "$name on $layer"
+  }
+  set edge ""
+  if {[$box xMin] - [$die xMin] <= $edge_tolerance} {
+    set edge west
+  } elseif {[$die xMax] - [$box xMax] <= $edge_tolerance} {
+    set edge east
+  } elseif {[$box yMin] - [$die yMin] <= $edge_tolerance} {
+    set edge south
+  } elseif {[$die yMax] - [$box yMax] <= $edge_tolerance} {
+    set edge north
+  }
+  set want ""
+  foreach {pattern side} $pin_edges {
+    if {$want eq "" && [string match $pattern $name]} {
+      set want $side
+    }
+  }
+  if {$want eq ""} {
+    lappend wrong_edge "$name has no edge"
+  } elseif {$edge ne $want} {
+    lappend wrong_edge "$name on the [expr {$edge eq "" ? "inside" : $edge}] edge, not $want"
+  }
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[regexp {^hit(\d)_} $name -> stream] && [info exists channel_bottom($stream)]} {
+    if {$y < $channel_bottom($stream) || $y > $channel_top($stream)} {
+      lappend wrong_channel $name
+    }
+  }
+  if {$name in {clk_hit rst_hit_n}} {
+    set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+    if {[um $block [expr {abs($y - $middle)}]] > $clock_pin_window} {
+      lappend clock_pins $name
+    }
+  }
+}
+check "pin edges" [expr {[llength $wrong_edge] == 0}] \
+  [expr {[llength $wrong_edge] ? "[llength $wrong_edge] pins on the wrong edge, first [lindex $wrong_edge 0]" \
+           : "every port on its edge"}]
+check "pin layers used" [expr {[llength $wrong_layer] == 0}] \
+  [expr {[llength $wrong_layer] ? "[lindex $wrong_layer 0]" : "signal pins up to $highest, supply pins on $power_layer"}]
+check "hit pins" [expr {[llength $wrong_channel] == 0}] \
+  [expr {[llength $wrong_channel] ? "outside their channel: [lrange $wrong_channel 0 3]" \
+           : "each stream opposite its channel"}]
+check "clock pins" [expr {[llength $clock_pins] == 0}] \
+  [expr {[llength $clock_pins] ? "away from mid-height: $clock_pins" : "clk_hit and rst_hit_n at mid-height"}]
+
+# signal wires stay off the power layer
+set high_wires 0
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  $decoder begin [$net getWire]
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    if {[layer_index [[$decoder getLayer] getName]] > [layer_index $highest]} {
+      incr high_wires
+    }
+  }
+}
+check "signal wiring" [expr {$high_wires == 0}] "$high_wires signal wire segments above $highest"
+
+# taps
+set taps 0
+foreach inst [$block getInsts] {
+  if {[is_tap [$inst getMaster]]} {
+    incr taps
+  }
+}
+check "taps" [expr {$taps > 0}] "$taps tap cells"
+
+# scan chains, traced through buffers from scan_in to scan_out
+# buffers, inverters and delay cells: one signal input, one output
+proc is_repeater {inst} {
+  set inputs 0
+  set outputs 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    switch [$mterm getIoType] {
+      INPUT {incr inputs}
+      OUTPUT {incr outputs}
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+proc chain_successors {net visited} {
+  upvar $visited seen
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SCD"} {
+      lappend found [list flop $inst]
+    } elseif {$pin eq "D" && [string match *dlxtn* [[$inst getMaster] getName]]} {
+      lappend found [list latch $inst]
+    } elseif {[is_repeater $inst] && ![info exists seen($inst)]} {
+      set seen($inst) 1
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          set found [concat $found [chain_successors [$other getNet] seen]]
+        }
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match "$::scan_out_port\\\[*" [$bterm getName]]} {
+      lappend found [list port $bterm]
+    }
+  }
+  return $found
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    incr scan_flops
+  }
+}
+set lengths {}
+set chain_faults {}
+set on_chains 0
+for {set c 0} {$c < $chain_count} {incr c} {
+  set port [$block findBTerm "$scan_in_port\[$c\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    lappend chain_faults "scan_in\[$c\] drives nothing"
+    lappend lengths 0
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set latches 0
+  set last ""
+  set end ""
+  array unset seen
+  while {1} {
+    set next [chain_successors $net seen]
+    if {[llength $next] != 1} {
+      lappend chain_faults "chain $c branches or stops after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+      break
+    }
+    lassign [lindex $next 0] kind object
+    if {$kind eq "port"} {
+      set end [$object getName]
+      break
+    }
+    if {$kind eq "flop"} {
+      incr length
+      set last $object
+    } else {
+      incr latches
+    }
+    set q [$object findITerm Q]
+    if {$q eq "NULL" || [$q getNet] eq "NULL" || $length > $scan_flops} {
+      lappend chain_faults "chain $c has no way on from [$object getName]"
+      break
+    }
+    set net [$q getNet]
+  }
+  if {$end ne "" && $end ne "$scan_out_port\[$c\]"} {
+    lappend chain_faults "chain $c ends on $end"
+  }
+  if {$last ne "" && [string match $sync_first_stage_pattern [$last getName]]} {
+    lappend chain_faults "chain $c ends on a synchronizer's first stage [$last getName]"
+  }
+  if {$latches > 1} {
+    lappend chain_faults "chain $c has $latches lockup latches"
+  }
+  lappend lengths $length
+  incr on_chains $length
+}
+set longest [lindex [lsort -integer $lengths] end]
+set shortest [lindex [lsort -integer $lengths] 0]
+if {$on_chains != $scan_flops} {
+  lappend chain_faults "$on_chains of $scan_flops scan flops on chains"
+}
+check "scan chains" [expr {[llength $chain_faults] == 0}] \
+  [expr {[llength $chain_faults] ? [lindex $chain_faults 0] : "$chain_count chains hold all $scan_flops scan flops"}]
+set spread [expr {$longest > 0 ? double($longest - $shortest) / $longest : 1.0}]
+check "chain balance" [expr {$longest > 0 && $spread <= $chain_balance}] \
+  [format "lengths %s, %.1f%% apart" $lengths [expr {100 * $spread}]]
+
+set unreached 0
+set enable [[$block findBTerm $scan_enable_port] getNet]
+array unset reached
+set nets [list $enable]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_repeater $inst]} {
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          lappend nets [$other getNet]
+        }
+      }
+    } else {
+      set reached($inst) 1
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL" && ![info exists reached($inst)]} {
+    incr unreached
+  }
+}
+check "scan enable" [expr {$unreached == 0 && $scan_flops > 0}] \
+  "$unreached of $scan_flops scan flops without $scan_enable_port"
+
+puts "$passed passed, $failed failed"
+exit [expr {$failed ? 1 : 0}]

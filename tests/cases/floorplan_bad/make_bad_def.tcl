@@ -1,0 +1,71 @@
+source [file join [file dirname [file normalize [info script]]] .. .. .. flow setup.tcl]
+source $flow_dir/settings/scan.tcl
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_def $env(BAD_SOURCE_DEF)
+set block [ord::get_db_block]
+
+# a bank RAM turned upside down
+foreach inst [$block getInsts] {
+  if {[string match *u_hit_ram_2* [$inst getName]] && [[$inst getMaster] isBlock]} {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setOrient R180
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# a trigger output moved to the west edge
+set pin [lindex [[$block findBTerm trg_valid] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+set width [expr {[$box xMax] - [$box xMin]}]
+set bottom [$box yMin]
+set top [$box yMax]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer 0 $bottom $width $top
+
+# chain 3 cut in half: its scan input jumps to a flop in the middle
+proc is_repeater {inst} {
+  set pins 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      incr pins
+    }
+  }
+  return [expr {$pins == 2}]
+}
+
+proc next_flop {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      return $inst
+    }
+    foreach output [$inst getITerms] {
+      if {[is_repeater $inst] && [$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set found [next_flop [$output getNet]]
+        if {$found ne ""} {
+          return $found
+        }
+      }
+    }
+  }
+  return ""
+}
+set net [[$block findBTerm "$scan_in_port\[3\]"] getNet]
+for {set step 0} {$step < 500} {incr step} {
+  set flop [next_flop $net]
+  set net [[$flop findITerm Q] getNet]
+}
+set scd [$flop findITerm SCD]
+$scd disconnect
+$scd connect [[$block findBTerm "$scan_in_port\[3\]"] getNet]
+
+write_def $env(BAD_DEF)

@@ -1,0 +1,2 @@
+# signals let onto the power layer
+set signal_layers {met1 met5}
