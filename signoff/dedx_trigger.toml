@@ -1,0 +1,80 @@
+include = "signoff/dedx_trigger.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/dedx_trigger.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# memories
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+
+[[timing.macro_pin]]
+name = ["u_pair_ram_*.u_sram/addr0*", "u_pair_ram_*.u_sram/wmask0*", "u_pair_ram_*.u_sram/addr1*",
+        "u_hit_ram_*.u_sram/addr0*", "u_hit_ram_*.u_sram/wmask0*", "u_hit_ram_*.u_sram/addr1*"]
+reason = "the SRAM view limits address and mask slew to 0.04 ns, which no cell meets; the SDC holds these pins to its own limit"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_trigger_fifo.wr_gray", "u_trigger_fifo.rd_gray"]
+gated_by = ["u_trigger_fifo.u_hit_clear_sync.stage_2", "u_trigger_fifo.u_lnk_clear_sync.stage_2"]
+reason = "Gray pointers of the trigger FIFO, one bit changing per step; the far side's pointer clear gates the chain input"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_trigger_fifo.hit_stop", "u_trigger_fifo.lnk_stop"]
+reason = "stop flags of the FIFO reset handshake, each a single flop into a two-flop chain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_hit_sync.u_sync.stage_2", "u_rst_lnk_sync.u_sync.stage_2"]
+modes = ["func"]
+reason = "each domain's synchronized reset is copied into the other domain through two flops, for assertion and release alike"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_trigger_fifo.g_entry*.word"]
+reason = "FIFO words are written a cycle or more before the write pointer that covers them, and read only after that pointer has crossed"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_hit_n", "rst_lnk_n"]
+to = ["u_occ_hit.*", "u_occ_lnk.*"]
+modes = ["func"]
+reason = "the controller's reset state is the state that it loads in func mode, so the pin may release it at any edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_hit_n", "rst_lnk_n"]
+modes = ["func"]
+reason = "pin resets, asserted asynchronously and released through reset_sync in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_hit_n", "rst_lnk_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers so that the tester controls the resets, which change only while the clocks are stopped"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis; in func mode scan_en is low"
