@@ -63,3 +63,14 @@ LAYOUT_SDC_MISSES = STA-0349|STA-0471|STA-3294
 # the congestion table and the tightest area in the log of global routing
 LAYOUT_CONGESTION_TABLE = GRT-0096
 LAYOUT_CONGESTION_LINES = GRT-9011
+
+# layout tool options beyond OpenROAD's
+# The tree builder copies each functional clock gate next to the registers
+# that it clocks, so that gates stand at the leaves of the tree.
+LAYOUT_CTS_OPTIONS = -clone_clock_gates
+
+# simulator runs of the block's own checks, from a file list and a top
+SIM_SEED ?= 1
+SIM_RUN = $(SIM_TOOL) sim --threads 1 --build-threads $(TOOL_THREADS) --seed $(SIM_SEED)
+sim_run = $(SIM_RUN) -f $(1) --top $(2)
+sim_gates = $(SIM_RUN) -nospecify -f $(1) --top $(2)
