@@ -1,0 +1,188 @@
+CHECKS_MAKEFILE := $(lastword $(MAKEFILE_LIST))
+ifndef SIM_RUN
+include tools/tools.mk
+endif
+
+CHECK_NETLIST ?= build/flow/final.v
+CHECK_DEF ?= $(CHECK_NETLIST:.v=.def)
+CHECK_FLOORPLAN_DEF ?= build/flow/floorplan.def
+CHECK_SYNTH_NETLIST ?= build/synth/dedx_trigger.v
+CHECK_CHAIN_REPORT ?= build/flow/reports/scan_chains.rpt
+CHECK_CONTROLLER ?= rtl/clock_controller.sv
+CHECK_BUILD ?= build/checks
+CHECK_TIMEOUT ?= 240
+CHECK_CPUS ?= 0-3
+CHECK_PIN = taskset -c $(CHECK_CPUS)
+CHECK_OPENROAD = $(CHECK_PIN) openroad -no_init -no_splash -exit
+
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_MODEL := tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv
+CONTROLLER_RTL := rtl/sync_2ff.sv rtl/clock_gate.sv rtl/clock_mux.sv
+
+CHECKS := occ-rtl occ-netlist capture-trace reset-xcheck scan-shift chain-balance utilization
+
+.PHONY: checks checks-bad $(CHECKS) $(addsuffix -bad,$(CHECKS))
+
+# A check passes only on exit 0 with a PASS line and no FAIL line in its log,
+# so a crash, a time-out or a run that decides nothing fails.
+define run_check
+	@mkdir -p $(dir $(2))
+	@start=$$(date +%s); \
+	timeout $(CHECK_TIMEOUT) $(3) > $(2) 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	grep -E "^(PASS|FAIL|note)" $(2) | head -40; \
+	if [ $$status -eq 124 ]; then echo "FAIL $(1): no result within $(CHECK_TIMEOUT) s, log $(2)"; exit 1; fi; \
+	if [ $$status -ne 0 ] || grep -q "^FAIL" $(2) || ! grep -q "^PASS" $(2); then \
+	  echo "FAIL $(1): exit $$status after $$seconds s, log $(2)"; exit 1; fi; \
+	echo "PASS $(1) in $$seconds s"
+endef
+
+define need_files
+	@for file in $(2); do \
+	  test -s $$file || { echo "FAIL $(1): $$file is missing"; exit 1; }; done
+endef
+
+# file list of a netlist simulation with the kit's cell models
+define gate_files
+	@mkdir -p $(1)
+	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= +incdir+$(1) $(3) $(CELL_MODELS)/primitives.v \
+	  $(CELL_MODELS)/sky130_fd_sc_hd.v $(SRAM_MODEL) $(2) > $(1)/files.f
+endef
+
+define netlist_probes
+	@mkdir -p $(3)
+	@python3 scripts/netlist_probes.py $(2) $(CHECK_NETLIST) $(4) > $(3)/probes.log 2>&1 \
+	  || { cat $(3)/probes.log; echo "FAIL $(1): no probes from $(CHECK_NETLIST)"; exit 1; }
+	@cat $(3)/probes.log
+endef
+
+# clock controllers, RTL
+OCC_RTL_DIR = $(CHECK_BUILD)/occ_rtl
+
+occ-rtl:
+	$(call need_files,$@,$(CHECK_CONTROLLER) $(CONTROLLER_RTL) $(CELL_MODELS)/sky130_fd_sc_hd.v)
+	@mkdir -p $(OCC_RTL_DIR)
+	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	  $(CONTROLLER_RTL) $(CHECK_CONTROLLER) tests/clock_controller_tb.sv > $(OCC_RTL_DIR)/files.f
+	$(call run_check,$@,$(OCC_RTL_DIR)/occ_rtl.log,$(CHECK_PIN) $(call sim_run,$(OCC_RTL_DIR)/files.f,clock_controller_tb))
+
+# clock controllers in the netlist
+OCC_NETLIST_DIR = $(CHECK_BUILD)/occ_netlist
+
+occ-netlist:
+	$(call need_files,$@,$(CHECK_NETLIST) $(SRAM_MODEL) $(CELL_MODELS)/sky130_fd_sc_hd.v)
+	$(call netlist_probes,$@,occ,$(OCC_NETLIST_DIR),$(OCC_NETLIST_DIR)/occ_outputs.svh)
+	$(call gate_files,$(OCC_NETLIST_DIR),$(CHECK_NETLIST) tests/clock_controller_tb.sv,-DNETLIST)
+	$(call run_check,$@,$(OCC_NETLIST_DIR)/occ_netlist.log,$(CHECK_PIN) $(call sim_gates,$(OCC_NETLIST_DIR)/files.f,clock_controller_tb))
+
+# clock sources in capture mode
+capture-trace:
+	$(call need_files,$@,$(CHECK_NETLIST))
+	$(call run_check,$@,$(CHECK_BUILD)/capture_trace/capture_trace.log,$(CHECK_PIN) python3 scripts/capture_trace.py $(CHECK_NETLIST))
+
+# four-state reset
+RESET_XCHECK_DIR = $(CHECK_BUILD)/reset_xcheck
+
+reset-xcheck:
+	$(call need_files,$@,$(CHECK_NETLIST) $(SRAM_MODEL) $(CELL_MODELS)/sky130_fd_sc_hd.v)
+	$(call netlist_probes,$@,reset,$(RESET_XCHECK_DIR),$(RESET_XCHECK_DIR)/reset_probes.svh)
+	$(call gate_files,$(RESET_XCHECK_DIR),$(CHECK_NETLIST) tests/reset_xcheck_tb.sv)
+	$(call run_check,$@,$(RESET_XCHECK_DIR)/reset_xcheck.log,$(CHECK_PIN) $(call sim_gates,$(RESET_XCHECK_DIR)/files.f,reset_xcheck_tb))
+
+# scan shift through every chain
+SCAN_SHIFT_DIR = $(CHECK_BUILD)/scan_shift
+
+scan-shift:
+	$(call need_files,$@,$(CHECK_NETLIST) $(CHECK_CHAIN_REPORT) $(SRAM_MODEL) $(CELL_MODELS)/sky130_fd_sc_hd.v)
+	$(call gate_files,$(SCAN_SHIFT_DIR),$(CHECK_NETLIST) tests/scan_shift_tb.sv)
+	$(call run_check,$@,$(SCAN_SHIFT_DIR)/scan_shift.log,$(CHECK_PIN) \
+	  $(call sim_gates,$(SCAN_SHIFT_DIR)/files.f,scan_shift_tb) +chain_report=$(CHECK_CHAIN_REPORT))
+
+# layout
+chain-balance:
+	$(call need_files,$@,$(CHECK_DEF))
+	$(call run_check,$@,$(CHECK_BUILD)/chain_balance/chain_balance.log,env CHECK_DEF=$(CHECK_DEF) \
+	  CHECK_CHAIN_REPORT=$(CHECK_CHAIN_REPORT) $(CHECK_OPENROAD) scripts/chain_balance.tcl)
+
+utilization:
+	$(call need_files,$@,$(CHECK_FLOORPLAN_DEF) $(CHECK_SYNTH_NETLIST))
+	$(call run_check,$@,$(CHECK_BUILD)/utilization/utilization.log,env CHECK_FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) \
+	  CHECK_SYNTH_NETLIST=$(CHECK_SYNTH_NETLIST) $(CHECK_OPENROAD) scripts/utilization.tcl)
+
+checks:
+	@passed=0; failed=""; \
+	for check in $(CHECKS); do \
+	  if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check; then passed=$$((passed + 1)); \
+	  else failed="$$failed $$check"; fi; \
+	done; \
+	echo "checks: $$passed passed, $$(( $(words $(CHECKS)) - passed )) failed"; \
+	if [ -n "$$failed" ]; then echo "FAIL checks:$$failed"; exit 1; fi
+
+# Each check must fail on its bad input, and for the reason named here.
+BAD_BUILD := $(CHECK_BUILD)/bad
+BAD_INPUTS := $(BAD_BUILD)/inputs
+BAD_NETLIST = $(BAD_INPUTS)/$(1)/$(notdir $(CHECK_NETLIST))
+
+define bad_netlist
+	@mkdir -p $(BAD_INPUTS)/$(1)
+	@test -s $(CHECK_NETLIST) || { echo "FAIL $(1)-bad: $(CHECK_NETLIST) is missing"; exit 1; }
+	sed -f tests/cases/$(subst -,_,$(1))_bad/edit.sed $(CHECK_NETLIST) > $(call BAD_NETLIST,$(1))
+	@! cmp -s $(CHECK_NETLIST) $(call BAD_NETLIST,$(1)) || { echo "FAIL $(1)-bad: the edit changed nothing"; exit 1; }
+endef
+
+define expect_failure
+	@mkdir -p $(BAD_BUILD)
+	@if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $(1) CHECK_BUILD=$(BAD_BUILD) $(3) \
+	  > $(BAD_BUILD)/$(1).out 2>&1; then \
+	  cat $(BAD_BUILD)/$(1).out; echo "FAIL $(1)-bad: the check passed a bad input"; exit 1; fi
+	@grep -E -q "$(2)" $(BAD_BUILD)/$(1).out \
+	  || { cat $(BAD_BUILD)/$(1).out; echo "FAIL $(1)-bad: the check failed for another reason"; exit 1; }
+	@grep -E "$(2)" $(BAD_BUILD)/$(1).out | head -3
+	@echo "PASS $(1)-bad: fails as intended"
+endef
+
+occ-rtl-bad:
+	@mkdir -p $(BAD_INPUTS)/occ-rtl
+	sed -f tests/cases/occ_rtl_bad/edit.sed $(CHECK_CONTROLLER) > $(BAD_INPUTS)/occ-rtl/clock_controller.sv
+	$(call expect_failure,occ-rtl,^FAIL capture: clk_hit gave 1 PLL pulses,CHECK_CONTROLLER=$(BAD_INPUTS)/occ-rtl/clock_controller.sv)
+
+occ-netlist-bad:
+	$(call bad_netlist,occ-netlist)
+	$(call expect_failure,occ-netlist,^FAIL capture: clk_lnk gave [0-9]+ PLL pulses,CHECK_NETLIST=$(call BAD_NETLIST,occ-netlist))
+
+capture-trace-bad:
+	$(call bad_netlist,capture-trace)
+	$(call expect_failure,capture-trace,^FAIL u_trigger_fifo.trg_valid.* CLK: reaches port scan_clk,CHECK_NETLIST=$(call BAD_NETLIST,capture-trace))
+
+reset-xcheck-bad:
+	$(call bad_netlist,reset-xcheck)
+	$(call expect_failure,reset-xcheck,^FAIL X after reset: u_edge_pairing_0.ready,CHECK_NETLIST=$(call BAD_NETLIST,reset-xcheck))
+
+scan-shift-bad:
+	$(call bad_netlist,scan-shift)
+	$(call expect_failure,scan-shift,^FAIL chain 3: bit,CHECK_NETLIST=$(call BAD_NETLIST,scan-shift))
+
+chain-balance-bad:
+	@mkdir -p $(BAD_INPUTS)/chain-balance
+	@test -s $(CHECK_DEF) || { echo "FAIL $@: $(CHECK_DEF) is missing"; exit 1; }
+	BAD_SOURCE_DEF=$(CHECK_DEF) BAD_DEF=$(BAD_INPUTS)/chain-balance/$(notdir $(CHECK_DEF)) \
+	  $(CHECK_OPENROAD) tests/cases/chain_balance_bad/restitch.tcl > $(BAD_INPUTS)/chain-balance/restitch.log 2>&1 \
+	  || { tail -5 $(BAD_INPUTS)/chain-balance/restitch.log; exit 1; }
+	$(call expect_failure,chain-balance,^FAIL chain-balance: .* above shortest,CHECK_DEF=$(BAD_INPUTS)/chain-balance/$(notdir $(CHECK_DEF)))
+
+utilization-bad:
+	@mkdir -p $(BAD_INPUTS)/utilization
+	@test -s $(CHECK_FLOORPLAN_DEF) || { echo "FAIL $@: $(CHECK_FLOORPLAN_DEF) is missing"; exit 1; }
+	BAD_SOURCE_DEF=$(CHECK_FLOORPLAN_DEF) BAD_DEF=$(BAD_INPUTS)/utilization/floorplan.def \
+	  $(CHECK_OPENROAD) tests/cases/utilization_bad/shrink_core.tcl > $(BAD_INPUTS)/utilization/shrink.log 2>&1 \
+	  || { tail -5 $(BAD_INPUTS)/utilization/shrink.log; exit 1; }
+	$(call expect_failure,utilization,^FAIL utilization: starting utilization,CHECK_FLOORPLAN_DEF=$(BAD_INPUTS)/utilization/floorplan.def)
+
+checks-bad:
+	@passed=0; failed=""; \
+	for check in $(CHECKS); do \
+	  if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check-bad; then passed=$$((passed + 1)); \
+	  else failed="$$failed $$check"; fi; \
+	done; \
+	echo "checks-bad: $$passed passed, $$(( $(words $(CHECKS)) - passed )) failed"; \
+	if [ -n "$$failed" ]; then echo "FAIL checks-bad:$$failed"; exit 1; fi

@@ -1,0 +1,1 @@
+/ \\u_trigger_fifo\.trg_valid\$_DFF/,/;/s/\.CLK([^)]*)/.CLK(scan_clk)/

@@ -1,0 +1,1 @@
+/ \\u_occ_lnk\.u_gate\.u_cell /,/;/s/\.SCE([^)]*)/.SCE(1'b1)/

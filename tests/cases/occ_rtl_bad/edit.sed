@@ -1,0 +1,1 @@
+/clock_enable <= /s/ || (next_state == PULSE2)//
