@@ -145,7 +145,7 @@ Second review of the plan
        83 cycles later, but nothing stopped the source from starting a new track with that tag
        after 40 cycles, whose hits then took the old slot's next indices.
      - high
-     - The input contract gives a tag reuse interval of 512 cycles, derived from the longest
+     - The input contract gives a tag reuse interval of 384 cycles, derived from the longest
        record-to-dispatch time, and results are discarded during a link reset so that the
        bound holds.
      - bench run ``test=queue`` (reuse at the limit)

@@ -55,7 +55,7 @@ Source contract
 The hit and track sources must keep these rules, on which the trigger words depend:
 
 * No edge of a track arrives more than 16 ``clk_hit`` cycles after the track's record.
-* A tag is not used by a new track's first edge within 512 ``clk_hit`` cycles of the
+* A tag is not used by a new track's first edge within 384 ``clk_hit`` cycles of the
   previous record with that tag.
 * Records arrive at most one a cycle and on average at no more than ``ENGINES`` / 8 a cycle.
 * Configuration reads are at least two cycles apart.

@@ -356,7 +356,7 @@ conversion. A track record must arrive after the first edge of its last hit, and
 the track may arrive more than 16 ``clk_hit`` cycles after the record. The record's trigger
 word gives ``n``, the number of hits that were written to the slot (at most 16), and the
 truncated mean of their charges. A tag must not be used by a new track's first edge within
-512 ``clk_hit`` cycles of the previous record with that tag. Records must not arrive at more
+384 ``clk_hit`` cycles of the previous record with that tag. Records must not arrive at more
 than one a cycle, nor on average at more than ``ENGINES`` / 8 a cycle.
 
 Track words leave in the order of their records. Readback and error words leave in the order
@@ -390,19 +390,24 @@ Where requests meet
      - dropped and counted in ``record_drop_count``; an error word with its tag follows, and
        its slot is cleared W cycles later
    * - a configuration write and a hit in conversion
-     - a hit registered at a hit port in the same cycle as the configuration word, or later,
-       is converted with the new value; a hit registered two or more cycles earlier uses the
-       old value
+     - a curve value written by a configuration word registered at edge w applies to every
+       hit whose completing edge is registered at edge w - 2 or later; a hit completed at
+       w - 3 or earlier uses the old value. A new ``tot_max`` applies to edges registered at
+       w - 1 or later
    * - a configuration read closer than two cycles to the previous read
-     - dropped and counted in ``readback_drop_count`` if the previous readback word has not
-       yet been written to the FIFO
+     - taken if the pending readback word leaves for the FIFO in the same cycle, otherwise
+       dropped and counted in ``readback_drop_count``; with an idle arbiter and a FIFO with
+       room no read is dropped
    * - a readback of a counter and the events that it counts
      - the readback gives the value after every event registered before the cycle in which
        the read is decoded
    * - readback words and track words waiting together
      - written alternately
    * - a full FIFO
-     - engine results are held, and further records wait in the track queue
+     - engine results are held, and further records wait in the track queue; each engine
+       holds up to three tracks (a result, a finished list and a list being merged), so with
+       the link stopped 16 words in the FIFO, 3 x ``ENGINES`` tracks in the engines and 32
+       records in the queue are taken before a record is dropped
    * - ``rst_hit_n`` asserted in any cycle of a FIFO transfer
      - every word not yet launched at ``trg_valid`` is lost; no stale or repeated word
        follows, and ``trg_valid`` is low from the third ``clk_lnk`` edge after assertion
@@ -423,6 +428,8 @@ Reset timing
 ------------
 
 Both resets must be held for at least 78.0 ns. After ``rst_hit_n`` rises, counting the first
-rising edge of ``clk_hit`` at which the pin is high as edge 1, the first hit, configuration
-or track word that is taken is the one presented at edge 261. Words presented at earlier
-edges are ignored.
+rising edge of ``clk_hit`` at which the pin is high as edge 1, the reset synchronizer releases
+the hit side after edge 2, the pairing sweep writes one entry at each of edges 3 to 258, and
+the first hit, configuration or track word that is taken is the one presented at edge 258.
+Words presented at earlier edges are ignored. A pin that rises within the setup time of
+edge 1 may be seen one edge later, and every figure then moves by one.

@@ -500,6 +500,9 @@ record every 4 cycles (two engines) about W / 4 = 6 records are waiting. A burst
 records in 16 cycles, during which 4 leave, then needs 6 + 16 - 4 = 18 entries, and 22 if
 the sustained rate continues around the burst. With three engines the figures rise to 25.
 The queue therefore has 32 entries, so every record of such a burst gives a trigger word.
+While the FIFO is full each engine holds up to three tracks (a result waiting for the
+arbiter, a finished list and a list being merged), so with the link stopped the block takes
+16 + 3 x ``ENGINES`` + 32 records before the next one is dropped.
 
 Tag reuse interval
 ------------------
@@ -512,10 +515,11 @@ while the FIFO is full:
 
     23 + 31 x 8 + 40 = 311 cycles for one engine, 187 for two
 
-The input contract therefore requires at least 512 ``clk_hit`` cycles from a record to the
-next edge with its tag. At the highest record rate of two engines, 128 tags used in turn
-return every 512 cycles. Because results are discarded during a link reset, the bound holds
-through one.
+The input contract therefore requires at least 384 ``clk_hit`` cycles from a record to the
+next edge with its tag, which covers one engine with margin. At the highest record rate of
+two engines, 128 tags used in turn return every 512 cycles counted from a track's first edge,
+or about 490 cycles after its record, so a source that uses the tags in turn keeps the rule.
+Because results are discarded during a link reset, the bound holds through one.
 
 FIFO depth
 ----------
