@@ -2,30 +2,185 @@
 # Each controller's cells are moved to the centroid of the clock pins that its
 # output reaches, so that the tree below it starts from the middle and the
 # wire from the clock pin carries the rest of the insertion budget.
-set block [ord::get_db_block]
-foreach {controller clock} $clock_controllers {
-  set x 0
-  set y 0
-  set count 0
+proc place_clock_controllers {} {
+  set block [ord::get_db_block]
+  foreach {controller clock} $::clock_controllers {
+    set x 0
+    set y 0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      lassign [inst_center $inst] pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+      incr count
+    }
+    if {$count == 0} {
+      error "no register on $clock"
+    }
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {[string match "$controller.*" [$inst getName]]} {
+        $inst setLocation $x $y
+        incr moved
+      }
+    }
+    puts [format "%s: %d cells at %.1f %.1f um, the centroid of %d clock pins of %s" \
+            $controller $moved [microns $x] [microns $y] $count $clock]
+  }
+}
+
+# trees below the controllers
+# The builder starts at each clock pin and passes the controller's gate and
+# mux, so the wire from the pin and the tree below the mux are built and
+# balanced together. Functional clock gates are copied where their registers
+# lie and take the place of leaf buffers.
+proc build_clock_trees {} {
+  set options [list -max_skew $::cts_max_skew -buf_list $::cts_cells]
+  if {[info exists ::env(FLOW_CTS_OPTIONS)]} {
+    lappend options {*}$::env(FLOW_CTS_OPTIONS)
+  }
+  clock_tree_synthesis {*}$options
+}
+
+# clock sinks behind a controller: register and SRAM clock pins, lockup
+# latches aside
+proc clock_sinks {clock} {
+  set sinks {}
+  set lockup [regsub {_[0-9]+$} $::lockup_cell {}]
   foreach pin [all_registers -clock $clock -clock_pins] {
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    lassign [inst_center $inst] pin_x pin_y
-    incr x $pin_x
-    incr y $pin_y
-    incr count
+    set name [get_full_name $pin]
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match "u_occ_*" $name] && ![string match ${lockup}_* $master]} {
+      lappend sinks $pin
+    }
   }
-  if {$count == 0} {
-    error "no register on $clock"
+  return $sinks
+}
+
+# early and late arrival of a clock's rising edge at a pin
+proc clock_arrival {pin clock corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return {}
   }
-  set x [expr {$x / $count}]
-  set y [expr {$y / $count}]
+  return [list $early $late]
+}
+
+# latency of each sink, midway between early and late as for the port budgets
+proc sink_latencies {clock corner} {
+  set latencies {}
+  foreach pin [clock_sinks $clock] {
+    set arrival [clock_arrival $pin $clock $corner]
+    if {$arrival ne ""} {
+      lappend latencies [list [get_full_name $pin] [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2.0}]]
+    }
+  }
+  return $latencies
+}
+
+proc mean_latency {latencies} {
+  set sum 0.0
+  foreach row $latencies {
+    set sum [expr {$sum + [lindex $row 1]}]
+  }
+  return [expr {$sum / [llength $latencies]}]
+}
+
+# scan clock into the link controller
+# In shift mode scan_clk reaches both trees, and the link tree is far
+# shorter than the hit tree. Delay cells in front of the link controller's
+# mux input bring its registers to the hit tree's mean, which the scan chain
+# crossings and the port budgets of shift mode need.
+proc balance_scan_clock {} {
+  set corner $::setup_corner
+  create_clock -name scan_probe -period 40.0 [get_ports scan_clk]
+  set_propagated_clock [get_clocks scan_probe]
+
+  # tree below each mux
+  foreach {controller clock} $::clock_controllers {
+    set mux_out [get_pins $controller.u_mux.u_cell/X]
+    set below($controller) [expr {[mean_latency [sink_latencies $clock $corner]] \
+                                    - [lindex [clock_arrival $mux_out $clock $corner] 1]}]
+  }
+
+  set target [lindex $::clock_controllers 0]
+  set delayed [lindex $::clock_controllers 2]
+  set mux_in [get_pins $delayed.u_mux.u_cell/A1]
+  set location [inst_center [[ord::get_db_block] findInst $delayed.u_mux.u_cell]]
+  set location [list [microns [lindex $location 0]] [microns [lindex $location 1]]]
+  set added 0
+  while {1} {
+    estimate_parasitics -placement
+    set early($target) [lindex [clock_arrival [get_pins $target.u_mux.u_cell/A1] scan_probe $corner] 1]
+    set early($delayed) [lindex [clock_arrival $mux_in scan_probe $corner] 1]
+    set gap [expr {$early($target) + $below($target) - $early($delayed) - $below($delayed)}]
+    puts [format "scan_clk: %s %.3f ns behind %s at %s after %d delay cells" \
+            $delayed $gap $target $corner $added]
+    if {$added > 0 && $gap < $last_step / 2.0} {
+      break
+    }
+    if {$added >= $::scan_clock_max_delay_cells} {
+      error "scan_clk: $gap ns left after $added delay cells"
+    }
+    set before $early($delayed)
+    set cell [insert_buffer -buffer_cell $::scan_clock_delay_cell -load_pins $mux_in \
+                -location $location -buffer_name scan_clk_delay -net_name scan_clk_delay]
+    set_dont_touch $cell
+    incr added
+    estimate_parasitics -placement
+    set last_step [expr {[lindex [clock_arrival $mux_in scan_probe $corner] 1] - $before}]
+  }
+  delete_clock [get_clocks scan_probe]
+}
+
+# lockup latches on the root of the hit tree
+# A lockup latch that is clocked at a leaf opens up to a tree's depth after
+# the link registers that follow it, which in func mode leaves the unused
+# scan path into the link domain short of its bound. Clocked from the
+# controller's output, the latch still holds for half a scan_clk period.
+proc move_lockup_latches {} {
+  set controller [lindex $::clock_controllers 0]
+  set mux [[ord::get_db_block] findInst $controller.u_mux.u_cell]
+  set root [[$mux findITerm X] getNet]
+  lassign [inst_center $mux] x y
   set moved 0
-  foreach inst [$block getInsts] {
-    if {[string match "$controller.*" [$inst getName]]} {
+  set family [regsub {_[0-9]+$} $::lockup_cell {}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ${family}_* [[$inst getMaster] getName]]} {
+      set gate [$inst findITerm GATE_N]
+      $gate disconnect
+      $gate connect $root
+      # The latch moves beside the mux, and a buffer there keeps its clock
+      # wire off the root net and its clock edge sharp.
       $inst setLocation $x $y
+      insert_buffer -buffer_cell $::lockup_clock_buffer \
+        -load_pins [get_pins [$inst getName]/GATE_N] -location [list [microns $x] [microns $y]] \
+        -buffer_name lockup_clock -net_name lockup_clock
       incr moved
     }
   }
-  puts [format "%s: %d cells at %.1f %.1f um, the centroid of %d clock pins of %s" \
-          $controller $moved [microns $x] [microns $y] $count $clock]
+  puts "scan: $moved lockup latches on [$root getName]"
+}
+
+# insertion and skew of each domain at each corner
+proc report_clock_trees {out clocks} {
+  puts $out [format "%-8s %-13s %6s %7s %7s %7s %7s  %s" \
+               clock corner sinks min max mean skew "earliest / latest"]
+  foreach clock $clocks {
+    foreach corner $::hold_corners {
+      set latencies [lsort -real -index 1 [sink_latencies $clock $corner]]
+      if {[llength $latencies] == 0} {
+        continue
+      }
+      set first [lindex $latencies 0]
+      set last [lindex $latencies end]
+      puts $out [format "%-8s %-13s %6d %7.3f %7.3f %7.3f %7.3f  %s / %s" \
+                   $clock $corner [llength $latencies] [lindex $first 1] [lindex $last 1] \
+                   [mean_latency $latencies] [expr {[lindex $last 1] - [lindex $first 1]}] \
+                   [lindex $first 0] [lindex $last 0]]
+    }
+  }
 }

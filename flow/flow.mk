@@ -32,7 +32,7 @@ define run_stage
 	@mkdir -p $(FLOW_REPORTS)
 	@echo "$(1): $(FLOW_BUILD)/$(1).log"
 	@start=$$(date +%s); \
-	$(FLOW_ENV) $(LAYOUT_RUN) flow/stages/$(2) > $(FLOW_BUILD)/$(1).log 2>&1 \
+	$(FLOW_ENV) $(3) $(LAYOUT_RUN) flow/stages/$(2) > $(FLOW_BUILD)/$(1).log 2>&1 \
 	  || { rm -f $(FLOW_BUILD)/$(1).odb; tail -20 $(FLOW_BUILD)/$(1).log; exit 1; }; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" > $(FLOW_REPORTS)/$(1)_runtime.txt
 	$(call sdc_misses,$(FLOW_BUILD)/$(1).log,$(FLOW_BUILD)/$(1).odb)
@@ -142,3 +142,81 @@ check-floorplan-bad: $(FLOW_BUILD)/place.odb
 	done
 	@grep FAIL $(BAD_DIR)/check.log
 	@echo "check_floorplan failed the bad layout as expected"
+
+# clock trees, scan clock balance and repair behind the tree
+CTS_ENV = FLOW_CTS_OPTIONS="$(LAYOUT_CTS_OPTIONS)"
+
+$(FLOW_BUILD)/cts.sum: FLOW_ENV += $(CTS_ENV)
+$(FLOW_BUILD)/cts.sum: $(FLOW_COMMON) flow/clock.tcl flow/stages/4_cts.tcl flow/stages/4_modes.tcl $(FLOW_SDC) \
+  $(FLOW_BUILD)/place.odb FORCE
+	$(input_sum)
+
+$(FLOW_BUILD)/cts.odb: FLOW_ENV += $(CTS_ENV)
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.sum
+	$(call run_stage,cts_tree,4_cts.tcl)
+	$(call run_stage,cts_capture,4_modes.tcl,REPAIR_MODE=capture REPAIR_FROM=cts_tree REPAIR_TO=cts_capture)
+	$(call run_stage,cts,4_modes.tcl,REPAIR_MODE=shift REPAIR_FROM=cts_capture REPAIR_TO=cts)
+
+# global routing, repair, antennas, decap and detailed routing
+$(FLOW_BUILD)/route.sum: $(FLOW_COMMON) flow/stages/5_route.tcl $(FLOW_SDC) $(FLOW_BUILD)/cts.odb FORCE
+	$(input_sum)
+
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.sum
+	$(call run_stage,route,5_route.tcl)
+
+# last repairs on the routed database
+$(FLOW_BUILD)/eco.sum: $(FLOW_COMMON) flow/eco.tcl flow/stages/7_eco.tcl $(FLOW_SDC) $(FLOW_BUILD)/route.odb FORCE
+	$(input_sum)
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.sum
+	$(call run_stage,eco,7_eco.tcl)
+
+# final views, rule check of the routed database
+$(FLOW_BUILD)/final.sum: $(FLOW_COMMON) flow/stages/6_finish.tcl $(FLOW_BUILD)/eco.odb FORCE
+	$(input_sum)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.sum
+	$(call run_stage,final,6_finish.tcl)
+
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
+
+# GDS from the final DEF, with the kit's cell and SRAM layouts
+KIT_LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+  $(SRAM_VIEWS)/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+# KLayout takes relative LEF paths from the DEF's folder, so every path is absolute.
+GDS_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+  $(abspath $(FLOW_BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/lib/stream_gds.py
+	@start=$$(date +%s); \
+	taskset -c $(LAYOUT_CPUS) klayout -zz -r flow/lib/stream_gds.py \
+	  -rd def_file=$(FLOW_BUILD)/final.def -rd gds_out=$(@:.gds=.tmp.gds) -rd map_file=$(KIT_LAYER_MAP) \
+	  -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(CELL_GDS)" > $(FLOW_BUILD)/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/gds.log; rm -f $(@:.gds=.tmp.gds); exit 1; }; \
+	mv $(@:.gds=.tmp.gds) $@; tail -1 $(FLOW_BUILD)/gds.log; \
+	echo "gds $$(( $$(date +%s) - start )) s" > $(FLOW_REPORTS)/gds_runtime.txt
+
+$(FLOW_REPORTS)/final.png: $(FLOW_BUILD)/final.odb flow/lib/layout_image.tcl
+	IMAGE_DEF=$(FLOW_BUILD)/final.def IMAGE_PNG=$@ FLOW_BUILD=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen \
+	  taskset -c $(LAYOUT_CPUS) openroad -no_init -no_splash -exit flow/lib/layout_image.tcl \
+	  > $(FLOW_BUILD)/final_image.log 2>&1 || { tail -20 $(FLOW_BUILD)/final_image.log; exit 1; }
+
+# timing of the tree and the routed block in every mode, with the hit input windows
+$(FLOW_REPORTS)/%_timing.rpt: $(FLOW_BUILD)/%.odb flow/lib/report_timing.tcl flow/clock.tcl
+	@rm -f $@ $(FLOW_REPORTS)/$*_windows.rpt
+	@for mode in $(FLOW_MODES); do \
+	  REPORT_STAGE=$* REPORT_MODE=$$mode $(FLOW_ENV) $(LAYOUT_RUN) flow/lib/report_timing.tcl \
+	    > $(FLOW_BUILD)/$*_$$mode.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/$*_$$mode.log; rm -f $@; exit 1; }; \
+	done
+	@cat $@
+
+.PHONY: cts route eco finish final final-reports
+cts: $(FLOW_BUILD)/cts.odb
+route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/eco.odb
+finish: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(FLOW_REPORTS)/final.png
+final: finish
+final-reports: $(FLOW_REPORTS)/cts_timing.rpt $(FLOW_REPORTS)/final_timing.rpt

@@ -6,15 +6,29 @@ set_threads
 set stage $env(REPORT_STAGE)
 set mode $env(REPORT_MODE)
 open_stage $stage
+
+# Behind the tree the port budgets follow the propagated clocks, and routed
+# stages are timed on extracted wires.
+set clocks "ideal clocks"
+if {$stage ni {place}} {
+  set ::clock_tree_built 1
+  set clocks "propagated clocks"
+}
 read_constraints $mode
-estimate_parasitics -placement
+if {$stage in {place cts}} {
+  set parasitics "placement parasitics"
+  estimate_parasitics -placement
+} else {
+  set parasitics "extracted parasitics"
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+}
 
 # slack by clock, corner and check
 set file [report_file ${stage}_timing.rpt]
 set new [expr {![file exists $file]}]
 set out [open $file a]
 if {$new} {
-  puts $out "# $stage, placement parasitics, ideal clocks; slack and tns in ns"
+  puts $out "# $stage, $parasitics, $clocks; slack and tns in ns"
   puts $out [format "%-8s %-15s %-5s %-13s %9s %10s %7s" mode clock check corner wns tns failing]
 }
 clock_slack_summary $mode $out
@@ -43,7 +57,7 @@ proc port_path {port delay corner} {
 
 if {$mode eq $main_mode} {
   set out [open [report_file ${stage}_windows.rpt] w]
-  puts $out "# hit inputs, delay from the port to the first register in ns, ideal clocks"
+  puts $out "# hit inputs, delay from the port to the first register in ns, $clocks"
   puts $out [format "%-15s %7s %7s %7s %7s %7s %7s %7s %7s" port \
                max_ss allow_ss min_ss need_ss hold_ss min_ff need_ff hold_ff]
   set ports {}
@@ -63,5 +77,20 @@ if {$mode eq $main_mode} {
     }
     puts $out [format "%-15s %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f" {*}$row]
   }
+  close $out
+}
+
+# insertion and skew of the built trees
+if {$stage ni {place}} {
+  source $flow_dir/clock.tcl
+  set clocks {}
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+      lappend clocks [get_name $clock]
+    }
+  }
+  set out [open [report_file ${stage}_clock_tree_${mode}.rpt] w]
+  puts $out "# $stage, $mode, $parasitics; latency from the clock pin in ns, midway between early and late"
+  report_clock_trees $out $clocks
   close $out
 }

@@ -7,6 +7,7 @@ open_stage scan
 read_constraints $main_mode
 
 source $flow_dir/clock.tcl
+place_clock_controllers
 
 set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
 estimate_parasitics -placement

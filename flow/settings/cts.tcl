@@ -1,0 +1,21 @@
+# clock tree
+# Inverters alone gave the shortest tree at ss: buffers are two stages each,
+# and the small sizes only served as delay between levels.
+set cts_max_skew 0.3
+set cts_cells {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__inv_16}
+
+# scan clock and lockup latches
+set lockup_clock_buffer sky130_fd_sc_hd__clkbuf_2
+set scan_clock_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_2
+set scan_clock_max_delay_cells 8
+
+# input ports
+set test_ports {scan_en test_mode}
+set clock_ports {clk_hit clk_lnk scan_clk}
+set port_buffer_cell sky130_fd_sc_hd__buf_2
+set port_buffer_pattern {__(buf|clkbuf|dlygate|dlymetal)}
+
+# repair after the tree
+set hold_margin 0.05
+set setup_margin 0.0
+

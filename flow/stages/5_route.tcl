@@ -1,0 +1,73 @@
+source [file join [file dirname [file normalize [info script]]] .. setup.tcl]
+source $flow_dir/lib/common.tcl
+load_settings
+source $flow_dir/settings/cts.tcl
+source $flow_dir/settings/route.tcl
+set_threads
+
+open_stage cts
+set ::clock_tree_built 1
+read_constraints $main_mode
+set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
+
+# global routing
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file [report_file route_congestion.rpt] -verbose
+
+# repair on global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_remap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# antennas
+repair_antennas $diode_cell -ratio_margin $antenna_margin
+check_antennas -report_file [report_file route_antenna_global.rpt]
+
+# Decap and fill go in before detailed routing, since decap cells placed
+# next to finished wires can break spacing rules.
+# Decap cells carry npc, so the tie cells' padding is given to fill cells alone.
+filler_placement [concat $decap_cells $fill_cells]
+set block [ord::get_db_block]
+set pad [expr {$tie_padding * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+set ties {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tie_cell} {
+    set box [$inst getBBox]
+    dict lappend ties [$box yMin] [list [expr {[$box xMin] - $pad}] [expr {[$box xMax] + $pad}]]
+  }
+}
+set removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $decap_cells} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {![dict exists $ties [$box yMin]]} {
+    continue
+  }
+  foreach span [dict get $ties [$box yMin]] {
+    if {[$box xMax] > [lindex $span 0] && [$box xMin] < [lindex $span 1]} {
+      odb::dbInst_destroy $inst
+      incr removed
+      break
+    }
+  }
+}
+puts "decap: $removed cells beside tie cells replaced by fill"
+filler_placement $fill_cells
+set_placement_padding -masters $tie_cell -left 0 -right 0
+global_connect
+check_placement
+
+# detailed routing
+detailed_route -output_drc [report_file route_drc.rpt] -droute_end_iter $route_iterations \
+  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end]
+check_antennas -report_file [report_file route_antenna.rpt]
+
+save_stage route

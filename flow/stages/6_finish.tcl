@@ -1,0 +1,17 @@
+source [file join [file dirname [file normalize [info script]]] .. setup.tcl]
+source $flow_dir/lib/common.tcl
+load_settings
+source $flow_dir/settings/route.tcl
+set_threads
+
+open_stage eco
+global_connect
+check_placement
+check_supplies
+
+# The views are written ahead of any extraction, which drops the router's
+# patches from the database.
+save_stage final
+
+drt::check_drc -output_file [report_file final_drc.rpt]
+check_antennas -report_file [report_file final_antenna.rpt]
