@@ -194,9 +194,11 @@ every first hit goes to bank 0, and 32 interleaved tracks lose at least 8 hits w
 banks are idle.
 
 The write crossbar has a two-entry queue for each stream and bank, and each bank takes one
-write a cycle, served round robin from the stream after the one served last. Before it uses
-an index the allocator takes a credit of the selected queue. A queue's two credits return as
-its entries are written. A hit that finds no credit is dropped before its index is used,
+write a cycle, served round robin from the stream after the one served last (after reset
+stream 0 counts as served last, so stream 1 is served first). Before it uses an index the
+allocator takes a credit of the selected queue. A queue's two credits return as its entries
+are written, and a credit returned at an edge can be taken by an allocation registered at
+the same edge, so a queue takes one hit a cycle while its bank serves it. A hit that finds no credit is dropped before its index is used,
 counted as lost, and sets the slot's lost flag, so the hit count never covers a position that
 was not written.
 
