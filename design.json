@@ -60,9 +60,20 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=engine_rate",
+      "+test=latency",
+      "+test=latency_hit",
+      "+test=config",
+      "+test=contention",
+      "+test=slots",
+      "+test=edges",
+      "+test=queue",
+      "+test=fifo_full",
+      "+test=resets",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,1359 @@
+class stimulus_plan;
+
+  localparam int TAG_REUSE = 384;
+  localparam int AUTO_WIRES = 200;
+
+  int cycle;
+  bit [31:0] hit_plan [dedx_model::STREAMS][int];
+  bit [38:0] record_plan [int];
+  int next_wire [dedx_model::STREAMS];
+  int tag_last_record [dedx_model::TAGS];
+  int tag_order [$];
+  int last_config_read;
+
+  function new();
+    cycle = 0;
+    last_config_read = -1000;
+    for (int s = 0; s < dedx_model::STREAMS; s++)
+      next_wire[s] = 0;
+    for (int t = 0; t < dedx_model::TAGS; t++) begin
+      tag_last_record[t] = -100000;
+      tag_order.push_back(t);
+    end
+  endfunction
+
+  function void fail(string reason);
+    $display("BENCH FAIL %s (cycle %0d, %0.3f ns)", reason, cycle, $realtime / 1.0ns);
+    $finish;
+  endfunction
+
+  function bit [31:0] edge_word(int wire_number, bit leading, bit [15:0] stamp, bit [6:0] tag);
+    return {8'(wire_number), leading, stamp, tag};
+  endfunction
+
+  function bit [31:0] config_word(bit read, bit [6:0] addr, bit [15:0] data);
+    return {8'd255, read, addr, data};
+  endfunction
+
+  function bit [38:0] record_word(bit [6:0] tag, bit [15:0] path, bit [15:0] station_time);
+    return {tag, path, station_time};
+  endfunction
+
+  function void put_edge(int stream, int at, bit [31:0] word);
+    if (at <= cycle + 1)
+      fail($sformatf("planned edge for cycle %0d is too late", at));
+    if (hit_plan[stream].exists(at))
+      fail($sformatf("stream %0d planned twice in cycle %0d", stream, at));
+    hit_plan[stream][at] = word;
+  endfunction
+
+  function int free_slot(int stream, int from);
+    int at;
+    at = from;
+    while (hit_plan[stream].exists(at))
+      at++;
+    return at;
+  endfunction
+
+  function void put_record(int at, bit [6:0] tag, bit [15:0] path, bit [15:0] station_time);
+    if (at <= cycle + 1 || record_plan.exists(at))
+      fail($sformatf("record for cycle %0d cannot be planned", at));
+    record_plan[at] = record_word(tag, path, station_time);
+    tag_last_record[tag] = at;
+  endfunction
+
+  function int free_record_slot(int from);
+    int at;
+    at = from;
+    while (record_plan.exists(at))
+      at++;
+    return at;
+  endfunction
+
+  // least recently used tag whose last record is at least gap cycles before the first edge
+  function bit [6:0] take_tag(int first_edge, int gap = TAG_REUSE);
+    bit [6:0] tag;
+    tag = 7'(tag_order.pop_front());
+    tag_order.push_back(int'(tag));
+    if (first_edge - tag_last_record[tag] < gap)
+      fail($sformatf("no tag free for a track starting in cycle %0d", first_edge));
+    return tag;
+  endfunction
+
+  function int auto_wire(int stream);
+    int wire_number;
+    wire_number = next_wire[stream];
+    next_wire[stream] = (wire_number + 1) % AUTO_WIRES;
+    return wire_number;
+  endfunction
+
+  function void plan_hit(int stream, int wire_number, int lead_at, int trail_at, bit [6:0] tag,
+                         bit [15:0] lead_stamp, bit [15:0] tot);
+    put_edge(stream, lead_at, edge_word(wire_number, 1'b1, lead_stamp, tag));
+    put_edge(stream, trail_at, edge_word(wire_number, 1'b0, lead_stamp + tot, tag));
+  endfunction
+
+  function bit [15:0] realistic_tot();
+    int tot;
+    tot = 160 + int'($urandom % 420);
+    if ($urandom % 10 == 0)
+      tot += int'($urandom % 2800);
+    return 16'(tot > 3900 ? 3900 : tot);
+  endfunction
+
+  function void realistic_record(output bit [15:0] path, output bit [15:0] station_time);
+    int length;
+    length = 300 + int'($urandom % 2700);
+    path = 16'(length);
+    station_time = 16'((length * (8 + int'($urandom % 24))) / 256);
+  endfunction
+
+  // A track of hits on every stream in cycles [start, start + span), each stream carrying
+  // hits / 4 hits in random order, with the record in the last cycle.
+  function int plan_block_track(bit [6:0] tag, int start, int span, int hits,
+                                bit [15:0] path, bit [15:0] station_time, int streams = 4);
+    for (int s = dedx_model::STREAMS - streams; s < dedx_model::STREAMS; s++) begin
+      int slots [$];
+      for (int c = 0; c < span; c++)
+        slots.push_back(start + c);
+      slots.shuffle();
+      for (int h = 0; h < hits / streams; h++) begin
+        int first;
+        int second;
+        bit leading_first;
+        first = slots[2 * h] < slots[2 * h + 1] ? slots[2 * h] : slots[2 * h + 1];
+        second = slots[2 * h] < slots[2 * h + 1] ? slots[2 * h + 1] : slots[2 * h];
+        leading_first = ($urandom % 4) != 0;
+        if (leading_first)
+          plan_hit(s, auto_wire(s), first, second, tag, 16'(16 * first + int'($urandom % 32)), realistic_tot());
+        else
+          plan_hit(s, auto_wire(s), second, first, tag, 16'(16 * first + int'($urandom % 32)), realistic_tot());
+      end
+    end
+    put_record(start + span - 1, tag, path, station_time);
+    return start + span - 1;
+  endfunction
+
+  function int plan_write(bit [6:0] addr, bit [15:0] data, int from);
+    int at;
+    at = free_slot(0, from);
+    put_edge(0, at, config_word(1'b0, addr, data));
+    return at;
+  endfunction
+
+  function int plan_read(bit [6:0] addr, int from, int spacing = 2);
+    int at;
+    at = free_slot(0, from > last_config_read + spacing ? from : last_config_read + spacing);
+    put_edge(0, at, config_word(1'b1, addr, 16'($urandom)));
+    last_config_read = at;
+    return at;
+  endfunction
+
+  function bit plans_left();
+    for (int s = 0; s < dedx_model::STREAMS; s++)
+      if (hit_plan[s].size() > 0)
+        return 1;
+    return record_plan.size() > 0;
+  endfunction
+
+  function bit [15:0] random_curve_value(int addr);
+    if (addr >= 8'h60)
+      return 16'($urandom % 16384);
+    if (addr >= 8'h40)
+      return 16'($urandom % 1024);
+    return 16'($urandom % 4096);
+  endfunction
+
+  // single-hit tracks give the hit's charge as their mean
+  function int plan_single(int stream, int wire_number, int lead_at, int trail_at,
+                           bit [15:0] lead_stamp, bit [15:0] tot, int record_at = -1);
+    bit [6:0] tag;
+    int first;
+    first = lead_at < trail_at ? lead_at : trail_at;
+    tag = take_tag(first);
+    plan_hit(stream, wire_number, lead_at, trail_at, tag, lead_stamp, tot);
+    if (record_at < 0)
+      record_at = free_record_slot((lead_at > trail_at ? lead_at : trail_at) + 1);
+    put_record(record_at, tag, 16'd100, 16'd100);
+    return record_at;
+  endfunction
+
+  // 32 tracks whose hits come four at a time: leading edges in even, trailing in odd cycles
+  function void interleaved_round(bit [6:0] tags [32], int start, int rounds, bit [15:0] tot_base);
+    for (int r = 0; r < rounds; r++)
+      for (int j = 0; j < 8; j++)
+        for (int s = 0; s < dedx_model::STREAMS; s++)
+          plan_hit(s, auto_wire(s), start + 16 * r + 2 * j, start + 16 * r + 2 * j + 1, tags[4 * j + s],
+                   16'($urandom), 16'(tot_base + 16 * r + 4 * j + s));
+  endfunction
+
+endclass
+
+module dedx_trigger_tb;
+
+  import dedx_model::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int TAG_REUSE = stimulus_plan::TAG_REUSE;
+
+  localparam int ENGINES = 2;
+  localparam real LINK_RATIO = 15.593 / 12.475;
+  localparam real RESET_NS = 78.0;
+  localparam int ACCEPT_EDGE = 258;
+  localparam int LATENCY_LIMIT = 48;
+
+  // clocks, resets and test pins
+  logic clk_hit = 1'b0;
+  logic clk_lnk = 1'b0;
+  logic rst_hit_n = 1'b1;
+  logic rst_lnk_n = 1'b1;
+  logic scan_clk = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  logic [STREAMS-1:0] hit_valid = '0;
+  logic [31:0] hit_data [STREAMS] = '{default: '0};
+  logic trk_valid = 1'b0;
+  logic [38:0] trk_data = '0;
+  logic trg_valid;
+  logic [39:0] trg_data;
+
+  dedx_trigger dut (
+    .clk_hit    (clk_hit),
+    .rst_hit_n  (rst_hit_n),
+    .clk_lnk    (clk_lnk),
+    .rst_lnk_n  (rst_lnk_n),
+    .scan_clk   (scan_clk),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .hit0_valid (hit_valid[0]),
+    .hit0_data  (hit_data[0]),
+    .hit1_valid (hit_valid[1]),
+    .hit1_data  (hit_data[1]),
+    .hit2_valid (hit_valid[2]),
+    .hit2_data  (hit_data[2]),
+    .hit3_valid (hit_valid[3]),
+    .hit3_data  (hit_data[3]),
+    .trk_valid  (trk_valid),
+    .trk_data   (trk_data),
+    .trg_valid  (trg_valid),
+    .trg_data   (trg_data)
+  );
+
+  string test_name;
+  bit trace;
+  real hit_period;
+  real link_period;
+  real link_offset;
+  bit link_running = 1'b1;
+  trigger_model model;
+  stimulus_plan plan;
+
+  // clocks
+  initial begin
+    hit_period = 12.475;
+    void'($value$plusargs("period_ns=%f", hit_period));
+    link_period = hit_period * LINK_RATIO;
+    forever begin
+      #(hit_period / 2.0 * 1ns);
+      clk_hit = ~clk_hit;
+    end
+  end
+
+  function automatic int run_seed();
+    int seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    return seed;
+  endfunction
+
+  // the link clock stops only in its low phase
+  initial begin
+    link_offset = real'(($urandom(run_seed()) % 1000)) / 1000.0;
+    #(link_offset * 15.593 * 1ns);
+    forever begin
+      #(link_period / 2.0 * 1ns);
+      if (link_running || clk_lnk)
+        clk_lnk = ~clk_lnk;
+    end
+  end
+
+  // stimulus plan, by the clk_hit edge that takes each word
+  int cycle = 0;
+  int accept_from = 1 << 30;
+  bit idle_junk = 1'b1;
+  realtime record_time [int];
+
+  always @(posedge clk_hit) begin
+    cycle = cycle + 1;
+    plan.cycle = cycle;
+    if (trk_valid)
+      record_time[cycle] = $realtime;
+    #1ns;
+    drive(cycle + 1);
+  end
+
+  task automatic drive(int next);
+    bit [STREAMS-1:0] valid;
+    bit [31:0] words [STREAMS];
+    bit record_valid;
+    bit [38:0] record;
+    for (int s = 0; s < STREAMS; s++) begin
+      valid[s] = plan.hit_plan[s].exists(next);
+      if (valid[s]) begin
+        words[s] = plan.hit_plan[s][next];
+        plan.hit_plan[s].delete(next);
+      end else begin
+        words[s] = idle_junk ? $urandom : hit_data[s];
+      end
+      hit_valid[s] = valid[s];
+      hit_data[s] = words[s];
+    end
+    record_valid = plan.record_plan.exists(next);
+    if (record_valid) begin
+      record = plan.record_plan[next];
+      plan.record_plan.delete(next);
+    end else begin
+      record = idle_junk ? {$urandom, $urandom} : trk_data;
+    end
+    trk_valid = record_valid;
+    trk_data = record;
+    if (next >= accept_from)
+      model.step(next, valid, words, record_valid, record);
+  endtask
+
+  task automatic advance(int cycles);
+    repeat (cycles) @(posedge clk_hit);
+    #2ns;
+  endtask
+
+  task automatic advance_to(int target);
+    while (cycle < target)
+      advance(1);
+  endtask
+
+  // configuration access
+
+  task automatic write_register(bit [6:0] addr, bit [15:0] data);
+    advance_to(plan.plan_write(addr, data, cycle + 2));
+  endtask
+
+  task automatic read_register(bit [6:0] addr);
+    advance_to(plan.plan_read(addr, cycle + 2));
+  endtask
+
+  task automatic read_counters();
+    for (int addr = 8'h08; addr <= 8'h11; addr++)
+      read_register(7'(addr));
+    read_register(7'h00);
+  endtask
+
+  // checking of trigger words
+
+  bit checking = 1'b0;
+  realtime previous_link_edge = 0;
+  int link_edges = 0;
+  int quiet_from_edge = 1 << 30;
+  int quiet_until_cycle = 0;
+  int tracks_seen = 0;
+  int tracks_lost = 0;
+  real latency_max_ns = 0.0;
+  realtime track_launch [$];
+  int discard_low = -1;
+  int discard_high = -1;
+
+  always @(posedge clk_lnk) begin
+    if (checking)
+      sample();
+    link_edges++;
+    previous_link_edge = $realtime;
+  end
+
+  function automatic void sample();
+    if ($isunknown(trg_valid))
+      plan.fail("trg_valid unknown");
+    if (!trg_valid) begin
+      if (trg_data !== '0)
+        plan.fail($sformatf("trg_data %h while trg_valid is low", trg_data));
+      return;
+    end
+    if ($isunknown(trg_data))
+      plan.fail($sformatf("trg_data unknown: %h", trg_data));
+    if (!rst_lnk_n)
+      plan.fail("trg_valid high during the link reset");
+    if (link_edges >= quiet_from_edge && cycle < quiet_until_cycle)
+      plan.fail($sformatf("word %h launched after the hit reset had to stop the link side", trg_data));
+    if (trace)
+      $display("word %h at %0.3f ns, cycle %0d", trg_data, previous_link_edge / 1.0ns, cycle);
+    case (trg_data[39:38])
+      2'b01: check_track(trg_data);
+      2'b10: check_side(1, trg_data);
+      2'b11: check_side(2, trg_data);
+      default: plan.fail($sformatf("word of type 00: %h", trg_data));
+    endcase
+  endfunction
+
+  function automatic string expected_text(int list);
+    word_t next;
+    next = model.next_expected(list);
+    if (next.origin < 0)
+      return "nothing";
+    return $sformatf("%h (request in cycle %0d)", next.word, next.origin);
+  endfunction
+
+  function automatic void check_track(bit [39:0] word);
+    word_t found;
+    int skipped;
+    string expected;
+    real latency;
+    expected = expected_text(0);
+    if (!model.take_expected(0, word, found, skipped))
+      plan.fail($sformatf("track word %h, expected %s", word, expected));
+    if (found.forbidden)
+      plan.fail($sformatf("track word %h of record cycle %0d was in the FIFO at the link reset", word, found.origin));
+    tracks_lost += skipped;
+    tracks_seen++;
+    track_launch.push_back(previous_link_edge);
+    if (record_time.exists(found.origin)) begin
+      latency = (previous_link_edge - record_time[found.origin]) / 1.0ns;
+      if (latency > latency_max_ns)
+        latency_max_ns = latency;
+      record_time.delete(found.origin);
+    end
+  endfunction
+
+  // a word that was surely in the FIFO when the link reset came must never appear
+  function automatic void check_side(int list, bit [39:0] word);
+    word_t found;
+    word_t next;
+    int skipped;
+    string expected;
+    string kind;
+    kind = list == 1 ? "readback" : "error";
+    expected = expected_text(list);
+    next = model.next_expected(list);
+    if (list == 1 && word[37:31] == 7'h10 && discard_low >= 0 && next.origin >= 0 && next.word[37:16] == word[37:16]) begin
+      if (int'(word[15:0]) < discard_low || int'(word[15:0]) > discard_high)
+        plan.fail($sformatf("discard_count %0d, expected %0d to %0d", word[15:0], discard_low, discard_high));
+      void'(model.take_expected(list, next.word, found, skipped));
+      model.discard_count = word[15:0];
+      discard_low = -1;
+      return;
+    end
+    if (!model.take_expected(list, word, found, skipped))
+      plan.fail($sformatf("%s word %h, expected %s", kind, word, expected));
+    if (found.forbidden)
+      plan.fail($sformatf("%s word %h of cycle %0d was in the FIFO at the link reset", kind, word, found.origin));
+  endfunction
+
+  // wait for every expected word, then for stray ones
+  task automatic drain(int limit = 3000);
+    int start;
+    start = cycle;
+    while (plan.plans_left() || !model.idle() || model.outstanding() > 0) begin
+      if (cycle - start > limit)
+        plan.fail($sformatf("%0d words missing, next track %s, next readback %s, next error %s", model.outstanding(),
+                       expected_text(0), expected_text(1), expected_text(2)));
+      advance(1);
+    end
+    advance(40);
+    tracks_lost += model.track_words.size();
+    model.track_words.delete();
+    model.readback_words.delete();
+    model.error_words.delete();
+  endtask
+
+  // resets
+
+  // assert one or both resets now for length_ns; the words of the first cycles after the
+  // hit reset are ignored by the block and not given to the model
+  task automatic pulse_reset(bit hit_side, bit link_side, real length_ns = RESET_NS);
+    if (hit_side)
+      rst_hit_n = 1'b0;
+    if (link_side)
+      rst_lnk_n = 1'b0;
+    if (hit_side) begin
+      model.mark_reset_losses(cycle, 1'b0, 0, 0);
+      model.reset_hit();
+      accept_from = 1 << 30;
+      quiet_from_edge = link_edges + 3;
+      quiet_until_cycle = 1 << 30;
+      plan.last_config_read = -1000;
+    end
+    if (link_side && !hit_side) begin
+      model.mark_reset_losses(cycle, 1'b1, LATENCY_LIMIT + 2, 4);
+      model.new_droppable = 1;
+    end
+    #0.1ns;
+    if (link_side && trg_valid !== 1'b0)
+      plan.fail("trg_valid did not fall at once with the link reset");
+    #((length_ns - 0.1) * 1ns);
+    if (hit_side)
+      rst_hit_n = 1'b1;
+    if (link_side)
+      rst_lnk_n = 1'b1;
+    if (hit_side) begin
+      accept_from = cycle + ACCEPT_EDGE;
+      quiet_until_cycle = accept_from;
+    end
+    if (link_side && !hit_side)
+      fork
+        begin
+          advance(10);
+          model.new_droppable = 0;
+        end
+      join_none
+  endtask
+
+  // start a reset at a random point of the current clk_hit cycle, away from its edges
+  task automatic reset_at_random_phase(bit hit_side, bit link_side);
+    @(posedge clk_hit);
+    #((0.1 + 0.8 * real'($urandom % 1000) / 1000.0) * hit_period * 1ns);
+    pulse_reset(hit_side, link_side);
+  endtask
+
+  task automatic wait_ready();
+    advance_to(accept_from);
+  endtask
+
+  // link clock control
+
+  task automatic stop_link();
+    drain();
+    @(negedge clk_lnk);
+    link_running = 1'b0;
+    model.stop_link();
+  endtask
+
+  task automatic start_link();
+    model.start_link();
+    link_running = 1'b1;
+  endtask
+
+  // a smooth calibration curve per stream, falling slope with rising ToT
+  task automatic program_curve();
+    for (int s = 0; s < STREAMS; s++) begin
+      int bp [8];
+      int slope_value [8];
+      int offset_value [8];
+      bp[0] = 0;
+      slope_value[0] = 112 + 4 * s;
+      offset_value[0] = 0;
+      for (int j = 1; j < 8; j++) begin
+        bp[j] = 64 * j * j + 96 * j + 8 * s;
+        slope_value[j] = slope_value[j - 1] - 10;
+        offset_value[j] = offset_value[j - 1] + ((bp[j] - bp[j - 1]) * slope_value[j - 1]) / 64;
+      end
+      for (int j = 0; j < 8; j++) begin
+        if (j > 0)
+          write_register(7'(8'h20 + 8 * s + j), 16'(bp[j]));
+        write_register(7'(8'h40 + 8 * s + j), 16'(slope_value[j]));
+        write_register(7'(8'h60 + 8 * s + j), 16'(offset_value[j]));
+      end
+    end
+  endtask
+
+  // runs
+
+  real figure_value;
+
+  function automatic real slope_cycles(int first, int last);
+    real sum_x;
+    real sum_y;
+    real sum_xx;
+    real sum_xy;
+    real count;
+    sum_x = 0.0;
+    sum_y = 0.0;
+    sum_xx = 0.0;
+    sum_xy = 0.0;
+    count = real'(last - first + 1);
+    for (int i = first; i <= last; i++) begin
+      real x;
+      real y;
+      x = real'(i);
+      y = (track_launch[i] / 1.0ns) / hit_period;
+      sum_x += x;
+      sum_y += y;
+      sum_xx += x * x;
+      sum_xy += x * y;
+    end
+    return (count * sum_xy - sum_x * sum_y) / (count * sum_xx - sum_x * sum_x);
+  endfunction
+
+  // back-to-back tracks at four words a cycle, measured over the middle of the run
+  task automatic run_track_stream(int tracks, int hits, int span, int gap);
+    int start;
+    start = cycle + 4;
+    idle_junk = 1'b0;
+    for (int k = 0; k < tracks; k++) begin
+      bit [15:0] path;
+      bit [15:0] station_time;
+      plan.realistic_record(path, station_time);
+      void'(plan.plan_block_track(plan.take_tag(start + span * k, gap), start + span * k, span, hits, path, station_time));
+    end
+    track_launch.delete();
+    drain();
+    if (track_launch.size() != tracks)
+      plan.fail($sformatf("%0d of %0d track words", track_launch.size(), tracks));
+    figure_value = slope_cycles(tracks / 8, tracks - tracks / 8);
+  endtask
+
+  task automatic test_workload();
+    program_curve();
+    write_register(7'h03, 16'd8);
+    write_register(7'h04, 16'd900);
+    write_register(7'h02, 16'd300);
+    advance(10);
+    run_track_stream(160, 16, 8, TAG_REUSE);
+    $display("FIGURE cycles_per_track %0.2f", figure_value);
+  endtask
+
+  task automatic test_engine_rate();
+    advance(10);
+    run_track_stream(200, 8, 4, TAG_REUSE);
+    $display("FIGURE engine_cycles_per_track %0.2f", figure_value);
+  endtask
+
+  task automatic run_latency(int tracks);
+    idle_junk = 1'b0;
+    latency_max_ns = 0.0;
+    for (int k = 0; k < tracks; k++) begin
+      int start;
+      bit [15:0] path;
+      bit [15:0] station_time;
+      start = cycle + 4;
+      plan.realistic_record(path, station_time);
+      void'(plan.plan_block_track(plan.take_tag(start), start, 2, 4, path, station_time));
+      advance(24 + int'($urandom % 24));
+    end
+    drain();
+    if (tracks_seen < tracks)
+      plan.fail("latency tracks missing");
+  endtask
+
+  task automatic test_latency();
+    run_latency(60);
+    $display("FIGURE latency_ns %0.1f", latency_max_ns);
+  endtask
+
+  task automatic test_latency_hit();
+    run_latency(60);
+    $display("FIGURE latency_hit_cycles %0.2f", latency_max_ns / hit_period);
+  endtask
+
+  task automatic test_config();
+    int at;
+    idle_junk = 1'b1;
+
+    // defaults and the whole map at the minimum spacing
+    for (int addr = 0; addr < 128; addr++)
+      read_register(7'(addr));
+    drain();
+    for (int addr = 0; addr < 128; addr++)
+      write_register(7'(addr), plan.random_curve_value(addr) | (addr < 8'h20 ? 16'($urandom) : 16'd0));
+    for (int addr = 0; addr < 128; addr++)
+      read_register(7'(addr));
+    drain();
+
+    // reads closer than two cycles, taken while the arbiter is idle
+    at = cycle + 4;
+    for (int k = 0; k < 6; k++)
+      plan.put_edge(0, at + k, plan.config_word(1'b1, 7'(8'h20 + 8 * (k % 4) + 1 + k), 16'd0));
+    plan.last_config_read = at + 5;
+    advance(20);
+    plan.put_edge(0, cycle + 3, plan.config_word(1'b1, 7'h01, 16'd0));
+    plan.put_edge(0, cycle + 4, plan.config_word(1'b1, 7'h02, 16'd0));
+    plan.put_edge(0, cycle + 6, plan.config_word(1'b1, 7'h03, 16'd0));
+    plan.last_config_read = cycle + 6;
+    advance(20);
+    read_register(7'h0F);
+    write_register(7'h0F, 16'd1);
+    read_register(7'h0F);
+    drain();
+
+    // hits converted around a curve write: three cycles before it with the old values
+    for (int s = 0; s < STREAMS; s++)
+      for (int j = 0; j < 8; j++) begin
+        write_register(7'(8'h20 + 8 * s + j), 16'(512 * j));
+        write_register(7'(8'h40 + 8 * s + j), 16'd64);
+        write_register(7'(8'h60 + 8 * s + j), 16'(512 * j));
+      end
+    write_register(7'h01, 16'd4095);
+    write_register(7'h02, 16'd256);
+    advance(10);
+    at = cycle + 30;
+    plan.put_edge(0, at, plan.config_word(1'b0, 7'h48, 16'd200));
+    void'(plan.plan_single(1, 201, at - 10, at - 3, 16'd1000, 16'd300));
+    void'(plan.plan_single(1, 202, at - 9, at - 2, 16'd1000, 16'd301));
+    void'(plan.plan_single(1, 203, at - 8, at, 16'd1000, 16'd302));
+    void'(plan.plan_single(1, 204, at + 1, at + 3, 16'd1000, 16'd303));
+    plan.put_edge(0, at + 10, plan.config_word(1'b0, 7'h50, 16'd17));
+    void'(plan.plan_single(2, 205, at, at + 7, 16'd4000, 16'd500));
+    void'(plan.plan_single(2, 206, at + 1, at + 8, 16'd4000, 16'd501));
+    void'(plan.plan_single(2, 207, at + 2, at + 10, 16'd4000, 16'd502));
+    drain();
+
+    // breakpoints that do not ascend, on stream 3
+    write_register(7'h39, 16'd1000);
+    write_register(7'h3A, 16'd400);
+    write_register(7'h3B, 16'd2500);
+    write_register(7'h3C, 16'd2000);
+    write_register(7'h3D, 16'd4095);
+    write_register(7'h3E, 16'd0);
+    write_register(7'h3F, 16'd3000);
+    for (int g = 0; g < 8; g++) begin
+      write_register(7'(8'h58 + g), 16'(40 + 50 * g));
+      write_register(7'(8'h78 + g), 16'(1000 * g + 7));
+    end
+    advance(10);
+    at = cycle + 10;
+    begin
+      int tots [$];
+      tots = '{0, 1, 399, 400, 999, 1000, 2000, 2499, 2500, 2999, 3000, 4095};
+      repeat (12)
+        tots.push_back(int'($urandom % 4096));
+      foreach (tots[k])
+        void'(plan.plan_single(3, 210 + k, at + 3 * k, at + 3 * k + 1, 16'($urandom), 16'(tots[k])));
+    end
+    drain();
+
+    // readbacks three cycles apart while tracks run on streams 1 to 3, then two apart alone
+    for (int addr = 8'h58; addr < 8'h60; addr++)
+      write_register(7'(addr), 16'd64);
+    advance(10);
+    at = cycle + 4;
+    for (int k = 0; k < 24; k++) begin
+      bit [15:0] path;
+      bit [15:0] station_time;
+      plan.realistic_record(path, station_time);
+      void'(plan.plan_block_track(plan.take_tag(at + 8 * k), at + 8 * k, 8, 12, path, station_time, 3));
+    end
+    for (int k = 0; k < 64; k++)
+      void'(plan.plan_read(7'($urandom % 128), at + 3 * k, 3));
+    drain();
+    for (int k = 0; k < 32; k++)
+      void'(plan.plan_read(7'($urandom % 128), cycle + 3));
+    drain();
+
+    // counter clears
+    write_register(7'h08, 16'd0);
+    read_counters();
+    drain();
+  endtask
+
+  task automatic test_contention();
+    bit [6:0] tags [32];
+    bit [6:0] zero_hash [$];
+    int start;
+    idle_junk = 1'b1;
+
+    // every first hit on bank 0, first after the reset so that the round robin starts there
+    for (int t = 0; t < TAGS; t++)
+      if (bank_hash(7'(t)) == 2'd0)
+        zero_hash.push_back(t);
+    advance(TAG_REUSE);
+    start = cycle + 4;
+    for (int t = 0; t < 32; t++)
+      tags[t] = 7'(zero_hash[t]);
+    plan.interleaved_round(tags, start, 4, 16'd700);
+    for (int t = 0; t < 32; t++)
+      plan.put_record(start + 64 + t, tags[t], 16'd10, 16'(1000 + t));
+    drain();
+
+    // tags spread over the banks by their hash
+    advance(TAG_REUSE);
+    start = cycle + 4;
+    for (int t = 0; t < 32; t++)
+      tags[t] = plan.take_tag(start);
+    plan.interleaved_round(tags, start, 4, 16'd100);
+    for (int t = 0; t < 32; t++)
+      plan.put_record(start + 64 + t, tags[t], 16'(1000 + t), 16'd10);
+    drain();
+
+    // bursts of four hits a cycle: every stream sends four leading edges, then the trailing ones
+    advance(TAG_REUSE);
+    start = cycle + 4;
+    for (int t = 0; t < 32; t++)
+      tags[t] = 7'(zero_hash[(t + 5) % 32]);
+    for (int b = 0; b < 8; b++)
+      for (int s = 0; s < STREAMS; s++)
+        for (int i = 0; i < 4; i++)
+          plan.plan_hit(s, plan.auto_wire(s), start + 8 * b + i, start + 8 * b + 4 + i,
+                        tags[(4 * b + 3 * s + i) % 32], 16'($urandom), 16'(300 + 8 * b + i));
+    for (int t = 0; t < 32; t++)
+      plan.put_record(start + 70 + t, tags[t], 16'd500, 16'd500);
+    drain();
+    // random bursts on every stream for 240 cycles, over 48 tags with random banks
+    advance(TAG_REUSE);
+    start = cycle + 4;
+    begin
+      bit [6:0] pool [48];
+      for (int t = 0; t < 48; t++)
+        pool[t] = plan.take_tag(start);
+      for (int b = 0; b < 30; b++)
+        for (int s = 0; s < STREAMS; s++)
+          for (int i = 0; i < 4; i++)
+            plan.plan_hit(s, plan.auto_wire(s), start + 8 * b + i, start + 8 * b + 4 + ((i + b + s) % 4),
+                          pool[$urandom % 48], 16'($urandom), 16'(50 + $urandom % 4000));
+      for (int t = 0; t < 48; t++)
+        plan.put_record(start + 244 + 2 * t, pool[t], 16'(t), 16'd1);
+    end
+    drain();
+    read_counters();
+    drain();
+  endtask
+
+  task automatic test_slots();
+    int at;
+    bit [6:0] tag;
+    idle_junk = 1'b1;
+
+    // saturate segment 7 of every stream
+    for (int s = 0; s < STREAMS; s++)
+      write_register(7'(8'h67 + 8 * s), 16'd16383);
+    write_register(7'h03, 16'd0);
+    write_register(7'h04, 16'd100);
+    advance(10);
+
+    // every n from 0 to 16: all saturated, one saturated among ordinary ones, and random
+    for (int kind = 0; kind < 3; kind++)
+      for (int n = 0; n <= 16; n++) begin
+        at = cycle + 4;
+        tag = plan.take_tag(at);
+        for (int h = 0; h < n; h++) begin
+          int tot;
+          case (kind)
+            0: tot = 3584 + int'($urandom % 500);
+            1: tot = h == n / 2 ? 4000 : 100 + int'($urandom % 2000);
+            default: tot = int'($urandom % 4096);
+          endcase
+          plan.plan_hit(h % 4, plan.auto_wire(h % 4), at + 2 * (h / 4), at + 2 * (h / 4) + 1, tag, 16'($urandom), 16'(tot));
+        end
+        plan.put_record(at + 9, tag, 16'(100 + n), 16'(10 + kind));
+        advance(12);
+      end
+    drain();
+
+    // 17th and later hits, also several in one cycle across the limit
+    for (int extra = 1; extra <= 6; extra++) begin
+      at = cycle + 4;
+      tag = plan.take_tag(at);
+      for (int h = 0; h < 16 + extra; h++)
+        plan.plan_hit(h % 4, plan.auto_wire(h % 4), at + 2 * (h / 4), at + 2 * (h / 4) + 1, tag, 16'($urandom), 16'(200 + 37 * h));
+      plan.put_record(at + 2 * ((15 + extra) / 4) + 2, tag, 16'd2000, 16'd50);
+      advance(20);
+    end
+    drain();
+
+    // empty slots, fast and slow
+    for (int k = 0; k < 8; k++) begin
+      at = plan.free_record_slot(cycle + 4);
+      plan.put_record(at, plan.take_tag(at), 16'(k * 1000), 16'(k * 40));
+      advance(3);
+    end
+    drain();
+
+    // flag and veto at their limits: n = min_hits, mean at and above the threshold
+    write_register(7'h03, 16'd8);
+    write_register(7'h04, 16'd2000);
+    advance(10);
+    for (int k = 0; k < 6; k++) begin
+      int tots [8];
+      at = cycle + 4;
+      tag = plan.take_tag(at);
+      tots = '{4000, 4000, 4000, 2000, 2000, 2000, 2000, 2000};
+      if (k == 1) tots[7] = 2005;
+      if (k == 2) tots[7] = 2004;
+      for (int h = 0; h < (k == 3 ? 7 : 8); h++)
+        plan.plan_hit(h % 4, plan.auto_wire(h % 4), at + 2 * (h / 4), at + 2 * (h / 4) + 1, tag, 16'($urandom), 16'(k == 3 ? 3900 : tots[h]));
+      case (k)
+        4: plan.put_record(at + 6, tag, 16'd1600, 16'd100);
+        5: plan.put_record(at + 6, tag, 16'd1601, 16'd100);
+        default: plan.put_record(at + 6, tag, 16'd100, 16'd100);
+      endcase
+      advance(10);
+    end
+    drain();
+    read_counters();
+    drain();
+  endtask
+
+  task automatic test_edges();
+    int at;
+    int wire_number;
+    idle_junk = 1'b1;
+    at = cycle + 4;
+    wire_number = 200;
+
+    // pairs at distances 1 to 5 in both orders, on every stream
+    for (int s = 0; s < STREAMS; s++)
+      for (int d = 1; d <= 5; d++) begin
+        void'(plan.plan_single(s, wire_number, at, at + d, 16'(1000 + 100 * d), 16'(100 + 10 * d + s)));
+        void'(plan.plan_single(s, wire_number + 1, at + 7 + d, at + 7, 16'(2000), 16'(300 + d)));
+        at += 14;
+      end
+    drain();
+
+    // one wire, an edge every cycle: three hits back to back, then gaps of one to three
+    at = cycle + 4;
+    for (int s = 0; s < STREAMS; s++) begin
+      void'(plan.plan_single(s, 210, at, at + 1, 16'd100, 16'd200));
+      void'(plan.plan_single(s, 210, at + 2, at + 3, 16'd500, 16'd210));
+      void'(plan.plan_single(s, 210, at + 5, at + 4, 16'd900, 16'd220));
+      void'(plan.plan_single(s, 210, at + 7, at + 10, 16'd1300, 16'd230));
+      void'(plan.plan_single(s, 210, at + 11, at + 13, 16'd1700, 16'd240));
+      at += 16;
+    end
+    drain();
+
+    // an orphan at distance d replaced by the edge that then pairs at distance e
+    at = cycle + 4;
+    for (int d = 1; d <= 5; d++)
+      for (int e = 1; e <= 5; e += 2) begin
+        bit [6:0] tag;
+        int s;
+        s = (d + e) % STREAMS;
+        tag = plan.take_tag(at);
+        plan.put_edge(s, at, plan.edge_word(220, 1'b1, 16'd0, tag));
+        plan.plan_hit(s, 220, at + d, at + d + e, tag, 16'd50, 16'(100 + d * 10 + e));
+        plan.put_record(plan.free_record_slot(at + d + e + 1), tag, 16'd10, 16'd10);
+        at += d + e + 2;
+      end
+    drain();
+
+    // another tag, a ToT beyond tot_max, edges that are never paired
+    write_register(7'h01, 16'd1000);
+    advance(10);
+    at = cycle + 4;
+    for (int s = 0; s < STREAMS; s++) begin
+      bit [6:0] tag;
+      bit [6:0] other;
+      tag = plan.take_tag(at);
+      other = plan.take_tag(at);
+      plan.put_edge(s, at, plan.edge_word(230, 1'b1, 16'd100, tag));
+      plan.put_edge(s, at + 2, plan.edge_word(230, 1'b0, 16'd300, other));
+      plan.put_edge(s, at + 3, plan.edge_word(230, 1'b1, 16'd200, other));
+      plan.put_edge(s, at + 5, plan.edge_word(231, 1'b1, 16'd0, tag));
+      plan.put_edge(s, at + 6, plan.edge_word(231, 1'b0, 16'd1000, tag));
+      plan.put_edge(s, at + 7, plan.edge_word(232, 1'b1, 16'd0, tag));
+      plan.put_edge(s, at + 8, plan.edge_word(232, 1'b0, 16'd1001, tag));
+      plan.put_edge(s, at + 9, plan.edge_word(232, 1'b1, 16'd600, tag));
+      plan.put_edge(s, at + 10, plan.edge_word(233, 1'b0, 16'd5, tag));
+      plan.put_edge(s, at + 12, plan.edge_word(234, 1'b1, 16'd5, tag));
+      plan.put_edge(s, at + 13, plan.edge_word(234, 1'b1, 16'd7, tag));
+      plan.put_edge(s, at + 14, plan.edge_word(234, 1'b0, 16'd17, tag));
+      plan.put_record(plan.free_record_slot(at + 15), tag, 16'd10, 16'd10);
+      plan.put_record(plan.free_record_slot(at + 15), other, 16'd10, 16'd10);
+      at += 16;
+    end
+    drain();
+
+    // timestamps across the wrap, and wire 255 outside stream 0
+    write_register(7'h01, 16'd4095);
+    advance(10);
+    at = cycle + 4;
+    void'(plan.plan_single(1, 240, at, at + 1, 16'd65500, 16'd136));
+    void'(plan.plan_single(2, 240, at + 3, at, 16'd65000, 16'd556));
+    void'(plan.plan_single(3, 240, at, at + 2, 16'd65535, 16'd4095));
+    void'(plan.plan_single(1, 255, at + 5, at + 6, 16'd300, 16'd77));
+    void'(plan.plan_single(3, 255, at + 6, at + 5, 16'd300, 16'd78));
+    drain();
+
+    // edges reordered by 16 cycles, and the last edge 16 cycles after the record
+    at = cycle + 4;
+    for (int s = 0; s < STREAMS; s++) begin
+      bit [6:0] tag;
+      int record_at;
+      void'(plan.plan_single(s, 241, at + 16, at, 16'd3000, 16'd999));
+      tag = plan.take_tag(at);
+      plan.plan_hit(s, 242, at + 1, at + 3, tag, 16'd100, 16'd400);
+      record_at = plan.free_record_slot(at + 4);
+      plan.put_record(record_at, tag, 16'd10, 16'd10);
+      plan.plan_hit(s, 243, record_at + 8, record_at + 16, tag, 16'd100, 16'd500);
+      plan.plan_hit((s + 1) % 4, 244, record_at + 16, record_at + 2, tag, 16'd900, 16'd600);
+      at += 30;
+    end
+    drain();
+
+    // the write and the read of one entry at the same falling edge, many times
+    at = cycle + 4;
+    for (int k = 0; k < 16; k++) begin
+      bit [6:0] tag;
+      tag = plan.take_tag(at);
+      for (int s = 0; s < STREAMS; s++)
+        plan.plan_hit(s, 245 + k % 4, at, at + 3, tag, 16'(k * 7), 16'(100 + k + s));
+      plan.put_record(plan.free_record_slot(at + 4), tag, 16'd10, 16'd10);
+      at += 4;
+    end
+    drain();
+
+    // random edges on a few wires and tags, an edge on every stream in most cycles, with
+    // ToTs on both sides of tot_max; the records of the tags follow the last edge
+    write_register(7'h01, 16'd600);
+    for (int round = 0; round < 2; round++) begin
+      bit [6:0] tags [8];
+      int stamp;
+      advance(TAG_REUSE);
+      at = cycle + 4;
+      for (int t = 0; t < 8; t++)
+        tags[t] = plan.take_tag(at);
+      stamp = int'($urandom);
+      for (int c = 0; c < 300; c++)
+        for (int s = 0; s < STREAMS; s++)
+          if ($urandom % 8 != 0)
+            plan.put_edge(s, at + c, plan.edge_word(200 + int'($urandom % 5), 1'($urandom), 16'(stamp + 16 * c + int'($urandom % 700)),
+                                                   tags[(2 * s + $urandom % 3) % 8]));
+      for (int t = 0; t < 8; t++)
+        plan.put_record(at + 300 + 2 * t, tags[t], 16'(100 * t), 16'd50);
+      drain();
+    end
+    read_counters();
+    drain();
+
+    // the orphan counters saturate: a leading edge on one wire of every stream in every cycle
+    at = cycle + 4;
+    for (int c = 0; c < 65536 + 8; c++)
+      for (int s = 0; s < STREAMS; s++)
+        plan.put_edge(s, at + c, plan.edge_word(210, 1'b1, 16'(c), 7'd0));
+    drain(70000);
+    read_counters();
+    write_register(7'h09, 16'd0);
+    read_register(7'h09);
+    read_register(7'h0A);
+    drain();
+    read_counters();
+    drain();
+  endtask
+
+  task automatic test_queue();
+    int at;
+    bit [6:0] late_tags [$];
+    int burst_tag_record;
+    bit [6:0] burst_tag;
+    idle_junk = 1'b1;
+
+    // the sustained record rate with a burst of 16 records on top
+    at = cycle + 4;
+    for (int k = 0; k < 90; k++) begin
+      bit [15:0] path;
+      bit [15:0] station_time;
+      plan.realistic_record(path, station_time);
+      void'(plan.plan_block_track(plan.take_tag(at + 4 * k), at + 4 * k, 4, 4, path, station_time));
+    end
+    burst_tag_record = 0;
+    for (int k = 0; k < 16; k++) begin
+      bit [6:0] tag;
+      int first;
+      int record_at;
+      first = at + 40 + k;
+      tag = plan.take_tag(first);
+      begin
+        int lead_at;
+        lead_at = plan.free_slot(k % 4, first);
+        plan.plan_hit(k % 4, plan.auto_wire(k % 4), lead_at, plan.free_slot(k % 4, lead_at + 9), tag, 16'($urandom), 16'(500 + k));
+      end
+      record_at = plan.free_record_slot(first + 10);
+      plan.put_record(record_at, tag, 16'd10, 16'd10);
+      burst_tag = tag;
+      burst_tag_record = record_at;
+    end
+
+    // reuse of the last burst tag at exactly the interval
+    begin
+      int start;
+      start = burst_tag_record + TAG_REUSE;
+      for (int s = 0; s < STREAMS; s++)
+        plan.plan_hit(s, 250, plan.free_slot(s, start), plan.free_slot(s, start) + 1, burst_tag, 16'd0, 16'(700 + s));
+      plan.put_record(plan.free_record_slot(start + 3), burst_tag, 16'd10, 16'd10);
+    end
+    drain();
+    read_register(7'h0E);
+    drain();
+
+    // queue overflow with the link stopped: 16 words in the FIFO, three tracks in each engine,
+    // 32 records in the queue, the rest dropped
+    stop_link();
+    at = cycle + 4;
+    for (int k = 0; k < 58; k++) begin
+      bit [6:0] tag;
+      tag = plan.take_tag(at + 4 * k);
+      plan.plan_hit(1, plan.auto_wire(1), at + 4 * k, at + 4 * k + 1, tag, 16'($urandom), 16'(800 + k));
+      plan.put_record(at + 4 * k + 2, tag, 16'd10, 16'(k));
+      if (k >= 52) begin
+        plan.plan_hit(2, plan.auto_wire(2), at + 4 * k + 5, at + 4 * k + 16, tag, 16'($urandom), 16'd900);
+        late_tags.push_back(tag);
+      end
+    end
+    advance_to(at + 4 * 58 + 40);
+    read_register(7'h0E);
+    advance(200);
+    start_link();
+    drain();
+    read_counters();
+    drain();
+
+    // the tags of the last records, dropped ones among them, come back clean after the interval
+    at = cycle + TAG_REUSE;
+    foreach (late_tags[k]) begin
+      plan.plan_hit(3, plan.auto_wire(3), at + 4 * k, at + 4 * k + 1, late_tags[k], 16'($urandom), 16'(100 + k));
+      plan.put_record(at + 4 * k + 2, late_tags[k], 16'd10, 16'd10);
+    end
+    drain(TAG_REUSE + 1000);
+  endtask
+
+  task automatic test_fifo_full();
+    int at;
+    idle_junk = 1'b1;
+
+    // the link stopped: the FIFO fills, then the engines hold their tracks in turn
+    stop_link();
+    at = cycle + 4;
+    for (int k = 0; k < 30; k++) begin
+      bit [15:0] path;
+      bit [15:0] station_time;
+      plan.realistic_record(path, station_time);
+      void'(plan.plan_block_track(plan.take_tag(at + 4 * k), at + 4 * k, 4, 8, path, station_time));
+    end
+    advance_to(at + 4 * 30 + 80);
+    read_register(7'h02);
+    read_register(7'h03);
+    read_register(7'h04);
+    advance(50);
+    start_link();
+    drain();
+    read_counters();
+    drain();
+
+    // a link eight times slower: the FIFO fills and drains while tracks keep coming
+    link_period = link_period * 8.0;
+    at = cycle + 4;
+    for (int k = 0; k < 50; k++) begin
+      bit [15:0] path;
+      bit [15:0] station_time;
+      plan.realistic_record(path, station_time);
+      void'(plan.plan_block_track(plan.take_tag(at + 4 * k), at + 4 * k, 4, 8, path, station_time));
+    end
+    drain(5000);
+    link_period = link_period / 8.0;
+    read_counters();
+    drain();
+  endtask
+
+  // Tracks on streams 1 to 3 and readbacks in the background while resets hit. Every read
+  // returns a new value, so that a word lost to a reset cannot be mistaken for a later one.
+  bit background_on = 1'b0;
+  int background_value = 0;
+
+  task automatic background_traffic();
+    while (background_on) begin
+      int at;
+      at = cycle + 4;
+      if (at >= accept_from) begin
+        bit [15:0] path;
+        bit [15:0] station_time;
+        plan.realistic_record(path, station_time);
+        void'(plan.plan_block_track(plan.take_tag(at), at, 8, 6, path, station_time, 3));
+        background_value = (background_value + 1) % 16384;
+        void'(plan.plan_write(7'h67, 16'(background_value), at + 1));
+        void'(plan.plan_read(7'h67, at + 3, 3));
+      end
+      advance(8);
+    end
+  endtask
+
+  // words around the end of a hit reset: those of the edge before the first are ignored
+  task automatic probe_first_edge();
+    bit [6:0] early;
+    bit [6:0] first;
+    int edge_first;
+    edge_first = accept_from;
+    advance_to(edge_first - 20);
+    early = plan.take_tag(edge_first - 1);
+    first = plan.take_tag(edge_first);
+    plan.put_edge(0, edge_first - 1, plan.config_word(1'b0, 7'h01, 16'd100));
+    plan.put_edge(0, edge_first, plan.config_word(1'b1, 7'h01, 16'd0));
+    plan.put_edge(1, edge_first - 1, plan.edge_word(99, 1'b1, 16'd0, first));
+    plan.put_edge(1, edge_first, plan.edge_word(99, 1'b1, 16'd50, first));
+    plan.put_edge(1, edge_first + 1, plan.edge_word(99, 1'b0, 16'd150, first));
+    plan.put_edge(2, edge_first - 1, plan.edge_word(98, 1'b1, 16'd0, early));
+    plan.put_edge(2, edge_first + 2, plan.edge_word(98, 1'b0, 16'd20, early));
+    plan.record_plan[edge_first - 1] = plan.record_word(early, 16'd1, 16'd1);
+    plan.put_record(edge_first, first, 16'd2, 16'd2);
+    plan.put_record(edge_first + 3, early, 16'd3, 16'd3);
+    plan.last_config_read = edge_first;
+    drain();
+    read_counters();
+    drain();
+  endtask
+
+  task automatic resets_in_traffic(bit hit_side, bit link_side);
+    background_on = 1'b1;
+    fork
+      background_traffic();
+    join_none
+    advance(150 + int'($urandom % 50));
+    reset_at_random_phase(hit_side, link_side);
+    if (hit_side) begin
+      background_on = 1'b0;
+      probe_first_edge();
+      background_on = 1'b1;
+      fork
+        background_traffic();
+      join_none
+    end
+    advance(150);
+    background_on = 1'b0;
+    advance(20);
+    drain();
+    if (!hit_side) begin
+      discard_low = tracks_lost > 20 ? tracks_lost - 20 : 0;
+      discard_high = tracks_lost;
+      read_register(7'h10);
+      drain();
+    end
+    tracks_lost = 0;
+  endtask
+
+  task automatic test_resets();
+    int start;
+
+    // the power-up reset had the minimum length
+    probe_first_edge();
+
+    // each reset alone and both together, in mid-traffic at a random phase
+    resets_in_traffic(1'b1, 1'b0);
+    resets_in_traffic(1'b0, 1'b1);
+    resets_in_traffic(1'b1, 1'b1);
+
+    // The link reset is released 0.5 ns after a clk_hit edge, so the word driven 1 ns later
+    // is taken at the first edge after it; that word and the one before are both taken.
+    begin
+      int edges_in_reset;
+      edges_in_reset = int'($ceil((RESET_NS + 0.5) / hit_period));
+      start = cycle;
+      plan.put_edge(0, start + 1 + edges_in_reset, plan.config_word(1'b0, 7'h03, 16'd9));
+      plan.put_edge(0, start + 2 + edges_in_reset, plan.config_word(1'b0, 7'h04, 16'd1234));
+      @(posedge clk_hit);
+      #((real'(edges_in_reset) * hit_period + 0.5 - RESET_NS) * 1ns);
+      pulse_reset(1'b0, 1'b1);
+      advance(40);
+    end
+    read_register(7'h03);
+    read_register(7'h04);
+    drain();
+    discard_low = 0;
+    discard_high = 0;
+    read_register(7'h10);
+    drain();
+  endtask
+
+  // a reset started in each cycle of one readback word's trip through the FIFO
+  task automatic test_reset_sweep();
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = -1; offset <= 9; offset++) begin
+        int read_at;
+        bit [15:0] value;
+        value = 16'(100 + 16 * kind + offset + 1);
+        write_register(7'h02, value);
+        read_at = plan.plan_read(7'h02, cycle + 3);
+        advance_to(read_at + offset - 1);
+        @(posedge clk_hit);
+        #((0.15 + 0.7 * real'(offset + 1) / 11.0) * hit_period * 1ns);
+        case (kind)
+          0: pulse_reset(1'b1, 1'b0);
+          1: pulse_reset(1'b0, 1'b1);
+          default: pulse_reset(1'b1, 1'b1);
+        endcase
+        if (kind != 1)
+          wait_ready();
+        advance(30);
+        write_register(7'h02, value + 16'd1000);
+        read_register(7'h02);
+        drain();
+      end
+    read_counters();
+    drain();
+  endtask
+
+  // top level
+
+  int watchdog_cycles;
+
+  initial begin
+    model = new(ENGINES);
+    plan = new();
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($urandom(run_seed() + 1));
+    case (test_name)
+      "edges": watchdog_cycles = 100000;
+      "workload", "engine_rate", "queue", "fifo_full", "resets", "reset_sweep": watchdog_cycles = 60000;
+      default: watchdog_cycles = 30000;
+    endcase
+    fork
+      begin
+        advance(watchdog_cycles);
+        plan.fail("watchdog");
+      end
+    join_none
+
+    if (test_name == "latency_hit")
+      link_period = link_period / 10.0;
+
+    // Both resets from power-up, released, and asserted again for their minimum length. A
+    // two-state simulator starts the synchronized resets low without a falling edge, and
+    // registers behind clock gates take their reset value only from that edge.
+    #(1ns);
+    rst_hit_n = 1'b0;
+    rst_lnk_n = 1'b0;
+    #(1ns);
+    checking = 1'b1;
+    #((RESET_NS - 1.0) * 1ns);
+    rst_hit_n = 1'b1;
+    rst_lnk_n = 1'b1;
+    #(4.0 * link_period * 1ns);
+    @(posedge clk_hit);
+    #(0.4 * hit_period * 1ns);
+    rst_hit_n = 1'b0;
+    rst_lnk_n = 1'b0;
+    #(RESET_NS * 1ns);
+    rst_hit_n = 1'b1;
+    rst_lnk_n = 1'b1;
+    quiet_until_cycle = 0;
+    accept_from = cycle + ACCEPT_EDGE;
+    if (test_name != "resets") begin
+      wait_ready();
+      read_register(7'h00);
+    end
+
+    case (test_name)
+      "workload": test_workload();
+      "engine_rate": test_engine_rate();
+      "latency": test_latency();
+      "latency_hit": test_latency_hit();
+      "config": test_config();
+      "contention": test_contention();
+      "slots": test_slots();
+      "edges": test_edges();
+      "queue": test_queue();
+      "fifo_full": test_fifo_full();
+      "resets": test_resets();
+      "reset_sweep": test_reset_sweep();
+      default: plan.fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    read_counters();
+    drain();
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
