@@ -182,6 +182,6 @@ module edge_pairing (
   // simulation of the netlist reads no unknown fields from the RAM after reset.
   assign ram_wr_data = sweeping ? '0 : {7'd0, s3_entry};
 
-  no_edge_in_sweep : assert property (@(posedge clk) s3_valid |-> !sweeping);
+  no_edge_in_sweep : assert property (@(posedge clk) disable iff (!rst_n) s3_valid |-> !sweeping);
 
 endmodule
