@@ -1,0 +1,51 @@
+# dedx_trigger: RTL to placed block, sign-off and hand-off views
+include tools/tools.mk
+include flow/flow.mk
+include scripts/checks.mk
+
+SIGNOFF_CONFIG := signoff/dedx_trigger.toml
+SIGNOFF_CORES ?= 8
+
+.PHONY: all model bench mutants early placed-checks ci clean
+
+all: flow-reports
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model
+
+# testbench and mutants on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff_bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants --out build/signoff_mutants
+
+# constraints and taps on the placed block, in every mode
+early: $(FLOW_BUILD)/place.def
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_BUILD)/place.def --out build/signoff_early
+
+# the project's own checks on the placed block, and each on its bad input
+placed-checks: $(FLOW_BUILD)/place.odb
+	$(MAKE) checks checks-bad CHECK_NETLIST=$(FLOW_BUILD)/place.v
+
+# the checks of every landing
+ci: bench mutants flow-reports equiv early check-floorplan check-floorplan-bad placed-checks
+
+clean:
+	rm -rf build/*
+
+# the README's picture, from the latest layout
+LAYOUT_PICTURE_DEF ?= $(FLOW_BUILD)/final.def
+# Cells are drawn only at 700 pixels or more, so the picture is drawn there and scaled down.
+doc/layout.png: flow/lib/layout_image.tcl
+	@test -f $(LAYOUT_PICTURE_DEF) || { echo "no layout at $(LAYOUT_PICTURE_DEF)"; exit 1; }
+	IMAGE_DEF=$(LAYOUT_PICTURE_DEF) IMAGE_PNG=build/layout_full.png IMAGE_WIDTH=700 FLOW_BUILD=$(FLOW_BUILD) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/lib/layout_image.tcl \
+	  > build/layout_picture.log 2>&1 || { tail -20 build/layout_picture.log; exit 1; }
+	convert build/layout_full.png -resize 360x -colors 64 -strip $@
+
+.PHONY: picture
+picture:
+	rm -f doc/layout.png
+	$(MAKE) doc/layout.png
