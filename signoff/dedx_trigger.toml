@@ -2,10 +2,14 @@ include = "signoff/dedx_trigger.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/flow"
+netlist = "build/synth/dedx_trigger.v"
+
 [files]
-synth = "build/synth/dedx_trigger.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$netlist"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # modes
 [[mode]]
