@@ -74,4 +74,5 @@ and allows at least four cycles of the slower PLL clock (63 ns) after each chang
    first would start a capture.
 
 In shift and capture modes the reset pins act on the flops directly, without their
-synchronizers. The clock controllers themselves are reset only in func mode.
+synchronizers. A reset that must also empty the trigger FIFO in these modes is held over at
+least eight ``scan_clk`` edges. The clock controllers themselves are reset only in func mode.

@@ -443,7 +443,9 @@ takes the ``clk_hit`` copy (three edges), the write side's stop flop (one edge) 
     t_lnk = 4 x 12.475 + 15.593 = 65.5 ns
 
 Both resets are therefore specified with a minimum length of five ``clk_lnk`` periods,
-78.0 ns, which covers either figure with one period of margin. The hit reset is followed by
+78.0 ns, which covers either figure with one period of margin. In shift and capture modes
+the handshake runs on ``scan_clk``, so a reset there must last at least eight ``scan_clk``
+edges, and a reset applied with the clocks stopped acts on the flops of its own domain only. The hit reset is followed by
 the 256-cycle pairing sweep, which the block performs by itself.
 
 Floorplan

@@ -161,6 +161,7 @@ package dedx_model;
     bit [6:0] clear_tag [$];
     int last_dispatch;
     int dispatch_count;
+    int records_taken;
 
     // stopped link: words in the FIFO and results held by the engines
     bit link_stopped;
@@ -234,6 +235,7 @@ package dedx_model;
       clear_tag.delete();
       last_dispatch = -1000;
       dispatch_count = 0;
+      records_taken = 0;
       fifo_used = 0;
       for (int e = 0; e < 3; e++)
         engine_held[e] = 0;
@@ -531,6 +533,7 @@ package dedx_model;
       record.station_time = data[15:0];
       if (records.size() < RECORD_ENTRIES) begin
         records.push_back(record);
+        records_taken++;
         return;
       end
       record_drop_count = saturate(record_drop_count, 1);

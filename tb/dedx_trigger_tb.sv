@@ -80,6 +80,28 @@ class stimulus_plan;
     return tag;
   endfunction
 
+  // a chosen tag, checked against the reuse interval and moved to the end of the order
+  function bit [6:0] claim_tag(bit [6:0] tag, int first_edge);
+    if (first_edge - tag_last_record[tag] < TAG_REUSE)
+      fail($sformatf("tag %0d reused %0d cycles after its record", tag, first_edge - tag_last_record[tag]));
+    foreach (tag_order[i])
+      if (tag_order[i] == int'(tag)) begin
+        tag_order.delete(i);
+        break;
+      end
+    tag_order.push_back(int'(tag));
+    return tag;
+  endfunction
+
+  // the least recently used free tag whose first hit goes to the given bank
+  function bit [6:0] take_tag_in_bank(int bank, int first_edge);
+    foreach (tag_order[i])
+      if (dedx_model::bank_hash(7'(tag_order[i])) == 2'(bank) && first_edge - tag_last_record[tag_order[i]] >= TAG_REUSE)
+        return claim_tag(7'(tag_order[i]), first_edge);
+    fail($sformatf("no tag of bank %0d free for a track starting in cycle %0d", bank, first_edge));
+    return 0;
+  endfunction
+
   function int auto_wire(int stream);
     int wire_number;
     wire_number = next_wire[stream];
@@ -203,6 +225,7 @@ module dedx_trigger_tb;
   localparam real RESET_NS = 78.0;
   localparam int ACCEPT_EDGE = 258;
   localparam int LATENCY_LIMIT = 48;
+  localparam real SCAN_PERIOD = 40.0;
 
   // clocks, resets and test pins
   logic clk_hit = 1'b0;
@@ -288,6 +311,7 @@ module dedx_trigger_tb;
   int cycle = 0;
   int accept_from = 1 << 30;
   bit idle_junk = 1'b1;
+  bit hold_pins = 1'b0;
   realtime record_time [int];
 
   always @(posedge clk_hit) begin
@@ -296,7 +320,8 @@ module dedx_trigger_tb;
     if (trk_valid)
       record_time[cycle] = $realtime;
     #1ns;
-    drive(cycle + 1);
+    if (!hold_pins)
+      drive(cycle + 1);
   end
 
   task automatic drive(int next);
@@ -806,6 +831,35 @@ module dedx_trigger_tb;
         plan.put_record(start + 244 + 2 * t, pool[t], 16'(t), 16'd1);
     end
     drain();
+
+    // On each bank, stream 2 or 3 is served alone and the bank idles, then all four streams
+    // send three first hits each to it. The order of service decides which third hits find
+    // no credit. The third hits of streams 0 and 1 share a tag.
+    advance(TAG_REUSE);
+    for (int b = 0; b < BANKS; b++) begin
+      bit [6:0] pool [$];
+      for (int t = 0; t < TAGS; t++)
+        if (bank_hash(7'(t)) == 2'(b))
+          pool.push_back(7'(t));
+      for (int last = 2; last < STREAMS; last++) begin
+        bit [6:0] lone;
+        bit [6:0] burst [12];
+        start = cycle + 4;
+        lone = plan.claim_tag(pool.pop_front(), start);
+        plan.plan_hit(last, plan.auto_wire(last), start, start + 1, lone, 16'($urandom), 16'd400);
+        for (int k = 0; k < 12; k++)
+          burst[k] = k == 5 ? burst[2] : plan.claim_tag(pool.pop_front(), start + 8);
+        for (int s = 0; s < STREAMS; s++)
+          for (int i = 0; i < 3; i++)
+            plan.plan_hit(s, plan.auto_wire(s), start + 8 + i, start + 11 + i, burst[3 * s + i], 16'($urandom),
+                          16'(200 + 10 * s + i));
+        plan.put_record(start + 20, lone, 16'd10, 16'd10);
+        for (int k = 0; k < 12; k++)
+          if (k != 5)
+            plan.put_record(start + 21 + k, burst[k], 16'd10, 16'd10);
+        drain();
+      end
+    end
     read_counters();
     drain();
   endtask
@@ -881,6 +935,17 @@ module dedx_trigger_tb;
       advance(10);
     end
     drain();
+
+    // 20 hits on every tag, so that each slot's overflow flag waits for its dispatch
+    advance(TAG_REUSE);
+    at = cycle + 4;
+    for (int k = 0; k < TAGS; k++) begin
+      bit [15:0] path;
+      bit [15:0] station_time;
+      plan.realistic_record(path, station_time);
+      void'(plan.plan_block_track(plan.take_tag(at + 10 * k), at + 10 * k, 10, 20, path, station_time));
+    end
+    drain();
     read_counters();
     drain();
   endtask
@@ -911,6 +976,23 @@ module dedx_trigger_tb;
       void'(plan.plan_single(s, 210, at + 11, at + 13, 16'd1700, 16'd240));
       at += 16;
     end
+    drain();
+
+    // edges in cycles 0, 2 and 3: the first two pair, the third opens the entry and pairs
+    // with a leading edge five cycles later
+    at = cycle + 4;
+    for (int s = 0; s < STREAMS; s++) begin
+      bit [6:0] tag;
+      tag = plan.take_tag(at);
+      plan.put_edge(s, at, plan.edge_word(212, 1'b1, 16'd1000, tag));
+      plan.put_edge(s, at + 2, plan.edge_word(212, 1'b0, 16'd1050, tag));
+      plan.put_edge(s, at + 3, plan.edge_word(212, 1'b0, 16'd1060, tag));
+      plan.put_edge(s, at + 8, plan.edge_word(212, 1'b1, 16'd1010, tag));
+      plan.put_record(plan.free_record_slot(at + 9), tag, 16'd10, 16'd10);
+      at += 10;
+    end
+    drain();
+    read_counters();
     drain();
 
     // an orphan at distance d replaced by the edge that then pairs at distance e
@@ -1106,6 +1188,100 @@ module dedx_trigger_tb;
       plan.put_record(at + 4 * k + 2, late_tags[k], 16'd10, 16'd10);
     end
     drain(TAG_REUSE + 1000);
+
+    // lone records 20 to 30 cycles apart, so that one arrives as the one before it leaves
+    at = cycle + 4;
+    for (int k = 0; k < 11; k++) begin
+      bit [6:0] tag;
+      tag = plan.take_tag(at);
+      plan.plan_hit(0, plan.auto_wire(0), at, at + 1, tag, 16'($urandom), 16'(300 + k));
+      plan.put_record(at + 2, tag, 16'd10, 16'(k));
+      at += 20 + k;
+    end
+    drain();
+
+    dropped_late_hit();
+    drops_on_every_tag();
+  endtask
+
+  // A record dropped on a full queue, whose last edge comes exactly 16 cycles after it. Its
+  // hit goes to a bank that every stream writes in the same cycles and waits in its queue.
+  // The tag comes back exactly at the reuse interval.
+  task automatic dropped_late_hit();
+    int at;
+    int record_at;
+    int bank;
+    bit [6:0] tag;
+    stop_link();
+    at = cycle + 4;
+    for (int k = 0; k < 56; k++)
+      plan.put_record(at + 4 * k, plan.take_tag(at + 4 * k), 16'd10, 16'(k));
+    record_at = at + 4 * 56;
+    tag = plan.take_tag(record_at - 6);
+    bank = (1 + int'(bank_hash(tag))) % BANKS;
+    plan.plan_hit(1, 120, record_at - 6, record_at - 5, tag, 16'd3000, 16'd333);
+    plan.put_record(record_at, tag, 16'd10, 16'd10);
+    plan.plan_hit(2, 121, record_at + 3, record_at + 16, tag, 16'd3100, 16'd444);
+    for (int s = 0; s < STREAMS; s++)
+      for (int c = 14; c <= (s == 2 ? 15 : 16); c++) begin
+        bit [6:0] helper;
+        helper = plan.take_tag_in_bank(bank, record_at + c - 6);
+        plan.plan_hit(s, 122 + c, record_at + c - 6, record_at + c, helper, 16'($urandom), 16'(500 + 10 * s + c));
+        plan.put_record(plan.free_record_slot(record_at + 17 + 4 * (3 * s + c - 14)), helper, 16'd10, 16'd10);
+      end
+    advance_to(record_at + 80);
+    start_link();
+
+    plan.plan_hit(3, 130, record_at + TAG_REUSE, record_at + TAG_REUSE + 1, plan.claim_tag(tag, record_at + TAG_REUSE),
+                  16'd5000, 16'd555);
+    plan.put_record(record_at + TAG_REUSE + 2, tag, 16'd10, 16'd10);
+    drain(TAG_REUSE + 1000);
+  endtask
+
+  // Two rounds with the link stopped drop records of every tag, each record with one hit. The
+  // first round fills the queue with its write pointer at entry 23. The tags dropped in one
+  // round are taken in the next, and a last pass takes every tag once more.
+  task automatic drops_on_every_tag();
+    int at;
+    int fillers;
+    bit [6:0] order [$];
+    bit [6:0] tag;
+    fillers = ((23 - 54 - model.records_taken) % 32 + 32) % 32;
+    at = cycle + 4;
+    for (int k = 0; k < fillers; k++)
+      plan.put_record(at + 4 * k, plan.take_tag(at + 4 * k), 16'd20, 16'(k));
+    drain();
+
+    for (int round = 0; round < 2; round++) begin
+      stop_link();
+      at = cycle + 4;
+      if (round == 0) begin
+        order.delete();
+        for (int k = 0; k < TAGS; k++)
+          order.push_back(plan.take_tag(at + 4 * k));
+      end else begin
+        bit [6:0] first [$];
+        first = order;
+        order.delete();
+        for (int k = 0; k < 108; k++)
+          order.push_back(plan.claim_tag(first[(54 + k) % 108], at + 4 * k));
+      end
+      foreach (order[k]) begin
+        plan.plan_hit(1, plan.auto_wire(1), at + 4 * k, at + 4 * k + 1, order[k], 16'($urandom), 16'(600 + k));
+        plan.put_record(at + 4 * k + 2, order[k], 16'd10, 16'(k));
+      end
+      advance_to(at + 4 * order.size() + 40);
+      start_link();
+      drain();
+    end
+
+    at = cycle + 4;
+    for (int k = 0; k < TAGS; k++) begin
+      tag = plan.take_tag(at + 4 * k);
+      plan.plan_hit(0, plan.auto_wire(0), at + 4 * k, at + 4 * k + 1, tag, 16'($urandom), 16'(700 + k));
+      plan.put_record(at + 4 * k + 2, tag, 16'd10, 16'd10);
+    end
+    drain();
   endtask
 
   task automatic test_fifo_full();
@@ -1221,6 +1397,202 @@ module dedx_trigger_tb;
     tracks_lost = 0;
   endtask
 
+  // test modes
+
+  int scan_edges = 0;
+  int scan_words = 0;
+  bit [39:0] scan_word;
+  int scan_word_edge;
+
+  // one scan_clk period, low then high; the link side's output register is sampled in the
+  // high phase, after the edge that loads it
+  task automatic scan_pulse();
+    #(SCAN_PERIOD / 2.0 * 1ns);
+    scan_clk = 1'b1;
+    scan_edges++;
+    #(SCAN_PERIOD / 2.0 * 1ns);
+    if (trg_valid === 1'b1) begin
+      if (trace)
+        $display("word %h at scan edge %0d", trg_data, scan_edges);
+      scan_words++;
+      scan_word = trg_data;
+      scan_word_edge = scan_edges;
+    end else if (trg_valid !== 1'b0 || trg_data !== '0) begin
+      plan.fail($sformatf("trg_valid %b, trg_data %h in shift", trg_valid, trg_data));
+    end
+    scan_clk = 1'b0;
+  endtask
+
+  // the controllers see the pins through two flops of the slower PLL clock
+  task automatic settle_pins();
+    #(8.0 * link_period * 1ns);
+  endtask
+
+  task automatic idle_pins();
+    hit_valid = '0;
+    trk_valid = 1'b0;
+  endtask
+
+  task automatic hold_for_test();
+    drain();
+    @(negedge clk_lnk);
+    checking = 1'b0;
+    hold_pins = 1'b1;
+    idle_pins();
+    accept_from = 1 << 30;
+    settle_pins();
+  endtask
+
+  // Registers behind clock gates take the write data at every shift edge, so the model's
+  // values are written again. min_hits has no gate and keeps its value.
+  task automatic restore_config();
+    for (int addr = 1; addr < 128; addr++)
+      if (addr == 1 || addr == 2 || addr == 4 || (addr >= 8'h20 && addr[2:0] != 0) || addr >= 8'h40)
+        write_register(7'(addr), model.read_register(7'(addr)));
+  endtask
+
+  // the pins go back to the plan once the gates run again; the model is idle meanwhile
+  task automatic release_from_test();
+    settle_pins();
+    advance(4);
+    hold_pins = 1'b0;
+    checking = 1'b1;
+    plan.last_config_read = -1000;
+    accept_from = cycle + 2;
+    advance(4);
+  endtask
+
+  // Shift with resets applied between scan_clk edges, the sweep counted in scan_clk edges, a
+  // readback on the link side in shift, a capture and the exit. A pair decided on stream 3
+  // just before the reset must not reach conversion afterwards, and the two capture pulses
+  // take a leading edge held on stream 1 twice, which counts one orphan.
+  task automatic test_mode_phase();
+    bit [6:0] stale_tag;
+    bit [6:0] held_tag;
+    bit [31:0] held_edge;
+    int record_at;
+    hold_for_test();
+    stale_tag = plan.take_tag(cycle + 4);
+    held_tag = plan.take_tag(cycle + 4);
+
+    // func to shift
+    test_mode = 1'b1;
+    settle_pins();
+    scan_en = 1'b1;
+    settle_pins();
+
+    // stream 3 pairs in the fifth edge, then the resets come with scan_clk low
+    hit_valid[3] = 1'b1;
+    hit_data[3] = plan.edge_word(60, 1'b1, 16'd1000, stale_tag);
+    scan_pulse();
+    hit_data[3] = plan.edge_word(60, 1'b0, 16'd1050, stale_tag);
+    scan_pulse();
+    hit_valid[3] = 1'b0;
+    repeat (3)
+      scan_pulse();
+    #(5ns);
+    rst_lnk_n = 1'b0;
+    rst_hit_n = 1'b0;
+    #(RESET_NS * 1ns);
+    rst_hit_n = 1'b1;
+    model.reset_hit();
+
+    // The hit reset acts without its synchronizer, so the sweep runs in the first 256 edges
+    // and the word of edge 256 is the first taken. The link reset is held over eight edges,
+    // long enough for the FIFO to clear both pointers.
+    scan_edges = 0;
+    scan_words = 0;
+    for (int e = 1; e <= 300; e++) begin
+      hit_valid[0] = e == 255 || e == 256 || e == 258;
+      case (e)
+        255: hit_data[0] = plan.config_word(1'b0, 7'h03, 16'd7);
+        256: hit_data[0] = plan.config_word(1'b0, 7'h03, 16'd11);
+        258: hit_data[0] = plan.config_word(1'b1, 7'h03, 16'd0);
+        default: hit_data[0] = $urandom;
+      endcase
+      scan_pulse();
+      if (e == 8)
+        rst_lnk_n = 1'b1;
+    end
+    hit_valid[0] = 1'b0;
+    model.write_register(7'h03, 16'd11);
+
+    // Every gate is open in shift, so the FIFO entries take the arbiter's data at each edge
+    // and only the readback's trg_valid pulse is checked here. Its value is read in func.
+    if (scan_words != 1 || scan_word_edge < 258 || scan_word_edge > 258 + 12)
+      plan.fail($sformatf("%0d words on trg_valid in shift, the last at scan edge %0d, expected one after edge 258",
+                          scan_words, scan_word_edge));
+
+    // capture, then shift again
+    held_edge = plan.edge_word(61, 1'b1, 16'd2000, held_tag);
+    hit_valid[1] = 1'b1;
+    hit_data[1] = held_edge;
+    #(5ns);
+    scan_en = 1'b0;
+    settle_pins();
+    hit_valid[1] = 1'b0;
+    scan_en = 1'b1;
+    settle_pins();
+    model.pair_edge(cycle, 1, held_edge);
+    model.pair_edge(cycle, 1, held_edge);
+    scan_words = 0;
+    repeat (20)
+      scan_pulse();
+    if (scan_words != 0)
+      plan.fail($sformatf("word %h after the capture", scan_word));
+
+    // shift to func: test_mode first
+    test_mode = 1'b0;
+    settle_pins();
+    scan_en = 1'b0;
+    release_from_test();
+
+    // nothing was left in the slot of the stale pair
+    read_register(7'h03);
+    restore_config();
+    record_at = plan.free_record_slot(cycle + 4);
+    plan.put_record(record_at, stale_tag, 16'd10, 16'd10);
+    read_counters();
+    drain();
+
+    // func mode after a reset
+    reset_at_random_phase(1'b1, 1'b1);
+    probe_first_edge();
+  endtask
+
+  // the controller's other exits: from CLOSED, from a capture, and back into shift from EXIT
+  task automatic test_mode_exits();
+    hold_for_test();
+    test_mode = 1'b1;
+    settle_pins();
+    test_mode = 1'b0;
+    settle_pins();
+
+    test_mode = 1'b1;
+    settle_pins();
+    scan_en = 1'b1;
+    settle_pins();
+    scan_en = 1'b0;
+    settle_pins();
+    test_mode = 1'b0;
+    settle_pins();
+
+    test_mode = 1'b1;
+    settle_pins();
+    scan_en = 1'b1;
+    settle_pins();
+    test_mode = 1'b0;
+    settle_pins();
+    test_mode = 1'b1;
+    settle_pins();
+    test_mode = 1'b0;
+    settle_pins();
+    scan_en = 1'b0;
+    release_from_test();
+    read_counters();
+    drain();
+  endtask
+
   task automatic test_resets();
     int start;
 
@@ -1252,6 +1624,9 @@ module dedx_trigger_tb;
     discard_high = 0;
     read_register(7'h10);
     drain();
+
+    test_mode_phase();
+    test_mode_exits();
   endtask
 
   // a reset started in each cycle of one readback word's trip through the FIFO
