@@ -6,7 +6,7 @@ include scripts/checks.mk
 SIGNOFF_CONFIG := signoff/dedx_trigger.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all model bench mutants early placed-checks ci clean
+.PHONY: all model bench mutants early placed-checks ci signoff clean
 
 all: flow-reports
 
@@ -31,6 +31,14 @@ placed-checks: $(FLOW_BUILD)/place.odb
 
 # the checks of every landing
 ci: bench mutants flow-reports equiv early check-floorplan check-floorplan-bad placed-checks
+
+# the whole sign-off: layout to GDS, the sign-off run in every mode and corner, and the
+# project's own checks on the final netlist; either failing fails the target
+signoff: final
+	@status=0; \
+	$(MAKE) checks clock-tree checks-bad clock-tree-bad CHECK_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -25,8 +25,11 @@ name = "capture"
 sdc = ["constraints/capture.sdc"]
 
 # memories
+# The layout reads a run-time copy of the SRAM's LEF with an antenna gate area on every
+# input pin, which the kit's LEF lacks, so that antenna checks see the macro's inputs.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "$layout/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 [[timing.macro_pin]]
@@ -82,3 +85,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; in func mode scan_en is low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch where a scan chain passes from the hit controller's tree to the link controller's"
+
+# The RTL reader names a register of an array of vectors by its element (credit[15]) and
+# synthesis by its bit (credit[15][0]), so these modules' registers find no partner. The
+# equivalence check of the placed netlist against the RTL proves them register by register.
+[[retimed]]
+registers = ["u_slot_allocator.*", "u_write_crossbar.*", "u_track_queue.*", "g_engine*.u_sort_engine.*",
+             "u_charge_conversion_*.*", "u_packet_decoder.*"]
+reason = "arrays of vectors are named per element by the RTL reader and per bit by synthesis; the equivalence check pairs them"
