@@ -34,6 +34,13 @@ puts $channel "coarse_cells: true"
 puts $channel "clock: \[clk_hit, clk_lnk, scan_clk\]"
 puts $channel "control_rule: off"
 puts $channel "constants: {scan_en: 0}"
+# The layout splits and copies clock gates next to their registers, so each
+# library clock gate is read as the enable of its registers, and the copies
+# are matched from the reset state.
+puts $channel "clock_gates: as_enables"
+puts $channel "cloned_gates: allow"
+puts $channel "reset: {rst_hit_n: 0, rst_lnk_n: 0}"
+puts $channel "reset_cycles: 2"
 if {[llength $physical]} {
     puts $channel "ignored_cells: \[[join $physical {, }]\]"
 }
