@@ -32,6 +32,86 @@ proc place_clock_controllers {} {
   }
 }
 
+# functional clock gates split by location
+# A gate whose registers are spread over the die needs a tree of its own
+# behind it, and the builder then delays every other register to that depth.
+# Copies of the gate, each at the middle of a compact group of its registers,
+# keep the gates at the leaves of the tree.
+proc split_clock_gates {} {
+  set block [ord::get_db_block]
+  set split 0
+  set copies 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match $::clock_gate_pattern [$master getName]] || [string match "u_occ_*" [$inst getName]]} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [list $iterm {*}[inst_center [$iterm getInst]]]
+      }
+    }
+    if {[llength $loads] <= $::clock_gate_max_loads} {
+      continue
+    }
+    set groups [split_by_location $loads $::clock_gate_max_loads]
+    set base [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+    set index 0
+    foreach group $groups {
+      lassign [group_center $group] x y
+      if {$index == 0} {
+        $inst setLocation $x $y
+      } else {
+        set copy [odb::dbInst_create $block $master ${base}_split$index]
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+          }
+        }
+        set net [odb::dbNet_create $block [$gated getName]_split$index]
+        [$copy findITerm GCLK] connect $net
+        foreach load $group {
+          set iterm [lindex $load 0]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr copies
+      }
+      incr index
+    }
+    incr split
+  }
+  puts "clock gates: $split split into $copies more copies of at most $::clock_gate_max_loads loads"
+}
+
+# groups of at most limit loads, by halving along the longer side
+proc split_by_location {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+            [split_by_location [lrange $sorted $half end] $limit]]
+}
+
+proc group_center {group} {
+  set x 0
+  set y 0
+  foreach load $group {
+    incr x [lindex $load 1]
+    incr y [lindex $load 2]
+  }
+  return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+}
+
 # trees below the controllers
 # The builder starts at each clock pin and passes the controller's gate and
 # mux, so the wire from the pin and the tree below the mux are built and
@@ -113,27 +193,45 @@ proc balance_scan_clock {} {
   set location [list [microns [lindex $location 0]] [microns [lindex $location 1]]]
   set added 0
   while {1} {
-    estimate_parasitics -placement
-    set early($target) [lindex [clock_arrival [get_pins $target.u_mux.u_cell/A1] scan_probe $corner] 1]
-    set early($delayed) [lindex [clock_arrival $mux_in scan_probe $corner] 1]
-    set gap [expr {$early($target) + $below($target) - $early($delayed) - $below($delayed)}]
+    set gap [scan_clock_gap $target $delayed [array get below]]
     puts [format "scan_clk: %s %.3f ns behind %s at %s after %d delay cells" \
             $delayed $gap $target $corner $added]
-    if {$added > 0 && $gap < $last_step / 2.0} {
+    if {$gap < $::scan_clock_tolerance} {
       break
     }
     if {$added >= $::scan_clock_max_delay_cells} {
       error "scan_clk: $gap ns left after $added delay cells"
     }
-    set before $early($delayed)
-    set cell [insert_buffer -buffer_cell $::scan_clock_delay_cell -load_pins $mux_in \
+
+    # each new cell takes the size that leaves the smallest gap
+    set cell [insert_buffer -buffer_cell [lindex $::scan_clock_delay_cells 0] -load_pins $mux_in \
                 -location $location -buffer_name scan_clk_delay -net_name scan_clk_delay]
+    set name [get_name $cell]
+    set best ""
+    foreach size $::scan_clock_delay_cells {
+      replace_cell $name $size
+      set left [expr {abs([scan_clock_gap $target $delayed [array get below]])}]
+      if {$best eq "" || $left < $best_left} {
+        set best $size
+        set best_left $left
+      }
+    }
+    replace_cell $name $best
     set_dont_touch $cell
     incr added
-    estimate_parasitics -placement
-    set last_step [expr {[lindex [clock_arrival $mux_in scan_probe $corner] 1] - $before}]
   }
   delete_clock [get_clocks scan_probe]
+}
+
+# scan_clk arrival behind the delayed controller, less that behind the target,
+# both at the mean of their registers
+proc scan_clock_gap {target delayed below_list} {
+  array set below $below_list
+  set corner $::setup_corner
+  estimate_parasitics -placement
+  set late_target [lindex [clock_arrival [get_pins $target.u_mux.u_cell/A1] scan_probe $corner] 1]
+  set late_delayed [lindex [clock_arrival [get_pins $delayed.u_mux.u_cell/A1] scan_probe $corner] 1]
+  return [expr {$late_target + $below($target) - $late_delayed - $below($delayed)}]
 }
 
 # lockup latches on the root of the hit tree

@@ -23,3 +23,67 @@ proc eco_end {} {
   filler_placement $::fill_cells
   global_connect
 }
+
+# delay cells on input paths that miss setup
+# Hold repair sizes the delay on the hit inputs from estimated wires, and the
+# routed wires then leave a few of them over their setup limit with hold to
+# spare. A delay cell on such a path is swapped for the one that meets setup
+# with the most hold left, as long as hold keeps its margin at every corner.
+proc trim_input_delay {} {
+  set inputs [lmap port [all_inputs] {get_full_name $port}]
+  set trimmed 0
+  foreach path [find_timing_paths -path_delay max -corner $::setup_corner -slack_max $::eco_setup_margin \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    if {[get_full_name [get_property $path startpoint]] ni $inputs} {
+      continue
+    }
+    set end [get_property $path endpoint]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set original [get_property $cell ref_name]
+      if {$original ni $::input_delay_cells} {
+        continue
+      }
+      set name [get_full_name $cell]
+      set best ""
+      set best_hold ""
+      foreach candidate $::input_delay_cells {
+        replace_cell $name $candidate
+        set hold [hold_slack $end]
+        if {[end_slack $end max $::setup_corner] >= $::eco_setup_margin && $hold >= $::hold_margin
+            && ($best eq "" || $hold > $best_hold)} {
+          set best $candidate
+          set best_hold $hold
+        }
+      }
+      if {$best ne ""} {
+        replace_cell $name $best
+        puts "eco: [get_full_name $end] delay $name $original to $best"
+        incr trimmed
+        break
+      }
+      replace_cell $name $original
+    }
+  }
+  puts "eco: $trimmed input delay cells swapped"
+}
+
+proc end_slack {pin delay corner} {
+  set paths [find_timing_paths -to $pin -path_delay $delay -corner $corner -group_path_count 1 -endpoint_path_count 1]
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc hold_slack {pin} {
+  set worst ""
+  foreach corner $::hold_corners {
+    set slack [end_slack $pin min $corner]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}

@@ -164,8 +164,20 @@ $(FLOW_BUILD)/route.sum: $(FLOW_COMMON) flow/stages/5_route.tcl $(FLOW_SDC) $(FL
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.sum
 	$(call run_stage,route,5_route.tcl)
 
+# Parasitics of a routed stage, extracted by OpenROAD from its DEF as sign-off
+# extracts them. The layout tool's own extraction, given the same rules, read
+# the hit inputs' hold 0.17 ns better than sign-off.
+EXTRACT_RUN = taskset -c $(LAYOUT_CPUS) openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit
+
+$(FLOW_BUILD)/spef/%.stamp: $(FLOW_BUILD)/%.odb flow/setup.tcl flow/lib/extract_spef.tcl
+	@mkdir -p $(@D)
+	EXTRACT_STAGE=$* $(FLOW_ENV) $(EXTRACT_RUN) flow/lib/extract_spef.tcl > $(FLOW_BUILD)/$*_spef.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/$*_spef.log; exit 1; }
+	@touch $@
+
 # last repairs on the routed database
-$(FLOW_BUILD)/eco.sum: $(FLOW_COMMON) flow/eco.tcl flow/stages/7_eco.tcl $(FLOW_SDC) $(FLOW_BUILD)/route.odb FORCE
+$(FLOW_BUILD)/eco.sum: $(FLOW_COMMON) flow/eco.tcl flow/stages/7_eco.tcl $(FLOW_SDC) $(FLOW_BUILD)/route.odb \
+  $(FLOW_BUILD)/spef/route.stamp FORCE
 	$(input_sum)
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.sum
@@ -204,6 +216,8 @@ $(FLOW_REPORTS)/final.png: $(FLOW_BUILD)/final.odb flow/lib/layout_image.tcl
 	  > $(FLOW_BUILD)/final_image.log 2>&1 || { tail -20 $(FLOW_BUILD)/final_image.log; exit 1; }
 
 # timing of the tree and the routed block in every mode, with the hit input windows
+$(FLOW_REPORTS)/final_timing.rpt: $(FLOW_BUILD)/spef/final.stamp
+
 $(FLOW_REPORTS)/%_timing.rpt: $(FLOW_BUILD)/%.odb flow/lib/report_timing.tcl flow/clock.tcl
 	@rm -f $@ $(FLOW_REPORTS)/$*_windows.rpt
 	@for mode in $(FLOW_MODES); do \

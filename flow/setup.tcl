@@ -53,6 +53,17 @@ foreach corner $corners {
   set corner_libs($corner) [list $cell_lib_dir/sky130_fd_sc_hd__$corner.lib $sram_lib($corner)]
 }
 
+# extraction
+# Routed stages are timed as sign-off times them: max RC rules at ss, min at
+# ff, nominal at tt, and the cut resistances of the kit's nominal technology
+# LEF, which the platform's LEF leaves out.
+set rcx_dir $pdk_dir/libs.tech/openlane
+set rcx_rules(ss_100C_1v60) $rcx_dir/rules.openrcx.sky130A.max.calibre
+set rcx_rules(ff_n40C_1v95) $rcx_dir/rules.openrcx.sky130A.min.calibre
+set rcx_rules(tt_025C_1v80) $rcx_dir/rules.openrcx.sky130A.nom.calibre
+set cut_lef $pdk_dir/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+set spef_dir $build_dir/spef
+
 # supplies
 set power_net VPWR
 set ground_net VGND

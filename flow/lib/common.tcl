@@ -43,6 +43,13 @@ proc read_constraints {mode} {
   set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
 }
 
+# parasitics extracted from a routed stage, one file a corner
+proc read_parasitics {stage} {
+  foreach corner $::corners {
+    read_spef -corner $corner $::spef_dir/${stage}_$corner.spef
+  }
+}
+
 proc report_file {name} {
   file mkdir $::report_dir
   return $::report_dir/$name

@@ -20,7 +20,7 @@ if {$stage in {place cts}} {
   estimate_parasitics -placement
 } else {
   set parasitics "extracted parasitics"
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  read_parasitics $stage
 }
 
 # slack by clock, corner and check

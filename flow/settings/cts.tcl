@@ -4,10 +4,16 @@
 set cts_max_skew 0.3
 set cts_cells {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__inv_16}
 
+# functional clock gates
+set clock_gate_pattern *dlclkp_*
+set clock_gate_max_loads 40
+
 # scan clock and lockup latches
 set lockup_clock_buffer sky130_fd_sc_hd__clkbuf_2
-set scan_clock_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_2
+set scan_clock_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2
+  sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s15_2}
 set scan_clock_max_delay_cells 8
+set scan_clock_tolerance 0.15
 
 # input ports
 set test_ports {scan_en test_mode}

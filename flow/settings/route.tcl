@@ -14,3 +14,15 @@ set fill_cells {sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # detailed routing
 set route_iterations 64
+
+# ECO
+# Routing the ECO's cells moved other paths by up to 0.035 ns, so the ECO
+# repairs setup to a small margin.
+set eco_setup_margin 0.05
+
+# delay cells that the input hold paths may swap
+set input_delay_cells {}
+foreach cell {dlygate4sd1_1 dlygate4sd2_1 dlygate4sd3_1 dlymetal6s2s_1 dlymetal6s4s_1 dlymetal6s6s_1
+  clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1} {
+  lappend input_delay_cells sky130_fd_sc_hd__$cell
+}

@@ -8,6 +8,9 @@ set_threads
 open_stage place
 read_constraints $main_mode
 set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
+
+split_clock_gates
+detailed_placement
 estimate_parasitics -placement
 
 build_clock_trees

@@ -6,17 +6,22 @@ source $flow_dir/settings/cts.tcl
 source $flow_dir/settings/route.tcl
 set_threads
 
-# The reset pins reach every flop through the bypass in capture mode, where
-# their bound is only seen on the routed wires.
+# Capture mode holds every path of func mode and adds the reset pins, which
+# reach every flop through the bypass. The routed wires are timed on the
+# parasitics extracted as sign-off extracts them, since the margins that
+# are left (hold on the hit inputs, recovery) are smaller than the gap
+# between the layout tool's own extraction and sign-off's.
 open_stage route
 set ::clock_tree_built 1
 read_constraints capture
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_parasitics route
 report_worst_slack -max
 report_worst_slack -min
 
 eco_begin
-repair_timing -setup -setup_margin $setup_margin -skip_remap -skip_buffer_removal
+repair_timing -setup -setup_margin $eco_setup_margin -skip_remap -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin
+trim_input_delay
 
 # test pin trees, with the pins left free
 unset_case_analysis [get_ports $test_ports]
@@ -24,7 +29,3 @@ repair_design
 eco_end
 check_placement
 save_stage eco
-
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-report_worst_slack -max
-report_worst_slack -min
