@@ -186,3 +186,18 @@ checks-bad:
 	done; \
 	echo "checks-bad: $$passed passed, $$(( $(words $(CHECKS)) - passed )) failed"; \
 	if [ -n "$$failed" ]; then echo "FAIL checks-bad:$$failed"; exit 1; fi
+
+# skew and insertion of the routed trees at every corner
+CLOCK_TREE_STAGE ?= final
+CLOCK_TREE_DIR = $(CHECK_BUILD)/clock_tree
+
+.PHONY: clock-tree clock-tree-bad
+clock-tree:
+	$(call need_files,$@,build/flow/$(CLOCK_TREE_STAGE).odb)
+	@mkdir -p $(CLOCK_TREE_DIR)
+	$(call run_check,$@,$(CLOCK_TREE_DIR)/clock_tree.log,env CHECK_STAGE=$(CLOCK_TREE_STAGE) \
+	  CHECK_REPORT=$(CLOCK_TREE_DIR)/clock_tree.rpt $(CLOCK_TREE_ENV) $(LAYOUT_RUN) scripts/clock_tree.tcl)
+
+# every clock buffer and inverter at its weakest size must break the insertion limit
+clock-tree-bad:
+	$(call expect_failure,clock-tree,FAIL clk_hit [A-Za-z0-9_]+: insertion,CLOCK_TREE_ENV=CHECK_WEAK_TREE=1)
