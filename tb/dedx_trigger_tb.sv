@@ -1404,13 +1404,7 @@ module dedx_trigger_tb;
   bit [39:0] scan_word;
   int scan_word_edge;
 
-  // one scan_clk period, low then high; the link side's output register is sampled in the
-  // high phase, after the edge that loads it
-  task automatic scan_pulse();
-    #(SCAN_PERIOD / 2.0 * 1ns);
-    scan_clk = 1'b1;
-    scan_edges++;
-    #(SCAN_PERIOD / 2.0 * 1ns);
+  function automatic void check_shift_word();
     if (trg_valid === 1'b1) begin
       if (trace)
         $display("word %h at scan edge %0d", trg_data, scan_edges);
@@ -1420,7 +1414,90 @@ module dedx_trigger_tb;
     end else if (trg_valid !== 1'b0 || trg_data !== '0) begin
       plan.fail($sformatf("trg_valid %b, trg_data %h in shift", trg_valid, trg_data));
     end
+  endfunction
+
+  // one scan_clk period, low then high; the link side's output register is sampled in the
+  // high phase, after the edge that loads it
+  task automatic scan_pulse(bit watch_trigger = 1'b1);
+    #(SCAN_PERIOD / 2.0 * 1ns);
+    scan_clk = 1'b1;
+    scan_edges++;
+    #(SCAN_PERIOD / 2.0 * 1ns);
+    if (watch_trigger)
+      check_shift_word();
     scan_clk = 1'b0;
+  endtask
+
+  // two pulses of each PLL clock, then back to shift
+  task automatic capture();
+    scan_en = 1'b0;
+    settle_pins();
+    scan_en = 1'b1;
+    settle_pins();
+  endtask
+
+  task automatic check_trigger_cleared();
+    #0.1ns;
+    if (trg_valid !== 1'b0 || trg_data !== '0)
+      plan.fail($sformatf("trg_valid %b, trg_data %h with the link reset in test mode", trg_valid, trg_data));
+  endtask
+
+  // scan chains
+
+  localparam int CHAIN_LIMIT = 1100;
+  localparam int FLUSH_EDGES = CHAIN_LIMIT + 100;
+
+  bit has_chains = 1'b0;
+  int trigger_rises = 0;
+
+  always @(posedge trg_valid)
+    trigger_rises++;
+
+  // the sample after edge i holds the bit sent before edge i + 1 - length
+  function automatic int chain_length(int chain, bit [7:0] sent [$], bit [7:0] seen [$]);
+    for (int length = 1; length <= CHAIN_LIMIT; length++) begin
+      bit match;
+      match = 1'b1;
+      for (int i = length - 1; i < seen.size() && match; i++)
+        match = seen[i][chain] == sent[i + 1 - length][chain];
+      if (match)
+        return length;
+    end
+    return -1;
+  endfunction
+
+  // A random pattern on every scan_in. The RTL has no chains and holds scan_out at 0, so its
+  // logic simply runs from scan_clk, with nothing in the FIFO to launch. A netlist with chains
+  // must return the pattern on every scan_out.
+  task automatic flush_chains();
+    bit [7:0] sent [$];
+    bit [7:0] seen [$];
+    bit trigger_moved;
+    trigger_moved = 1'b0;
+    has_chains = 1'b0;
+    repeat (FLUSH_EDGES) begin
+      scan_in = 8'($urandom);
+      sent.push_back(scan_in);
+      scan_pulse(1'b0);
+      seen.push_back(scan_out);
+      has_chains |= scan_out !== '0;
+      trigger_moved |= trg_valid !== 1'b0 || trg_data !== '0;
+    end
+    scan_in = '0;
+
+    if (!has_chains) begin
+      if (trigger_moved)
+        plan.fail("trigger word in shift with the FIFO empty");
+      return;
+    end
+    for (int k = 0; k < 8; k++) begin
+      int length;
+      length = chain_length(k, sent, seen);
+      if (length < 0)
+        plan.fail($sformatf("scan chain %0d does not return the pattern within %0d edges", k, CHAIN_LIMIT));
+      if (trace)
+        $display("scan chain %0d: %0d flops", k, length);
+    end
   endtask
 
   // the controllers see the pins through two flops of the slower PLL clock
@@ -1462,24 +1539,18 @@ module dedx_trigger_tb;
     advance(4);
   endtask
 
-  // Shift with resets applied between scan_clk edges, the sweep counted in scan_clk edges, a
-  // readback on the link side in shift, a capture and the exit. A pair decided on stream 3
-  // just before the reset must not reach conversion afterwards, and the two capture pulses
-  // take a leading edge held on stream 1 twice, which counts one orphan.
-  task automatic test_mode_phase();
+  // Without chains the logic runs from scan_clk in shift. Resets are applied between scan_clk
+  // edges, the sweep is counted in scan_clk edges, and a readback leaves on the link side in
+  // shift, before a capture and the exit. A pair decided on stream 3 just before the reset
+  // must not reach conversion afterwards, and the two capture pulses take a leading edge held
+  // on stream 1 twice, which counts one orphan.
+  task automatic shift_through_logic();
     bit [6:0] stale_tag;
     bit [6:0] held_tag;
     bit [31:0] held_edge;
     int record_at;
-    hold_for_test();
     stale_tag = plan.take_tag(cycle + 4);
     held_tag = plan.take_tag(cycle + 4);
-
-    // func to shift
-    test_mode = 1'b1;
-    settle_pins();
-    scan_en = 1'b1;
-    settle_pins();
 
     // stream 3 pairs in the fifth edge, then the resets come with scan_clk low
     hit_valid[3] = 1'b1;
@@ -1493,7 +1564,8 @@ module dedx_trigger_tb;
     #(5ns);
     rst_lnk_n = 1'b0;
     rst_hit_n = 1'b0;
-    #(RESET_NS * 1ns);
+    check_trigger_cleared();
+    #((RESET_NS - 0.1) * 1ns);
     rst_hit_n = 1'b1;
     model.reset_hit();
 
@@ -1554,9 +1626,53 @@ module dedx_trigger_tb;
     plan.put_record(record_at, stale_tag, 16'd10, 16'd10);
     read_counters();
     drain();
+  endtask
+
+  // With chains every shift edge replaces the state, so the resets are held over four
+  // captures instead, eight edges of each PLL clock, which is enough to empty the FIFO. No
+  // capture may launch a word, and the state counts as unknown until the reset in func mode.
+  task automatic reset_in_captures();
+    int words;
+    rst_lnk_n = 1'b0;
+    rst_hit_n = 1'b0;
+    check_trigger_cleared();
+    words = trigger_rises;
+    repeat (4)
+      capture();
+    rst_hit_n = 1'b1;
+    rst_lnk_n = 1'b1;
+    capture();
+    if (trigger_rises != words)
+      plan.fail($sformatf("%0d words on trg_valid in captures after the resets", trigger_rises - words));
+
+    // shift to func: test_mode first
+    test_mode = 1'b0;
+    settle_pins();
+    scan_en = 1'b0;
+    settle_pins();
+    hold_pins = 1'b0;
+  endtask
+
+  // The first shift flushes the chains, which tells a netlist with chains from the RTL. The
+  // phase ends in func mode after a reset of both domains, the only state both kinds share.
+  task automatic test_mode_phase();
+    hold_for_test();
+
+    // func to shift
+    test_mode = 1'b1;
+    settle_pins();
+    scan_en = 1'b1;
+    settle_pins();
+
+    flush_chains();
+    if (has_chains)
+      reset_in_captures();
+    else
+      shift_through_logic();
 
     // func mode after a reset
     reset_at_random_phase(1'b1, 1'b1);
+    checking = 1'b1;
     probe_first_edge();
   endtask
 
