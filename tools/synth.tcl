@@ -20,8 +20,7 @@ read_liberty $kit/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p
 read_lef -tech $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 read_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 read_lef $kit/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
-# and2_0 carries npc at its west edge that breaks npc.2 beside a neighbour's
-set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__macro_sparecell* sky130_fd_sc_hd__and2_0}
+set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__macro_sparecell*}
 
 # registers keep their names and polarity for the equivalence and sign-off checks
 read_rtl -top dedx_trigger -parameter ENGINES=[dict get $settings engines] $rtl_files
