@@ -87,3 +87,19 @@ proc hold_slack {pin} {
   }
   return $worst
 }
+
+# cells whose npc breaks npc.2 beside a neighbour
+# and2_0 draws npc from 0.745 to 1.9 um across its full width, where its
+# neighbours draw 0.975 to 1.41, and the step at the shared edge is a notch
+# under 0.27 um. and2_1 has the same outline and pins and the usual npc, so
+# each and2_0 is swapped for it in place.
+proc swap_npc_cells {} {
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__and2_0"} {
+      replace_cell [$inst getName] sky130_fd_sc_hd__and2_1
+      incr swapped
+    }
+  }
+  puts "eco: $swapped and2_0 cells swapped for and2_1"
+}

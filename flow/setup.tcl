@@ -26,10 +26,8 @@ set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set site unithd
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_cell sky130_fd_sc_hd__conb_1
-# and2_0 carries npc at its west edge, which broke npc.2 beside five neighbours
 set dont_use_cells {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
-  sky130_fd_sc_hd__and2_0
 }
 
 # macro views

@@ -26,6 +26,7 @@ trim_input_delay
 # test pin trees, with the pins left free
 unset_case_analysis [get_ports $test_ports]
 repair_design
+swap_npc_cells
 eco_end
 check_placement
 save_stage eco
