@@ -98,3 +98,14 @@ reason = "the lockup latch where a scan chain passes from the hit controller's t
 registers = ["u_slot_allocator.*", "u_write_crossbar.*", "u_track_queue.*", "g_engine*.u_sort_engine.*",
              "u_charge_conversion_*.*", "u_packet_decoder.*"]
 reason = "arrays of vectors are named per element by the RTL reader and per bit by synthesis; the equivalence check pairs them"
+
+# outline frozen with the RTL: 46% starting utilization at 1:1.5 from the synthesized cell area
+[[goal]]
+figure = "core_width_um"
+min = 1652.0
+max = 1653.5
+
+[[goal]]
+figure = "core_height_um"
+min = 2477.0
+max = 2479.0
