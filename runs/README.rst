@@ -3,8 +3,9 @@ Runs
 
 Each run is named in the table, and runs that decided something have a record beside this
 file. Timing is at ss_100C_1v60 with 5% OCV and the specified uncertainty, hold at
-ff_n40C_1v95, with ideal clocks before the clock tree. Area is standard-cell area from
-synthesis.
+ff_n40C_1v95 unless the record says otherwise, with ideal clocks before the clock tree and
+sign-off's figures after it. Area is standard-cell area from synthesis, placed area for the
+routed runs.
 
 .. list-table::
    :header-rows: 1
@@ -72,3 +73,66 @@ synthesis.
      -
      -
      - ``multiplier.rst``
+   * - route1
+     - routed, GDS
+     - -1.06
+     -
+     - -0.90 (shift)
+     - 0
+     - 0
+     -
+     - ``route.rst``
+   * - route2
+     - routed, GDS
+     - -1.47 (recovery)
+     -
+     - met
+     - 0
+     - 0
+     -
+     - ``route.rst``
+   * - route4
+     - routed, ECO
+     - -0.093 (recovery)
+     -
+     - -0.174 (ss)
+     - 0
+     - 0
+     -
+     - ``route.rst``
+   * - route7
+     - routed, ECO, GDS
+     - +0.022
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 516,131
+     - ``route.rst``
+   * - signoff-1
+     - whole sign-off on route3
+     - -0.093 (recovery)
+     -
+     - -0.174 (ss)
+     - 0
+     - 3 (npc.2)
+     - 513,370
+     - ``signoff-1.rst``
+   * - signoff-2
+     - whole sign-off on route7
+     - +0.022
+     - 0
+     - +0.101
+     - 0
+     - 2 (npc.2)
+     - 516,131
+     - ``signoff-2.rst``
+   * - signoff-3
+     - whole sign-off, SIGNOFF PASS
+     - +0.022
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 516,131
+     - ``signoff-3.rst``
