@@ -27,106 +27,108 @@ Review of the plan
      - high
      - ``cycles_per_track`` (16-hit tracks) is limited to 8.0 and ``engine_cycles_per_track``
        (8-hit tracks) to 8 / ``ENGINES``. The record rate is bounded by ``ENGINES`` / 8.
-     - bench runs ``test=workload`` and ``test=engine_rate``; sign-off goals
+     - bench runs ``test=workload`` (8.00) and ``test=engine_rate`` (4.00) and the sign-off
+       goals pass (run signoff-3)
    * - 2
      - OpenSTA keeps one reference pin per port and clock, so a ``-min`` against the port edge
        and a ``-max`` at the mean arrival on ``clk_hit`` overwrote each other. Setup then saw
        7.7 ns inside the block instead of 4.4, or hold never saw the insertion delay.
      - high
      - The minimum is written with ``-add_delay`` on the virtual clock ``clk_hit_source``.
-     - ``constraints/hit_streams.sdc``; ``signoff run --early`` in every mode (CI); full
-       timing comes with the first full pass
+     - ``constraints/hit_streams.sdc``; ``signoff run --early`` passes in every mode (CI);
+       hold on every hit input passes at ss and ff in sign-off (run signoff-3)
    * - 3
      - With 12 words written and 9 read, a hit reset alone cleared the write pointer and the
        read side put out 23 stale words. A link reset alone resent 9 words.
      - high
      - Each reset reaches the other domain through two flops and empties both sides of the
        FIFO by a handshake in which a pointer is cleared only after the far side has stopped.
-     - bench runs ``test=resets`` and ``test=reset_sweep``
+     - bench runs ``test=resets`` and ``test=reset_sweep`` pass on the RTL and both
+       netlists (run signoff-3)
    * - 4
      - The allocator raised the count before the crossbar dropped the hit, so the engine read
        the previous track's charge at that position as valid.
      - medium
      - The allocator takes a queue credit before it uses an index and drops a hit without
        one.
-     - bench run ``test=contention``, with ``lost_count`` read back
+     - bench run ``test=contention`` passes, with ``lost_count`` read back
    * - 5
      - 128 reads back to back gained 0.2 words a cycle on the 16-word FIFO and lost 10 to 15
        readback words, while strict priority held engine results for 128 cycles.
      - medium
      - Reads must be two cycles apart, the decoder keeps one pending word and drops a read
        that finds it occupied, and the arbiter alternates.
-     - bench run ``test=config``
+     - bench run ``test=config`` passes
    * - 6
      - A Gray pointer bound of one ``clk_lnk`` period (15.593 ns) exceeds the write period,
        so two steps could be in flight and an entry be read before it is written.
      - medium
      - Every pointer bit is bounded below 12.475 ns.
-     - ``constraints/crossings.sdc``; ``signoff run --early`` (CI); bounded paths in full
-       timing come with the first full pass
+     - ``constraints/crossings.sdc`` (6.0 ns); sign-off's sdc, constrained and slack checks
+       pass in every mode (run signoff-3)
    * - 7
      - With n = 10 and one charge of 16,383, pads of the same value pushed the real charge out
        and gave a mean of 1,080 instead of 2,718.
      - medium
      - Invalid positions sort below every real charge.
-     - bench run ``test=slots`` (every n with saturated charges)
+     - bench run ``test=slots`` passes (every n with saturated charges)
    * - 8
      - Tracks of 11 hits or fewer dropped only pads, so a delta ray stayed in the mean.
      - medium
      - The engine drops k(n) = (5n + 8) >> 4 charges and divides by n - k(n).
-     - bench run ``test=slots``
+     - bench run ``test=slots`` passes
    * - 9
      - Raising ``scan_en`` and then ``test_mode`` in func mode moved the clock mux at an
        arbitrary phase and gave a 0.3 ns pulse, below the SRAM's minimum pulse width.
      - medium
      - ``test_mode`` changes only while ``scan_en`` is low and ``scan_clk`` is low, and the
        gate's enable comes from flops on the PLL clock.
-     - ``tests/clock_controller_tb.sv`` (``make occ``) on the RTL; the simulation of the final
-       netlist comes with the first full pass
+     - ``make occ-rtl`` and ``make occ-netlist`` on the final netlist pass: two pulses per
+       capture, none while shifting or switching
    * - 10
      - 50 ``clk_hit`` plus 3 ``clk_lnk`` cycles (670.5 ns) passed the 676.7 ns limit while
        missing the 48-cycle part.
      - medium
      - A second figure, ``latency_hit_cycles``, with ``clk_lnk`` at a tenth of its period, and
        an assertion on the FIFO's read side.
-     - bench runs ``test=latency`` and ``test=latency_hit``
+     - bench runs ``test=latency`` (532.1 ns) and ``test=latency_hit`` (39.38 cycles) pass
    * - 11
      - At ss the planned stages added up to 3.9 ns of insertion against 3.5 ns, and the hit
        inputs' delay window closed.
      - medium
      - Stage budget of 0.5, 1.0 and 1.7 ns, functional clock gates at the leaves, and a
        reported window for every hit input.
-     - hit input windows reported at placement (``runs/``); the insertion and skew script
-       comes with the first full pass
+     - ``make clock-tree`` passes (clk_hit 3.426 ns at most at ss, skew 0.254 ns); hit input
+       windows in the flow's reports and hold in sign-off pass (run signoff-3)
    * - 12
      - The planned size was locked at 78,000 cells, twice the statement's 39,000.
      - medium
      - Not changed, because synthesis settings alone move the cell count by up to 1.8 times.
        ``ENGINES`` keeps the placed design near 39,000, and the count is reported against it.
-     - first synthesis counts (``runs/``); README table
+     - ``runs/engines.rst``; sign-off size check passes (32,856 of 78,000)
    * - 13
      - An opposite edge outside the window, or with another tag, paired with a stale entry and
        lost a real hit.
      - minor
      - It replaces the entry and counts an orphan.
-     - bench run ``test=edges``
+     - bench run ``test=edges`` passes
    * - 14
      - The hit path is 11 or 12 cycles, so a window of 26 was short.
      - minor
      - W is derived from the RTL's hit path depth.
-     - specification (track queue); bench run ``test=latency_hit`` and ``test=edges`` (edges
-       at the lateness limit)
+     - W = 23 in the specification; bench runs ``test=latency_hit`` and ``test=edges`` (an
+       edge 16 cycles after its record) pass
    * - 15
      - Port 1's address pins are not only on the north and east sides of the macro.
      - minor
      - Pin sides are taken from the LEF.
-     - floorplan script and layout picture
+     - ``check_floorplan`` passes (CI); the layout picture shows the channels
    * - 16
      - In shift mode the link-side port registers sit on controller B's small tree, away from
        the mean of ``scan_clk``'s arrival.
      - minor
      - ``scan_clk``'s paths to the two controllers are balanced.
-     - sign-off clocks check in shift mode, with the first full pass
+     - sign-off clocks check passes in shift mode (port skew 0.363 of 1.2 ns, run signoff-3)
 
 Second review of the plan
 =========================
@@ -148,33 +150,33 @@ Second review of the plan
      - The input contract gives a tag reuse interval of 384 cycles, derived from the longest
        record-to-dispatch time, and results are discarded during a link reset so that the
        bound holds.
-     - bench run ``test=queue`` (reuse at the limit)
+     - bench run ``test=queue`` passes (reuse at exactly 384 cycles)
    * - 18
      - A record dropped at a full queue released its slot at once, and its late hits then
        stayed in the slot and were counted into the next track with that tag.
      - high
      - The dropped record's tag passes a W-cycle delay line, at whose end the slot is cleared.
-     - bench run ``test=queue``
+     - bench run ``test=queue`` passes (a drop on every tag, each reused)
    * - 19
      - A 16-entry queue also holds the records of the reorder window, so a burst of 16 on top
        of the sustained rate needed 19 to 23 entries and dropped tracks.
      - high
      - The queue has 32 entries.
-     - bench run ``test=queue`` (burst on the sustained rate)
+     - bench run ``test=queue`` passes (a burst of 16 on the sustained rate, no drop)
    * - 20
      - Leaving shift by lowering ``scan_en`` first presented the capture condition and fired two
        pulses of each PLL clock.
      - medium
      - ``test_mode`` is lowered first, and the controller opens the gate for func mode only
        when both are seen low.
-     - ``tests/clock_controller_tb.sv`` (``make occ``); the final-netlist simulation comes
-       with the first full pass
+     - ``make occ-rtl`` and ``make occ-netlist`` pass, and bench run ``test=resets`` leaves
+       shift by the protocol
    * - 21
      - Thirty-two tracks with interleaved first hits sent every hit to bank 0, which dropped at
        least 8 of 32 hits while three banks were idle.
      - medium
      - The bank is rotated by a hash of the tag.
-     - bench run ``test=contention``
+     - bench run ``test=contention`` passes (32 interleaved first hits)
    * - 22
      - An asynchronous clear of the link-side output register by the hit reset changed
        ``trg_data`` within a cycle in which the serializer sampled it. A copy that asserted
@@ -183,7 +185,7 @@ Second review of the plan
      - high
      - Both edges of each reset copy are synchronized, and a pointer is cleared only after the
        far side has stopped.
-     - bench run ``test=reset_sweep`` (a reset in each cycle of a transfer)
+     - bench run ``test=reset_sweep`` passes (each reset in each cycle of a transfer)
 
 Review of the specification
 ===========================
@@ -202,28 +204,43 @@ Review of the specification
        opened its gate, so capture saw a free-running clock.
      - medium
      - The controller's flops are reset only in func mode.
-     - ``tests/clock_controller_tb.sv`` (``make occ``)
+     - ``make occ-rtl`` passes (a reset pulse in shift changes nothing)
    * - 24
      - With the FIFO full, several engines held results at once, and a lowest-index-first
        arbiter sent them out of record order.
      - medium
      - Engines are loaded and emptied in strict rotation.
-     - bench run ``test=fifo_full``
+     - bench run ``test=fifo_full`` passes
    * - 25
      - A record dropped at a full queue gave no trigger word, so the rule that every record
        gives one word did not hold and the loss was visible only in a counter.
      - minor
      - The drop is reported by an error word with the record's tag.
-     - bench run ``test=queue``
+     - bench run ``test=queue`` passes
    * - 26
      - Breakpoints that do not ascend made ``tot - bp[s]`` negative.
      - minor
      - The segment is the highest breakpoint at or below the ToT.
-     - bench run ``test=config``
+     - bench run ``test=config`` passes
    * - 27
      - An edge three cycles behind another on its wire is read at the falling edge at which the
        earlier update is written, and the macro leaves that read undefined. Two bypass
        registers are not enough.
      - high
      - Three bypass registers, newest first.
-     - pipeline model (``make model``); bench run ``test=edges``
+     - pipeline model (``make model``, no error; the two-bypass variant fails); bench run
+       ``test=edges`` passes (edges in cycles 0, 2 and 3)
+   * - 28
+     - An orphan's open entry is never aged. A later track with the same tag whose opposite
+       edge falls within ``tot_max`` of it, modulo the 4,096-cycle timestamp wrap, pairs with
+       the stale edge.
+     - minor
+     - None yet. The specification states the weakness; ageing the entries or clearing a
+       tag's entries at its record would remove it.
+     - open; no test
+   * - 29
+     - With the clocks stopped in a test mode, a reset of one domain never reached the other
+       domain's copy, and the FIFO's pointer clear lasted one edge.
+     - minor
+     - The specification counts a test-mode reset in ``scan_clk`` edges (at least eight).
+     - bench run ``test=resets`` passes (reset held over four captures)

@@ -54,6 +54,7 @@ Source contract
 
 The hit and track sources must keep these rules, on which the trigger words depend:
 
+* A track has at most one hit on each wire.
 * No edge of a track arrives more than 16 ``clk_hit`` cycles after the track's record.
 * A tag is not used by a new track's first edge within 384 ``clk_hit`` cycles of the
   previous record with that tag.

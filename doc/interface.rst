@@ -352,7 +352,8 @@ Track processing
 
 A track's hits are its paired edges: one leading and one trailing edge with the same tag on
 one wire of one stream. The charge of a hit is computed as in the specification's charge
-conversion. A track record must arrive after the first edge of its last hit, and no edge of
+conversion. A track has at most one hit on each wire. A track record must arrive after the
+first edge of its last hit, and no edge of
 the track may arrive more than 16 ``clk_hit`` cycles after the record. The record's trigger
 word gives ``n``, the number of hits that were written to the slot (at most 16), and the
 truncated mean of their charges. A tag must not be used by a new track's first edge within

@@ -562,4 +562,23 @@ Two Murphi models in ``model/`` check the protocols before the RTL. The first co
 edge and slot messages at the smallest size at which they collide (two wires, two tags,
 edges reordered within the window, track records, slot release and tag reuse). The second
 steps the pairing pipeline cycle by cycle with the SRAM's timing, the RAM entries and the
-three bypass registers. Their findings are given in ``model/README.rst``.
+three bypass registers. Both finish without error, and five variants, each with one rule
+broken, give the counterexamples listed in ``model/README.rst``, each of which is a case of the
+testbench. The models settled these points:
+
+* The window must reach the cycle in which the last allowed edge's hit is in the allocation
+  register, where the pending condition and the count first see it. A hit allocated in the
+  cycle of its record's dispatch is counted into the tag's next track.
+* Three bypass registers are needed, and the newest matching one must win. With two, an edge
+  three cycles behind another on its wire decides on undefined read data, and with the
+  oldest first, edges in cycles 0, 2 and 3 give a second, false pair.
+* The end of a dropped record's delay line clears the slot without waiting for pending
+  writes. A write of that record can still be in the crossbar then, but it lands above the
+  cleared count, and the tag reuse interval keeps the tag's next track from writing until
+  long after.
+* The source sends at most one hit of a track on a wire, since two hits of one tag on one
+  wire can pair across each other when their edges are reordered.
+
+An orphan's open entry is never aged. A later track with the same tag whose opposite edge
+falls within ``tot_max`` of it, modulo the 4,096-cycle wrap of the timestamps, would pair with
+it. The models assume that this does not happen, and the design does not prevent it.
