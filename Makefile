@@ -34,9 +34,9 @@ ci: bench mutants flow-reports equiv early check-floorplan check-floorplan-bad p
 
 # the whole sign-off: layout to GDS, the sign-off run in every mode and corner, and the
 # project's own checks on the final netlist; either failing fails the target
-signoff: final
+signoff: final final-reports
 	@status=0; \
-	$(MAKE) checks clock-tree checks-bad clock-tree-bad CHECK_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
+	$(MAKE) -k checks clock-tree checks-bad clock-tree-bad CHECK_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	exit $$status
 
