@@ -77,3 +77,63 @@ and allows at least four cycles of the slower PLL clock (63 ns) after each chang
 In shift and capture modes the reset pins act on the flops directly, without their
 synchronizers. A reset that must also empty the trigger FIFO in these modes is held over at
 least eight ``scan_clk`` edges. The clock controllers themselves are reset only in func mode.
+
+Views
+=====
+
+``make views`` writes the hand-off views of the final routed block into ``build/views`` and
+checks them against the final DEF. Every file is named after the block (``dedx_trigger``),
+with the corner or mode where there is one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - How it is made
+   * - layout
+     - ``dedx_trigger.gds``
+     - copy of the final GDS, with the kit's cell and SRAM layouts merged
+   * - netlist
+     - ``dedx_trigger.v``
+     - copy of the final netlist
+   * - abstract
+     - ``dedx_trigger.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database, with the met5
+       obstruction removed
+   * - timing model, per corner
+     - ``dedx_trigger_<corner>.lib``
+     - ``write_timing_model`` in a session of its own for each corner, from the func-mode
+       constraints and that corner's parasitics
+   * - parasitics, per corner
+     - ``dedx_trigger_<corner>.spef``
+     - copy of the final extraction
+   * - constraints, per mode
+     - ``dedx_trigger_<mode>.sdc``
+     - ``write_sdc`` after reading the mode's constraints on the final database
+   * - pin order
+     - ``pin_order.txt``
+     - copy of the floorplan's pin report (edge, layer, position and port)
+
+The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and the modes are func, shift
+and capture. The abstract blocks li1 to met4 over the whole die, with signal pins on met2 and
+met3 at the die edge and the supplies ``VPWR`` and ``VGND`` as the met5 straps. The chip can
+therefore route over the block on met5 between the straps.
+
+Each timing model is written with one corner loaded and with propagated clocks. With several
+corners loaded, a model can take the slow clock-to-output at the fast corner, which hides hold
+misses at the chip. The constraints for the models leave out ``set_driving_cell``, because the
+model would count the driver of the clock pins into every arc. The chip's own drivers apply
+instead. Exceptions with ``-through`` or ``-to`` are left out of the models, which can make
+them tighter than the block's sign-off.
+
+The written constraints name cells without their library, so that they can be read with any
+corner's libraries. Port budgets in them refer to the mean clock arrival of the routed tree
+through a register clock pin (``-reference_pin``), as the block was signed off.
+
+The check fails if a file is missing or empty, the abstract lacks a port or differs from the
+die size, a pin lies off its layers, met5 is obstructed, a timing model lacks a port, an arc
+from a clock pin or its corner's voltage and temperature, a faster corner's clock-to-output is
+not below every slower one's at each output, a parasitics file lacks a net of two or more pins,
+or a mode's constraints have no clock. ``make views-bad`` runs the check on an abstract without
+``trg_valid`` and on the ss model under the ff name, and passes only if both faults are found.

@@ -234,3 +234,81 @@ eco: $(FLOW_BUILD)/eco.odb
 finish: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(FLOW_REPORTS)/final.png
 final: finish
 final-reports: $(FLOW_REPORTS)/cts_timing.rpt $(FLOW_REPORTS)/final_timing.rpt
+
+# hand-off views of the final block
+VIEWS_DIR ?= build/views
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_ENV = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR)
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/dedx_trigger,.gds .v .lef) $(VIEWS_DIR)/pin_order.txt \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dedx_trigger_$(corner).lib $(VIEWS_DIR)/dedx_trigger_$(corner).spef) \
+  $(foreach mode,$(FLOW_MODES),$(VIEWS_DIR)/dedx_trigger_$(mode).sdc)
+CHECK_VIEWS = python3 scripts/check_views.py --def $(FLOW_BUILD)/final.def --corners $(VIEW_CORNERS) \
+  --modes $(FLOW_MODES)
+
+define run_view
+	@mkdir -p $(VIEWS_DIR)
+	$(VIEW_ENV) $(2) $(LAYOUT_RUN) flow/lib/$(1).tcl > $(VIEWS_DIR)/$(3).log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/$(3).log; rm -f $@; exit 1; }
+endef
+
+$(VIEWS_DIR)/dedx_trigger.gds: $(FLOW_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/dedx_trigger.v: $(FLOW_BUILD)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/pin_order.txt: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_REPORTS)/pin_order.txt $@
+
+$(VIEWS_DIR)/dedx_trigger_%.spef: $(FLOW_BUILD)/spef/final.stamp
+	@mkdir -p $(@D)
+	cp $(FLOW_BUILD)/spef/final_$*.spef $@
+
+$(VIEWS_DIR)/dedx_trigger.lef: $(FLOW_BUILD)/final.odb flow/lib/abstract_view.tcl
+	$(call run_view,abstract_view,,abstract)
+
+$(VIEWS_DIR)/dedx_trigger_%.sdc: $(FLOW_BUILD)/spef/final.stamp flow/lib/sdc_view.tcl $(FLOW_SDC)
+	$(call run_view,sdc_view,VIEW_MODE=$*,sdc_$*)
+	$(call sdc_misses,$(VIEWS_DIR)/sdc_$*.log,$@)
+
+# Timing models are written from a copy of the constraints without set_driving_cell,
+# because the model counts the driver of the clock pins into every arc.
+MODEL_SDC_DIR := $(VIEWS_DIR)/model_constraints
+
+$(MODEL_SDC_DIR)/stamp: $(FLOW_SDC)
+	@mkdir -p $(@D)
+	for file in $^; do sed '/^\s*set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+	@touch $@
+
+# One corner a session: with several corners loaded, a model can take the slow
+# clock-to-output at the fast corner.
+$(VIEWS_DIR)/dedx_trigger_%.lib: $(FLOW_BUILD)/spef/final.stamp flow/lib/timing_view.tcl $(MODEL_SDC_DIR)/stamp
+	$(call run_view,timing_view,VIEW_CORNER=$* FLOW_SDC_DIR=$(MODEL_SDC_DIR),timing_$*)
+	$(call sdc_misses,$(VIEWS_DIR)/timing_$*.log,$@)
+
+.PHONY: views views-bad
+views: $(VIEW_FILES) scripts/check_views.py
+	$(CHECK_VIEWS) --views $(VIEWS_DIR)
+
+# A LEF without the trg_valid pin and a slow timing model under the fast name
+# must fail the check, each for its own reason.
+VIEWS_BAD_DIR := $(VIEWS_DIR)/bad
+views-bad: $(VIEW_FILES)
+	@rm -rf $(VIEWS_BAD_DIR)
+	@mkdir -p $(VIEWS_BAD_DIR)
+	@for file in $(notdir $(VIEW_FILES)); do ln -s $(abspath $(VIEWS_DIR))/$$file $(VIEWS_BAD_DIR)/$$file; done
+	@rm $(VIEWS_BAD_DIR)/dedx_trigger.lef $(VIEWS_BAD_DIR)/dedx_trigger_ff_n40C_1v95.lib
+	sed '/^  PIN trg_valid$$/,/^  END trg_valid$$/d' $(VIEWS_DIR)/dedx_trigger.lef > $(VIEWS_BAD_DIR)/dedx_trigger.lef
+	sed 's/dedx_trigger_ss_100C_1v60/dedx_trigger_ff_n40C_1v95/' $(VIEWS_DIR)/dedx_trigger_ss_100C_1v60.lib \
+	  > $(VIEWS_BAD_DIR)/dedx_trigger_ff_n40C_1v95.lib
+	@if $(CHECK_VIEWS) --views $(VIEWS_BAD_DIR) > $(VIEWS_BAD_DIR)/check.log 2>&1; then \
+	  echo "check_views passed bad views"; exit 1; fi
+	@for fault in "lef ports.*missing trg_valid" "lib clock-to-output ff_n40C_1v95 below ss_100C_1v60"; do \
+	  grep -q "FAIL $$fault" $(VIEWS_BAD_DIR)/check.log \
+	    || { echo "check_views missed the fault: $$fault"; cat $(VIEWS_BAD_DIR)/check.log; exit 1; }; \
+	done
+	@grep FAIL $(VIEWS_BAD_DIR)/check.log
+	@echo "check_views failed the bad views as expected"
