@@ -136,3 +136,12 @@ routed runs.
      - 0
      - 516,131
      - ``signoff-3.rst``
+   * - signoff-4
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +0.022
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 516,131
+     - ``signoff-4.rst``
