@@ -1224,10 +1224,10 @@ module dedx_trigger_tb;
     plan.plan_hit(2, 121, record_at + 3, record_at + 16, tag, 16'd3100, 16'd444);
     for (int s = 0; s < STREAMS; s++)
       for (int c = 14; c <= (s == 2 ? 15 : 16); c++) begin
-        bit [6:0] helper;
-        helper = plan.take_tag_in_bank(bank, record_at + c - 6);
-        plan.plan_hit(s, 122 + c, record_at + c - 6, record_at + c, helper, 16'($urandom), 16'(500 + 10 * s + c));
-        plan.put_record(plan.free_record_slot(record_at + 17 + 4 * (3 * s + c - 14)), helper, 16'd10, 16'd10);
+        bit [6:0] extra_tag;
+        extra_tag = plan.take_tag_in_bank(bank, record_at + c - 6);
+        plan.plan_hit(s, 122 + c, record_at + c - 6, record_at + c, extra_tag, 16'($urandom), 16'(500 + 10 * s + c));
+        plan.put_record(plan.free_record_slot(record_at + 17 + 4 * (3 * s + c - 14)), extra_tag, 16'd10, 16'd10);
       end
     advance_to(record_at + 80);
     start_link();
