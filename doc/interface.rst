@@ -285,7 +285,7 @@ bits and unused addresses read 0. Writes to read-only or unused addresses are ig
      - ``[15:0]``
      - 0
      - counter
-     - edges replaced without a pair
+     - open edges that never paired: replaced by a later edge, or emptied by age
    * - 0x0C
      - ``overflow_count``
      - ``[15:0]``
@@ -352,7 +352,8 @@ Track processing
 
 A track's hits are its paired edges: one leading and one trailing edge with the same tag on
 one wire of one stream. The charge of a hit is computed as in the specification's charge
-conversion. A track has at most one hit on each wire. A track record must arrive after the
+conversion. A track has at most one hit on each wire, and the two edges of a hit are
+registered at most 288 ``clk_hit`` cycles apart. A track record must arrive after the
 first edge of its last hit, and no edge of
 the track may arrive more than 16 ``clk_hit`` cycles after the record. The record's trigger
 word gives ``n``, the number of hits that were written to the slot (at most 16), and the
@@ -377,6 +378,14 @@ Where requests meet
        one at a time
    * - two edges that pair but whose ToT exceeds ``tot_max``, or with another tag
      - the second replaces the first and one orphan is counted; no hit
+   * - an edge whose wire holds an open entry 324 or more cycles older (an orphan of an
+       earlier track)
+     - the entry is dead: the edge opens a new entry, one orphan is counted and nothing
+       pairs, whatever the tags and timestamps; entries up to 288 cycles old are live
+   * - an open entry that no edge replaces
+     - emptied by the stream's scrub, in a cycle without an edge, once it is 324 cycles old
+       or more, and counted as one orphan in that cycle's decision (see the specification's
+       entry ageing for the exact age stamp and scrub order)
    * - hits of one tag on several streams in one cycle
      - consecutive indices in stream order, stream 0 first
    * - a 17th and later hit of a slot

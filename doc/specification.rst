@@ -133,16 +133,17 @@ Cycle 0 is the rising edge of ``clk_hit`` at which ``hit_input`` registers a hit
 Edge pairing
 ------------
 
-Each pairing RAM keeps one 25-bit entry per wire: open, polarity, timestamp and tag. A
-leading and a trailing edge of one hit arrive on the same wire in either order, up to eight
-bunch crossings (16 cycles) apart. For each new edge the unit reads the wire's entry and
-decides:
+Each pairing RAM keeps one 32-bit entry per wire: open, polarity, timestamp, tag and a 7-bit
+age stamp. A leading and a trailing edge of one hit arrive on the same wire in either order,
+reordered by up to eight bunch crossings (16 cycles). For each new edge the unit reads the
+wire's entry and decides:
 
-* The edge pairs when the entry is open, has the opposite polarity and the same tag, and the
+* The entry is live when it is open and young (see `Entry ageing`_).
+* The edge pairs when the entry is live, has the opposite polarity and the same tag, and the
   ToT, the trailing minus the leading timestamp modulo 2^16, is at most ``tot_max``. The
   entry is then emptied and the pair (tag, ToT) goes to conversion.
-* Otherwise an open entry is replaced by the new edge and one orphan is counted for the
-  stream. An empty entry simply takes the new edge.
+* Otherwise the new edge is written as the open entry, with its own age stamp. If the old
+  entry was open, live or not, one orphan is counted for the stream.
 
 Because ``tot_max`` has 12 bits, every paired ToT is below 4,096, and a timestamp that wraps
 from 65,535 to 0 between the edges gives the correct small ToT.
@@ -162,6 +163,51 @@ a one-edge-at-a-time reference.
 After ``rst_hit_n`` is released every pairing RAM is swept: all 256 entries are written empty,
 one a cycle. The sweep is part of the reset. The hit ports and the track port accept nothing
 until it ends, and the first accepted word is given in the interface specification.
+
+Entry ageing
+------------
+
+An open entry whose partner edge is lost must not pair with an edge of a later track that
+reuses the tag. The two edges of one hit are registered at most 288 cycles apart: the
+longest ToT of 4,095 bins is 256 cycles, the reordering adds 16, and 16 are kept in hand. A
+tag's next track starts at least 384 cycles after the record of the previous one, whose last
+edge comes at most 16 cycles after that record, so an orphan meets the tag again only when
+it is 368 cycles old or more. An entry is therefore live up to an age of 288 cycles and dead
+from 324 cycles, as follows.
+
+Each stream counts ``clk_hit`` cycles from the edge that registers the first word after a
+reset (edge 258 in the interface specification's reset timing). An edge registered ``t``
+cycles after that edge gets the age stamp
+
+    a(t) = floor(t / 36) mod 128
+
+and the stamp is written with the entry. At the decision of an edge with stamp ``a`` the
+entry is young when ``(a - stored stamp) mod 128`` is 8 or less. Two edges up to 288 cycles
+apart are at most 8 steps apart, and two edges 324 or more cycles apart are at least 9. The
+step of 36 cycles makes the stamp's period 4,608 cycles, unlike the timestamps' 4,096, for
+the reason given below.
+
+A stamp difference wraps after 4,608 cycles, so an entry that no edge visits could look young
+again. A scrub therefore visits the entries in the cycles that the stream leaves free. In
+every cycle from edge 258 on in which the input register holds no edge (no valid word, or a
+configuration word), the scrub pointer ``p`` of the stream enters the pipeline in place of an
+edge and ``p`` then advances by one modulo 256. ``p`` is 0 after reset. The scrub is decided
+in cycle 2 like an edge, against the bypassed entry, with the age stamp of its own cycle. An
+entry that is open and not young is emptied through port 0 in cycle 3, in the write slot
+that the free cycle left, and one orphan is counted. Any other entry is left as it is, and
+the scrub writes nothing.
+
+The scrub visits every entry within 256 free cycles, so the age is exact while the stream
+leaves 256 free cycles in every 4,248 (4,608 - 324 - 36), that is while fewer than 94% of
+its cycles carry an edge. A stream that is busier for longer can leave an unvisited dead
+entry looking young. It then still pairs only if its timestamp falls within ``tot_max`` of
+the new edge modulo 2^16, which needs an age within about 288 cycles of a common multiple
+of 4,608 and 4,096 cycles, that is of 36,864 cycles.
+
+Every edge that never pairs is therefore counted once as an orphan, when a later edge
+replaces it or when the scrub empties it, and ``orphan_count`` gives the lost edges of the
+stream. The age stamp and the scrub do not change the trigger words of tracks whose edges
+keep the contract.
 
 Charge conversion
 -----------------
@@ -579,6 +625,6 @@ testbench. The models settled these points:
 * The source sends at most one hit of a track on a wire, since two hits of one tag on one
   wire can pair across each other when their edges are reordered.
 
-An orphan's open entry is never aged. A later track with the same tag whose opposite edge
-falls within ``tot_max`` of it, modulo the 4,096-cycle wrap of the timestamps, would pair with
-it. The models assume that this does not happen, and the design does not prevent it.
+The pipeline model also steps the scrub and the age stamp (see `Entry ageing`_): a scrub
+decided against a bypassed update, a scrub of an entry that an edge in flight has just
+renewed, and an edge directly behind a scrub that empties its entry.
