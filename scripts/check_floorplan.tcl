@@ -11,6 +11,9 @@ if {[info exists env(CHECK_SETTINGS)] && $env(CHECK_SETTINGS) ne ""} {
 set target_utilization 0.46
 set utilization_tolerance 0.01
 set target_aspect 1.5
+set frozen_core {1652.78 2477.92}
+set frozen_die {1673.02 2499.68}
+set outline_tolerance 0.5
 set aspect_tolerance 0.01
 set macro_count 8
 set macro_orientations {R0 MY}
@@ -109,6 +112,20 @@ foreach inst [$start getInsts] {
 set utilization [expr {$area / ($core_width * $core_height)}]
 check "starting utilization" [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
   [format "%.2f%% of a %.1f x %.1f um core" [expr {100 * $utilization}] $core_width $core_height]
+lassign $frozen_core frozen_width frozen_height
+set ok [expr {[llength $core_size] == 2
+              && abs([lindex $core_size 0] - $frozen_width) <= $outline_tolerance
+              && abs([lindex $core_size 1] - $frozen_height) <= $outline_tolerance
+              && abs($core_width - $frozen_width) <= $outline_tolerance
+              && abs($core_height - $frozen_height) <= $outline_tolerance}]
+check "frozen core" $ok [format "core_size {%s}, placed core %.2f x %.2f um" $core_size $core_width $core_height]
+set die [$start getDieArea]
+lassign $frozen_die frozen_die_width frozen_die_height
+set die_width [um $start [$die dx]]
+set die_height [um $start [$die dy]]
+set ok [expr {abs($die_width - $frozen_die_width) <= $outline_tolerance
+              && abs($die_height - $frozen_die_height) <= $outline_tolerance}]
+check "frozen die" $ok [format "%.2f x %.2f um" $die_width $die_height]
 set aspect [expr {$core_height / $core_width}]
 check "aspect" [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] \
   [format "height over width %.3f, west and east long" $aspect]

@@ -93,3 +93,9 @@ max = 676.7
 [[goal]]
 figure = "bench_latency_hit_cycles"
 max = 48
+
+# outline from 46% starting utilization at 1:1.5, frozen with the RTL (die 1673.02 x 2499.68 um)
+[[goal]]
+figure = "die_area_um2"
+min = 4180000
+max = 4184000

@@ -1,9 +1,10 @@
 # outline
-# The core follows from the synthesized cell area until the outline is frozen.
-# A frozen outline is given as core_size {width height} in microns.
+# The core was derived from 46% starting utilization at 1:1.5 on the first synthesis and
+# is frozen with the RTL, so later netlists keep it. With core_size {} the core follows
+# from the synthesized cell area again.
 set core_utilization 0.46
 set core_aspect 1.5
-set core_size {}
+set core_size {1652.78 2477.92}
 set core_margin 10
 
 # layers
