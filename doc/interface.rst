@@ -378,14 +378,17 @@ Where requests meet
        one at a time
    * - two edges that pair but whose ToT exceeds ``tot_max``, or with another tag
      - the second replaces the first and one orphan is counted; no hit
-   * - an edge whose wire holds an open entry 324 or more cycles older (an orphan of an
+   * - an edge whose wire holds an open entry 360 or more cycles older (an orphan of an
        earlier track)
      - the entry is dead: the edge opens a new entry, one orphan is counted and nothing
-       pairs, whatever the tags and timestamps; entries up to 288 cycles old are live
+       pairs; entries up to 288 cycles old are live, and between 289 and 359 cycles the
+       specification's age stamp decides. This holds while every window of 8,784 cycles
+       leaves the stream at least 256 cycles without an edge; on a stream busier than that
+       a dead entry between 36,793 and 37,119 cycles old, modulo 36,864, can still pair
    * - an open entry that no edge replaces
-     - emptied by the stream's scrub, in a cycle without an edge, once it is 324 cycles old
-       or more, and counted as one orphan in that cycle's decision (see the specification's
-       entry ageing for the exact age stamp and scrub order)
+     - emptied by the stream's scrub at the pointer's first visit in which its age stamp is
+       5 or more steps older, at an age of 289 cycles or more, and counted as one orphan
+       (see the specification's entry ageing for the stamp and the scrub order)
    * - hits of one tag on several streams in one cycle
      - consecutive indices in stream order, stream 0 first
    * - a 17th and later hit of a slot
@@ -410,7 +413,10 @@ Where requests meet
        room no read is dropped
    * - a readback of a counter and the events that it counts
      - the readback gives the value after every event registered before the cycle in which
-       the read is decoded
+       the read is decoded. For ``orphan_count`` the event is the decision of the edge or
+       free cycle, so a read decoded in cycle ``r`` counts the orphans of edges and free
+       cycles taken by the input register at edge ``r - 4`` or earlier, and a clearing write
+       decoded in cycle ``w`` removes those taken at edge ``w - 3`` or earlier
    * - readback words and track words waiting together
      - written alternately
    * - a full FIFO

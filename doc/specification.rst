@@ -173,21 +173,22 @@ longest ToT of 4,095 bins is 256 cycles, the reordering adds 16, and 16 are kept
 tag's next track starts at least 384 cycles after the record of the previous one, whose last
 edge comes at most 16 cycles after that record, so an orphan meets the tag again only when
 it is 368 cycles old or more. An entry is therefore live up to an age of 288 cycles and dead
-from 324 cycles, as follows.
+from 360 cycles, as follows.
 
-Each stream counts ``clk_hit`` cycles from the edge that registers the first word after a
-reset (edge 258 in the interface specification's reset timing). An edge registered ``t``
-cycles after that edge gets the age stamp
+Each stream counts ``clk_hit`` cycles from edge 258 after ``rst_hit_n`` rises (the edge of
+the interface specification's reset timing that can register the first word), whether or
+not a word is taken there. An edge or free cycle registered ``t`` cycles after edge 258 gets
+the age stamp
 
-    a(t) = floor(t / 36) mod 128
+    a(t) = floor(t / 72) mod 128
 
-and the stamp is written with the entry. At the decision of an edge with stamp ``a`` the
-entry is young when ``(a - stored stamp) mod 128`` is 8 or less. Two edges up to 288 cycles
-apart are at most 8 steps apart, and two edges 324 or more cycles apart are at least 9. The
-step of 36 cycles makes the stamp's period 4,608 cycles, unlike the timestamps' 4,096, for
-the reason given below.
+and an edge's stamp is written with its entry. At a decision with stamp ``a`` the entry is
+young when ``(a - stored stamp) mod 128`` is 4 or less. Two edges up to 288 cycles apart are
+at most 4 steps apart, and two edges 360 or more cycles apart are at least 5. Between 289
+and 359 cycles the outcome depends on where the 72-cycle steps fall. The step of 72 cycles
+makes the stamp's period 9,216 cycles, for the reason given below.
 
-A stamp difference wraps after 4,608 cycles, so an entry that no edge visits could look young
+A stamp difference wraps after 9,216 cycles, so an entry that no edge visits could look young
 again. A scrub therefore visits the entries in the cycles that the stream leaves free. In
 every cycle from edge 258 on in which the input register holds no edge (no valid word, or a
 configuration word), the scrub pointer ``p`` of the stream enters the pipeline in place of an
@@ -197,12 +198,15 @@ entry that is open and not young is emptied through port 0 in cycle 3, in the wr
 that the free cycle left, and one orphan is counted. Any other entry is left as it is, and
 the scrub writes nothing.
 
-The scrub visits every entry within 256 free cycles, so the age is exact while the stream
-leaves 256 free cycles in every 4,248 (4,608 - 324 - 36), that is while fewer than 94% of
-its cycles carry an edge. A stream that is busier for longer can leave an unvisited dead
-entry looking young. It then still pairs only if its timestamp falls within ``tot_max`` of
-the new edge modulo 2^16, which needs an age within about 288 cycles of a common multiple
-of 4,608 and 4,096 cycles, that is of 36,864 cycles.
+The scrub visits every entry within 256 free cycles. An entry is dead from 360 cycles and
+looks young again from 9,145 cycles (9,216 - 71), so the age is exact while every window of
+8,784 cycles holds at least 256 cycles that are free on the stream. The rule holds for each
+window, not on average. On a stream that stays busier for longer an unvisited dead entry can
+look young, and it then still pairs only if its timestamp also falls within ``tot_max`` of
+the new edge modulo 2^16. With 16 timestamp bins a cycle, the stamp's period of 9,216 cycles
+and the timestamps' 4,096 meet only at multiples of 36,864 cycles, so such a pair needs an
+age between 36,793 and 37,119 cycles modulo 36,864. A step of 36 cycles would have given a
+period of 4,608, and false pairs near 32,500 cycles as well.
 
 Every edge that never pairs is therefore counted once as an orphan, when a later edge
 replaces it or when the scrub empties it, and ``orphan_count`` gives the lost edges of the
@@ -334,8 +338,8 @@ Memories and word formats
    * - pairing RAM
      - ``u_pair_ram_0`` to ``u_pair_ram_3``
      - wire (8 bits)
-     - ``[24]`` open, ``[23]`` polarity (1 leading), ``[22:7]`` timestamp, ``[6:0]`` tag,
-       ``[31:25]`` zero
+     - ``[31:25]`` age stamp, ``[24]`` open, ``[23]`` polarity (1 leading), ``[22:7]``
+       timestamp, ``[6:0]`` tag; all zero after the sweep
    * - hit bank
      - ``u_hit_ram_0`` to ``u_hit_ram_3``
      - ``{tag, i[3]}``
