@@ -175,9 +175,10 @@ edge comes at most 16 cycles after that record, so an orphan meets the tag again
 it is 368 cycles old or more. An entry is therefore live up to an age of 288 cycles and dead
 from 360 cycles, as follows.
 
-Each stream counts ``clk_hit`` cycles from edge 258 after ``rst_hit_n`` rises (the edge of
-the interface specification's reset timing that can register the first word), whether or
-not a word is taken there. An edge or free cycle registered ``t`` cycles after edge 258 gets
+Each stream counts the rising edges that clock the hit side (``clk_hit`` in func mode, the
+controller's pulses in capture and ``scan_clk`` in shift) from edge 258 after ``rst_hit_n``
+rises (the edge of the interface specification's reset timing that can register the first
+word), whether or not a word is taken there. An edge or free cycle registered ``t`` cycles after edge 258 gets
 the age stamp
 
     a(t) = floor(t / 72) mod 128
@@ -193,7 +194,7 @@ again. A scrub therefore visits the entries in the cycles that the stream leaves
 every cycle from edge 258 on in which the input register holds no edge (no valid word, or a
 configuration word), the scrub pointer ``p`` of the stream enters the pipeline in place of an
 edge and ``p`` then advances by one modulo 256. ``p`` is 0 after reset. The scrub is decided
-in cycle 2 like an edge, against the bypassed entry, with the age stamp of its own cycle. An
+in cycle 2 like an edge, against the bypassed entry, with the age stamp of the free cycle. An
 entry that is open and not young is emptied through port 0 in cycle 3, in the write slot
 that the free cycle left, and one orphan is counted. Any other entry is left as it is, and
 the scrub writes nothing.
