@@ -613,9 +613,9 @@ Two Murphi models in ``model/`` check the protocols before the RTL. The first co
 edge and slot messages at the smallest size at which they collide (two wires, two tags,
 edges reordered within the window, track records, slot release and tag reuse). The second
 steps the pairing pipeline cycle by cycle with the SRAM's timing, the RAM entries and the
-three bypass registers. Both finish without error, and five variants, each with one rule
-broken, give the counterexamples listed in ``model/README.rst``, each of which is a case of the
-testbench. The models settled these points:
+three bypass registers, the age stamps and the scrub. Both finish without error, and ten
+variants, each with one rule broken, give the counterexamples listed in ``model/README.rst``,
+each of which is a case of the testbench. The models settled these points:
 
 * The window must reach the cycle in which the last allowed edge's hit is in the allocation
   register, where the pending condition and the count first see it. A hit allocated in the
@@ -630,6 +630,14 @@ testbench. The models settled these points:
 * The source sends at most one hit of a track on a wire, since two hits of one tag on one
   wire can pair across each other when their edges are reordered.
 
-The pipeline model also steps the scrub and the age stamp (see `Entry ageing`_): a scrub
-decided against a bypassed update, a scrub of an entry that an edge in flight has just
-renewed, and an edge directly behind a scrub that empties its entry.
+* A scrub that empties an entry must fill the bypass registers like an edge's update, or the
+  edge directly behind it decides on the dead entry in the RAM and counts the lost edge a
+  second time. A scrub that keeps its entry must leave its bypass copies marked as no
+  update, because its read data can be the undefined word of a write in flight.
+* A scrub must be decided against the bypassed entry, not the read data, and its orphan is
+  counted only when it empties an open entry that is no longer young, never for the edge
+  term of the decision.
+
+The pipeline model has one timestamp value, so it checks the age stamp and the scrub but not
+the ToT window, which the bench covers. Larger sizes did not finish within the time set for
+the models.

@@ -14,7 +14,12 @@ VARIANTS := \
   short_drain:edge_slot:s/WINDOW:\ 4/WINDOW:\ 3/ \
   short_window:edge_slot:s/WINDOW:\ 4/WINDOW:\ 2/ \
   two_bypass:pairing_pipeline:s/BYPASS_REGISTERS:\ 3/BYPASS_REGISTERS:\ 2/ \
-  oldest_first:pairing_pipeline:s/NEWEST_FIRST:\ true/NEWEST_FIRST:\ false/
+  oldest_first:pairing_pipeline:s/NEWEST_FIRST:\ true/NEWEST_FIRST:\ false/ \
+  raw_scrub:pairing_pipeline:s/SCRUB_BYPASS:\ true/SCRUB_BYPASS:\ false/ \
+  stale_copy:pairing_pipeline:s/STALE_SCRUB_COPY:\ false/STALE_SCRUB_COPY:\ true/ \
+  hidden_retire:pairing_pipeline:s/RETIRE_COPY:\ true/RETIRE_COPY:\ false/ \
+  short_live:pairing_pipeline:s/DECISION_YOUNG_STEPS:\ YOUNG_STEPS/DECISION_YOUNG_STEPS:\ YOUNG_STEPS\ -\ 1/ \
+  long_live:pairing_pipeline:s/DECISION_YOUNG_STEPS:\ YOUNG_STEPS/DECISION_YOUNG_STEPS:\ YOUNG_STEPS\ +\ 1/
 
 .PHONY: model counterexamples clean
 .SECONDARY:
