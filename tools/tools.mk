@@ -3,7 +3,7 @@ SYNTH_TOOL ?= gatesyn
 LAYOUT_TOOL ?= laypnr
 SIM_TOOL ?= poppy
 EQUIV_TOOL ?= eqcheck
-TOOL_THREADS ?= 4
+TOOL_THREADS ?= 8
 
 ENGINES ?= 2
 TOP ?= dedx_trigger
@@ -23,7 +23,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTH_TOOL) tools/synth.tcl engines=$(ENGINES) threads=$(TOOL_THREADS) sdc=$(SYNTH_SDC) \
 	  netlist=$@ stages=$(SYNTH_DIR)/stages reports=$(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	  || { rm -f $@; tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
 .PHONY: synth
@@ -42,7 +42,7 @@ equiv: $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/inputs
 	$(SYNTH_TOOL) ref --top $(TOP) -G ENGINES=$(ENGINES) --threads $(TOOL_THREADS) --lib $(SLOW_LIB) --lib $(SRAM_LIB) \
-	  --remove-port scan_out --findings $(EQUIV_DIR)/inputs/findings.txt \
+	  --names slang --remove-port scan_out --findings $(EQUIV_DIR)/inputs/findings.txt \
 	  -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
@@ -50,10 +50,55 @@ equiv: $(SYNTH_NETLIST)
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; tail -5 equiv.log; exit $$status
 
+# Mutant 29 of the sign-off draw: bit 1 of the credit decrement of queue 10 stuck at 0.
+# Alone, the allocator differs from its mutant, which is the check that the edit took effect.
+# Closed by the write crossbar, which alone drives credit_return, the two are proved equal.
+MUTANT_DIR ?= build/mutant-proof
+MUTANT_QUEUE ?= 10
+MUTANT_WALL_S ?= 900
+MUTANT_ALLOCATOR = rtl/dedx_pkg.sv $(1)
+MUTANT_LOOP = rtl/dedx_pkg.sv $(1) rtl/write_crossbar.sv $(MUTANT_DIR)/credit_loop.sv
+
+# netlist, stages and reference of one build: folder, top, sources
+define mutant_build
+	mkdir -p $(1)
+	$(SYNTH_TOOL) tools/module_synth.tcl top=$(2) threads=$(TOOL_THREADS) netlist=$(1)/netlist.v \
+	  stages=$(1)/stages $(3) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	$(SYNTH_TOOL) ref --top $(2) --threads $(TOOL_THREADS) --lib $(SLOW_LIB) --findings $(1)/findings.txt \
+	  -o $(1)/reference.v $(3) > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
+
+endef
+
+# one check, from reset: folder, top, build of the reference, build of the netlist, expected exit
+define mutant_check
+	mkdir -p $(1)/inputs
+	cp $(3)/reference.v $(3)/reference.v.boxes $(1)/inputs/
+	cp $(4)/netlist.v $(1)/inputs/netlist.v
+	cp -r $(4)/stages $(1)/inputs/stages
+	tclsh tools/module_equiv_job.tcl $(1) $(2) clk rst_n $(MUTANT_WALL_S) $(TOOL_THREADS) $(SLOW_LIB)
+	cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	  echo "mutant-proof: $(notdir $(1)): exit $$status, expected $(5)"; grep -h "Verdict" equiv.log; \
+	  test $$status -eq $(5)
+
+endef
+
+.PHONY: mutant-proof
+mutant-proof:
+	rm -rf $(MUTANT_DIR)
+	tclsh tools/mutant_files.tcl $(MUTANT_DIR) $(MUTANT_QUEUE)
+	$(call mutant_build,$(MUTANT_DIR)/allocator_original,slot_allocator,$(call MUTANT_ALLOCATOR,rtl/slot_allocator.sv))
+	$(call mutant_build,$(MUTANT_DIR)/allocator_mutant,slot_allocator,$(call MUTANT_ALLOCATOR,$(MUTANT_DIR)/mutant/slot_allocator.sv))
+	$(call mutant_build,$(MUTANT_DIR)/loop_original,credit_loop,$(call MUTANT_LOOP,rtl/slot_allocator.sv))
+	$(call mutant_build,$(MUTANT_DIR)/loop_mutant,credit_loop,$(call MUTANT_LOOP,$(MUTANT_DIR)/mutant/slot_allocator.sv))
+	$(call mutant_check,$(MUTANT_DIR)/allocator_mutant_netlist,slot_allocator,$(MUTANT_DIR)/allocator_original,$(MUTANT_DIR)/allocator_mutant,1)
+	$(call mutant_check,$(MUTANT_DIR)/allocator_original_netlist,slot_allocator,$(MUTANT_DIR)/allocator_mutant,$(MUTANT_DIR)/allocator_original,1)
+	$(call mutant_check,$(MUTANT_DIR)/loop_mutant_netlist,credit_loop,$(MUTANT_DIR)/loop_original,$(MUTANT_DIR)/loop_mutant,0)
+	$(call mutant_check,$(MUTANT_DIR)/loop_original_netlist,credit_loop,$(MUTANT_DIR)/loop_mutant,$(MUTANT_DIR)/loop_original,0)
+
 # place and route
 # The flow's stage scripts keep to OpenROAD's commands and run in the layout tool,
 # pinned to LAYOUT_CPUS.
-LAYOUT_CPUS ?= 0-3
+LAYOUT_CPUS ?= 0-7
 LAYOUT_RUN = taskset -c $(LAYOUT_CPUS) $(LAYOUT_TOOL) -no_init -no_splash -threads $(TOOL_THREADS) -exit
 LAYOUT_VERSION = $(shell $(LAYOUT_TOOL) --version 2>/dev/null | head -1)
 
@@ -65,9 +110,10 @@ LAYOUT_CONGESTION_TABLE = GRT-0096
 LAYOUT_CONGESTION_LINES = GRT-9011
 
 # layout tool options beyond OpenROAD's
-# The tree builder copies each functional clock gate next to the registers
-# that it clocks, so that gates stand at the leaves of the tree.
-LAYOUT_CTS_OPTIONS = -clone_clock_gates
+# The tree builder's own copies of clock gates (-clone_clock_gates) are left off. The
+# flow splits the gates by location before the tree, and with the builder's copies on
+# top the hit tree came out 0.4 ns later at ss (runs/clock-tree.rst).
+LAYOUT_CTS_OPTIONS =
 
 # simulator runs of the block's own checks, from a file list and a top
 SIM_SEED ?= 1
