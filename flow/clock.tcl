@@ -36,7 +36,8 @@ proc place_clock_controllers {} {
 # A gate whose registers are spread over the die needs a tree of its own
 # behind it, and the builder then delays every other register to that depth.
 # Copies of the gate, each at the middle of a compact group of its registers,
-# keep the gates at the leaves of the tree.
+# keep the gates at the leaves of the tree. A group is compact in count and in
+# span, since a few registers far apart also need a tree behind the gate.
 proc split_clock_gates {} {
   set block [ord::get_db_block]
   set split 0
@@ -53,7 +54,7 @@ proc split_clock_gates {} {
         lappend loads [list $iterm {*}[inst_center [$iterm getInst]]]
       }
     }
-    if {[llength $loads] <= $::clock_gate_max_loads} {
+    if {[llength $loads] <= $::clock_gate_max_loads && [load_span $loads] <= $::clock_gate_max_span} {
       continue
     }
     set groups [split_by_location $loads $::clock_gate_max_loads]
@@ -88,9 +89,9 @@ proc split_clock_gates {} {
   puts "clock gates: $split split into $copies more copies of at most $::clock_gate_max_loads loads"
 }
 
-# groups of at most limit loads, by halving along the longer side
+# groups of at most limit loads within the span, by halving along the longer side
 proc split_by_location {loads limit} {
-  if {[llength $loads] <= $limit} {
+  if {[llength $loads] <= $limit && [load_span $loads] <= $::clock_gate_max_span} {
     return [list $loads]
   }
   set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
@@ -100,6 +101,13 @@ proc split_by_location {loads limit} {
   set half [expr {[llength $sorted] / 2}]
   return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
             [split_by_location [lrange $sorted $half end] $limit]]
+}
+
+# larger side of the loads' bounding box, in microns
+proc load_span {loads} {
+  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+  return [microns [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]]
 }
 
 proc group_center {group} {

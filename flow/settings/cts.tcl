@@ -7,6 +7,10 @@ set cts_cells {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc
 # functional clock gates
 set clock_gate_pattern *dlclkp_*
 set clock_gate_max_loads 40
+# A gate whose registers spread wider than this is copied too, since a wide group needs a
+# tree of its own behind the gate. 120 um copied 69 gates and made the hit tree later;
+# 300 um copies the widest 18 (runs/clock-tree.rst).
+set clock_gate_max_span 300
 
 # scan clock and lockup latches
 set lockup_clock_buffer sky130_fd_sc_hd__clkbuf_2
