@@ -14,6 +14,11 @@ package dedx_model;
   localparam int CONFIG_REACH = 2;
   localparam int WINDOW = LATENESS + HIT_PATH;
 
+  // age stamps of pairing entries
+  localparam int AGE_STEP = 72;
+  localparam int AGE_STAMPS = 128;
+  localparam int YOUNG_STEPS = 4;
+
   // tracks that one engine holds while its result waits for a full FIFO
   localparam int ENGINE_HOLD = 3;
 
@@ -29,9 +34,12 @@ package dedx_model;
     int index;
   } write_t;
 
+  // an edge, or a scrub of the stream's pointer in a cycle without an edge
   typedef struct {
     int cycle;
     int stream;
+    bit scrub;
+    bit [6:0] age;
     bit [31:0] data;
   } edge_t;
 
@@ -120,6 +128,11 @@ package dedx_model;
 
     // counters
     bit [15:0] orphan_count [STREAMS];
+
+    // A read sees the orphan counts without the decisions of the edges registered three
+    // cycles before it, while a clear removes those too. This copy holds the count before
+    // the latest decisions.
+    bit [15:0] orphan_seen [STREAMS];
     bit [15:0] overflow_count;
     bit [15:0] lost_count;
     bit [15:0] record_drop_count;
@@ -132,6 +145,13 @@ package dedx_model;
     bit entry_leading [STREAMS][WIRES];
     bit [15:0] entry_time [STREAMS][WIRES];
     bit [6:0] entry_tag [STREAMS][WIRES];
+    bit [6:0] entry_stamp [STREAMS][WIRES];
+
+    // Age counter and scrub pointers. The counter runs from edge 258 after the hit reset and
+    // counts every hit-side edge, also those that the bench does not step.
+    bit ageing;
+    int age_time;
+    bit [7:0] scrub_pointer [STREAMS];
 
     // edges waiting for their decision, and hits on their way to the allocator, in cycle
     // and stream order
@@ -195,13 +215,18 @@ package dedx_model;
           offset[s][j] = 14'(512 * j);
         end
         orphan_count[s] = 0;
+        orphan_seen[s] = 0;
         for (int w = 0; w < WIRES; w++) begin
           entry_open[s][w] = 0;
           entry_leading[s][w] = 0;
           entry_time[s][w] = 0;
           entry_tag[s][w] = 0;
+          entry_stamp[s][w] = 0;
         end
+        scrub_pointer[s] = 0;
       end
+      ageing = 0;
+      age_time = 0;
       overflow_count = 0;
       lost_count = 0;
       record_drop_count = 0;
@@ -275,7 +300,7 @@ package dedx_model;
         7'h02: return 16'(beta_scale);
         7'h03: return 16'(min_hits);
         7'h04: return 16'(mean_threshold);
-        7'h08, 7'h09, 7'h0A, 7'h0B: return orphan_count[addr[1:0]];
+        7'h08, 7'h09, 7'h0A, 7'h0B: return orphan_seen[addr[1:0]];
         7'h0C: return overflow_count;
         7'h0D: return lost_count;
         7'h0E: return record_drop_count;
@@ -332,9 +357,37 @@ package dedx_model;
       return charge > 16383 ? 14'd16383 : 14'(charge);
     endfunction
 
-    // edge pairing, one edge at a time per stream
+    // edge pairing, one edge or scrub at a time per stream
 
-    function void pair_edge(int cycle, int stream, bit [31:0] data);
+    function void start_ageing();
+      ageing = 1;
+      age_time = 0;
+    endfunction
+
+    function bit [6:0] age_stamp(int t);
+      return 7'((t / AGE_STEP) % AGE_STAMPS);
+    endfunction
+
+    function bit young(int stream, bit [7:0] wire_number, bit [6:0] age);
+      return 7'(age - entry_stamp[stream][wire_number]) <= 7'(YOUNG_STEPS);
+    endfunction
+
+    function void empty_entry(int stream, bit [7:0] wire_number);
+      entry_open[stream][wire_number] = 0;
+      entry_leading[stream][wire_number] = 0;
+      entry_time[stream][wire_number] = 0;
+      entry_tag[stream][wire_number] = 0;
+      entry_stamp[stream][wire_number] = 0;
+    endfunction
+
+    function void scrub_entry(int stream, bit [7:0] wire_number, bit [6:0] age);
+      if (entry_open[stream][wire_number] && !young(stream, wire_number, age)) begin
+        empty_entry(stream, wire_number);
+        orphan_count[stream] = saturate(orphan_count[stream], 1);
+      end
+    endfunction
+
+    function void pair_edge(int cycle, int stream, bit [31:0] data, bit [6:0] age);
       bit [7:0] wire_number;
       bit leading;
       bit [15:0] stamp;
@@ -350,12 +403,9 @@ package dedx_model;
           tot = entry_time[stream][wire_number] - stamp;
         else
           tot = stamp - entry_time[stream][wire_number];
-        if (entry_leading[stream][wire_number] != leading && entry_tag[stream][wire_number] == tag
-            && tot <= 16'(tot_max)) begin
-          entry_open[stream][wire_number] = 0;
-          entry_leading[stream][wire_number] = 0;
-          entry_time[stream][wire_number] = 0;
-          entry_tag[stream][wire_number] = 0;
+        if (young(stream, wire_number, age) && entry_leading[stream][wire_number] != leading
+            && entry_tag[stream][wire_number] == tag && tot <= 16'(tot_max)) begin
+          empty_entry(stream, wire_number);
           hit.cycle = cycle + HIT_PATH;
           hit.stream = stream;
           hit.tag = tag;
@@ -369,6 +419,40 @@ package dedx_model;
       entry_leading[stream][wire_number] = leading;
       entry_time[stream][wire_number] = stamp;
       entry_tag[stream][wire_number] = tag;
+      entry_stamp[stream][wire_number] = age;
+    endfunction
+
+    function void decide(edge_t waiting);
+      if (waiting.scrub)
+        scrub_entry(waiting.stream, waiting.data[31:24], waiting.age);
+      else
+        pair_edge(waiting.cycle, waiting.stream, waiting.data, waiting.age);
+    endfunction
+
+    // The input registers of every stream at one edge: an edge, or the scrub pointer in a
+    // cycle that carries none (no word, or a configuration word on stream 0).
+    function void register_edges(int cycle, bit [STREAMS-1:0] hit_valid, bit [31:0] hit_data [STREAMS]);
+      bit [6:0] age;
+      if (!ageing)
+        start_ageing();
+      age = age_stamp(age_time);
+      age_time++;
+      for (int s = 0; s < STREAMS; s++)
+        if (hit_valid[s] && !(s == 0 && hit_data[0][31:24] == 8'(CONFIG_WIRE))) begin
+          edges.push_back('{cycle: cycle, stream: s, scrub: 1'b0, age: age, data: hit_data[s]});
+        end else begin
+          edges.push_back('{cycle: cycle, stream: s, scrub: 1'b1, age: age, data: {scrub_pointer[s], 24'd0}});
+          scrub_pointer[s]++;
+        end
+    endfunction
+
+    // A hit-side edge that the bench does not step, in test modes or while its pins are held.
+    // Nothing is read back meanwhile, so every decision is taken at once.
+    function void free_edge(int cycle, bit [STREAMS-1:0] hit_valid, bit [31:0] hit_data [STREAMS]);
+      register_edges(cycle, hit_valid, hit_data);
+      while (edges.size() > 0)
+        decide(edges.pop_front());
+      orphan_seen = orphan_count;
     endfunction
 
     // slots and crossbar
@@ -575,7 +659,6 @@ package dedx_model;
       readback_words.push_back('{readback_word(addr, read_register(addr)), cycle, new_droppable, 1'b0});
     endfunction
 
-    // one clk_hit edge with the words that the input registers take at it
     // One clk_hit edge with the words that the input registers take at it. Edges are paired
     // and converted two edges later, after the configuration writes that reach them: the
     // curve in C1 sees a write registered up to two cycles after the edge, and tot_max in
@@ -590,15 +673,11 @@ package dedx_model;
         configure(cycle, hit_data[0]);
       tot_max_now = tot_max;
       tot_max = tot_max_before;
-      while (edges.size() > 0 && edges[0].cycle <= cycle - CONFIG_REACH) begin
-        edge_t waiting;
-        waiting = edges.pop_front();
-        pair_edge(waiting.cycle, waiting.stream, waiting.data);
-      end
+      orphan_seen = orphan_count;
+      while (edges.size() > 0 && edges[0].cycle <= cycle - CONFIG_REACH)
+        decide(edges.pop_front());
       tot_max = tot_max_now;
-      for (int s = 0; s < STREAMS; s++)
-        if (hit_valid[s] && !(s == 0 && hit_data[0][31:24] == 8'(CONFIG_WIRE)))
-          edges.push_back('{cycle, s, hit_data[s]});
+      register_edges(cycle, hit_valid, hit_data);
       if (trk_valid)
         take_record(cycle, trk_data);
     endfunction
@@ -673,9 +752,13 @@ package dedx_model;
           error_words[i].droppable = 1;
     endfunction
 
+    // scrubs in flight give no word
     function bit idle();
-      if (records.size() > 0 || edges.size() > 0 || converted.size() > 0 || clear_cycle.size() > 0)
+      if (records.size() > 0 || converted.size() > 0 || clear_cycle.size() > 0)
         return 0;
+      foreach (edges[i])
+        if (!edges[i].scrub)
+          return 0;
       for (int s = 0; s < STREAMS; s++) begin
         if (allocated[s])
           return 0;

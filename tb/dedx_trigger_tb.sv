@@ -5,6 +5,7 @@ class stimulus_plan;
 
   int cycle;
   bit [31:0] hit_plan [dedx_model::STREAMS][int];
+  bit [31:0] idle_plan [dedx_model::STREAMS][int];
   bit [38:0] record_plan [int];
   int next_wire [dedx_model::STREAMS];
   int tag_last_record [dedx_model::TAGS];
@@ -91,6 +92,75 @@ class stimulus_plan;
       end
     tag_order.push_back(int'(tag));
     return tag;
+  endfunction
+
+  // a tag that take_tag leaves alone until claim_tag takes it back
+  function void set_aside(bit [6:0] tag);
+    foreach (tag_order[i])
+      if (tag_order[i] == int'(tag)) begin
+        tag_order.delete(i);
+        break;
+      end
+  endfunction
+
+  // a cycle whose input register holds no edge of the stream, so that its scrub runs
+  function bit free_cycle(int stream, int at);
+    return !hit_plan[stream].exists(at) || (stream == 0 && hit_plan[0][at][31:24] == 8'(dedx_model::CONFIG_WIRE));
+  endfunction
+
+  // the cycle in which a stream's scrub reaches a wire, from the pointer that the scrub holds
+  // in cycle from and the words planned so far
+  function int scrub_visit(int stream, int wire_number, int from, int pointer);
+    int at;
+    int p;
+    at = from;
+    p = pointer;
+    forever begin
+      if (free_cycle(stream, at)) begin
+        if (p == wire_number)
+          return at;
+        p = (p + 1) % dedx_model::WIRES;
+      end
+      at++;
+    end
+  endfunction
+
+  // a configuration word at exactly the given cycle
+  function void put_config(int at, bit read, bit [6:0] addr, bit [15:0] data);
+    if (read && at < last_config_read + 2)
+      fail($sformatf("read in cycle %0d too close to the one in cycle %0d", at, last_config_read));
+    put_edge(0, at, config_word(read, addr, data));
+    if (read)
+      last_config_read = at;
+  endfunction
+
+  // A hit in every pair of free cycles of a stream from cycle from up to to, sixteen hits to a
+  // track on wires 100 to 115, so that the stream leaves its scrub no cycle.
+  function void plan_filler(int stream, int from, int to);
+    int at;
+    int hits;
+    bit [6:0] tag;
+    at = from;
+    hits = 0;
+    forever begin
+      int lead_at;
+      int trail_at;
+      lead_at = free_slot(stream, at);
+      trail_at = free_slot(stream, lead_at + 1);
+      if (trail_at >= to)
+        break;
+      if (hits == 0)
+        tag = take_tag(lead_at);
+      plan_hit(stream, 100 + hits, lead_at, trail_at, tag, 16'(16 * lead_at), 16'(100 + $urandom % 400));
+      hits++;
+      at = trail_at + 1;
+      if (hits == 16) begin
+        put_record(free_record_slot(at), tag, 16'd10, 16'd10);
+        hits = 0;
+      end
+    end
+    if (hits > 0)
+      put_record(free_record_slot(at), tag, 16'd10, 16'd10);
   endfunction
 
   // the least recently used free tag whose first hit goes to the given bank
@@ -310,15 +380,72 @@ module dedx_trigger_tb;
   // stimulus plan, by the clk_hit edge that takes each word
   int cycle = 0;
   int accept_from = 1 << 30;
+  int stepped_edge = -1;
   bit idle_junk = 1'b1;
   bit hold_pins = 1'b0;
   realtime record_time [int];
+
+  // The age counter and the scrub also run at hit-side edges for which the model is not
+  // stepped, in test modes and while the pins are held. The bench follows controller A as
+  // specified to find them, and its gate passes the edge after each state that opens it.
+  typedef enum {OCC_FUNC, OCC_CLOSED, OCC_SHIFT, OCC_PULSE1, OCC_PULSE2, OCC_DONE, OCC_EXIT} occ_state_t;
+  occ_state_t occ_state = OCC_FUNC;
+  bit [1:0] test_mode_seen = '0;
+  bit [1:0] scan_en_seen = '0;
+
+  function automatic void follow_controller();
+    bit test_high;
+    bit scan_high;
+    if (!rst_hit_n && !test_mode) begin
+      occ_state = OCC_FUNC;
+      test_mode_seen = '0;
+      scan_en_seen = '0;
+    end
+    if (occ_state inside {OCC_FUNC, OCC_PULSE1, OCC_PULSE2} && !(test_mode && scan_en) && stepped_edge != cycle
+        && model.ageing)
+      model.free_edge(cycle, hit_valid, hit_data);
+    test_high = test_mode_seen[1];
+    scan_high = scan_en_seen[1];
+    case (occ_state)
+      OCC_FUNC: if (test_high) occ_state = OCC_CLOSED;
+      OCC_CLOSED:
+        if (test_high && scan_high)
+          occ_state = OCC_SHIFT;
+        else if (!test_high && !scan_high)
+          occ_state = OCC_FUNC;
+      OCC_SHIFT:
+        if (!scan_high)
+          occ_state = OCC_PULSE1;
+        else if (!test_high)
+          occ_state = OCC_EXIT;
+      OCC_PULSE1: occ_state = OCC_PULSE2;
+      OCC_PULSE2: occ_state = OCC_DONE;
+      OCC_DONE:
+        if (scan_high)
+          occ_state = OCC_SHIFT;
+        else if (!test_high)
+          occ_state = OCC_EXIT;
+      default:
+        if (!test_high && !scan_high)
+          occ_state = OCC_FUNC;
+        else if (test_high)
+          occ_state = OCC_CLOSED;
+    endcase
+    test_mode_seen = {test_mode_seen[0], test_mode};
+    scan_en_seen = {scan_en_seen[0], scan_en};
+  endfunction
+
+  // without chains the hit side runs from scan_clk in shift
+  always @(posedge scan_clk)
+    if (test_mode && scan_en && model.ageing)
+      model.free_edge(cycle, hit_valid, hit_data);
 
   always @(posedge clk_hit) begin
     cycle = cycle + 1;
     plan.cycle = cycle;
     if (trk_valid)
       record_time[cycle] = $realtime;
+    follow_controller();
     #1ns;
     if (!hold_pins)
       drive(cycle + 1);
@@ -334,6 +461,9 @@ module dedx_trigger_tb;
       if (valid[s]) begin
         words[s] = plan.hit_plan[s][next];
         plan.hit_plan[s].delete(next);
+      end else if (plan.idle_plan[s].exists(next)) begin
+        words[s] = plan.idle_plan[s][next];
+        plan.idle_plan[s].delete(next);
       end else begin
         words[s] = idle_junk ? $urandom : hit_data[s];
       end
@@ -349,8 +479,10 @@ module dedx_trigger_tb;
     end
     trk_valid = record_valid;
     trk_data = record;
-    if (next >= accept_from)
+    if (next >= accept_from) begin
       model.step(next, valid, words, record_valid, record);
+      stepped_edge = next;
+    end
   endtask
 
   task automatic advance(int cycles);
@@ -362,6 +494,43 @@ module dedx_trigger_tb;
     while (cycle < target)
       advance(1);
   endtask
+
+  // Age stamps of planned cycles. They hold while every edge from now on is stepped, as in
+  // func mode after the first word.
+
+  function automatic int age_time_at(int at);
+    return model.age_time - 1 + at - stepped_edge;
+  endfunction
+
+  function automatic bit young_at(int written, int decided);
+    return 7'(model.age_stamp(age_time_at(decided)) - model.age_stamp(age_time_at(written))) <= 7'(YOUNG_STEPS);
+  endfunction
+
+  // the first cycle from at that takes the given place in its age step
+  function automatic int at_phase(int at, int phase);
+    while (age_time_at(at) % AGE_STEP != phase)
+      at++;
+    return at;
+  endfunction
+
+  // the scrub pointer of a free cycle at, from the words planned so far
+  function automatic int pointer_at(int stream, int at);
+    int pointer;
+    pointer = int'(model.scrub_pointer[stream]);
+    for (int c = stepped_edge + 1; c < at; c++)
+      if (plan.free_cycle(stream, c))
+        pointer = (pointer + 1) % WIRES;
+    return pointer;
+  endfunction
+
+  // the free cycle whose scrub empties an entry written at edge written and left alone
+  function automatic int retire_visit(int stream, int wire_number, int written);
+    int visit;
+    visit = plan.scrub_visit(stream, wire_number, stepped_edge + 1, int'(model.scrub_pointer[stream]));
+    while (visit <= written || young_at(written, visit))
+      visit = plan.scrub_visit(stream, wire_number, visit + 1, (wire_number + 1) % WIRES);
+    return visit;
+  endfunction
 
   // configuration access
 
@@ -1099,6 +1268,15 @@ module dedx_trigger_tb;
     read_counters();
     drain();
 
+    write_register(7'h01, 16'd4095);
+    idle_scrub();
+    age_limits();
+    scrub_in_flight();
+    stale_pairing();
+    stamp_wrap();
+    counter_timing();
+    stale_word();
+
     // the orphan counters saturate: a leading edge on one wire of every stream in every cycle
     at = cycle + 4;
     for (int c = 0; c < 65536 + 8; c++)
@@ -1109,6 +1287,342 @@ module dedx_trigger_tb;
     write_register(7'h09, 16'd0);
     read_register(7'h09);
     read_register(7'h0A);
+    drain();
+    read_counters();
+    drain();
+  endtask
+
+  // Edges of one hit 288 cycles apart pair and 360 apart never, in either order. In between,
+  // a hit of g cycles pairs when its first edge lies within the first 360 - g cycles of a
+  // 72-cycle age step. Each gap of the sweep is tried at the last place that pairs and at the
+  // first that does not, and two hits take a random gap and place. At the boundary places the
+  // entry turns dead no earlier than the second edge, so that edge's decision and not the
+  // scrub gives the outcome.
+  task automatic age_limits();
+    int at;
+    int gaps [$];
+    int phases [$];
+    gaps = '{288, 360};
+    phases = '{AGE_STEP - 1, 0};
+    for (int g = 289; g <= 359; g += 10) begin
+      gaps.push_back(g);
+      phases.push_back(359 - g);
+      gaps.push_back(g);
+      phases.push_back(360 - g);
+    end
+    advance(TAG_REUSE);
+    at = cycle + 4;
+    for (int s = 0; s < STREAMS; s++) begin
+      int stream_gaps [$];
+      int stream_phases [$];
+      stream_gaps = gaps;
+      stream_phases = phases;
+      repeat (2) begin
+        stream_gaps.push_back(289 + int'($urandom % 71));
+        stream_phases.push_back(int'($urandom % AGE_STEP));
+      end
+      foreach (stream_gaps[k]) begin
+        int first;
+        int gap;
+        gap = stream_gaps[k];
+        first = at_phase(at + 3 * k + s, stream_phases[k]);
+        while (plan.hit_plan[s].exists(first) || plan.hit_plan[s].exists(first + gap))
+          first += AGE_STEP;
+        if ((s + k) % 2 == 0)
+          void'(plan.plan_single(s, 40 + k, first, first + gap, 16'(16 * first), 16'(200 + 10 * k + s)));
+        else
+          void'(plan.plan_single(s, 40 + k, first + gap, first, 16'(16 * first), 16'(1200 + 10 * k + s)));
+      end
+    end
+    drain();
+    read_counters();
+    drain();
+  endtask
+
+  // A lone leading edge on an idle stream whose counter was cleared. The scrub empties it once
+  // it is old, and orphan_count is read every two cycles across that time, the second stream
+  // on the other parity. A hit on the emptied wire then counts no orphan. The first wait lets
+  // the scrub empty what earlier cases left open.
+  task automatic idle_scrub();
+    advance(2 * TAG_REUSE);
+    for (int k = 0; k < 2; k++) begin
+      int at;
+      int s;
+      bit [6:0] tag;
+      s = 2 + k;
+      for (int w = 0; w < WIRES; w++)
+        if (model.entry_open[s][w])
+          plan.fail($sformatf("wire %0d of stream %0d still open", w, s));
+      write_register(7'(8'h08 + s), 16'd0);
+      advance(10);
+      at = cycle + 4;
+      tag = plan.take_tag(at);
+      plan.put_edge(s, at, plan.edge_word(60, 1'b1, 16'(16 * at), tag));
+      plan.put_record(plan.free_record_slot(at + 2), tag, 16'd10, 16'd10);
+      for (int c = 280 + k; c < 640; c += 2)
+        void'(plan.plan_read(7'(8'h08 + s), at + c));
+      drain();
+      void'(plan.plan_single(s, 60, cycle + 4, cycle + 6, 16'd3000, 16'd250));
+      drain();
+      read_register(7'(8'h08 + s));
+      drain();
+    end
+  endtask
+
+  // Six wires of every stream hold a stale leading edge whose trailing edge was lost. The scrub
+  // first reaches each wire while the entry is young and then once it is dead, in cycle f.
+  // The tag comes back there with its trailing edge first: d = 1 to 3 cycles before f, with
+  // the leading edge d cycles after it, or d cycles after f, with the leading edge next.
+  // Before f the new trailing edge replaces the dead entry and the scrub must see it young in
+  // the bypass. After f the trailing edge must find the entry that the scrub emptied. Either
+  // way the trailing edge would pair with the stale one if the entry were not aged.
+  task automatic scrub_in_flight();
+    int start;
+    bit [6:0] stale [STREAMS][6];
+    bit [15:0] stale_stamp [STREAMS][6];
+    int wires [STREAMS][6];
+    int pointer [STREAMS];
+    advance(TAG_REUSE);
+    start = cycle + 4;
+    for (int s = 0; s < STREAMS; s++) begin
+      int offset;
+      pointer[s] = int'(model.scrub_pointer[s]);
+      offset = 160;
+      if (s == 0 && (pointer[s] + offset + 1) % 16 == 0)
+        offset++;
+      for (int j = 0; j < 6; j++) begin
+        wires[s][j] = (pointer[s] + offset + 16 * j) % WIRES;
+        stale[s][j] = plan.take_tag(start + j);
+        plan.set_aside(stale[s][j]);
+        stale_stamp[s][j] = 16'(16 * (start + j) + 5 * s);
+        plan.put_edge(s, start + j, plan.edge_word(wires[s][j], 1'b1, stale_stamp[s][j], stale[s][j]));
+      end
+    end
+    for (int s = 0; s < STREAMS; s++)
+      for (int j = 0; j < 6; j++)
+        plan.put_record(plan.free_record_slot(start + 6), stale[s][j], 16'd10, 16'd10);
+
+    for (int s = 0; s < STREAMS; s++)
+      for (int j = 0; j < 6; j++) begin
+        int young_visit;
+        int visit;
+        int d;
+        int trail_at;
+        int lead_at;
+        bit [6:0] tag;
+        bit [15:0] trail_stamp;
+        young_visit = plan.scrub_visit(s, wires[s][j], cycle + 2, pointer[s]);
+        visit = plan.scrub_visit(s, wires[s][j], young_visit + 1, (wires[s][j] + 1) % WIRES);
+        d = j % 3 + 1;
+        if (j < 3) begin
+          visit++;
+          trail_at = visit - d;
+          lead_at = visit + d;
+        end else begin
+          trail_at = visit + d;
+          lead_at = trail_at + 1;
+        end
+        if (!young_at(start + j, young_visit) || young_at(start + j, trail_at) || young_at(start + j, visit))
+          plan.fail($sformatf("scrub of stream %0d wire %0d after %0d and %0d cycles", s, wires[s][j],
+                              young_visit - (start + j), visit - (start + j)));
+        tag = plan.claim_tag(stale[s][j], trail_at);
+        trail_stamp = stale_stamp[s][j] + 16'd500;
+        plan.put_edge(s, trail_at, plan.edge_word(wires[s][j], 1'b0, trail_stamp, tag));
+        plan.put_edge(s, lead_at, plan.edge_word(wires[s][j], 1'b1, trail_stamp - 16'(200 + 10 * j + s), tag));
+        plan.put_record(plan.free_record_slot(lead_at + 1), tag, 16'd10, 16'd10);
+        if (plan.scrub_visit(s, wires[s][j], young_visit + 1, (wires[s][j] + 1) % WIRES) != visit)
+          plan.fail($sformatf("scrub of stream %0d wire %0d moved from cycle %0d", s, wires[s][j], visit));
+      end
+    drain();
+    read_counters();
+    drain();
+  endtask
+
+  // A leading edge whose trailing edge was lost, and its tag back later with the trailing edge
+  // first, within tot_max of the stale edge. Streams 1 and 2 are idle, so the scrub empties
+  // the stale entry, and the tag comes back a little over 4,096 cycles later, when the
+  // timestamps have wrapped once (on stream 2 also across 0). Streams 0 and 3 carry an edge
+  // in every cycle, so the scrub never reaches the stale entry, and the new trailing edge
+  // finds it dead by its age stamp after 401 and 4,001 cycles.
+  task automatic stale_pairing();
+    int at;
+    int reuse_at [STREAMS];
+    bit [6:0] stale [STREAMS];
+    bit [15:0] stale_stamp [STREAMS];
+    int stale_tot [STREAMS];
+    int tot [STREAMS];
+    advance(TAG_REUSE);
+    at = cycle + 4;
+    reuse_at = '{at + 401, at + 4096 + 20, at + 4096 + 31, at + 4001};
+    stale_stamp = '{16'(16 * at + 7), 16'(16 * at + 5), 16'd65400, 16'(16 * at + 3)};
+    stale_tot = '{2500, 320, 300, 1500};
+    tot = '{900, 200, 100, 700};
+    for (int s = 0; s < STREAMS; s++) begin
+      stale[s] = plan.take_tag(at);
+      plan.set_aside(stale[s]);
+      plan.put_edge(s, at, plan.edge_word(20 + s, 1'b1, stale_stamp[s], stale[s]));
+      plan.put_record(plan.free_record_slot(at + 2), stale[s], 16'd10, 16'd10);
+    end
+    plan.plan_filler(0, at + 1, reuse_at[0]);
+    plan.plan_filler(3, at + 1, reuse_at[3]);
+    for (int s = 0; s < STREAMS; s++) begin
+      bit [6:0] tag;
+      bit [15:0] trail_stamp;
+      tag = plan.claim_tag(stale[s], reuse_at[s]);
+      trail_stamp = stale_stamp[s] + 16'(stale_tot[s]);
+      plan.put_edge(s, reuse_at[s], plan.edge_word(20 + s, 1'b0, trail_stamp, tag));
+      plan.put_edge(s, reuse_at[s] + 4 + s, plan.edge_word(20 + s, 1'b1, trail_stamp - 16'(tot[s]), tag));
+      plan.put_record(plan.free_record_slot(reuse_at[s] + 5 + s), tag, 16'd10, 16'd10);
+    end
+
+    // stale entries still open on the busy streams, emptied on the idle ones
+    advance_to(reuse_at[0] - 4);
+    if (!model.entry_open[0][20])
+      plan.fail("stale entry of stream 0 scrubbed");
+    advance_to(reuse_at[3] - 4);
+    if (!model.entry_open[3][23] || model.entry_open[1][21] || model.entry_open[2][22])
+      plan.fail("stale entries of streams 1 to 3 not as planned");
+    drain(5000);
+    read_counters();
+    drain();
+  endtask
+
+  // Stream 3 carries an edge in every cycle for 9,220 cycles, so its scrub never runs, and two
+  // stale leading edges wait there for their tags, both written in the last cycle of an age
+  // step. After 9,144 cycles the stamp difference is 127 and the trailing edge finds the entry
+  // dead. After 9,145 the difference has wrapped to 0, the entry looks young again and the
+  // trailing edge pairs with the stale one. The timestamps are set within tot_max of the stale
+  // ones, which real timestamps would not be at this age.
+  task automatic stamp_wrap();
+    int first [2];
+    int ages [2];
+    bit [6:0] stale [2];
+    bit [15:0] stale_stamp [2];
+    advance(TAG_REUSE);
+    first[0] = at_phase(cycle + 4, AGE_STEP - 1);
+    first[1] = first[0] + AGE_STEP;
+    ages = '{9145, 9144};
+    for (int k = 0; k < 2; k++) begin
+      stale[k] = plan.take_tag(first[k]);
+      plan.set_aside(stale[k]);
+      stale_stamp[k] = 16'(16 * first[k] + 3 * k);
+      plan.put_edge(3, first[k], plan.edge_word(24 + k, 1'b1, stale_stamp[k], stale[k]));
+      plan.put_record(plan.free_record_slot(first[k] + 1), stale[k], 16'd10, 16'd10);
+    end
+    for (int k = 0; k < 2; k++) begin
+      int reuse_at;
+      bit [15:0] trail_stamp;
+      reuse_at = first[k] + ages[k];
+      if (young_at(first[k], reuse_at) != (k == 0))
+        plan.fail($sformatf("stale entry of wire %0d %s after %0d cycles", 24 + k, k == 0 ? "dead" : "young", ages[k]));
+      trail_stamp = stale_stamp[k] + 16'(700 + k);
+      plan.put_edge(3, reuse_at, plan.edge_word(24 + k, 1'b0, trail_stamp, stale[k]));
+      plan.put_edge(3, reuse_at + 2, plan.edge_word(24 + k, 1'b1, trail_stamp - 16'(300 + k), stale[k]));
+    end
+    plan.plan_filler(3, first[0] + 1, first[1] + ages[1] + 4);
+    for (int c = first[0]; c <= first[1] + ages[1]; c++)
+      if (plan.free_cycle(3, c))
+        plan.fail($sformatf("stream 3 free in cycle %0d", c));
+
+    // the tags go back into use once the filler has taken its own
+    for (int k = 0; k < 2; k++) begin
+      int reuse_at;
+      reuse_at = first[k] + ages[k];
+      plan.put_record(plan.free_record_slot(reuse_at + 3), plan.claim_tag(stale[k], reuse_at), 16'd10, 16'd10);
+    end
+    drain(first[1] + ages[1] - cycle + 3000);
+    read_counters();
+    drain();
+  endtask
+
+  // orphan_count around its reads and clears. A read decoded in cycle r counts the orphans of
+  // edges and free cycles up to edge r - 4, and a clear decoded in cycle w removes those up
+  // to edge w - 3. Each is tried 1 to 5 cycles after an edge that replaces an open entry
+  // (reads on stream 1, clears on stream 3) and after a free cycle whose scrub empties a
+  // lone edge (stream 2, reads and then clears). Every clear is read back 6 cycles later.
+  task automatic counter_timing();
+    int start;
+    int pointer;
+    int wires [10];
+    int retire [10];
+    advance(2 * TAG_REUSE);
+    start = cycle + 4;
+
+    // lone edges that the scrub empties about 16 cycles apart
+    pointer = pointer_at(2, start);
+    for (int j = 0; j < 10; j++) begin
+      bit [6:0] tag;
+      wires[j] = (pointer + 110 + 16 * j) % WIRES;
+      tag = plan.take_tag(start + j);
+      plan.put_edge(2, start + j, plan.edge_word(wires[j], 1'b1, 16'(16 * (start + j)), tag));
+      plan.put_record(plan.free_record_slot(start + j + 1), tag, 16'd10, 16'd10);
+    end
+
+    // replaced entries, each then paired
+    for (int clear = 0; clear < 2; clear++)
+      for (int k = 1; k <= 5; k++) begin
+        int s;
+        int replace_at;
+        bit [6:0] tag;
+        bit [15:0] stamp;
+        s = clear ? 3 : 1;
+        replace_at = start + 24 + 100 * clear + 16 * (k - 1);
+        tag = plan.take_tag(replace_at - 2);
+        stamp = 16'(16 * replace_at);
+        plan.put_edge(s, replace_at - 2, plan.edge_word(70 + k, 1'b1, stamp - 16'd32, tag));
+        plan.put_edge(s, replace_at, plan.edge_word(70 + k, 1'b1, stamp, tag));
+        plan.put_edge(s, replace_at + 6, plan.edge_word(70 + k, 1'b0, stamp + 16'(250 + 10 * k), tag));
+        plan.put_record(plan.free_record_slot(replace_at + 7), tag, 16'd10, 16'd10);
+        if (clear) begin
+          plan.put_config(replace_at + k, 1'b0, 7'h0B, 16'($urandom));
+          plan.put_config(replace_at + k + 6, 1'b1, 7'h0B, 16'd0);
+        end else begin
+          plan.put_config(replace_at + k, 1'b1, 7'h09, 16'd0);
+        end
+      end
+
+    // reads and clears after the scrubs
+    for (int j = 0; j < 10; j++) begin
+      retire[j] = retire_visit(2, wires[j], start + j);
+      if (retire[j] - (start + j) < 360 || (j > 0 && retire[j] - retire[j - 1] < 12))
+        plan.fail($sformatf("scrub of wire %0d in cycle %0d", wires[j], retire[j]));
+    end
+    for (int j = 0; j < 10; j++)
+      if (j < 5) begin
+        plan.put_config(retire[j] + j + 1, 1'b1, 7'h0A, 16'd0);
+      end else begin
+        plan.put_config(retire[j] + j - 4, 1'b0, 7'h0A, 16'($urandom));
+        plan.put_config(retire[j] + j + 2, 1'b1, 7'h0A, 16'd0);
+      end
+    drain();
+    read_counters();
+    drain();
+  endtask
+
+  // Free cycles whose input register holds a word, with valid low, that would pair with a
+  // live entry. Their scrub visits the pointer, on streams 1 and 2 the wire of that entry,
+  // and must leave it as it is. The partner edge that follows pairs with the entry.
+  task automatic stale_word();
+    int at;
+    advance(10);
+    at = cycle + 4;
+    for (int s = 1; s < STREAMS; s++) begin
+      int first;
+      int wire_number;
+      bit leading;
+      bit [6:0] tag;
+      bit [15:0] stamp;
+      first = at + 20 * s;
+      wire_number = s == 3 ? 90 : (pointer_at(s, first) + 1) % WIRES;
+      leading = s != 2;
+      tag = plan.take_tag(first);
+      stamp = 16'(16 * first);
+      plan.put_edge(s, first, plan.edge_word(wire_number, leading, stamp, tag));
+      for (int c = 1; c <= 3; c++)
+        plan.idle_plan[s][first + c] = plan.edge_word(wire_number, !leading, leading ? stamp + 16'd300 : stamp - 16'd300, tag);
+      plan.put_edge(s, first + 6, plan.edge_word(wire_number, !leading, leading ? stamp + 16'd400 : stamp - 16'd400, tag));
+      plan.put_record(plan.free_record_slot(first + 7), tag, 16'd10, 16'd10);
+    end
     drain();
     read_counters();
     drain();
@@ -1575,6 +2089,8 @@ module dedx_trigger_tb;
     scan_edges = 0;
     scan_words = 0;
     for (int e = 1; e <= 300; e++) begin
+      if (e == 256)
+        model.start_ageing();
       hit_valid[0] = e == 255 || e == 256 || e == 258;
       case (e)
         255: hit_data[0] = plan.config_word(1'b0, 7'h03, 16'd7);
@@ -1605,8 +2121,6 @@ module dedx_trigger_tb;
     hit_valid[1] = 1'b0;
     scan_en = 1'b1;
     settle_pins();
-    model.pair_edge(cycle, 1, held_edge);
-    model.pair_edge(cycle, 1, held_edge);
     scan_words = 0;
     repeat (20)
       scan_pulse();
