@@ -32,11 +32,12 @@ placed-checks: $(FLOW_BUILD)/place.odb
 # the checks of every landing
 ci: bench mutants flow-reports equiv early check-floorplan check-floorplan-bad placed-checks
 
-# the whole sign-off: layout to GDS, the sign-off run in every mode and corner, and the
-# project's own checks on the final netlist; either failing fails the target
-signoff: final final-reports
+# the whole sign-off: layout to GDS and views, the sign-off run in every mode and corner,
+# and the project's own checks on the final netlist; either failing fails the target
+signoff: final final-reports views
 	@status=0; \
-	$(MAKE) -k checks clock-tree checks-bad clock-tree-bad CHECK_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
+	$(MAKE) -k checks clock-tree checks-bad clock-tree-bad model-arcs model-arcs-bad \
+	  CHECK_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	exit $$status
 

@@ -251,6 +251,10 @@ define run_view
 	  || { tail -20 $(VIEWS_DIR)/$(3).log; rm -f $@; exit 1; }
 endef
 
+# the small text views, which are committed in views/ as make views-commit writes them
+COMMITTED_VIEWS := dedx_trigger.lef $(foreach corner,$(VIEW_CORNERS),dedx_trigger_$(corner).lib) pin_order.txt
+VIEW_HEADER = python3 flow/lib/view_header.py $@ views-commit
+
 $(VIEWS_DIR)/dedx_trigger.gds: $(FLOW_BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
@@ -259,16 +263,18 @@ $(VIEWS_DIR)/dedx_trigger.v: $(FLOW_BUILD)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/pin_order.txt: $(FLOW_BUILD)/final.odb
+$(VIEWS_DIR)/pin_order.txt: $(FLOW_BUILD)/final.odb flow/lib/view_header.py
 	@mkdir -p $(@D)
 	cp $(FLOW_REPORTS)/pin_order.txt $@
+	$(VIEW_HEADER)
 
 $(VIEWS_DIR)/dedx_trigger_%.spef: $(FLOW_BUILD)/spef/final.stamp
 	@mkdir -p $(@D)
 	cp $(FLOW_BUILD)/spef/final_$*.spef $@
 
-$(VIEWS_DIR)/dedx_trigger.lef: $(FLOW_BUILD)/final.odb flow/lib/abstract_view.tcl
+$(VIEWS_DIR)/dedx_trigger.lef: $(FLOW_BUILD)/final.odb flow/lib/abstract_view.tcl flow/lib/view_header.py
 	$(call run_view,abstract_view,,abstract)
+	$(VIEW_HEADER)
 
 $(VIEWS_DIR)/dedx_trigger_%.sdc: $(FLOW_BUILD)/spef/final.stamp flow/lib/sdc_view.tcl $(FLOW_SDC)
 	$(call run_view,sdc_view,VIEW_MODE=$*,sdc_$*)
@@ -285,13 +291,20 @@ $(MODEL_SDC_DIR)/stamp: $(FLOW_SDC)
 
 # One corner a session: with several corners loaded, a model can take the slow
 # clock-to-output at the fast corner.
-$(VIEWS_DIR)/dedx_trigger_%.lib: $(FLOW_BUILD)/spef/final.stamp flow/lib/timing_view.tcl $(MODEL_SDC_DIR)/stamp
+$(VIEWS_DIR)/dedx_trigger_%.lib: $(FLOW_BUILD)/spef/final.stamp flow/lib/timing_view.tcl $(MODEL_SDC_DIR)/stamp \
+  flow/lib/view_header.py
 	$(call run_view,timing_view,VIEW_CORNER=$* FLOW_SDC_DIR=$(MODEL_SDC_DIR),timing_$*)
 	$(call sdc_misses,$(VIEWS_DIR)/timing_$*.log,$@)
+	$(VIEW_HEADER)
 
-.PHONY: views views-bad
+.PHONY: views views-bad views-commit
 views: $(VIEW_FILES) scripts/check_views.py
 	$(CHECK_VIEWS) --views $(VIEWS_DIR)
+
+# The sign-off's rebuilt check holds these copies equal to the views just built.
+views-commit: views
+	@mkdir -p views
+	for file in $(COMMITTED_VIEWS); do cp $(VIEWS_DIR)/$$file views/$$file; done
 
 # A LEF without the trg_valid pin and a slow timing model under the fast name
 # must fail the check, each for its own reason.

@@ -21,7 +21,7 @@ CONTROLLER_RTL := rtl/sync_2ff.sv rtl/clock_gate.sv rtl/clock_mux.sv
 
 CHECKS := occ-rtl occ-netlist capture-trace reset-xcheck scan-shift chain-balance utilization
 
-.PHONY: checks checks-bad $(CHECKS) $(addsuffix -bad,$(CHECKS))
+.PHONY: checks checks-bad $(CHECKS) $(addsuffix -bad,$(CHECKS)) model-arcs model-arcs-bad
 
 # A check passes only on exit 0 with a PASS line and no FAIL line in its log,
 # so a crash, a time-out or a run that decides nothing fails.
@@ -201,3 +201,66 @@ clock-tree:
 # every clock buffer and inverter at its weakest size must break the insertion limit
 clock-tree-bad:
 	$(call expect_failure,clock-tree,FAIL clk_hit [A-Za-z0-9_]+: insertion,CLOCK_TREE_ENV=CHECK_WEAK_TREE=1)
+
+# timing models against the routed block at the slow and fast corners
+VIEWS_DIR ?= build/views
+MODEL_ARCS_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
+MODEL_ARCS_VIEWS ?= $(VIEWS_DIR)
+MODEL_ARCS_MODE ?= func
+MODEL_ARCS_DIR = $(CHECK_BUILD)/model_arcs/$(MODEL_ARCS_MODE)
+MODEL_ARCS_BLOCK_DIR ?= $(MODEL_ARCS_DIR)
+MODEL_ARCS_FLOW = $(patsubst %/,%,$(dir $(CHECK_DEF)))
+MODEL_ARCS_SPEFS = $(foreach corner,$(MODEL_ARCS_CORNERS),$(MODEL_ARCS_FLOW)/spef/final_$(corner).spef)
+MODEL_ARCS_ENV = FLOW_BUILD=$(MODEL_ARCS_FLOW) FLOW_THREADS=$(TOOL_THREADS)
+
+# The block's own timing, one corner a session, is kept while its layout and
+# constraints stay the same. Its rule is made from this file alone, so that
+# the layout is never rebuilt for it.
+$(MODEL_ARCS_BLOCK_DIR)/block_%.rpt: $(CHECK_DEF) $(MODEL_ARCS_FLOW)/spef/final_%.spef scripts/model_arcs.tcl \
+  $(wildcard constraints/*.sdc)
+	@mkdir -p $(@D)
+	@echo "model-arcs: timing the block at $* in $(MODEL_ARCS_MODE) mode"
+	@env $(MODEL_ARCS_ENV) MODEL_ARCS_SIDE=block MODEL_ARCS_MODE=$(MODEL_ARCS_MODE) MODEL_ARCS_CORNER=$* \
+	  MODEL_ARCS_REPORT=$@.new \
+	  MODEL_ARCS_DEF=$(CHECK_DEF) MODEL_ARCS_SPEF=$(MODEL_ARCS_FLOW)/spef/final_$*.spef \
+	  $(CHECK_OPENROAD) scripts/model_arcs.tcl > $(@D)/block_$*.log 2>&1 \
+	  || { tail -5 $(@D)/block_$*.log; echo "FAIL model-arcs: block timing at $* stopped, log $(@D)/block_$*.log"; exit 1; }
+	@mv $@.new $@
+
+define model_arcs_blocks
+	$(call need_files,$(1),$(CHECK_DEF) $(MODEL_ARCS_SPEFS))
+	@$(MAKE) -s --no-print-directory -f $(CHECKS_MAKEFILE) MODEL_ARCS_BLOCK_DIR=$(MODEL_ARCS_BLOCK_DIR) \
+	  $(foreach corner,$(MODEL_ARCS_CORNERS),$(MODEL_ARCS_BLOCK_DIR)/block_$(corner).rpt)
+endef
+
+model-arcs:
+	$(call model_arcs_blocks,$@)
+	$(call need_files,$@,$(MODEL_ARCS_VIEWS)/dedx_trigger.lef \
+	  $(foreach corner,$(MODEL_ARCS_CORNERS),$(MODEL_ARCS_VIEWS)/dedx_trigger_$(corner).lib))
+	@mkdir -p $(MODEL_ARCS_DIR)
+	@for corner in $(MODEL_ARCS_CORNERS); do \
+	  env $(MODEL_ARCS_ENV) MODEL_ARCS_SIDE=model MODEL_ARCS_MODE=func MODEL_ARCS_CORNER=$$corner \
+	    MODEL_ARCS_REPORT=$(MODEL_ARCS_DIR)/model_$$corner.rpt MODEL_ARCS_LEF=$(MODEL_ARCS_VIEWS)/dedx_trigger.lef \
+	    MODEL_ARCS_LIB=$(MODEL_ARCS_VIEWS)/dedx_trigger_$$corner.lib \
+	    $(CHECK_OPENROAD) scripts/model_arcs.tcl > $(MODEL_ARCS_DIR)/model_$$corner.log 2>&1 \
+	    || { tail -5 $(MODEL_ARCS_DIR)/model_$$corner.log; echo "FAIL model-arcs: model timing at $$corner stopped"; exit 1; }; \
+	done
+	$(call run_check,$@,$(MODEL_ARCS_DIR)/model_arcs.log,python3 scripts/model_arcs.py \
+	  --block $(MODEL_ARCS_BLOCK_DIR) --model $(MODEL_ARCS_DIR) --corners $(MODEL_ARCS_CORNERS) --mode $(MODEL_ARCS_MODE))
+	@grep -v -E "^(PASS|FAIL|note)" $(MODEL_ARCS_DIR)/model_arcs.log
+
+# a fast model whose hold on hit1_valid is 0.1 ns short of the block's
+MODEL_ARCS_BAD_VIEWS = $(BAD_INPUTS)/model-arcs
+
+model-arcs-bad:
+	$(call model_arcs_blocks,$@)
+	$(call need_files,$@,$(MODEL_ARCS_VIEWS)/dedx_trigger.lef \
+	  $(foreach corner,$(MODEL_ARCS_CORNERS),$(MODEL_ARCS_VIEWS)/dedx_trigger_$(corner).lib))
+	@rm -rf $(MODEL_ARCS_BAD_VIEWS)
+	@mkdir -p $(MODEL_ARCS_BAD_VIEWS)
+	@for file in dedx_trigger.lef $(foreach corner,$(MODEL_ARCS_CORNERS),dedx_trigger_$(corner).lib); do \
+	  ln -s $(abspath $(MODEL_ARCS_VIEWS))/$$file $(MODEL_ARCS_BAD_VIEWS)/$$file; done
+	@rm $(MODEL_ARCS_BAD_VIEWS)/dedx_trigger_ff_n40C_1v95.lib
+	python3 tests/cases/model_arcs_bad/edit_arc.py $(MODEL_ARCS_VIEWS)/dedx_trigger_ff_n40C_1v95.lib \
+	  $(MODEL_ARCS_BAD_VIEWS)/dedx_trigger_ff_n40C_1v95.lib
+	$(call expect_failure,model-arcs,^FAIL hit streams ff_n40C_1v95 hold: hit1_valid .* optimistic by 0.1,MODEL_ARCS_VIEWS=$(MODEL_ARCS_BAD_VIEWS) MODEL_ARCS_BLOCK_DIR=$(MODEL_ARCS_BLOCK_DIR))

@@ -5,6 +5,7 @@ patience = 3
 [vars]
 layout = "build/flow"
 netlist = "build/synth/dedx_trigger.v"
+views = "build/views"
 
 [files]
 synth = "$netlist"
@@ -91,14 +92,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "the lockup latch where a scan chain passes from the hit controller's tree to the link controller's"
 
-# The RTL reader names a register of an array of vectors by its element (credit[15]) and
-# synthesis by its bit (credit[15][0]), so these modules' registers find no partner. The
-# equivalence check of the placed netlist against the RTL proves them register by register.
-[[retimed]]
-registers = ["u_slot_allocator.*", "u_write_crossbar.*", "u_track_queue.*", "g_engine*.u_sort_engine.*",
-             "u_charge_conversion_*.*", "u_packet_decoder.*"]
-reason = "arrays of vectors are named per element by the RTL reader and per bit by synthesis; the equivalence check pairs them"
-
 # outline frozen with the RTL: 46% starting utilization at 1:1.5 from the synthesized cell area
 [[goal]]
 figure = "core_width_um"
@@ -109,3 +102,26 @@ max = 1653.5
 figure = "core_height_um"
 min = 2477.0
 max = 2479.0
+
+# hand-off views
+# make views-commit copies the small text views into views/, and each must equal the one
+# that make views has just built from this layout.
+[[rebuilt]]
+committed = "views/dedx_trigger.lef"
+built = "$views/dedx_trigger.lef"
+
+[[rebuilt]]
+committed = "views/dedx_trigger_ss_100C_1v60.lib"
+built = "$views/dedx_trigger_ss_100C_1v60.lib"
+
+[[rebuilt]]
+committed = "views/dedx_trigger_tt_025C_1v80.lib"
+built = "$views/dedx_trigger_tt_025C_1v80.lib"
+
+[[rebuilt]]
+committed = "views/dedx_trigger_ff_n40C_1v95.lib"
+built = "$views/dedx_trigger_ff_n40C_1v95.lib"
+
+[[rebuilt]]
+committed = "views/pin_order.txt"
+built = "$views/pin_order.txt"
