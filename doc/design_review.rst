@@ -233,14 +233,82 @@ Review of the specification
    * - 28
      - An orphan's open entry is never aged. A later track with the same tag whose opposite
        edge falls within ``tot_max`` of it, modulo the 4,096-cycle timestamp wrap, pairs with
-       the stale edge.
-     - minor
-     - None yet. The specification states the weakness; ageing the entries or clearing a
-       tag's entries at its record would remove it.
-     - open; no test
+       the stale edge. Lost edges are ordinary traffic, so the charge of a real track is
+       wrong.
+     - high
+     - Entries carry a 7-bit age stamp of 72-cycle steps and are dead from 360 cycles, below
+       the 368 cycles after which a tag can return. A scrub in every free cycle empties dead
+       entries and counts them as orphans (see `Review of entry ageing`_).
+     - bench run ``test=edges`` (stale pairing, age limits, scrub); it failed on the RTL
+       before the change (222 of 807 words)
    * - 29
      - With the clocks stopped in a test mode, a reset of one domain never reached the other
        domain's copy, and the FIFO's pointer clear lasted one edge.
      - minor
      - The specification counts a test-mode reset in ``scan_clk`` edges (at least eight).
      - bench run ``test=resets`` passes (reset held over four captures)
+
+Review of entry ageing
+======================
+
+The change that ages pairing entries was reviewed before its RTL by working cases cycle by
+cycle through the specification and the proposed pipeline, and the pipeline model was
+extended with the age stamp and the scrub. No fault was found in the pipeline itself. The
+findings were in the rule's numbers and in the text that verification is written from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30
+     - On a stream with an edge in every cycle the scrub never runs, and an entry 4,608
+       cycles old looks young again with a step of 36 cycles, so a trailing edge at t = 35
+       pairs with a leading edge at t = 4,608 of the same tag. The scrub condition was stated
+       as an average load, but it holds per window.
+     - medium
+     - The scrub condition is stated per window (256 free cycles in every 8,784) and the
+       residual for busier streams is given in the interface.
+     - bench run ``test=edges`` (busy streams with stale entries)
+   * - 31
+     - With a step of 36 cycles, 7 stamp periods (32,256 cycles) and 8 timestamp periods
+       (32,768) are only 512 cycles apart, so an unscrubbed dead entry pairs at ages of
+       32,513 to 32,579 cycles, not only near multiples of 36,864.
+     - minor
+     - The step is 72 cycles, young up to 4 steps: live to 288 cycles, dead from 360, and
+       the only window left is 36,793 to 37,119 cycles modulo 36,864.
+     - bench run ``test=edges`` (age limits)
+   * - 32
+     - The interface said the scrub empties an entry once it is 324 cycles old, but it can do
+       so from 289, and counting from the first accepted word moves every stamp when the
+       source starts late.
+     - minor
+     - The interface gives the first visit with a stamp 5 or more steps older, and the count
+       runs from edge 258 whether or not a word is taken there.
+     - bench run ``test=edges`` (phase sweep of the ages)
+   * - 33
+     - ``orphan_count`` readback timing was not stated for orphans of edges and of the
+       scrub: a read decoded in cycle r sees edges registered at r - 4 or earlier, and a
+       clearing write at w removes those registered at w - 3 or earlier.
+     - medium
+     - Both offsets are in the interface's table of requests that meet.
+     - bench run ``test=edges`` (idle scrub with readbacks every two cycles)
+   * - 34
+     - The memory table still showed bits 31:25 of a pairing entry as zero, so a monitor
+       written from it fails once an edge at t = 72 writes stamp 1.
+     - minor
+     - The table gives the age stamp, and zero after the sweep.
+     - bench model of the pairing RAM word
+   * - 35
+     - A retire written without its bypass copies lets the edge directly behind it decide on
+       the dead entry in the RAM and count the lost edge again; a scrub that keeps its entry
+       but passes its read data on as an update hands on the undefined word of a write in
+       flight.
+     - medium
+     - A retire fills the bypass registers, and a scrub that keeps its entry is no update.
+     - ``make model``: variants ``hidden_retire`` and ``stale_copy`` give these traces
+

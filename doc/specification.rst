@@ -526,8 +526,19 @@ Outline
 The eight macros take 8 x 479.78 x 397.5 um = 1.526 mm2. With the standard-cell area ``A`` of
 the first synthesis the core area is ``(A + 1.526 mm2) / 0.46`` and its width
 ``sqrt(area / 1.5)``. The plan's estimate of ``A`` = 0.45 mm2 gives 4.30 mm2, or 1.69 x
-2.54 mm. The figures of the synthesized design and the final outline are recorded in the
-README.
+2.54 mm. The first synthesis with two engines gave ``A`` = 0.359 mm2 and the core of
+1652.78 x 2477.92 um (die 1673.02 x 2499.68 um), which is frozen with the RTL. Later netlists
+keep that outline, and their starting utilization is reported against 46%.
+
+Cell count
+----------
+
+The statement of work estimates about 39,000 cells. With two engines the design has about
+32,800 cells after synthesis, 43,000 after placement (scan flops, port and hold buffers,
+taps not counted) and 46,500 in the final layout with the clock tree, the repairs and the
+eight macros, again without taps, fill and decap cells. One engine would give about 38,000
+placed cells but cannot carry 8-hit tracks at four words a cycle, and three give about
+45,000 placed cells. The figures come from the layout recorded in ``runs/signoff-5.rst``.
 
 Latency
 -------
@@ -589,9 +600,36 @@ Insertion budget
 ----------------
 
 The insertion delay from the PLL pin through the controller to any flop may not exceed
-3.5 ns. At ss the budget is 0.5 ns from the pin to the controller, 1.0 ns through its gate
-and mux, and 1.7 ns of tree including the functional clock gates at the leaves, 3.2 ns in
-all.
+3.5 ns. Controller A sits at the centroid of the ``clk_hit`` registers, so the wire from the
+pin at the middle of the west edge spans half the core's width (about 800 um), and the tree
+below the controller reaches corners up to about 1.3 mm away. The budget follows the split
+that this floorplan gives at ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Budget at ss (ns)
+     - Derivation
+   * - pin to controller
+     - 0.58
+     - the port's driver into the first inverter (0.16) and two inverters across 700 to 800 um
+   * - controller gate and mux
+     - 0.74
+     - ``sdlclkp`` (0.25 to 0.3) and ``mux2`` (0.45)
+   * - tree
+     - 2.18
+     - eight inverter levels of 0.11 to 0.28 ns and the leaf clock gate's 0.4 ns
+
+The three stages add up to the 3.5 ns limit and leave nothing in hand, so a change of the
+floorplan or of the clock gates must be judged against the limit at ss first. The split is
+that of the re-closed layout (0.567, 0.735 and 2.175 ns, ``runs/signoff-5.rst``). The link controller sits nearer the east edge than to its pin, and its pin wire takes
+0.593 ns against a tree of only 0.48 ns.
+At ff every stage is about 2.6 times faster, 1.3 ns in all. The clock-tree check reports each
+stage against this budget at every corner. The plan's split of 0.5, 1.0 and 1.7 ns assumed a
+controller near the pin and no gate delay at the leaves, and the layouts of
+``runs/clock-tree.rst`` missed its pin and tree stages by 0.1 and 0.4 ns while meeting the
+limit.
 
 Hit input delay window
 ----------------------
@@ -600,9 +638,10 @@ The hit ports' maximum input delay of 8.1 ns counts from the mean clock arrival 
 registers, which leaves ``12.475 - 8.1 = 4.375`` ns for the path inside the block, less
 0.375 ns of uncertainty and the flop's setup time, about 3.8 ns at ss. The minimum delay of
 1.0 ns counts from the ``clk_hit`` port edge (the virtual clock ``clk_hit_source``), while
-the input register's clock arrives a full insertion delay later. With 3.2 ns of insertion at
-ss the path must be at least ``3.2 - 1.0 + 0.05`` ns plus the hold time, about 2.3 ns. The
-input paths thus need between about 2.3 and 3.8 ns at ss. The hold delay buffers sit in each
+the input register's clock arrives a full insertion delay later. With 3.3 ns of insertion at
+ss the path must be at least ``3.3 - 1.0 + 0.05`` ns plus the hold time, about 2.4 ns, and
+the clock's 5% derate takes about 0.17 ns from each side. The input paths thus need between
+about 2.4 and 3.2 ns at ss, and hold at ss, not at ff, is the binding side of the window. The hold delay buffers sit in each
 stream's channel beside its input registers, and the flow reports every hit input's window at
 ss and ff.
 

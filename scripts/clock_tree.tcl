@@ -10,10 +10,10 @@ if {[info exists env(CHECK_STAGE)]} {
 }
 set out_file $env(CHECK_REPORT)
 
-# limits of the statement of work and the plan's stage budget at ss
+# limits of the statement of work and the specification's stage budget at ss
 set skew_limit 0.6
 set insertion_limit 3.5
-array set budget {to_controller 0.5 controller 1.0 tree 1.7}
+array set budget {to_controller 0.58 controller 0.74 tree 2.18}
 
 open_stage $stage
 set ::clock_tree_built 1
@@ -91,7 +91,7 @@ foreach {clock controller} {clk_hit u_occ_hit clk_lnk u_occ_lnk} {
     if {$corner eq $setup_corner} {
       foreach part {to_controller controller tree} {
         if {$stages($part) > $budget($part)} {
-          puts [format "note %s: %s takes %.3f ns against a budget of %.1f ns" $clock $part \
+          puts [format "note %s: %s takes %.3f ns against a budget of %.2f ns" $clock $part \
                   $stages($part) $budget($part)]
         }
       }
