@@ -5,6 +5,7 @@ include scripts/checks.mk
 
 SIGNOFF_CONFIG := signoff/dedx_trigger.toml
 SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS ?=
 
 .PHONY: all model bench mutants early placed-checks ci signoff clean
 
@@ -38,7 +39,7 @@ signoff: final final-reports views
 	@status=0; \
 	$(MAKE) -k checks clock-tree checks-bad clock-tree-bad model-arcs model-arcs-bad \
 	  CHECK_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 clean:
