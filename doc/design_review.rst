@@ -240,7 +240,7 @@ Review of the specification
        the 368 cycles after which a tag can return. A scrub in every free cycle empties dead
        entries and counts them as orphans (see `Review of entry ageing`_).
      - bench run ``test=edges`` (stale pairing, age limits, scrub); it failed on the RTL
-       before the change (222 of 807 words)
+       before the change (222 of 807 words with the first draft of the rule)
    * - 29
      - With the clocks stopped in a test mode, a reset of one domain never reached the other
        domain's copy, and the FIFO's pointer clear lasted one edge.

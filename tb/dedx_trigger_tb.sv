@@ -1328,6 +1328,8 @@ module dedx_trigger_tb;
         first = at_phase(at + 3 * k + s, stream_phases[k]);
         while (plan.hit_plan[s].exists(first) || plan.hit_plan[s].exists(first + gap))
           first += AGE_STEP;
+        if (young_at(first, first + gap) != (stream_phases[k] + gap < (YOUNG_STEPS + 1) * AGE_STEP))
+          plan.fail($sformatf("hit of %0d cycles from phase %0d of its age step on stream %0d", gap, stream_phases[k], s));
         if ((s + k) % 2 == 0)
           void'(plan.plan_single(s, 40 + k, first, first + gap, 16'(16 * first), 16'(200 + 10 * k + s)));
         else
@@ -2190,8 +2192,19 @@ module dedx_trigger_tb;
     probe_first_edge();
   endtask
 
-  // the controller's other exits: from CLOSED, from a capture, and back into shift from EXIT
+  // The controller's other exits: from CLOSED, from a capture, and back into shift from EXIT.
+  // Leading edges on streams 1 and 2 wait across them, and their trailing edges come in the
+  // last cycle that still pairs and the first that does not, counting only the hit-side edges
+  // that the controller lets through.
   task automatic test_mode_exits();
+    bit [6:0] tag;
+    int lead_at;
+    int last_young;
+    lead_at = cycle + 4;
+    tag = plan.take_tag(lead_at);
+    for (int s = 1; s <= 2; s++)
+      plan.put_edge(s, lead_at, plan.edge_word(62, 1'b1, 16'(16 * lead_at + s), tag));
+    last_young = (age_time_at(lead_at) / AGE_STEP + YOUNG_STEPS + 1) * AGE_STEP - 1;
     hold_for_test();
     test_mode = 1'b1;
     settle_pins();
@@ -2219,6 +2232,19 @@ module dedx_trigger_tb;
     settle_pins();
     scan_en = 1'b0;
     release_from_test();
+
+    // trailing edges at the age limit
+    if (age_time_at(cycle + 4) > last_young)
+      plan.fail($sformatf("leading edges of cycle %0d already dead", lead_at));
+    for (int s = 1; s <= 2; s++) begin
+      int trail_at;
+      trail_at = cycle + 4;
+      while (age_time_at(trail_at) < last_young + s - 1)
+        trail_at++;
+      plan.put_edge(s, trail_at, plan.edge_word(62, 1'b0, 16'(16 * lead_at + s + 300), tag));
+      if (s == 2)
+        plan.put_record(plan.free_record_slot(trail_at + 1), tag, 16'd10, 16'd10);
+    end
     read_counters();
     drain();
   endtask
