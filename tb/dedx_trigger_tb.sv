@@ -1275,6 +1275,7 @@ module dedx_trigger_tb;
     stale_pairing();
     stamp_wrap();
     counter_timing();
+    scrub_stamp();
     stale_word();
 
     // the orphan counters saturate: a leading edge on one wire of every stream in every cycle
@@ -1596,6 +1597,34 @@ module dedx_trigger_tb;
         plan.put_config(retire[j] + j - 4, 1'b0, 7'h0A, 16'($urandom));
         plan.put_config(retire[j] + j + 2, 1'b1, 7'h0A, 16'd0);
       end
+    drain();
+    read_counters();
+    drain();
+  endtask
+
+  // The scrub takes the age stamp of its free cycle. A lone edge on stream 1 is visited in the
+  // last cycle before its entry turns dead and stays open until the next visit, 256 cycles
+  // later. One on stream 2 is visited in the first cycle in which it is dead and is emptied
+  // there. orphan_count is read just after each visit.
+  task automatic scrub_stamp();
+    int first;
+    int dead_at;
+    advance(2 * TAG_REUSE);
+    first = cycle + 4;
+    dead_at = first + AGE_STEP * (age_time_at(first) / AGE_STEP + YOUNG_STEPS + 1) - age_time_at(first);
+    for (int s = 1; s <= 2; s++) begin
+      int visit;
+      int wire_number;
+      bit [6:0] tag;
+      visit = s == 1 ? dead_at - 1 : dead_at;
+      wire_number = (pointer_at(s, visit) + WIRES - 1) % WIRES;
+      tag = plan.take_tag(first);
+      plan.put_edge(s, first, plan.edge_word(wire_number, 1'b1, 16'(16 * first), tag));
+      plan.put_record(plan.free_record_slot(first + 1), tag, 16'd10, 16'd10);
+      if (retire_visit(s, wire_number, first) != (s == 1 ? visit + WIRES : visit))
+        plan.fail($sformatf("scrub of stream %0d wire %0d not in cycle %0d", s, wire_number, visit));
+      plan.put_config(visit + 3 * s + 2, 1'b1, 7'(8'h08 + s), 16'd0);
+    end
     drain();
     read_counters();
     drain();
@@ -2325,7 +2354,7 @@ module dedx_trigger_tb;
       test_name = "workload";
     void'($urandom(run_seed() + 1));
     case (test_name)
-      "edges": watchdog_cycles = 100000;
+      "edges": watchdog_cycles = 120000;
       "workload", "engine_rate", "queue", "fifo_full", "resets", "reset_sweep": watchdog_cycles = 60000;
       default: watchdog_cycles = 30000;
     endcase
