@@ -145,3 +145,30 @@ routed runs.
      - 0
      - 516,131
      - ``signoff-4.rst``
+   * - trial-1
+     - GDS, aged entries, tree builder's gate copies on
+     - -0.736
+     - -45.8
+     - +0.035 (ss)
+     - 0
+     -
+     -
+     - ``clock-tree.rst``
+   * - trial-2
+     - GDS, aged entries, gate copies off
+     - +0.046
+     - 0
+     - +0.120
+     - 0
+     -
+     -
+     - ``clock-tree.rst``
+   * - signoff-5
+     - ``make signoff`` from a clean checkout of 3b0855a, SIGNOFF PASS, recorded
+     - +0.027
+     - 0
+     - +0.061 (ss)
+     - 0
+     - 0
+     - 529,945
+     - ``signoff-5.rst``
