@@ -1,139 +1,923 @@
 =========================================
-dE/dx trigger block: integration notes
+dE/dx trigger block: chip integration
 =========================================
 
-``dedx_trigger`` is delivered as a hard block with one power domain (``VPWR``, ``VGND``,
-pins on met5). It uses met1 to met4 for signals, so the chip may route over it on met5 only.
-Its ports and registers are specified in ``interface.rst``.
+``dedx_trigger`` is delivered as a flat hard block on sky130hd with eight
+``sky130_sram_1kbyte_1rw1r_32x256_8`` macros and one power domain (``VPWR``, ``VGND``). It
+runs on two asynchronous PLL clocks, ``clk_hit`` (12.475 ns) and ``clk_lnk`` (15.593 ns),
+each through a clock controller of its own, and on ``scan_clk`` (40 ns) while shifting.
+Signals use met1 to met4, so the chip may route over the block on met5 only. Ports, word
+formats and registers are given in the interface specification, the internal design in the
+specification.
 
-Clocks and budgets
-==================
+The figures are those of sign-off run signoff-5, which judged the layout of commit 3b0855a
+and ended in ``SIGNOFF PASS``, unless a table names another source. Figures that rest on the
+SRAMs' typical-only timing or power view are estimates and are marked so.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Edge
-     - Clock
-     - Budget outside the block
-   * - hit streams 0 to 3
-     - west
-     - ``clk_hit``
-     - input delay at most 8.1 ns from the mean clock arrival, at least 1.0 ns from the
-       ``clk_hit`` pin
-   * - track records
-     - south
-     - ``clk_hit``
-     - input delay at most 5.0 ns, at least 0 ns
-   * - trigger words
-     - east
-     - ``clk_lnk``
-     - output delay at most 6.9 ns, at least 0 ns
-   * - scan and test control
-     - south
-     - ``scan_clk``
-     - 16 ns in shift mode
+   * - Source
+     - What it is
+   * - signoff-5
+     - the sign-off report (``build/signoff/dedx_trigger/report.json``) and the project's own
+       checks that ``make signoff`` runs before it
+   * - clock tree check
+     - ``build/checks/clock_tree/clock_tree.rpt`` of the same run
+   * - flow reports
+     - ``build/flow/reports`` of the same layout
+   * - model-arcs
+     - the timing models against the block (``build/checks/model_arcs/func/model_arcs.log``,
+       ``make model-arcs``), same layout
+   * - views
+     - the committed hand-off views in ``views`` (abstract, timing models, pin order), written
+       from the same layout
+   * - occ-netlist
+     - clock controller simulation of the routed netlist of commit 3b0855a
+       (``runs/occ-netlist.rst``)
 
-Every input is assumed to be driven by ``sky130_fd_sc_hd__buf_4`` and every output to carry
-20 fF. The hit streams come from the deserializers across the die without retiming, so the
-minimum delay of 1.0 ns is counted from the ``clk_hit`` pin, while the block's input
-registers are clocked a full insertion delay later. The block therefore holds its own hold
-delay on each hit input.
+Outline
+=======
+
+The outline is frozen. The floorplan settings give the core size, and the sign-off goals hold
+the core and the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - die
+     - 1673.02 x 2499.68 um (4.182 mm2)
+     - signoff-5, views (abstract)
+   * - core
+     - 1652.78 x 2477.92 um (4.095 mm2)
+     - signoff-5, flow reports (``floorplan.rpt``)
+   * - core origin in the die
+     - 10.12, 10.88 um
+     - views (abstract)
+   * - SRAM macros
+     - 8, 1,525,700 um2
+     - signoff-5
+   * - placed standard cells and their area
+     - 46,465, 529,945 um2
+     - signoff-5
+   * - synthesized cells, of them registers
+     - 33,285, 8,641
+     - signoff-5
+   * - utilization at the start and routed
+     - 46.20% and 51.2%
+     - signoff-5
+
+Positions in this document are measured from the die's lower left corner. The margins of
+10.12 um (west and east) and 10.88 um (south and north) are the 10 um core margin rounded up
+to the site width and the row height.
+
+Pins
+====
+
+Signal pins lie on the die edge, on met3 along the west and east edges and on met2 along the
+south edge. A met3 pin is a 0.8 x 0.3 um rectangle and a met2 pin a 0.14 x 0.49 um
+rectangle, each reaching into the die from its edge. The north edge has no pins.
+
+Each group spreads from its centre at a pitch of 2.76 um, and met3 pins sit on the met3
+tracks, 2.72 or 3.4 um apart. Bits ascend northwards on the west and east edges and
+eastwards on the south edge. Each hit group is centred on the channel beside its pairing RAM.
+Each clock and its reset sit at mid-height of their edge, and the group of stream 1 and the
+trigger group leave a gap for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports, in order
+     - Centre (um from the die origin)
+   * - west
+     - met3
+     - ``hit0_valid``, ``hit0_data[0]`` to ``[31]``
+     - y 617.10 to 705.50
+   * - west
+     - met3
+     - ``hit1_valid``, ``hit1_data[0]`` to ``[14]``
+     - y 1197.82 to 1239.30
+   * - west
+     - met3
+     - ``rst_hit_n``, ``clk_hit``
+     - y 1244.06, 1250.18
+   * - west
+     - met3
+     - ``hit1_data[15]`` to ``[31]``
+     - y 1255.62 to 1299.82
+   * - west
+     - met3
+     - ``hit2_valid``, ``hit2_data[0]`` to ``[31]``
+     - y 1793.50 to 1881.90
+   * - west
+     - met3
+     - ``hit3_valid``, ``hit3_data[0]`` to ``[31]``
+     - y 2366.74 to 2455.14
+   * - south
+     - met2
+     - ``trk_valid``, ``trk_data[0]`` to ``[38]``
+     - x 794.19 to 901.83
+   * - south
+     - met2
+     - ``scan_clk``, ``scan_en``, ``test_mode``
+     - x 921.61, 924.37, 927.13
+   * - south
+     - met2
+     - ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
+     - x 929.89 to 971.29
+   * - east
+     - met3
+     - ``trg_valid``, ``trg_data[0]`` to ``[17]``
+     - y 1188.98 to 1238.62
+   * - east
+     - met3
+     - ``rst_lnk_n``, ``clk_lnk``
+     - y 1244.06, 1250.18
+   * - east
+     - met3
+     - ``trg_data[18]`` to ``[39]``
+     - y 1255.62 to 1313.42
+
+West pins are centred at x 0.40 um, east pins at x 1672.62 um and south pins at y 0.245 um.
+The 236 pins (134 west, 59 south, 43 east) and their positions are listed in
+``views/pin_order.txt``.
+
+Routing over the block
+----------------------
+
+The abstract obstructs li1 to met4 over the whole die and leaves met5 free except for the
+supply straps, which are the block's power pins (see `Supply pins`_). Sign-off found no net
+of the block above met4 and no wire on met5 (signoff-5). The chip may route over the block on
+met5 in the 12.0 um gaps between the straps.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty, setup and hold
+     - Reaches
+   * - ``clk_hit``
+     - 12.475 ns
+     - 0.375 and 0.05 ns
+     - every hit-side flop and SRAM, through ``u_occ_hit``
+   * - ``clk_lnk``
+     - 15.593 ns
+     - 0.47 and 0.05 ns
+     - the trigger FIFO's read side and the trigger outputs, through ``u_occ_lnk``
+   * - ``scan_clk``
+     - 40.0 ns, shift mode only
+     - 1.2 and 0.05 ns
+     - every scan flop, through both controllers
+   * - ``clk_hit_source``
+     - 12.475 ns, virtual
+     - 0.375 and 0.05 ns
+     - no register (reference of the hit ports' minimum input delay)
+
+Both PLL clocks must run in every mode. In shift and capture the controllers' own flops still
+run on them, and the capture pulses and every switch between modes come from them.
+
+Insertion delay
+---------------
+
+The insertion delay runs from the clock pin through the controller's gate and mux and the
+tree to the register and SRAM clock pins, midway between early and late arrival, in func
+mode with extracted parasitics. It is split at the controller's gate (pin to controller) and
+at the output of its mux (controller), and the tree stage runs from the mux to the latest
+sink, so the three stages add up to the maximum. The limits are 3.5 ns of insertion and
+0.6 ns of skew at every corner, and the stage budget at ss is that of the specification
+(`Insertion budget`). The figures are those of the clock tree check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Min (ns)
+     - Max (ns)
+     - Mean (ns)
+     - Skew (ns)
+     - Pin to controller (ns)
+     - Controller (ns)
+     - Tree (ns)
+   * - ``clk_hit``
+     - ss_100C_1v60
+     - 3.132
+     - 3.476
+     - 3.322
+     - 0.344
+     - 0.567
+     - 0.735
+     - 2.175
+   * - ``clk_hit``
+     - tt_025C_1v80
+     - 1.784
+     - 1.944
+     - 1.870
+     - 0.160
+     - 0.328
+     - 0.399
+     - 1.217
+   * - ``clk_hit``
+     - ff_n40C_1v95
+     - 1.221
+     - 1.328
+     - 1.270
+     - 0.107
+     - 0.224
+     - 0.263
+     - 0.841
+   * - ``clk_lnk``
+     - ss_100C_1v60
+     - 1.712
+     - 1.728
+     - 1.718
+     - 0.016
+     - 0.593
+     - 0.655
+     - 0.480
+   * - ``clk_lnk``
+     - tt_025C_1v80
+     - 0.952
+     - 0.962
+     - 0.957
+     - 0.010
+     - 0.341
+     - 0.349
+     - 0.272
+   * - ``clk_lnk``
+     - ff_n40C_1v95
+     - 0.642
+     - 0.650
+     - 0.647
+     - 0.008
+     - 0.232
+     - 0.230
+     - 0.188
+   * - stage budget
+     - ss_100C_1v60
+     -
+     - 3.5
+     -
+     - 0.6
+     - 0.58
+     - 0.74
+     - 2.18
+
+The ``clk_hit`` tree meets the limit at ss with 0.024 ns to spare and each of its stages is
+within budget. The ``clk_lnk`` pin wire takes 0.593 ns at ss, 0.013 ns over its 0.58 ns
+budget, while its tree takes only 0.48 ns, so the total stays at half the limit.
+
+The shift tree, from the flow reports (``final_clock_tree_shift.rpt``), reaches 8,641 sinks.
+It was not reported at tt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Min (ns)
+     - Max (ns)
+     - Mean (ns)
+     - Skew (ns)
+   * - ``scan_clk``, shift
+     - ss_100C_1v60
+     - 2.997
+     - 3.419
+     - 3.263
+     - 0.422
+   * - ``scan_clk``, shift
+     - ff_n40C_1v95
+     - 1.090
+     - 1.297
+     - 1.239
+     - 0.208
+
+Source latency and uncertainty
+------------------------------
+
+The constraints set no source latency. Each clock is created at its pin and propagated
+through the block, so time zero is the edge at the block's pin. Every port budget that names
+a clock, except the hit ports' minimum, counts from the mean clock arrival at the block's
+registers, taken at the register clock pin nearest that mean at every corner (SRAM pins left
+out). The chip therefore times the registers that drive or capture the block's ports as if
+the block's registers were clocked at the edge at its pin plus the mean insertion delay above,
+and its own trees must balance those registers against that arrival.
+
+The uncertainties in the clock table are the only allowance in the budgets for jitter and for
+skew between the chip's registers and the block's mean arrival. The block's own port
+registers spread about the reference as given below. Sign-off limits this spread to 0.5 ns
+for the PLL clocks and 1.2 ns for ``scan_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Mean register arrival, ss / tt / ff (ns)
+     - Port register spread, ss / tt / ff (ns)
+   * - ``clk_hit``
+     - func, capture
+     - 3.321 / 1.870 / 1.270
+     - 0.137 / 0.057 / 0.029 (172 registers)
+   * - ``clk_lnk``
+     - func, capture
+     - 1.715 / 0.959 / 0.651
+     - 0.013 / 0.008 / 0.009 (41 registers)
+   * - ``scan_clk``
+     - shift
+     - 3.262 / 1.832 / 1.239
+     - 0.266 / 0.192 / 0.149 (225 registers)
+
+Port budgets
+============
+
+Budgets are the delay outside the block. Input budgets are set with
+``set_input_delay`` and output budgets with ``set_output_delay`` against the reference named
+in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Modes
+     - Max
+     - Min
+     - Reference
+     - Margin left in the block
+   * - ``hit0_*`` to ``hit3_*`` (in)
+     - func, capture
+     - 8.1 ns
+     - 1.0 ns
+     - ``clk_hit`` at the mean register arrival for the maximum, the ``clk_hit`` edge at the
+       pin (``clk_hit_source``) for the minimum
+     - setup +0.027 ns at ss on ``hit2_data[1]`` and hold +0.061 ns at ss on
+       ``hit2_data[16]`` (signoff-5), hold 0.502 ns at ff (flow reports,
+       ``final_windows.rpt``)
+   * - ``trk_valid``, ``trk_data`` (in)
+     - func, capture
+     - 5.0 ns
+     - 0 ns
+     - ``clk_hit`` at the mean register arrival
+     - met
+   * - ``trg_valid``, ``trg_data`` (out)
+     - func, capture
+     - 6.9 ns
+     - 0 ns
+     - ``clk_lnk`` at the mean register arrival
+     - setup +5.242 ns and hold +1.156 ns at ss
+   * - ``scan_in``, hit and track ports (in), ``scan_out``, trigger ports (out)
+     - shift
+     - 16.0 ns
+     - 0 ns
+     - ``scan_clk`` at the mean register arrival
+     - met
+   * - ``scan_in`` (in), ``scan_out`` (out)
+     - func, capture
+     - 16.0 ns
+     - none
+     - port to register or register to port, without clock latency
+     - met
+
+The reset pins have no budget. They are asynchronous, and their paths inside the block are
+bounded to 10.0 ns from the pin. ``test_mode`` and ``scan_en`` are constant in each mode and
+change only as the test protocol allows (see `Test`_).
+
+The hit streams come from the deserializers across the die without retiming. Their minimum
+counts from the ``clk_hit`` pin, while the block's input registers are clocked a full
+insertion delay later, so the block holds a hold delay of its own on every hit input (2.14 to
+2.36 ns needed at ss, flow reports). The hit window leaves 0.039 ns of setup at ss in the
+flow's timing (flow reports) and 0.027 ns in sign-off's.
+
+Drivers and loads
+-----------------
+
+Every input, the clock pins included, is timed as driven by ``sky130_fd_sc_hd__buf_4``
+(pin ``X``), and every output as loaded by 20 fF. No wire outside the block is counted. The
+transition limit is 0.75 ns on every pin. With ``buf_4`` on the clock pins the worst clock
+slew in the block is 102 ps at tt against sign-off's limit of 150 ps.
+
+If the top misses an assumption
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assumption
+     - Effect of a miss
+   * - hit ports, 8.1 ns maximum
+     - The hit input registers miss setup. The block has 0.027 ns left at ss, so any later
+       arrival fails at that corner.
+   * - hit ports, 1.0 ns minimum from the pin
+     - The hit input registers miss hold once the data change more than 0.061 ns (ss) or
+       0.502 ns (ff) earlier than assumed.
+   * - track ports, 5.0 ns maximum
+     - The track input registers miss setup.
+   * - track ports, 0 ns minimum from the mean arrival
+     - The track ports have no hold delay. A source clocked ahead of the block's mean arrival
+       changes the data inside the hold window of the track registers.
+   * - trigger ports, 6.9 ns maximum and 0 ns minimum
+     - The chip's capture registers miss setup or hold. The 5.242 ns of output setup left at
+       ss is not part of the budget, and the chip can count on it only where it times the
+       ports with the block's timing model.
+   * - clock source latency balanced to the mean arrival
+     - Skew beyond the uncertainties comes straight off the port margins above, and on the
+       hit ports beyond 0.027 ns at ss it fails setup.
+   * - ``buf_4`` drivers, no outside wire
+     - A weaker driver or a long wire slows the input transitions and adds delay inside the
+       block. On the hit ports this fails setup at ss, and on a clock pin it moves the
+       insertion delays of the table.
+   * - 20 fF output loads
+     - A larger load delays the trigger words and slows their transitions, which must stay
+       within 0.75 ns.
+
+Test
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Flops are clocked by
+   * - func
+     - 0
+     - 0
+     - the PLL clocks through the controllers
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk`` (the PLL clocks reach only the controllers' own flops)
+   * - capture
+     - 1
+     - 0
+     - two pulses of each PLL clock from its controller
+
+The tester changes ``test_mode`` and ``scan_en`` only while ``scan_clk`` is low, and leaves
+at least four cycles of the slower PLL clock (63 ns) after each change.
+
+1. Shift is entered from func mode by raising ``test_mode`` while ``scan_en`` is low, and
+   then raising ``scan_en``.
+2. A capture is started by lowering ``scan_en``. Each controller then passes exactly two
+   pulses of its PLL clock, one period apart, and closes its gate. ``scan_en`` is raised
+   again to shift out.
+3. Shift is left by lowering ``test_mode`` first and then ``scan_en``. Lowering ``scan_en``
+   first presents the capture condition and fires two pulses of each PLL clock. The
+   controllers open their gates for func mode only once they see both pins low.
+
+A capture takes longer than the other steps. A controller samples ``scan_en`` through two
+synchronizer flops and its state register, and then passes two gated periods (specification,
+`Clocking and modes`). The second ``clk_lnk`` pulse can therefore start up to five
+``clk_lnk`` periods after ``scan_en`` falls, or six when the first synchronizer flop goes
+metastable, and ``scan_en`` must stay low for at least six and a half ``clk_lnk`` periods
+(101.4 ns). In the clock controller simulation (occ-netlist) the pulses started 41.9 and
+54.3 ns (``clk_hit``) and 62.0 and 77.6 ns (``clk_lnk``) after ``scan_en`` fell.
+
+The clock controller simulation of the routed netlist steps through func, shift, capture,
+shift and func with this protocol. Each controller passed two pulses per capture at its
+functional period, none while shifting or switching, and every ``scan_clk`` pulse in shift
+(occ-netlist). Every flop of the fast domains is clocked through a controller (8,888 clock
+pins in the capture trace, signoff-5).
+
+Scan chains
+-----------
+
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The chains hold 8,625 scan flops.
+The controllers' flops are not scanned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Functional domains
+   * - 0
+     - 1,079
+     - ``clk_hit``
+   * - 1 to 4, 6 and 7
+     - 1,078 each
+     - ``clk_hit``
+   * - 5
+     - 1,078
+     - 1,010 ``clk_hit`` flops, the lockup latch, then 68 ``clk_lnk`` flops
+
+The chain lengths are those of the flow reports (``scan_chains.rpt``) and of the chain
+balance check, and all eight chains shifted correctly (signoff-5).
+
+The lockup latch ``scan_lockup_5`` (``sky130_fd_sc_hd__dlxtn_2``, transparent while its
+enable is low) sits where chain 5 passes from the hit controller's tree to the link
+controller's. It is clocked from a buffer beside the hit controller's mux and holds the last
+hit-side bit through the high phase of ``scan_clk``, so the first link-side flop takes the
+right bit even when its clock arrives after the hit side's. The latch adds no shift cycle.
+
+In the netlist each ``scan_out`` is the buffered output of the last flop of its chain and
+toggles in func mode as well. The RTL's ``scan_out`` of 0 outside shift does not hold for the
+netlist. ``scan_in`` is ignored while ``scan_en`` is low.
+
+Resets in test modes
+--------------------
+
+In shift and capture modes the reset pins act on the flops directly, without their
+synchronizers, and change only while the clocks are stopped. A reset that must also empty the
+trigger FIFO in these modes is held over at least eight ``scan_clk`` edges, and a reset applied
+with the clocks stopped acts on the flops of its own domain only. The controllers are reset
+only in func mode, so a reset during a test never opens a gate. Reset pulses of 78 ns while
+shifting and after a capture changed no controller output (occ-netlist).
 
 Resets
 ======
 
-Both resets are active low, may be asserted at any time and must be held for at least
-78.0 ns. They need no synchronization outside the block. A reset of either domain empties the
-trigger FIFO, and the words in it are lost. After ``rst_hit_n`` the block sweeps its pairing
-memories for 256 cycles and ignores every input word until the sweep has ended (see the
-interface's reset timing).
+Both resets are active low. Each may be asserted at any time, is released through a two-flop
+synchronizer in its own domain and needs no synchronization outside the block.
 
-Source contract
-===============
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - After release
+   * - ``rst_hit_n``
+     - 78.0 ns
+     - every hit-side register, the configuration registers (to their defaults) and both
+       sides of the trigger FIFO, whose words are lost. ``trg_valid`` is low from the third
+       ``clk_lnk`` edge after assertion.
+     - The pairing memories are swept for 256 cycles. Counting the first ``clk_hit`` edge
+       with the pin high as edge 1, the first word taken is the one presented at edge 258.
+   * - ``rst_lnk_n``
+     - 78.0 ns
+     - the link side and both sides of the trigger FIFO, whose words are lost.
+       ``trg_valid`` falls at once, and results finished while the hit side's copy of the
+       reset is asserted are discarded and counted in ``discard_count``.
+     - ``trg_valid`` stays low until a word is written after the hit side's copy of the
+       reset is released.
+
+The minimum of 78.0 ns is five ``clk_lnk`` periods and covers the FIFO's reset handshake in
+either domain with a period to spare (specification, `Minimum reset length`). Both resets
+together act as the hit reset.
+
+Source rules
+============
 
 The hit and track sources must keep these rules, on which the trigger words depend:
 
-* A track has at most one hit on each wire.
-* No edge of a track arrives more than 16 ``clk_hit`` cycles after the track's record.
-* A tag is not used by a new track's first edge within 384 ``clk_hit`` cycles of the
-  previous record with that tag.
-* Records arrive at most one a cycle and on average at no more than ``ENGINES`` / 8 a cycle.
+* A track has at most one hit on each wire, and the two edges of a hit are registered at
+  most 288 ``clk_hit`` cycles apart.
+* A track's record arrives after the first edge of its last hit, and no edge of the track
+  arrives more than 16 ``clk_hit`` cycles after the record.
+* A tag is not used by a new track's first edge within 384 ``clk_hit`` cycles (4,790 ns) of
+  the previous record with that tag. The longest time from a record to its dispatch is 187
+  cycles with two engines, and the bound holds through a link reset, because results are
+  discarded while it lasts.
+* Records arrive at most one a cycle and on average at no more than ``ENGINES`` / 8 (0.25) a
+  cycle.
 * Configuration reads are at least two cycles apart.
 
-Test protocol
-=============
+Open pairing entries are aged (specification, `Entry ageing`). An entry is live up to an
+age of 288 cycles and dead from 360 cycles, and an entry that no edge replaces is emptied by
+the stream's scrub and counted as an orphan. An orphan therefore never pairs with an edge of
+a later track that reuses its tag, as long as every window of 8,784 ``clk_hit`` cycles leaves
+the stream at least 256 cycles without an edge. On a busier stream a dead entry between
+36,793 and 37,119 cycles old, modulo 36,864, can still pair (interface specification,
+`Where requests meet`).
 
-The test controller changes ``test_mode`` and ``scan_en`` only while ``scan_clk`` is low,
-and allows at least four cycles of the slower PLL clock (63 ns) after each change.
+Power
+=====
 
-1. Shift is entered from func mode by raising ``test_mode`` with ``scan_en`` low, then
-   raising ``scan_en``.
-2. A capture is started from shift by lowering ``scan_en``. Each clock controller then
-   passes exactly two pulses of its PLL clock. ``scan_en`` is raised again to shift out.
-3. Shift is left by lowering ``test_mode`` first and then ``scan_en``. Lowering ``scan_en``
-   first would start a capture.
+The power check of sign-off runs the testbench's workload (``test=workload``, func mode,
+both clocks at their periods, 23.9 us) with activity from a run without cell delays, so
+glitch power is left out. It runs at the typical corner only, and no figure exists for ss or
+ff. The SRAM figures rest on the macros' typical-only view and are estimates, and so is every
+total that includes them.
 
-In shift and capture modes the reset pins act on the flops directly, without their
-synchronizers. A reset that must also empty the trigger FIFO in these modes is held over at
-least eight ``scan_clk`` edges. The clock controllers themselves are reset only in func mode.
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Part
+     - Power
+   * - tt_025C_1v80
+     - whole block
+     - 98.1 mW, an estimate
+   * - tt_025C_1v80
+     - standard cells (clock 14.0, sequential 17.0, combinational 10.3 mW)
+     - 41.3 mW
+   * - tt_025C_1v80
+     - eight SRAMs
+     - 56.8 mW, an estimate
+
+The SRAM share is counted in two parts. The first is what the macros' typical view gives for
+the workload's activity, 24.8 mW for the eight macros (24.6 mW internal, 0.13 mW switching,
+0.08 mW leakage). The second is a flat 4.0 mW per macro that the sign-off limits add
+(``power.macro_mw``), 32.0 mW. The block total is the standard cells' 41.3 mW and both SRAM
+parts.
+
+IR drop
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Static IR drop
+     - Limit
+   * - ``VGND``
+     - 0.035% (0.635 mV), an estimate, at ``u_pair_ram_3``
+     - 3%
+   * - ``VPWR``
+     - 0.034% (0.608 mV), an estimate, at ``u_pair_ram_1``
+     - 3%
+
+The drop is taken at the workload power of 98.1 mW with each of the 91 met5 pin shapes of
+each net as an ideal supply. Any drop in the chip's grid up to those shapes is the chip's
+share of the 3% limit, which is not known here.
+
+Supply pins
+-----------
+
+``VPWR`` and ``VGND`` are pins on met5 only, as horizontal straps across the core. The straps
+feed the block's met4 straps (55.2 um pitch) down to the met1 rails, and drop onto each
+SRAM's own met4 supply straps at both side edges of the macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Shapes
+     - Width
+     - Centres (y from the die origin)
+     - Extent (x)
+   * - ``VGND``
+     - 91
+     - 1.6 um
+     - 24.48 + 27.2 k um, k = 0 to 90 (24.48 to 2472.48)
+     - 10.12 to 1662.90 um
+   * - ``VPWR``
+     - 91
+     - 1.6 um
+     - 38.08 + 27.2 k um, k = 0 to 90 (38.08 to 2486.08)
+     - 10.12 to 1662.90 um
+
+The straps of the two nets alternate every 13.6 um. The chip grid must join every strap of
+both nets on met5, either at the strap ends 10.12 um inside the west and east die edges or
+with straps of its own laid over them, because the IR figure assumes all 182 shapes are
+supplied. The pattern is that of the abstract (``views/dedx_trigger.lef``) and of the
+floorplan settings
+(``met5_strap_width``, ``met5_strap_pitch``, ``met5_strap_offset``).
 
 Views
 =====
 
-``make views`` writes the hand-off views of the final routed block into ``build/views`` and
-checks them against the final DEF. Every file is named after the block (``dedx_trigger``),
-with the corner or mode where there is one.
+``make views`` writes the hand-off views of the routed block into ``build/views`` and checks
+them against the routed DEF. ``make views-commit`` copies the abstract, the timing models and
+the pin order into ``views``, where they are kept under version control. Every file is named
+after the block, with the corner or mode where there is one.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - How it is made
+     - Made by
    * - layout
      - ``dedx_trigger.gds``
-     - copy of the final GDS, with the kit's cell and SRAM layouts merged
+     - a copy of the routed GDS, with the kit's cell and SRAM layouts merged
    * - netlist
      - ``dedx_trigger.v``
-     - copy of the final netlist
+     - a copy of the routed netlist
    * - abstract
      - ``dedx_trigger.lef``
-     - ``write_abstract_lef -bloat_occupied_layers`` on the final database, with the met5
-       obstruction removed
+     - ``write_abstract_lef -bloat_occupied_layers``, with the met5 obstruction removed
    * - timing model, per corner
      - ``dedx_trigger_<corner>.lib``
      - ``write_timing_model`` in a session of its own for each corner, from the func-mode
        constraints and that corner's parasitics
    * - parasitics, per corner
      - ``dedx_trigger_<corner>.spef``
-     - copy of the final extraction
+     - a copy of the extraction
    * - constraints, per mode
      - ``dedx_trigger_<mode>.sdc``
-     - ``write_sdc`` after reading the mode's constraints on the final database
+     - ``write_sdc`` after reading the mode's constraints on the routed database
    * - pin order
      - ``pin_order.txt``
-     - copy of the floorplan's pin report (edge, layer, position and port)
+     - a copy of the floorplan's pin report (edge, layer, position and port)
 
-The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and the modes are func, shift
-and capture. The abstract blocks li1 to met4 over the whole die, with signal pins on met2 and
-met3 at the die edge and the supplies ``VPWR`` and ``VGND`` as the met5 straps. The chip can
-therefore route over the block on met5 between the straps.
-
-Each timing model is written with one corner loaded and with propagated clocks. With several
-corners loaded, a model can take the slow clock-to-output at the fast corner, which hides hold
-misses at the chip. The constraints for the models leave out ``set_driving_cell``, because the
-model would count the driver of the clock pins into every arc. The chip's own drivers apply
-instead. Exceptions with ``-through`` or ``-to`` are left out of the models, which can make
-them tighter than the block's sign-off.
-
-The written constraints name cells without their library, so that they can be read with any
-corner's libraries. Port budgets in them refer to the mean clock arrival of the routed tree
+The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and the modes func, shift and
+capture. The written constraints name cells without their library, so that they can be read
+with any corner's libraries. Their port budgets refer to the routed tree's mean arrival
 through a register clock pin (``-reference_pin``), as the block was signed off.
 
-The check fails if a file is missing or empty, the abstract lacks a port or differs from the
-die size, a pin lies off its layers, met5 is obstructed, a timing model lacks a port, an arc
-from a clock pin or its corner's voltage and temperature, a faster corner's clock-to-output is
-not below every slower one's at each output, a parasitics file lacks a net of two or more pins,
-or a mode's constraints have no clock. ``make views-bad`` runs the check on an abstract without
-``trg_valid`` and on the ss model under the ff name, and passes only if both faults are found.
+Each timing model is written with one corner loaded and with propagated clocks, because with
+several corners loaded a model can take the slow clock-to-output at the fast corner. The
+constraints for the models leave out ``set_driving_cell``, because the model would count the
+driver of the clock pins into every arc, and the chip's own drivers apply instead.
+Exceptions with ``-through`` or ``-to`` are left out of the models' constraints.
+
+The check fails on a missing or empty file, an abstract that lacks a port or differs from the
+die size, a pin off its layers, an obstructed met5, a timing model without a port, a clock-pin
+arc or its corner's voltage and temperature, a faster corner whose clock-to-output is not
+below every slower one's at each output, a parasitics file without a net of two or more pins,
+and a mode's constraints without a clock. ``make views-bad`` passes only if the check finds
+both of its faults, an abstract without ``trg_valid`` and the ss model under the ff name.
+
+Timing model
+============
+
+The timing models (``views/dedx_trigger_<corner>.lib``) stand in for the block when the chip
+is timed. They were compared with the routed block at ss and ff in func mode, with every port
+timed from an ideal edge at its pin and without the port budgets and driving cells. All 868
+arcs of the two corners agree within the check's limits (model-arcs).
+
+The top must time the model as follows:
+
+* The model's setup and hold arcs already contain the block's 5% derates, but its
+  clock-to-output arcs and its insertion figures are nominal. The top applies its own 5%
+  cell-delay derate (0.95 early, 1.05 late) to the block instance, as the comparison does,
+  and adds no check derate on top of the arcs. With the block's derates the ``clk_hit``
+  insertion spans 1.165 to 3.332 ns at ss and 0.424 to 1.286 ns at ff, and that of
+  ``clk_lnk`` 1.266 to 1.437 ns at ss and 0.485 to 0.587 ns at ff.
+* The setup and hold arcs leave out the block's clock uncertainty, so the top applies its own
+  at the model's pins. The minimum period includes the block's uncertainty.
+* The minimum pulse width is pessimistic by 0.05 to 0.22 ns because the model leaves out the
+  block's clock reconvergence pessimism removal. The high and low phases of both clocks are
+  several times the requirement, so this costs the top nothing.
+* Exceptions with ``-through`` or ``-to`` are left out of the model. ``scan_out[7:0]`` get
+  ordinary output arcs from ``clk_hit`` and ``clk_lnk`` (late 3.572 to 6.879 ns at ss and
+  1.244 to 2.503 ns at ff), where the block only bounds them with a ``set_max_delay`` from
+  register to port. Because ``scan_out`` follows the last flop of each chain in func mode, the
+  top must declare false paths to them in func mode.
+* ``scan_in[7:0]`` and the resets have no hold arcs in the model, as in the block, but they
+  lose their ``set_max_delay`` bounds and get setup arcs instead (``scan_in`` from ``clk_hit``
+  at -1.967 to -1.013 ns, the resets at 0.139 to 2.173 ns at ss). The top treats the resets
+  as asynchronous and ``scan_in`` as unused in func mode.
+* ``scan_clk``, ``scan_en`` and ``test_mode`` have no arc in func mode, so shift mode is not
+  covered by the model. The comparison covers func mode only.
+
+The table gives for each port group the tightest figure of model and block and the largest
+difference over the group's ports, which may lie at another port. Setup and hold are the
+times the data must arrive before and stay after the clock edge at the pin, and clock to
+output is the arrival at the pin after that edge. A difference is optimistic where the model
+promises the top more than the block gives. Insertion differences count either way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports or clock
+     - Arc
+     - Corner
+     - Model (ns)
+     - Block (ns)
+     - Difference for the top (ns)
+   * - hit streams (in)
+     - setup
+     - ss
+     - 0.738
+     - 0.740
+     - 0.002 optimistic
+   * - hit streams (in)
+     - hold
+     - ss
+     - 0.606
+     - 0.607
+     - 0.002 optimistic
+   * - hit streams (in)
+     - setup
+     - ff
+     - 0.227
+     - 0.227
+     - equal
+   * - hit streams (in)
+     - hold
+     - ff
+     - 0.341
+     - 0.341
+     - 0.001 optimistic
+   * - track records (in)
+     - setup
+     - ss
+     - 0.586
+     - 0.588
+     - 0.002 optimistic
+   * - track records (in)
+     - hold
+     - ss
+     - 2.289
+     - 2.289
+     - 0.001 optimistic
+   * - track records (in)
+     - setup
+     - ff
+     - 0.073
+     - 0.073
+     - equal
+   * - track records (in)
+     - hold
+     - ff
+     - 0.873
+     - 0.873
+     - equal
+   * - trigger words (out)
+     - clock to output, late
+     - ss
+     - 4.411
+     - 4.405
+     - 0.006 pessimistic
+   * - trigger words (out)
+     - clock to output, early
+     - ss
+     - 2.492
+     - 2.492
+     - 0.002 pessimistic
+   * - trigger words (out)
+     - clock to output, late
+     - ff
+     - 1.560
+     - 1.560
+     - 0.002 optimistic
+   * - trigger words (out)
+     - clock to output, early
+     - ff
+     - 0.909
+     - 0.908
+     - 0.003 pessimistic
+   * - ``clk_hit``
+     - insertion, min and max
+     - ss
+     - 1.228, 3.173
+     - 1.226, 3.173
+     - 0.002
+   * - ``clk_hit``
+     - minimum period
+     - ss
+     - 12.293
+     - 12.290
+     - 0.003 pessimistic
+   * - ``clk_hit``
+     - minimum pulse width
+     - ss
+     - 1.786
+     - 1.564
+     - 0.222 pessimistic
+   * - ``clk_hit``
+     - insertion, min and max
+     - ff
+     - 0.447, 1.224
+     - 0.447, 1.224
+     - 0.000
+   * - ``clk_hit``
+     - minimum period
+     - ff
+     - 4.434
+     - 4.430
+     - 0.004 pessimistic
+   * - ``clk_hit``
+     - minimum pulse width
+     - ff
+     - 1.075
+     - 0.962
+     - 0.113 pessimistic
+   * - ``clk_lnk``
+     - insertion, min and max
+     - ss
+     - 1.333, 1.368
+     - 1.332, 1.369
+     - 0.000
+   * - ``clk_lnk``
+     - minimum period
+     - ss
+     - 7.159
+     - 7.160
+     - 0.001 optimistic
+   * - ``clk_lnk``
+     - minimum pulse width
+     - ss
+     - 1.361
+     - 1.225
+     - 0.136 pessimistic
+   * - ``clk_lnk``
+     - insertion, min and max
+     - ff
+     - 0.511, 0.558
+     - 0.511, 0.559
+     - 0.001
+   * - ``clk_lnk``
+     - minimum period
+     - ff
+     - 2.518
+     - 2.520
+     - 0.002 optimistic
+   * - ``clk_lnk``
+     - minimum pulse width
+     - ff
+     - 0.394
+     - 0.342
+     - 0.052 pessimistic
