@@ -172,3 +172,12 @@ routed runs.
      - 0
      - 529,945
      - ``signoff-5.rst``
+   * - release-1.0
+     - ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of 4ab72b1, SIGNOFF PASS
+     - +0.027
+     - 0
+     - +0.061 (ss)
+     - 0
+     - 0
+     - 529,945
+     - ``release-1.0.rst``
