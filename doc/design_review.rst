@@ -312,3 +312,133 @@ findings were in the rule's numbers and in the text that verification is written
      - A retire fills the bypass registers, and a scrub that keeps its entry is no update.
      - ``make model``: variants ``hidden_retire`` and ``stale_copy`` give these traces
 
+
+Review of the closure work
+==========================
+
+The closure of the aged design changed the sign-off configuration, the floorplan settings and
+the clock budget. Each change was checked against the statement of work with the case that
+had made it necessary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 36
+     - Synthesis joined rows of unpacked arrays that only constant indexes reach
+       (``line_tag[5][10]`` kept for ``line_tag[11][3]``) and named registers after the module
+       outputs that they drive. The sign-off's RTL check then found no partner for 714
+       registers, and a ``[[retimed]]`` entry covering them left their next states to random
+       cycles instead of a proof.
+     - medium
+     - Synthesis reads arrays as bits and renames joined and port-named registers after their
+       source bits, and ``[[retimed]]`` is removed. Every register pairs, and 8,426 of 8,642
+       next states are proved. The 216 points left (multiplier product registers) rest on the
+       check's random runs, as the README states.
+     - sign-off ``rtl`` check, runs signoff-5 and release-1.0
+   * - 37
+     - The floorplan sized the core from 46% of each netlist's cell area. The aged netlist has
+       more cells, so it would have been laid out in a larger core than the outline frozen
+       with the RTL, and only the sign-off goals on core width and height would have shown it.
+     - medium
+     - The floorplan settings give the frozen core of 1652.78 x 2477.92 um, and utilization is
+       reported against 46% (46.20% for the aged netlist).
+     - ``make check-floorplan`` (core and die held to the frozen outline) and
+       ``check-floorplan-bad`` (an unfrozen setting fails)
+   * - 38
+     - Mutant 29 (bit 1 of the credit decrement of queue 10 stuck at 0) survived every bench
+       run, and the sign-off check's bounded proof stopped at 8 frames without a result.
+     - minor
+     - None in the design. The mutant changes the decrement only from a count of 3, which the
+       write crossbar's credit returns never produce. The allocator alone differs from the
+       mutant, and closed by the crossbar the two are proved equal (runs/mutant-29.rst).
+     - ``make mutant-proof``
+   * - 39
+     - The plan's insertion budget (0.5 ns to controller A, 1.0 ns through it, 1.7 ns of tree)
+       did not fit the layout: the pin wire spans half the core and the tree eight inverter
+       levels, so the routed tree took 2.18 ns at ss. With the layout tool's own copies of
+       clock gates on top, the aged netlist reached 3.73 ns and missed setup on the hit
+       inputs by 0.736 ns.
+     - medium
+     - Stage budgets revised to the measured split, 0.58, 0.74 and 2.18 ns (3.50 ns). The
+       tool's gate copies are off and the flow copies a gate by location when its registers
+       span more than 300 um (runs/clock-tree.rst).
+     - ``make clock-tree`` (limits and stages at every corner), run signoff-5: ``clk_hit``
+       3.132 to 3.476 ns at ss
+
+Review of stream masking
+========================
+
+The register ``stream_enable`` of release 1.1 changes what the ports show, so the
+specification and interface text were reviewed against the statement of work before the RTL
+patch, working the cases of masking within a track, masking and unmasking around open
+entries, configuration on a masked stream 0, a write right after the hit reset, a reset during
+a write, and the new flops in scan and capture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 40
+     - Configuration words pass a masked stream 0, so its noise still does. Random noise has
+       wire 255 in one word of 256, which gives about 1,200 random writes a second to every
+       register, ``stream_enable`` included, and a link stuck at all ones reads address 0x7F
+       in every cycle and fills half the trigger stream with readback words.
+     - high
+     - None in the design, since passing configuration words on a masked stream 0 is the
+       requirement that keeps the mask removable. The specification and interface state that
+       masking protects the pairing only, that masking is meant for streams 1 to 3, and that
+       a failed stream 0 link must be stopped ahead of the block with ``hit0_valid`` low.
+     - not covered: no bench case drives noise with wire 255 on a masked stream 0
+   * - 41
+     - Noise taken up to edge ``w + 1`` leaves open entries. Unmasked at ``w + 150``, a real
+       leading edge of the same tag on such a wire pairs with a noise trailing edge and puts
+       a false charge into the slot. Nothing told the user how long to keep a stream masked.
+     - minor
+     - The interface gives the clean restart: a stream masked for 616 cycles or more (unmask
+       registered at ``w + 615`` or later) has every entry empty, if it kept the scrub rule
+       before the mask. The row also says that an edge meeting a dead entry first counts the
+       orphan at its own decision.
+     - bench run ``test=edges`` (unmask while live and after death); the 616-cycle bound
+       itself is not run
+   * - 42
+     - The new paragraph on stream 0's decode quoted a window of 2.4 to 3.2 ns that does not
+       follow from the section's own figures with the 5% derate and the re-closed insertion,
+       and a hold pad sized to 2.4 ns would fail hold at ss.
+     - minor
+     - The paragraph holds the decode path to the window that the flow reports for
+       ``hit0_valid`` (2.35 to 3.03 ns at ss in run signoff-5) and says that it is padded to
+       the lower end.
+     - the flow's hit input window report and sign-off hold at ss on the ECO's layout
+   * - 43
+     - While the hit side's copy of ``rst_lnk_n`` is asserted, a read of 0x05 gives no word
+       and moves no counter, which the interface did not say.
+     - minor
+     - The ``rst_lnk_n`` row states that readback and error words are then discarded
+       uncounted and that writes are taken as usual.
+     - bench run ``test=reset_sweep`` (readbacks around link resets)
+   * - 44
+     - The documents did not say which cell the four new flops use or where they are
+       stitched. Their default of 0xF needs a set, and stitched at the end of chain 5 they
+       would follow the ``clk_lnk`` flops without a lockup latch.
+     - minor
+     - Set-type scan flops on ``clk_hit`` behind controller A, stitched into a chain of the
+       hit domain ahead of its last flop.
+     - ``make checks`` on the ECO's final netlist (scan shift, capture trace, chain balance)
+   * - 45
+     - "A write updates a register in the cycle after the word is registered" can be read as
+       storage at edge ``w + 2``, which would make the first masked word ``w + 3``.
+     - minor
+     - Both documents say that a write is stored at the edge after the one that registers
+       its word.
+     - bench run ``test=config`` (words at ``w``, ``w + 1`` and ``w + 2`` on every stream)

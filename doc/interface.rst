@@ -280,6 +280,12 @@ bits and unused addresses read 0. Writes to read-only or unused addresses are ig
      - 4096
      - read, write
      - a flagged track's mean is above this
+   * - 0x05
+     - ``stream_enable``
+     - ``[3:0]``
+     - 0xF
+     - read, write
+     - bit ``k`` takes hit stream ``k``; present from release 1.1 (release 1.0 reads 0)
    * - 0x08 to 0x0B
      - ``orphan_count`` of streams 0 to 3
      - ``[15:0]``
@@ -365,6 +371,26 @@ Track words leave in the order of their records. Readback and error words leave 
 of their requests. A readback or error word and a track word that are both waiting for the
 FIFO are written alternately, so their relative order is otherwise free.
 
+Masked streams
+--------------
+
+A hit word on a stream whose ``stream_enable`` bit is 0 is ignored at the input register. It
+opens, closes or replaces no pairing entry, moves no counter and never reaches a slot, and
+its cycle is free for the stream's scrub as a cycle without a word. A configuration word
+(stream 0, wire 255) is taken whatever bit 0 holds, so a masked stream 0 can always be
+unmasked, and a masked stream 0 still carries readback requests. Noise on a masked stream 0
+is decoded in the same way whenever its wire field is 255, and then writes and reads
+registers. A failed stream 0 link must be stopped ahead of the block, with ``hit0_valid``
+held low.
+
+Entries left open on a stream when it is masked are emptied by the scrub once they are dead
+(see the ageing rule below) and counted in that stream's ``orphan_count``, as for any lost
+edge. A track whose hits are partly masked reports only the hits of which both edges were
+taken: ``n`` counts them and the mean is formed over their charges. An edge taken alone
+pairs with nothing and is counted as an orphan once a later edge replaces it or the scrub
+empties it. A track all of whose hits were masked still gives its track word, with ``n`` of
+0, a mean of 0, no flag, and its veto from the record.
+
 Where requests meet
 -------------------
 
@@ -407,6 +433,21 @@ Where requests meet
        hit whose completing edge is registered at edge w - 2 or later; a hit completed at
        w - 3 or earlier uses the old value. A new ``tot_max`` applies to edges registered at
        w - 1 or later
+   * - a ``stream_enable`` write and hit words
+     - a write in a configuration word registered at edge ``w`` applies to hit words
+       presented at edge ``w + 2`` and later, on every stream; words presented at edges
+       ``w`` and ``w + 1`` are taken or ignored by the old value
+   * - a configuration word on a masked stream 0
+     - taken and decoded as on an enabled stream, reads and writes alike
+   * - a stream masked and unmasked while one of its entries is open
+     - the entry is kept, and the next edge on its wire after the unmask is decided against it
+       as against any open entry: it pairs while the entry is live (up to 288 cycles old) and
+       otherwise replaces it and counts the orphan at its own decision. A dead entry that no
+       edge meets first is emptied by the scrub and counted then. A stream masked by a write
+       registered at edge ``w`` and unmasked by one registered at ``w + 615`` or later
+       restarts with every entry empty, if it kept the scrub rule before the mask
+   * - a ``stream_enable`` read and write
+     - a read returns the value of every write registered before it
    * - a configuration read closer than two cycles to the previous read
      - taken if the pending readback word leaves for the FIFO in the same cycle, otherwise
        dropped and counted in ``readback_drop_count``; with an idle arbiter and a FIFO with
@@ -430,12 +471,17 @@ Where requests meet
    * - ``rst_lnk_n`` asserted in any cycle of a FIFO transfer
      - ``trg_valid`` falls at once; every word in the FIFO is lost, and results finished while
        the hit side's copy of the reset is asserted are discarded and counted in
-       ``discard_count``
+       ``discard_count``. Readback and error words made meanwhile are discarded uncounted,
+       and configuration writes are taken as usual
    * - both resets together
      - as the hit reset; the configuration returns to its defaults
    * - the first cycles after ``rst_hit_n`` is released
      - hit, configuration and track words are ignored until the pairing sweep ends (see
-       below)
+       below); every stream is enabled, and a ``stream_enable`` write in the first word
+       taken (edge 258) applies from edge 260
+   * - ``rst_hit_n`` asserted while a write is in flight
+     - a write is stored at the edge after its configuration word is registered; a reset
+       asserted before that edge loses it, and ``stream_enable`` is 0xF from the assertion on
    * - the first cycles after ``rst_lnk_n`` is released
      - ``trg_valid`` stays low until a word is written after the hit side's copy of the
        reset is released

@@ -130,6 +130,50 @@ Cycle 0 is the rising edge of ``clk_hit`` at which ``hit_input`` registers a hit
      - crossbar queue, bank write register
      - the bank's macro latches the write and writes at the following falling edge
 
+Stream masking
+--------------
+
+From release 1.1 the register ``stream_enable`` (address 0x05, bits ``[3:0]``, default 0xF)
+masks hit streams, so that the chamber keeps running when one deserializer link fails and
+sends noise. Bit ``k`` is ANDed into the valid input of stream ``k``'s input register, next to
+the pairing sweep's ready, so a word on a masked stream is never registered. It reaches no
+pairing decision, no counter and no later stage, and its cycle is free for the stream's scrub
+exactly as a cycle without a word. Nothing else in the pipeline changes.
+
+Configuration words must pass a masked stream 0, or a masked stream 0 could never be unmasked.
+Stream 0 therefore decodes wire 255 from ``hit0_data[31:24]`` ahead of its input register and
+takes a configuration word whatever bit 0 holds. This is the only decode ahead of an input
+register (see `Hit input delay window`_).
+
+``stream_enable`` is an ordinary register on ``clk_hit``. Like every register it is stored at
+edge ``w + 1``, the edge after the one that registers its configuration word. A word presented
+at edge ``e`` is taken or refused by the value that the register holds in the cycle before
+edge ``e``, so a write registered at edge ``w`` applies to hit words presented at edge ``w + 2``
+and later, on every stream. The register returns to 0xF on ``rst_hit_n``, with the other
+configuration registers. Its four flops have an asynchronous set, are scan flops on
+``clk_hit`` behind controller A like the other registers, and are stitched into a chain of the
+hit domain ahead of its last flop.
+
+The decode does not tell a configuration word from noise, so masking stream 0 keeps its noise
+out of the pairing but not out of the configuration. Noise with wire 255 writes and reads
+registers, ``stream_enable`` included. A failed stream 0 link must therefore be stopped
+ahead of the block, with ``hit0_valid`` held low, and masking is meant for streams 1 to 3.
+The rule that configuration words pass a masked stream 0 is kept so that the mask can always
+be lifted.
+
+Masking acts at the input and leaves the pairing entries alone. An entry open when its
+stream is masked stays in the RAM. The scrub empties it once it is dead and counts it in the
+stream's ``orphan_count``, as it would for an edge lost upstream, and the scrub's free cycles
+only become more frequent while a stream is masked. A stream unmasked while such an entry is
+still live decides its next edge on that wire against the entry, as for any open entry, and
+an entry left by noise can then pair with a real edge. While a stream is masked every cycle is
+free, so the scrub visits each wire every 256 cycles. An entry written by the last word taken,
+at edge ``w + 1``, is dead from edge ``w + 361`` and is emptied by edge ``w + 616``. A stream
+masked for at least 616 cycles (an unmasking write registered at edge ``w + 615`` or later)
+therefore restarts with every entry empty, provided that it kept the scrub rule before it was
+masked. A hit of which only one edge was taken gives no charge, so a track whose hits are
+partly masked reports in ``n`` and in the mean only the hits whose two edges were both taken.
+
 Edge pairing
 ------------
 
@@ -316,8 +360,8 @@ the same rotation as dispatch, so track words leave in record order. Readback an
 come from the packet decoder, and when both kinds wait, the arbiter alternates between them.
 An engine's result is held while the FIFO is full.
 
-Configuration words arrive on stream 0 under the reserved wire 255. A write updates a
-register in the cycle after the word is registered. A read produces one readback word. The
+Configuration words arrive on stream 0 under the reserved wire 255. A write is stored at the
+edge after the one that registers the word. A read produces one readback word. The
 decoder holds one pending readback word, so reads must be at least two cycles apart, and a
 read that finds the pending word occupied is dropped and counted. An error word is held the
 same way.
@@ -644,6 +688,13 @@ the clock's 5% derate takes about 0.17 ns from each side. The input paths thus n
 about 2.4 and 3.2 ns at ss, and hold at ss, not at ff, is the binding side of the window. The hold delay buffers sit in each
 stream's channel beside its input registers, and the flow reports every hit input's window at
 ss and ff.
+
+Stream 0's valid input register also sees ``hit0_data[31:24]`` through the configuration
+wire decode (release 1.1). The decode takes about 0.7 ns at ss (NAND4, NOR2 and AND-OR) and
+its inputs come from the ports ahead of the data bits' hold delay. Its path must be padded to
+the lower end of the window like the data bits, and it is held to the window that the flow
+reports for ``hit0_valid``. In run signoff-5 that window was 2.35 to 3.03 ns at ss, which
+includes the derate and the insertion of that layout.
 
 Protocol models
 ===============
