@@ -2,6 +2,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/dedx_trigger.toml
 SIGNOFF_CORES ?= 8

@@ -426,7 +426,7 @@ a write, and the new flops in scan and capture.
      - minor
      - The ``rst_lnk_n`` row states that readback and error words are then discarded
        uncounted and that writes are taken as usual.
-     - bench run ``test=reset_sweep`` (readbacks around link resets)
+     - not covered by a case of its own
    * - 44
      - The documents did not say which cell the four new flops use or where they are
        stitched. Their default of 0xF needs a set, and stitched at the end of chain 5 they
