@@ -190,12 +190,13 @@ checks-bad:
 # skew and insertion of the routed trees at every corner
 CLOCK_TREE_STAGE ?= final
 CLOCK_TREE_DIR = $(CHECK_BUILD)/clock_tree
+CHECK_FLOW ?= build/flow
 
 .PHONY: clock-tree clock-tree-bad
 clock-tree:
-	$(call need_files,$@,build/flow/$(CLOCK_TREE_STAGE).odb)
+	$(call need_files,$@,$(CHECK_FLOW)/$(CLOCK_TREE_STAGE).odb)
 	@mkdir -p $(CLOCK_TREE_DIR)
-	$(call run_check,$@,$(CLOCK_TREE_DIR)/clock_tree.log,env CHECK_STAGE=$(CLOCK_TREE_STAGE) \
+	$(call run_check,$@,$(CLOCK_TREE_DIR)/clock_tree.log,env FLOW_BUILD=$(CHECK_FLOW) CHECK_STAGE=$(CLOCK_TREE_STAGE) \
 	  CHECK_REPORT=$(CLOCK_TREE_DIR)/clock_tree.rpt $(CLOCK_TREE_ENV) $(LAYOUT_RUN) scripts/clock_tree.tcl)
 
 # every clock buffer and inverter at its weakest size must break the insertion limit
