@@ -106,14 +106,17 @@ eco-bench: $(ECO_SRC)/stamp
 # runs that they leave alone must pass.
 ECO_RELEASE_BENCH := $(ECO_BUILD)/bench_release
 ECO_NEW_CASE_RUNS := config contention slots edges resets reset_sweep
+ECO_OTHER_RUNS := workload engine_rate latency latency_hit queue fifo_full
 eco-bench-release: $(ECO_SRC)/stamp
 	rm -rf $(ECO_RELEASE_BENCH)
 	mkdir -p $(ECO_RELEASE_BENCH)
 	cp -r rtl tb $(ECO_RELEASE_BENCH)/
 	patch -d $(ECO_RELEASE_BENCH) -p1 --no-backup-if-mismatch < eco/stream_enable_tb.patch
 	sed 's#build/eco/src/#$(ECO_RELEASE_BENCH)/#' eco/design.json > $(ECO_RELEASE_BENCH)/design.json
-	printf 'include = "signoff/dedx_trigger.limits.toml"\ndesign = "%s"\n' $(ECO_RELEASE_BENCH)/design.json \
-	  > $(ECO_RELEASE_BENCH)/bench.toml
+	printf '%s\n' 'include = "signoff/dedx_trigger.limits.toml"' 'design = "$(ECO_RELEASE_BENCH)/design.json"' \
+	  '[[macro]]' 'name = "sky130_sram_1kbyte_1rw1r_32x256_8"' \
+	  'lef = "$$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"' \
+	  'model = ["$(ECO_RELEASE_BENCH)/tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]' > $(ECO_RELEASE_BENCH)/bench.toml
 	@if signoff run $(ECO_RELEASE_BENCH)/bench.toml -j $(SIGNOFF_CORES) --only design,bench -v \
 	  --out $(ECO_RELEASE_BENCH)/signoff > $(ECO_RELEASE_BENCH)/bench.log 2>&1; then \
 	  echo "eco-bench-release: the new cases passed on the release 1.0 RTL"; exit 1; fi
@@ -121,7 +124,11 @@ eco-bench-release: $(ECO_SRC)/stamp
 	  grep -h "BENCH FAIL" $(ECO_RELEASE_BENCH)/signoff/bench/run.test=$$run.log | head -1 | sed "s/^/$$run: /" | grep . \
 	    || { echo "eco-bench-release: run $$run did not fail"; exit 1; }; \
 	done
-	@echo "eco-bench-release: the new cases fail on the release 1.0 RTL as intended"
+	@for run in $(ECO_OTHER_RUNS); do \
+	  grep -q "BENCH PASS" $(ECO_RELEASE_BENCH)/signoff/bench/run.test=$$run.log \
+	    || { echo "eco-bench-release: run $$run failed on the release 1.0 RTL"; exit 1; }; \
+	done
+	@echo "eco-bench-release: the new cases fail on the release 1.0 RTL as intended, the other runs pass"
 
 # the hand-off views of release 1.1, committed beside those of release 1.0
 eco-views-commit: eco

@@ -39,6 +39,8 @@ set eco_setup_margin $released_margin
 repair_timing -setup -setup_margin $fix_setup_margin -skip_remap -skip_buffer_removal -skip_cell_moves \
   -skip_gate_cloning -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+unset_case_analysis [get_ports $test_ports]
+repair_design
 set resized {}
 foreach inst $cells {
   if {[[$inst getMaster] getName] ne [dict get $masters $inst]} {

@@ -134,6 +134,24 @@ while {[llength $waiting] > 0} {
   set waiting $next
 }
 
+# New logic on an input port gets a buffer of its own, so that it neither meets
+# the port unbuffered nor loads the buffer and hold delay of the released path.
+set port_loads [dict create]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isOutputSignal] || [llength [$net getBTerms]] == 0} {
+      continue
+    }
+    dict lappend port_loads [$net getName] "[$inst getName]/[[$iterm getMTerm] getName]"
+  }
+}
+dict for {port pins} $port_loads {
+  insert_buffer -buffer_cell $port_buffer_cell -load_pins [get_pins $pins] \
+    -buffer_name eco_port_buffer -net_name eco_port_net
+}
+puts "eco: [dict size $port_loads] input ports buffered for the new logic"
+
 # new flops join the nearest leaf of their clock tree
 foreach item $clock_pins {
   lassign $item inst pin leaves
@@ -193,6 +211,9 @@ set released_margin $eco_setup_margin
 set eco_setup_margin 0
 trim_input_delay
 set eco_setup_margin $released_margin
+
+# test pin trees, with the pins left free
+unset_case_analysis [get_ports $test_ports]
 repair_design
 swap_npc_cells
 set resized {}

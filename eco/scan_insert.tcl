@@ -80,11 +80,10 @@ proc insert_scan_flops {flops start_report report} {
   set names [dict get $chains $chain]
   set before [$::block findInst [lindex $names $index]]
   set after [$::block findInst [lindex $names [expr {$index + 1}]]]
-  set enable [[$before findITerm SCE] getNet]
   set previous [[$after findITerm SCD] getNet]
   foreach flop $flops {
     [$flop findITerm SCD] connect $previous
-    [$flop findITerm SCE] connect $enable
+    [$flop findITerm SCE] connect [nearest_enable_leaf $flop]
     set previous [output_net $flop Q]
   }
   [$after findITerm SCD] disconnect
@@ -97,4 +96,36 @@ proc insert_scan_flops {flops start_report report} {
   write_chain_report $report $header $chains
   puts "eco: [llength $flops] scan flops into chain $chain after [$before getName],\
     [microns [lindex $best 2]] um from their mean"
+}
+
+# the scan enable net, driven by a buffer of the enable tree, whose driver is nearest the flop
+proc nearest_enable_leaf {flop} {
+  lassign [inst_center $flop] x y
+  set best ""
+  set best_distance ""
+  foreach net [$::block getNets] {
+    set driver ""
+    set enables 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SCE"} {
+        incr enables
+      }
+    }
+    if {$driver eq "" || $enables == 0 || $driver eq $flop} {
+      continue
+    }
+    lassign [inst_center $driver] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no scan enable net near [$flop getName]"
+  }
+  puts "eco: [$flop getName] scan enable from [$best getName], [microns $best_distance] um from its driver"
+  return $best
 }
