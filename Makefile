@@ -32,7 +32,7 @@ placed-checks: $(FLOW_BUILD)/place.odb
 	$(MAKE) checks checks-bad CHECK_NETLIST=$(FLOW_BUILD)/place.v
 
 # the checks of every landing
-ci: bench mutants flow-reports equiv early check-floorplan check-floorplan-bad placed-checks
+ci: bench mutants eco-bench eco-bench-release flow-reports equiv early check-floorplan check-floorplan-bad placed-checks
 
 # the whole sign-off: layout to GDS and views, the sign-off run in every mode and corner,
 # and the project's own checks on the final netlist, for release 1.0 and then for the
