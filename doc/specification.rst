@@ -696,6 +696,51 @@ the lower end of the window like the data bits, and it is held to the window tha
 reports for ``hit0_valid``. In run signoff-5 that window was 2.35 to 3.03 ns at ss, which
 includes the derate and the insertion of that layout.
 
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds ``stream_enable`` to the routed database of release 1.0 without a new
+layout. The patched RTL is synthesized with the release's script, and the registers whose
+next state differs between the two syntheses are found by simulating both netlists on the
+same random register and port values (65,536 patterns). Eight register inputs differ
+(``word_valid`` of the four streams and bits 0 to 3 of the readback data) and four registers
+are new. Each changed input is rebuilt in front of its old logic (an AND with the enable bit,
+or a multiplexer that selects the new register at address 0x05), which keeps every released
+cell, and gates that the released layout already holds are taken as they are. The patch
+is 24 cells (20 gates and the four flops) on 55 nets: 24 new nets and 31 released nets that
+gain a load or lose their register input. No cell is removed.
+
+The four flops are ``sdfstp`` scan flops that start at the mean of the cells that they
+drive and read, join the ``clk_hit`` tree at the nearest leaf below controller A, and enter
+chain 3 behind the chain flop nearest to them. The other cells stay where they are.
+
+The ECO's targets follow from that size:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Derivation
+   * - cells added
+     - 244
+     - the 24 cells of the patch, and at most 4 repair cells (repeaters, antenna load
+       buffers, slew and hold cells) on each of its 55 nets, which run up to 2 mm between
+       the stream 0 channel, the configuration registers and the four input channels
+   * - cells removed
+     - 0
+     - the patch removes none
+   * - cells resized
+     - 8
+     - one delay or gate cell on each of the 8 rewired register inputs
+   * - start cells moved
+     - 8
+     - only resized cells are placed again
+   * - nets rerouted
+     - 860
+     - the 55 nets of the patch and the one output net of each of up to 220 repair cells,
+       and up to twice as many neighbours again for the router's detours
+
 Protocol models
 ===============
 
