@@ -181,3 +181,13 @@ routed runs.
      - 0
      - 529,945
      - ``release-1.0.rst``
+   * - eco-1
+     - ECO of release 1.1 on the release 1.0 database, sign-off failed only ``record``
+       (commit a701a55)
+     - +0.015
+     - 0
+     - +0.057 (ss)
+     - 0
+     - 0
+     - 531,418
+     - ``eco-1.rst``
