@@ -36,6 +36,54 @@ SRAMs' typical-only timing or power view are estimates and are marked so.
      - clock controller simulation of the routed netlist of commit 3b0855a
        (``runs/occ-netlist.rst``)
 
+Release 1.1
+===========
+
+Release 1.1 adds the register ``stream_enable`` (address 0x05), which masks failed hit
+streams (interface specification, section "Masked streams"). It was made as an ECO on the
+routed layout of release 1.0, so the outline, the pins and their order, the power grid, the
+macros and the clock tree's structure are those of release 1.0, and the notes below hold for
+both releases unless a figure is given here for 1.1. The views of release 1.1 are in
+``views/1.1`` and are rebuilt by ``make eco``, which leaves them in ``build/eco/views``; those
+of release 1.0 stay in ``views``. The figures of 1.1 come from the ECO's sign-off run eco-1
+(``runs/eco-1.rst``) and the project's checks in that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - What changed for the chip
+     - Release 1.0
+     - Release 1.1
+   * - register 0x05
+     - unused, reads 0
+     - ``stream_enable``, 0xF after ``rst_hit_n``
+   * - setup at ss, worst mode
+     - +0.027 ns
+     - +0.015 ns
+   * - hold at ss / ff
+     - +0.061 / +0.126 ns
+     - +0.057 / +0.126 ns
+   * - ``clk_hit`` insertion at ss
+     - 3.132 to 3.476 ns
+     - 3.136 to 3.479 ns
+   * - ``clk_hit`` clock pins in capture
+     - 8,888
+     - 8,892
+   * - scan flops, chain 3
+     - 8,625, 1,078
+     - 8,629, 1,082
+   * - power at tt (estimate)
+     - 98.1 mW
+     - 98.2 mW
+
+The abstract keeps every pin shape and the outline of 1.0, and differs only in the antenna
+figures of a few pins. The timing models differ in small amounts throughout, because the
+incremental routing and the repairs moved many paths a little, and the ``hit0`` inputs now
+also reach stream 0's valid register through the wire 255 decode. A chip that has closed on
+the 1.0 views should re-time with those of 1.1. The hit streams' source rules are unchanged; a failed stream 0 link must be
+stopped ahead of the block, because masking stream 0 does not keep its noise out of the
+configuration.
+
 Outline
 =======
 
