@@ -77,7 +77,7 @@ of release 1.0 stay in ``views``. The figures of 1.1 come from the ECO's sign-of
      - 98.2 mW
 
 The abstract keeps every pin shape and the outline of 1.0, and differs only in the antenna
-figures of a few pins. The timing models differ in small amounts throughout, because the
+figures of some pins. The timing models differ in small amounts throughout, because the
 incremental routing and the repairs moved many paths a little, and the ``hit0`` inputs now
 also reach stream 0's valid register through the wire 255 decode. A chip that has closed on
 the 1.0 views should re-time with those of 1.1. The hit streams' source rules are unchanged; a failed stream 0 link must be
