@@ -44,7 +44,7 @@ streams (interface specification, section "Masked streams"). It was made as an E
 routed layout of release 1.0, so the outline, the pins and their order, the power grid, the
 macros and the clock tree's structure are those of release 1.0, and the notes below hold for
 both releases unless a figure is given here for 1.1. The views of release 1.1 are in
-``views/1.1`` and are rebuilt by ``make eco``, which leaves them in ``build/eco/views``; those
+``views/1.1`` and are rebuilt by ``make eco-layout``, which leaves them in ``build/eco/views``; those
 of release 1.0 stay in ``views``. The figures of 1.1 come from the ECO's sign-off run eco-1
 (``runs/eco-1.rst``) and the project's checks in that run.
 

@@ -14,7 +14,7 @@ ECO_ENV = FLOW_BUILD=$(ECO_FLOW) FLOW_NETLIST=$(ECO_NETLIST) FLOW_SDC_DIR=$(FLOW
   FLOW_THREADS=$(TOOL_THREADS) ECO_START=$(ECO_START)/final.odb ECO_START_SPEF=$(ECO_START)/spef \
   ECO_START_CHAINS=$(ECO_START)/reports/scan_chains.rpt ECO_PATCH=$(ECO_FLOW)/patch.json
 
-.PHONY: eco-src eco-synth eco-patch eco-stage eco eco-bench-release eco-views-commit
+.PHONY: eco-src eco-synth eco-patch eco-stage eco-layout eco-bench-release eco-views-commit
 
 # patched copy of the RTL and bench
 $(ECO_SRC)/stamp: $(wildcard rtl/*.sv tb/*.sv) $(ECO_PATCHES)
@@ -93,7 +93,7 @@ eco-stage: $(ECO_FLOW)/eco.odb
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) FLOW_NETLIST=$(ECO_NETLIST) \
   VIEWS_DIR=$(ECO_VIEWS) VIEWS_COMMIT_TARGET=eco-views-commit -o $(ECO_FLOW)/eco.odb
 
-eco: $(ECO_FLOW)/eco.odb
+eco-layout: $(ECO_FLOW)/eco.odb
 	$(ECO_MAKE) finish $(ECO_FLOW)/reports/final_timing.rpt views
 
 # the patched bench on the patched RTL
@@ -131,7 +131,7 @@ eco-bench-release: $(ECO_SRC)/stamp
 	@echo "eco-bench-release: the new cases fail on the release 1.0 RTL as intended, the other runs pass"
 
 # the hand-off views of release 1.1, committed beside those of release 1.0
-eco-views-commit: eco
+eco-views-commit: eco-layout
 	@mkdir -p views/1.1
 	for file in $(COMMITTED_VIEWS); do cp $(ECO_VIEWS)/$$file views/1.1/$$file; done
 
@@ -148,7 +148,7 @@ eco-checks:
 ECO_SIGNOFF_CONFIG := signoff/dedx_trigger_eco.toml
 ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
-eco-signoff: eco
+eco-signoff: eco-layout
 	@status=0; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_ARGS) || status=1; \

@@ -2,7 +2,7 @@ ECO 1: stream enable register
 =============================
 
 Release 1.1 adds the register ``stream_enable`` (dE/dx trigger block: specification, section
-"Stream masking") to the routed database of release 1.0 as an ECO. ``make eco`` applies
+"Stream masking") to the routed database of release 1.0 as an ECO. ``make eco-layout`` applies
 ``eco/stream_enable_rtl.patch`` and ``eco/stream_enable_tb.patch`` to a copy of the RTL and
 bench, synthesizes the copy with the release's script, builds the changed cones into the
 routed database of the release (``eco/patch_stage.tcl``), routes incrementally, repairs the

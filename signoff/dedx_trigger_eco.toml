@@ -140,7 +140,7 @@ max = 860
 
 # hand-off views of release 1.1
 # make eco-views-commit copies the small text views into views/1.1, and each must equal the
-# one that make eco has just built from the ECO's layout.
+# one that make eco-layout has just built from the ECO's layout.
 [[rebuilt]]
 committed = "views/1.1/dedx_trigger.lef"
 built = "$views/dedx_trigger.lef"
