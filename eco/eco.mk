@@ -12,7 +12,8 @@ ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 ECO_START := $(FLOW_BUILD)
 ECO_ENV = FLOW_BUILD=$(ECO_FLOW) FLOW_NETLIST=$(ECO_NETLIST) FLOW_SDC_DIR=$(FLOW_SDC_DIR) \
   FLOW_THREADS=$(TOOL_THREADS) ECO_START=$(ECO_START)/final.odb ECO_START_SPEF=$(ECO_START)/spef \
-  ECO_START_CHAINS=$(ECO_START)/reports/scan_chains.rpt ECO_PATCH=$(ECO_FLOW)/patch.json
+  ECO_START_CHAINS=$(ECO_START)/reports/scan_chains.rpt ECO_PATCH=$(ECO_FLOW)/patch.json \
+  ECO_SETUP_OPTIONS="$(LAYOUT_ECO_SETUP_OPTIONS)" ECO_HOLD_OPTIONS="$(LAYOUT_ECO_HOLD_OPTIONS)"
 
 .PHONY: eco-src eco-synth eco-patch eco-stage eco-layout eco-bench-release eco-views-commit
 

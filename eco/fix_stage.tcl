@@ -36,9 +36,9 @@ set released_margin $eco_setup_margin
 set eco_setup_margin $fix_setup_margin
 trim_input_delay
 set eco_setup_margin $released_margin
-repair_timing -setup -setup_margin $fix_setup_margin -skip_remap -skip_buffer_removal -skip_cell_moves \
-  -skip_gate_cloning -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+repair_timing -setup -setup_margin $fix_setup_margin -skip_remap -skip_buffer_removal -skip_gate_cloning \
+  -skip_last_gasp {*}$env(ECO_SETUP_OPTIONS)
+repair_timing -hold -hold_margin $hold_margin {*}$env(ECO_HOLD_OPTIONS)
 unset_case_analysis [get_ports $test_ports]
 repair_design
 set resized {}

@@ -204,9 +204,9 @@ report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} > [r
 # Repairs move no cell, copy no gate, leave the clock tree alone and pad no
 # released hold path that meets. Setup is repaired to the release's ECO margin,
 # since routing the new nets moves neighbouring paths.
-set repair_limits {-skip_remap -skip_buffer_removal -skip_cell_moves -skip_gate_cloning -skip_last_gasp}
-repair_timing -setup -setup_margin $eco_setup_margin {*}$repair_limits
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+set repair_limits {-skip_remap -skip_buffer_removal -skip_gate_cloning -skip_last_gasp}
+repair_timing -setup -setup_margin $eco_setup_margin {*}$repair_limits {*}$env(ECO_SETUP_OPTIONS)
+repair_timing -hold -hold_margin $hold_margin {*}$env(ECO_HOLD_OPTIONS)
 set released_margin $eco_setup_margin
 set eco_setup_margin 0
 trim_input_delay
