@@ -191,3 +191,13 @@ routed runs.
      - 0
      - 531,418
      - ``eco-1.rst``
+   * - signoff-6
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of ebc7601, SIGNOFF PASS for
+       release 1.0 and for the release 1.1 ECO, recorded
+     - +0.027 / +0.015
+     - 0
+     - +0.061 / +0.057 (ss)
+     - 0
+     - 0
+     - 529,945 / 531,418
+     - ``signoff-6.rst``
