@@ -18,8 +18,8 @@ those of run signoff-5.
     checks: 7 passed, 0 failed
     checks-bad: 7 passed, 0 failed
     model-arcs: 868 arcs compared, 0 failed
-    PASS  frozen       7 of 7 items passed, 120 s
-    PASS  equiv        6 of 6 items passed, 62 s
+    PASS  equiv        6 of 6 items passed, 71 s
+    PASS  frozen       7 of 7 items passed, 142 s
     PASS  goals        15 of 15 items passed, 0 s
     SIGNOFF PASS dedx_trigger_eco: 31 passed; not applicable: levels, faults, record
 
