@@ -201,3 +201,13 @@ routed runs.
      - 0
      - 529,945 / 531,418
      - ``signoff-6.rst``
+   * - release-1.1
+     - ``make eco-signoff ECO_SIGNOFF_ARGS=--release`` from a clean checkout of 5960e93,
+       SIGNOFF PASS
+     - +0.015
+     - 0
+     - +0.057 (ss)
+     - 0
+     - 0
+     - 531,418
+     - ``release-1.1.rst``
