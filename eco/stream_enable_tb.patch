@@ -77,13 +77,20 @@
      $finish;
    endfunction
  
-@@ -548,6 +548,30 @@
+@@ -548,6 +548,56 @@
      read_register(7'h00);
    endtask
  
 +  task automatic read_orphans();
 +    for (int s = 0; s < STREAMS; s++)
 +      read_register(7'(8'h08 + s));
++  endtask
++
++  task automatic read_expect(bit [6:0] addr, bit [15:0] value);
++    int at;
++    at = plan.plan_read(addr, cycle + 2);
++    advance_to(at);
++    expect_readback(at, value);
 +  endtask
 +
 +  // stream masks as the interface gives them, against the model and the words seen
@@ -105,10 +112,29 @@
 +                          veto < 0 ? "" : veto ? " and the veto" : " and no veto"));
 +  endfunction
 +
++  function automatic void expect_result(bit [6:0] tag, bit [13:0] mean, bit flag);
++    if (!track_seen.exists(tag))
++      plan.fail($sformatf("no track word of tag %0d", tag));
++    else if (track_seen[tag][13:0] != mean || track_seen[tag][29] != flag)
++      plan.fail($sformatf("track word %h of tag %0d, expected mean %0d and flag %b", track_seen[tag], tag, mean, flag));
++  endfunction
++
++  // the model's word for the read decoded at edge at, before the link takes it
++  function automatic void expect_readback(int at, bit [15:0] value);
++    foreach (model.readback_words[i])
++      if (model.readback_words[i].origin == at) begin
++        if (model.readback_words[i].word[15:0] != value)
++          plan.fail($sformatf("read of %h in cycle %0d gives %0d, expected %0d", model.readback_words[i].word[37:31], at,
++                              model.readback_words[i].word[15:0], value));
++        return;
++      end
++    plan.fail($sformatf("no readback word for the read in cycle %0d", at));
++  endfunction
++
    // checking of trigger words
  
    bit checking = 1'b0;
-@@ -556,6 +580,7 @@
+@@ -556,6 +606,7 @@
    int quiet_from_edge = 1 << 30;
    int quiet_until_cycle = 0;
    int tracks_seen = 0;
@@ -116,7 +142,7 @@
    int tracks_lost = 0;
    real latency_max_ns = 0.0;
    realtime track_launch [$];
-@@ -613,6 +638,7 @@
+@@ -613,6 +664,7 @@
        plan.fail($sformatf("track word %h of record cycle %0d was in the FIFO at the link reset", word, found.origin));
      tracks_lost += skipped;
      tracks_seen++;
@@ -124,7 +150,7 @@
      track_launch.push_back(previous_link_edge);
      if (record_time.exists(found.origin)) begin
        latency = (previous_link_edge - record_time[found.origin]) / 1.0ns;
-@@ -845,6 +871,7 @@
+@@ -845,6 +897,7 @@
    task automatic test_config();
      int at;
      idle_junk = 1'b1;
@@ -132,7 +158,7 @@
  
      // defaults and the whole map at the minimum spacing
      for (int addr = 0; addr < 128; addr++)
-@@ -855,6 +882,7 @@
+@@ -855,6 +908,7 @@
      for (int addr = 0; addr < 128; addr++)
        read_register(7'(addr));
      drain();
@@ -140,7 +166,7 @@
  
      // reads closer than two cycles, taken while the arbiter is idle
      at = cycle + 4;
-@@ -940,6 +968,94 @@
+@@ -940,6 +994,232 @@
      write_register(7'h08, 16'd0);
      read_counters();
      drain();
@@ -148,6 +174,7 @@
 +    // stream masks
 +    enable_register();
 +    enable_timing();
++    masked_config_noise();
 +  endtask
 +
 +  // Every value of stream_enable with random unused bits, read back in the cycle after its
@@ -232,10 +259,147 @@
 +    advance(700);
 +    read_orphans();
 +    drain();
++  endtask
++
++  // Stream 0 masked and its link stuck at all ones, a read of 0x7F (offset 7 of stream 3) in
++  // every cycle, while streams 1 to 3 carry tracks whose words reach the arbiter after the
++  // stretch, so no read is dropped. With the trigger link stopped the FIFO takes 16 words, the
++  // 17th waits and every later read is dropped. Then a few noise words with wire 255 write
++  // min_hits, a slope of stream 1 and stream_enable, which unmasks stream 0, and read each one
++  // back. The noise taken after the unmask opens entries that the scrub counts as orphans.
++  task automatic masked_config_noise();
++    int start;
++    int noise_wires [$];
++    bit [6:0] before_write;
++    bit [6:0] after_write;
++    bit [6:0] flagged;
++    bit [6:0] plain;
++    bit [6:0] unmasked;
++    bit [13:0] charge_before;
++    bit [13:0] charge_after;
++    bit [13:0] charges [$];
++    bit [13:0] mean;
++    bit [15:0] slope_kept;
++
++    write_register(7'h03, 16'd8);
++    write_register(7'h04, 16'd500);
++    write_register(7'h05, 16'h000E);
++    write_register(7'h08, 16'd0);
++    write_register(7'h0F, 16'd0);
++    advance(10);
++
++    // stuck link, trigger link running
++    start = cycle + 4;
++    for (int c = 0; c < 36; c++)
++      plan.put_edge(0, start + c, 32'hFFFF_FFFF);
++    plan.last_config_read = start + 35;
++    for (int k = 0; k < 4; k++) begin
++      bit [15:0] path;
++      bit [15:0] station_time;
++      plan.realistic_record(path, station_time);
++      void'(plan.plan_block_track(plan.take_tag(start + 4 + 7 * k), start + 4 + 7 * k, 7, 6, path, station_time, 3));
++    end
++    advance_to(start);
++    expect_readback(start, 16'(model.offset[3][7]));
++    drain();
++    read_expect(7'h0F, 16'd0);
++    drain();
++
++    // stuck link, trigger link stopped
++    stop_link();
++    start = cycle + 4;
++    for (int c = 0; c < 30; c++)
++      plan.put_edge(0, start + c, 32'hFFFF_FFFF);
++    plan.last_config_read = start + 29;
++    for (int k = 0; k < 2; k++) begin
++      bit [15:0] path;
++      bit [15:0] station_time;
++      plan.realistic_record(path, station_time);
++      void'(plan.plan_block_track(plan.take_tag(start + 8 + 8 * k), start + 8 + 8 * k, 8, 6, path, station_time, 3));
++    end
++    advance_to(start + 80);
++    start_link();
++    drain();
++    read_expect(7'h0F, 16'(30 - FIFO_WORDS - 1));
++    drain();
++
++    // wire 255 in the noise of the masked stream 0
++    slope_kept = model.read_register(7'h48);
++    charge_before = model.convert(1, 12'd100);
++    charge_after = 14'(model.offset[1][0] + ((100 * 'h217) >> 6));
++    for (int h = 0; h < 3; h++)
++      charges.push_back(model.convert(2, 12'(700 + 60 * h)));
++    mean = truncated_mean(charges);
++    for (int x = 0; x < 200; x++)
++      noise_wires.push_back(x);
++    noise_wires.shuffle();
++    start = cycle + 6;
++    for (int c = 0; c < 24; c++) begin
++      bit [31:0] word;
++      case (c)
++        4: word = plan.config_word(1'b0, 7'h03, 16'hB3C2);
++        6: word = plan.config_word(1'b1, 7'h03, 16'h5E01);
++        9: word = plan.config_word(1'b0, 7'h48, 16'h5A17);
++        11: word = plan.config_word(1'b1, 7'h48, 16'h0C3D);
++        14: word = plan.config_word(1'b0, 7'h05, 16'h71AF);
++        16: word = plan.config_word(1'b1, 7'h05, 16'hE4B0);
++        default: word = {8'(noise_wires[c]), 24'($urandom)};
++      endcase
++      plan.put_edge(0, start + c, word);
++    end
++    plan.last_config_read = start + 16;
++    before_write = plan.take_tag(start);
++    plan.plan_hit(1, 230, start, start + 2, before_write, 16'd2000, 16'd100);
++    plan.put_record(start + 3, before_write, 16'd100, 16'd100);
++    after_write = plan.take_tag(start + 10);
++    plan.plan_hit(1, 231, start + 10, start + 12, after_write, 16'd2500, 16'd100);
++    plan.put_record(start + 13, after_write, 16'd100, 16'd100);
++    flagged = plan.take_tag(start + 14);
++    for (int h = 0; h < 3; h++)
++      plan.plan_hit(2, 232 + h, start + 14 + 2 * h, start + 15 + 2 * h, flagged, 16'(3000 + 100 * h), 16'(700 + 60 * h));
++    plan.put_record(start + 20, flagged, 16'd100, 16'd100);
++    unmasked = plan.take_tag(start + 26);
++    plan.plan_hit(0, 220, start + 26, start + 28, unmasked, 16'd4000, 16'd300);
++    plan.put_record(start + 29, unmasked, 16'd100, 16'd100);
++    advance_to(start + 6);
++    expect_readback(start + 6, 16'h0002);
++    advance_to(start + 11);
++    expect_readback(start + 11, 16'h0217);
++    advance_to(start + 16);
++    expect_readback(start + 16, 16'h000F);
++    drain();
++    expect_track(before_write, 1);
++    expect_result(before_write, charge_before, 1'b0);
++    expect_track(after_write, 1);
++    expect_result(after_write, charge_after, 1'b0);
++    expect_track(flagged, 3);
++    expect_result(flagged, mean, 1'b1);
++    expect_track(unmasked, 1);
++
++    // configuration restored
++    write_register(7'h03, 16'd8);
++    write_register(7'h48, slope_kept);
++    write_register(7'h05, 16'h000F);
++    read_expect(7'h03, 16'd8);
++    read_expect(7'h48, slope_kept);
++    read_expect(7'h05, 16'h000F);
++    start = cycle + 4;
++    plain = plan.take_tag(start);
++    for (int h = 0; h < 3; h++)
++      plan.plan_hit(2, 232 + h, start + 2 * h, start + 1 + 2 * h, plain, 16'(3000 + 100 * h), 16'(700 + 60 * h));
++    plan.put_record(start + 6, plain, 16'd100, 16'd100);
++    drain();
++    expect_track(plain, 3);
++    expect_result(plain, mean, 1'b0);
++
++    // the seven noise edges taken after the unmask, each an orphan
++    advance(700);
++    read_expect(7'h08, 16'd7);
++    drain();
    endtask
  
    task automatic test_contention();
-@@ -1031,6 +1147,51 @@
+@@ -1031,6 +1311,51 @@
      end
      read_counters();
      drain();
@@ -287,14 +451,14 @@
    endtask
  
    task automatic test_slots();
-@@ -1117,8 +1278,56 @@
+@@ -1117,8 +1442,56 @@
      drain();
      read_counters();
      drain();
 +
 +    masked_tracks();
-+  endtask
-+
+   endtask
+ 
 +  // A twelve-hit track during which stream 2 is masked at edge at + 6: two hits before, one
 +  // whose leading edge comes at at + 5 and trailing edge at at + 7, and two after, one of
 +  // them trailing edge first. Then two tracks all of whose hits are masked, one fast and one
@@ -338,21 +502,22 @@
 +    advance(700);
 +    read_orphans();
 +    drain();
-   endtask
- 
++  endtask
++
 +
    task automatic test_edges();
      int at;
      int wire_number;
-@@ -1277,6 +1486,7 @@
+@@ -1277,6 +1650,8 @@
      counter_timing();
      scrub_stamp();
      stale_word();
 +    masked_ageing();
++    masked_restart();
  
      // the orphan counters saturate: a leading edge on one wire of every stream in every cycle
      at = cycle + 4;
-@@ -1659,6 +1869,52 @@
+@@ -1659,6 +2034,164 @@
      drain();
    endtask
  
@@ -402,10 +567,122 @@
 +    drain();
 +  endtask
 +
++  // Noise leaves seven open entries on stream 1, on distinct wires and tags, the last in the
++  // cycle after a write at w that masks the stream, and the stream then carries random words.
++  // That last edge starts an age step and its wire is scrubbed at w + 360, one cycle before
++  // the entry dies, so the visit at w + 616 empties it. Unmasked at w + 615, the stream takes
++  // words from w + 617, when orphan_count already holds all seven. Each noise wire then
++  // carries a hit of its noise tag whose first edge would pair with the noise entry. A second
++  // round unmasks at w + 200: an edge of a noise tag pairs with its live noise entry, a false
++  // hit, and an edge of another tag replaces an entry and counts it at its decision.
++  task automatic masked_restart();
++    for (int round = 0; round < 2; round++) begin
++      int w;
++      int unmask_at;
++      int pointer;
++      int wires [7];
++      bit leading [7];
++      bit [15:0] stamps [7];
++      bit [6:0] tags [7];
++      int tots [7];
++      int pool [$];
++      bit [6:0] other;
++
++      advance(TAG_REUSE);
++      for (int x = 0; x < WIRES; x++)
++        if (model.entry_open[1][x])
++          plan.fail($sformatf("wire %0d of stream 1 still open", x));
++      write_register(7'h09, 16'd0);
++      advance(10);
++
++      // noise edges up to w + 1, then masked noise
++      w = at_phase(cycle + 12, 0) - 1;
++      unmask_at = round == 0 ? w + 615 : w + 200;
++      pointer = pointer_at(1, w - 5);
++      for (int x = 0; x < WIRES; x++)
++        if (x != (pointer + 358) % WIRES)
++          pool.push_back(x);
++      pool.shuffle();
++      for (int j = 0; j < 7; j++) begin
++        wires[j] = j == 6 ? (pointer + 358) % WIRES : pool[j];
++        leading[j] = 1'($urandom);
++        stamps[j] = 16'($urandom);
++        tags[j] = plan.take_tag(w - 5 + j);
++        plan.put_edge(1, w - 5 + j, plan.edge_word(wires[j], leading[j], stamps[j], tags[j]));
++      end
++      plan.put_config(w, 1'b0, 7'h05, {12'($urandom), 4'hD});
++      plan.put_config(unmask_at, 1'b0, 7'h05, {12'($urandom), 4'hF});
++      for (int c = w + 2; c <= unmask_at + 1; c++)
++        plan.put_edge(1, c, $urandom);
++      if (!young_at(w + 1, w + 360) || young_at(w + 1, w + 361) || young_at(w - 5, unmask_at + 5) != (round == 1))
++        plan.fail($sformatf("noise entries of cycles %0d to %0d not aged as planned", w - 5, w + 1));
++
++      if (round == 0) begin
++        // every entry empty at the unmask
++        for (int j = 0; j < 7; j++) begin
++          int first;
++          bit [15:0] stamp;
++          first = j == 6 ? unmask_at + 2 : unmask_at + 6 + 4 * j;
++          tots[j] = 200 + 20 * j;
++          void'(plan.claim_tag(tags[j], first));
++          stamp = leading[j] ? stamps[j] + 16'(300 + 10 * j) : stamps[j] - 16'(300 + 10 * j);
++          plan.put_edge(1, first, plan.edge_word(wires[j], !leading[j], stamp, tags[j]));
++          plan.put_edge(1, first + 2, plan.edge_word(wires[j], leading[j],
++                                                     leading[j] ? stamp - 16'(tots[j]) : stamp + 16'(tots[j]), tags[j]));
++          plan.put_record(plan.free_record_slot(first + 3), tags[j], 16'd10, 16'd10);
++        end
++        plan.put_config(w + 620, 1'b1, 7'h09, 16'd0);
++        advance_to(w + 617);
++        for (int x = 0; x < WIRES; x++)
++          if (model.entry_open[1][x])
++            plan.fail($sformatf("wire %0d of stream 1 open at the unmask", x));
++        advance_to(w + 620);
++        expect_readback(w + 620, 16'd7);
++        drain();
++        for (int j = 0; j < 7; j++) begin
++          expect_track(tags[j], 1);
++          expect_result(tags[j], model.convert(1, 12'(tots[j])), 1'b0);
++        end
++        read_expect(7'h09, 16'd7);
++        drain();
++      end else begin
++        // a false hit on wire 6, a replaced entry on wire 0
++        bit [15:0] stamp;
++        void'(plan.claim_tag(tags[6], unmask_at + 5));
++        stamp = leading[6] ? stamps[6] + 16'd400 : stamps[6] - 16'd400;
++        plan.put_edge(1, unmask_at + 5, plan.edge_word(wires[6], !leading[6], stamp, tags[6]));
++        plan.put_edge(1, unmask_at + 8, plan.edge_word(wires[6], leading[6],
++                                                       leading[6] ? stamp - 16'd250 : stamp + 16'd250, tags[6]));
++        plan.put_record(plan.free_record_slot(unmask_at + 9), tags[6], 16'd10, 16'd10);
++        other = plan.take_tag(unmask_at + 11);
++        if (other == tags[0])
++          plan.fail("noise tag taken again");
++        stamp = leading[0] ? stamps[0] + 16'd350 : stamps[0] - 16'd350;
++        plan.put_edge(1, unmask_at + 11, plan.edge_word(wires[0], !leading[0], stamp, other));
++        plan.put_edge(1, unmask_at + 13, plan.edge_word(wires[0], leading[0],
++                                                        leading[0] ? stamp - 16'd270 : stamp + 16'd270, other));
++        plan.put_record(plan.free_record_slot(unmask_at + 14), other, 16'd10, 16'd10);
++        plan.put_config(unmask_at + 20, 1'b1, 7'h09, 16'd0);
++        advance_to(unmask_at + 20);
++        expect_readback(unmask_at + 20, 16'd1);
++        drain();
++        expect_track(tags[6], 1);
++        expect_result(tags[6], model.convert(1, 12'd400), 1'b0);
++        expect_track(other, 1);
++        expect_result(other, model.convert(1, 12'd270), 1'b0);
++
++        // five noise entries and the lone edge of the false hit emptied by the scrub
++        advance(700);
++        read_expect(7'h09, 16'd7);
++        drain();
++      end
++    end
++  endtask
++
    task automatic test_queue();
      int at;
      bit [6:0] late_tags [$];
-@@ -2312,8 +2568,46 @@
+@@ -2312,8 +2845,46 @@
  
      test_mode_phase();
      test_mode_exits();
@@ -452,7 +729,7 @@
    // a reset started in each cycle of one readback word's trip through the FIFO
    task automatic test_reset_sweep();
      for (int kind = 0; kind < 3; kind++)
-@@ -2338,10 +2632,39 @@
+@@ -2338,10 +2909,39 @@
          read_register(7'h02);
          drain();
        end
