@@ -399,7 +399,8 @@ a write, and the new flops in scan and capture.
        requirement that keeps the mask removable. The specification and interface state that
        masking protects the pairing only, that masking is meant for streams 1 to 3, and that
        a failed stream 0 link must be stopped ahead of the block with ``hit0_valid`` low.
-     - not covered: no bench case drives noise with wire 255 on a masked stream 0
+     - bench run ``test=config`` (a stuck-at-ones link and writes with wire 255 on a masked
+       stream 0, readback drops counted)
    * - 41
      - Noise taken up to edge ``w + 1`` leaves open entries. Unmasked at ``w + 150``, a real
        leading edge of the same tag on such a wire pairs with a noise trailing edge and puts
@@ -409,8 +410,8 @@ a write, and the new flops in scan and capture.
        registered at ``w + 615`` or later) has every entry empty, if it kept the scrub rule
        before the mask. The row also says that an edge meeting a dead entry first counts the
        orphan at its own decision.
-     - bench run ``test=edges`` (unmask while live and after death); the 616-cycle bound
-       itself is not run
+     - bench run ``test=edges`` (unmask while live and after death, noise entries with an
+       unmask at ``w + 200``, where one pairs, and at ``w + 615``, where all are scrubbed)
    * - 42
      - The new paragraph on stream 0's decode quoted a window of 2.4 to 3.2 ns that does not
        follow from the section's own figures with the 5% derate and the re-closed insertion,

@@ -154,7 +154,9 @@ and database of the ECO and failed on each bad input.
 Not checked
 -----------
 
-No bench case drives noise with wire 255 on a masked stream 0 or runs the 616-cycle clean
-restart (review rows 40 and 41), and no case masks a stream in shift or capture mode. The
+The bench of this run had no case of noise with wire 255 on a masked stream 0 and none of
+the 616-cycle clean restart (review rows 40 and 41). Both were added to the ``config`` and
+``edges`` runs afterwards and pass on the patched RTL (run release-1.1); the layout does not
+depend on them. No case masks a stream in shift or capture mode. The
 equivalence checker was not run on the ECO's final netlist; sign-off's ``equiv`` and ``rtl``
 checks prove it against the patched synthesis and RTL.
