@@ -202,8 +202,8 @@ routed runs.
      - 529,945 / 531,418
      - ``signoff-6.rst``
    * - release-1.1
-     - ``make eco-signoff ECO_SIGNOFF_ARGS=--release`` from a clean checkout of 5960e93,
-       SIGNOFF PASS
+     - ``make eco-signoff ECO_SIGNOFF_ARGS=--release`` from clean checkouts of 5960e93 and of
+       6918bed, SIGNOFF PASS
      - +0.015
      - 0
      - +0.057 (ss)
