@@ -22,6 +22,7 @@ module config_registers
   output logic [11:0]      beta_scale,
   output logic [4:0]       min_hits,
   output logic [13:0]      mean_threshold,
+  output logic [3:0]       stream_enable,
   output logic [4*84-1:0]  breakpoints,
   output logic [4*80-1:0]  slopes,
   output logic [4*112-1:0] offsets
@@ -32,6 +33,7 @@ module config_registers
   localparam logic [6:0] ADDR_BETA_SCALE = 7'h02;
   localparam logic [6:0] ADDR_MIN_HITS = 7'h03;
   localparam logic [6:0] ADDR_MEAN_THRESHOLD = 7'h04;
+  localparam logic [6:0] ADDR_STREAM_ENABLE = 7'h05;
   localparam logic [6:0] ADDR_COUNTERS = 7'h08;
   localparam int COUNTERS = 10;
 
@@ -100,6 +102,14 @@ module config_registers
       min_hits <= 5'd4;
     end else if (reg_we && reg_waddr == ADDR_MIN_HITS) begin
       min_hits <= reg_wdata[4:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_enable <= 4'hf;
+    end else if (reg_we && reg_waddr == ADDR_STREAM_ENABLE) begin
+      stream_enable <= reg_wdata[3:0];
     end
   end
 
@@ -239,6 +249,7 @@ module config_registers
             ADDR_BETA_SCALE: reg_rdata = 16'(beta_scale);
             ADDR_MIN_HITS: reg_rdata = 16'(min_hits);
             ADDR_MEAN_THRESHOLD: reg_rdata = 16'(mean_threshold);
+            ADDR_STREAM_ENABLE: reg_rdata = 16'(stream_enable);
             default: reg_rdata = '0;
           endcase
         end

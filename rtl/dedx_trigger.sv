@@ -127,6 +127,7 @@ module dedx_trigger #(
   logic [11:0]             beta_scale;
   logic [4:0]              min_hits;
   logic [13:0]             mean_threshold;
+  logic [3:0]              stream_enable;
   logic [3:0][83:0]        breakpoints;
   logic [3:0][79:0]        slopes;
   logic [3:0][111:0]       offsets;
@@ -179,6 +180,7 @@ module dedx_trigger #(
     .clk          (hit_clk),
     .rst_n        (hit_rst_n),
     .ready        (pairing_ready[0]),
+    .enable       (stream_enable[0]),
     .hit_valid    (hit_valid[0]),
     .hit_data     (hit_data[0]),
     .edge_valid   (edge_valid[0]),
@@ -245,6 +247,7 @@ module dedx_trigger #(
     .clk          (hit_clk),
     .rst_n        (hit_rst_n),
     .ready        (pairing_ready[1]),
+    .enable       (stream_enable[1]),
     .hit_valid    (hit_valid[1]),
     .hit_data     (hit_data[1]),
     .edge_valid   (edge_valid[1]),
@@ -311,6 +314,7 @@ module dedx_trigger #(
     .clk          (hit_clk),
     .rst_n        (hit_rst_n),
     .ready        (pairing_ready[2]),
+    .enable       (stream_enable[2]),
     .hit_valid    (hit_valid[2]),
     .hit_data     (hit_data[2]),
     .edge_valid   (edge_valid[2]),
@@ -377,6 +381,7 @@ module dedx_trigger #(
     .clk          (hit_clk),
     .rst_n        (hit_rst_n),
     .ready        (pairing_ready[3]),
+    .enable       (stream_enable[3]),
     .hit_valid    (hit_valid[3]),
     .hit_data     (hit_data[3]),
     .edge_valid   (edge_valid[3]),
@@ -658,6 +663,7 @@ module dedx_trigger #(
     .beta_scale     (beta_scale),
     .min_hits       (min_hits),
     .mean_threshold (mean_threshold),
+    .stream_enable  (stream_enable),
     .breakpoints    (breakpoints),
     .slopes         (slopes),
     .offsets        (offsets)

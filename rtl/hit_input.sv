@@ -4,6 +4,7 @@ module hit_input #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        ready,
+  input  logic        enable,
   input  logic        hit_valid,
   input  logic [31:0] hit_data,
   output logic        edge_valid,
@@ -22,15 +23,19 @@ module hit_input #(
   logic        word_valid;
   logic [31:0] word;
   logic        config_word;
+  logic        config_input;
 
   // input register
   // The wire decode stays behind the register because the hit ports leave little
-  // of the cycle inside the block.
+  // of the cycle inside the block. Only a masked stream 0 decodes the wire ahead of
+  // it, so that configuration words still pass.
+  assign config_input = CONFIG_STREAM && (hit_data[31:24] == CONFIG_WIRE);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
     end else begin
-      word_valid <= hit_valid & ready;
+      word_valid <= hit_valid & ready & (enable | config_input);
     end
   end
 

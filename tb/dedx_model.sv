@@ -122,9 +122,15 @@ package dedx_model;
     bit [11:0] beta_scale;
     bit [4:0] min_hits;
     bit [13:0] mean_threshold;
+    bit [STREAMS-1:0] stream_enable;
     bit [11:0] breakpoint [STREAMS][8];
     bit [9:0] slope [STREAMS][8];
     bit [13:0] offset [STREAMS][8];
+
+    // A stream_enable write is stored at the edge after its word and masks the words of the
+    // edge after that, so the input registers see it two edges late.
+    bit [STREAMS-1:0] enable_stored;
+    bit [STREAMS-1:0] enable_next;
 
     // counters
     bit [15:0] orphan_count [STREAMS];
@@ -208,6 +214,9 @@ package dedx_model;
       beta_scale = 12'd256;
       min_hits = 5'd4;
       mean_threshold = 14'd4096;
+      stream_enable = '1;
+      enable_stored = '1;
+      enable_next = '1;
       for (int s = 0; s < STREAMS; s++) begin
         for (int j = 0; j < 8; j++) begin
           breakpoint[s][j] = 12'(512 * j);
@@ -300,6 +309,7 @@ package dedx_model;
         7'h02: return 16'(beta_scale);
         7'h03: return 16'(min_hits);
         7'h04: return 16'(mean_threshold);
+        7'h05: return 16'(stream_enable);
         7'h08, 7'h09, 7'h0A, 7'h0B: return orphan_seen[addr[1:0]];
         7'h0C: return overflow_count;
         7'h0D: return lost_count;
@@ -332,6 +342,7 @@ package dedx_model;
         7'h02: beta_scale = data[11:0];
         7'h03: min_hits = data[4:0];
         7'h04: mean_threshold = data[13:0];
+        7'h05: stream_enable = data[STREAMS-1:0];
         7'h08, 7'h09, 7'h0A, 7'h0B: orphan_count[addr[1:0]] = 0;
         7'h0C: overflow_count = 0;
         7'h0D: lost_count = 0;
@@ -430,15 +441,20 @@ package dedx_model;
     endfunction
 
     // The input registers of every stream at one edge: an edge, or the scrub pointer in a
-    // cycle that carries none (no word, or a configuration word on stream 0).
+    // cycle that carries none (no word, a word on a masked stream, or a configuration word on
+    // stream 0).
     function void register_edges(int cycle, bit [STREAMS-1:0] hit_valid, bit [31:0] hit_data [STREAMS]);
       bit [6:0] age;
+      bit [STREAMS-1:0] taken;
       if (!ageing)
         start_ageing();
       age = age_stamp(age_time);
       age_time++;
+      taken = hit_valid & enable_stored;
+      enable_stored = enable_next;
+      enable_next = stream_enable;
       for (int s = 0; s < STREAMS; s++)
-        if (hit_valid[s] && !(s == 0 && hit_data[0][31:24] == 8'(CONFIG_WIRE))) begin
+        if (taken[s] && !(s == 0 && hit_data[0][31:24] == 8'(CONFIG_WIRE))) begin
           edges.push_back('{cycle: cycle, stream: s, scrub: 1'b0, age: age, data: hit_data[s]});
         end else begin
           edges.push_back('{cycle: cycle, stream: s, scrub: 1'b1, age: age, data: {scrub_pointer[s], 24'd0}});

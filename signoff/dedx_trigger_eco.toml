@@ -1,162 +1,0 @@
-include = "signoff/dedx_trigger.limits.toml"
-name = "dedx_trigger_eco"
-design = "eco/design.json"
-patience = 3
-
-# Release 1.1: stream_enable, made as an ECO on the routed database of release 1.0
-# (eco/eco.mk). The patched RTL and bench are copies under build/eco/src.
-[vars]
-layout = "build/eco/flow"
-netlist = "build/eco/synth/dedx_trigger.v"
-views = "build/eco/views"
-
-[files]
-synth = "$netlist"
-def = "$layout/final.def"
-gds = "$layout/final.gds"
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
-# memories
-# The layout reads a run-time copy of the SRAM's LEF with an antenna gate area on every
-# input pin, which the kit's LEF lacks, so that antenna checks see the macro's inputs.
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "$layout/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-model = ["build/eco/src/tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
-
-[[timing.macro_pin]]
-name = ["u_pair_ram_*.u_sram/addr0*", "u_pair_ram_*.u_sram/wmask0*", "u_pair_ram_*.u_sram/addr1*",
-        "u_hit_ram_*.u_sram/addr0*", "u_hit_ram_*.u_sram/wmask0*", "u_hit_ram_*.u_sram/addr1*"]
-reason = "the SRAM view limits address and mask slew to 0.04 ns, which no cell meets; the SDC holds these pins to its own limit"
-
-# crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_trigger_fifo.wr_gray", "u_trigger_fifo.rd_gray"]
-gated_by = ["u_trigger_fifo.u_hit_clear_sync.stage_2", "u_trigger_fifo.u_lnk_clear_sync.stage_2"]
-reason = "Gray pointers of the trigger FIFO, one bit changing per step; the far side's pointer clear gates the chain input"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_trigger_fifo.hit_stop", "u_trigger_fifo.lnk_stop"]
-reason = "stop flags of the FIFO reset handshake, each a single flop into a two-flop chain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_rst_hit_sync.u_sync.stage_2", "u_rst_lnk_sync.u_sync.stage_2"]
-modes = ["func"]
-reason = "each domain's synchronized reset is copied into the other domain through two flops, for assertion and release alike"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_trigger_fifo.g_entry*.word"]
-reason = "FIFO words are written a cycle or more before the write pointer that covers them, and read only after that pointer has crossed"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_hit_n", "rst_lnk_n"]
-to = ["u_occ_hit.*", "u_occ_lnk.*"]
-modes = ["func"]
-reason = "the controller's reset state is the state that it loads in func mode, so the pin may release it at any edge"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_hit_n", "rst_lnk_n"]
-modes = ["func"]
-reason = "pin resets, asserted asynchronously and released through reset_sync in their own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_hit_n", "rst_lnk_n"]
-modes = ["shift", "capture"]
-reason = "test_mode bypasses the reset synchronizers so that the tester controls the resets, which change only while the clocks are stopped"
-
-# scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are added after synthesis; in func mode scan_en is low"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "the lockup latch where a scan chain passes from the hit controller's tree to the link controller's"
-
-# outline frozen with the RTL
-[[goal]]
-figure = "core_width_um"
-min = 1652.0
-max = 1653.5
-
-[[goal]]
-figure = "core_height_um"
-min = 2477.0
-max = 2479.0
-
-# the released layout that the ECO starts from
-# except: the four stream_enable flops join the hit clock tree at leaves near them;
-# hold16660 is a hold delay cell of the hit2_valid input that the last repair resized,
-# and its larger size was legalized 5 um away.
-[frozen]
-start = "build/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_config_registers.stream_enable*", "hold16660"]
-reason = "new register flops added to the clock tree, and one resized start cell legalized in place of the old"
-
-# ECO size, derived in the specification (section ECO size) from the patch: 24 cells and
-# 55 nets, no cell removed, 8 register inputs rewired
-[[goal]]
-figure = "cells_added"
-max = 244
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 8
-
-[[goal]]
-figure = "cells_moved"
-max = 8
-
-[[goal]]
-figure = "nets_rerouted"
-max = 860
-
-# hand-off views of release 1.1
-# make eco-views-commit copies the small text views into views/1.1, and each must equal the
-# one that make eco-layout has just built from the ECO's layout.
-[[rebuilt]]
-committed = "views/1.1/dedx_trigger.lef"
-built = "$views/dedx_trigger.lef"
-
-[[rebuilt]]
-committed = "views/1.1/dedx_trigger_ss_100C_1v60.lib"
-built = "$views/dedx_trigger_ss_100C_1v60.lib"
-
-[[rebuilt]]
-committed = "views/1.1/dedx_trigger_tt_025C_1v80.lib"
-built = "$views/dedx_trigger_tt_025C_1v80.lib"
-
-[[rebuilt]]
-committed = "views/1.1/dedx_trigger_ff_n40C_1v95.lib"
-built = "$views/dedx_trigger_ff_n40C_1v95.lib"
-
-[[rebuilt]]
-committed = "views/1.1/pin_order.txt"
-built = "$views/pin_order.txt"
