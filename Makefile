@@ -2,7 +2,6 @@
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
-include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/dedx_trigger.toml
 SIGNOFF_CORES ?= 8
@@ -32,17 +31,15 @@ placed-checks: $(FLOW_BUILD)/place.odb
 	$(MAKE) checks checks-bad CHECK_NETLIST=$(FLOW_BUILD)/place.v
 
 # the checks of every landing
-ci: bench mutants eco-bench eco-bench-release flow-reports equiv early check-floorplan check-floorplan-bad placed-checks
+ci: bench mutants flow-reports equiv early check-floorplan check-floorplan-bad placed-checks
 
 # the whole sign-off: layout to GDS and views, the sign-off run in every mode and corner,
-# and the project's own checks on the final netlist, for release 1.0 and then for the
-# ECO of release 1.1 on its database; any failure fails the target
+# and the project's own checks on the final netlist; any failure fails the target
 signoff: final final-reports views
 	@status=0; \
 	$(MAKE) -k checks clock-tree checks-bad clock-tree-bad model-arcs model-arcs-bad \
 	  CHECK_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 clean:

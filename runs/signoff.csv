@@ -16,20 +16,3 @@ dedx_trigger,setup_slack_ns,0.02689
 dedx_trigger,synth_cells,33285
 dedx_trigger,timed_endpoints,63950
 dedx_trigger,wire_length_um,2.84806e+06
-dedx_trigger_eco,bench_cycles_per_track,8
-dedx_trigger_eco,bench_engine_cycles_per_track,4
-dedx_trigger_eco,bench_latency_hit_cycles,39.38
-dedx_trigger_eco,bench_latency_ns,532.1
-dedx_trigger_eco,cell_area_um2,531418
-dedx_trigger_eco,core_area_um2,4.09546e+06
-dedx_trigger_eco,die_area_um2,4.18201e+06
-dedx_trigger_eco,excepted_endpoints,10984
-dedx_trigger_eco,exceptions,26
-dedx_trigger_eco,hold_slack_ns,0.056515
-dedx_trigger_eco,max_delays_ns,32
-dedx_trigger_eco,period_ns,12.475
-dedx_trigger_eco,power_mw,98.1715
-dedx_trigger_eco,setup_slack_ns,0.014862
-dedx_trigger_eco,synth_cells,33200
-dedx_trigger_eco,timed_endpoints,63994
-dedx_trigger_eco,wire_length_um,2.86896e+06
