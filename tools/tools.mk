@@ -115,11 +115,6 @@ LAYOUT_CONGESTION_LINES = GRT-9011
 # top the hit tree came out 0.4 ns later at ss (runs/clock-tree.rst).
 LAYOUT_CTS_OPTIONS =
 
-# Repairs of the ECO stages move no placed cell and pad no hold path that meets, so that
-# only the patch and the cells that it resizes change.
-LAYOUT_ECO_SETUP_OPTIONS = -skip_cell_moves
-LAYOUT_ECO_HOLD_OPTIONS = -hold_missed_only -skip_cell_moves
-
 # simulator runs of the block's own checks, from a file list and a top
 SIM_SEED ?= 1
 SIM_RUN = $(SIM_TOOL) sim --threads 1 --build-threads $(TOOL_THREADS) --seed $(SIM_SEED)
