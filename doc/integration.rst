@@ -10,9 +10,12 @@ Signals use met1 to met4, so the chip may route over the block on met5 only. Por
 formats and registers are given in the interface specification, the internal design in the
 specification.
 
-The figures are those of sign-off run signoff-5, which judged the layout of commit 3b0855a
-and ended in ``SIGNOFF PASS``, unless a table names another source. Figures that rest on the
-SRAMs' typical-only timing or power view are estimates and are marked so.
+The figures are those of sign-off run signoff-5, which judged the layout of release 1.0
+(commit 3b0855a) and ended in ``SIGNOFF PASS``, unless a table names another source. That
+layout has no register ``stream_enable``. Release 1.1 added the register to it, and the
+figures of release 1.1 are recorded in ``runs/eco-1.rst``. The figures of the new layout,
+which contains the register, follow in a later section. Figures that rest on the SRAMs'
+typical-only timing or power view are estimates and are marked so.
 
 .. list-table::
    :header-rows: 1
@@ -35,54 +38,6 @@ SRAMs' typical-only timing or power view are estimates and are marked so.
    * - occ-netlist
      - clock controller simulation of the routed netlist of commit 3b0855a
        (``runs/occ-netlist.rst``)
-
-Release 1.1
-===========
-
-Release 1.1 adds the register ``stream_enable`` (address 0x05), which masks failed hit
-streams (interface specification, section "Masked streams"). It was made as an ECO on the
-routed layout of release 1.0, so the outline, the pins and their order, the power grid, the
-macros and the clock tree's structure are those of release 1.0, and the notes below hold for
-both releases unless a figure is given here for 1.1. The views of release 1.1 are in
-``views/1.1`` and are rebuilt by ``make eco-layout``, which leaves them in ``build/eco/views``; those
-of release 1.0 stay in ``views``. The figures of 1.1 come from the ECO's sign-off run eco-1
-(``runs/eco-1.rst``) and the project's checks in that run.
-
-.. list-table::
-   :header-rows: 1
-
-   * - What changed for the chip
-     - Release 1.0
-     - Release 1.1
-   * - register 0x05
-     - unused, reads 0
-     - ``stream_enable``, 0xF after ``rst_hit_n``
-   * - setup at ss, worst mode
-     - +0.027 ns
-     - +0.015 ns
-   * - hold at ss / ff
-     - +0.061 / +0.126 ns
-     - +0.057 / +0.126 ns
-   * - ``clk_hit`` insertion at ss
-     - 3.132 to 3.476 ns
-     - 3.136 to 3.479 ns
-   * - ``clk_hit`` clock pins in capture
-     - 8,888
-     - 8,892
-   * - scan flops, chain 3
-     - 8,625, 1,078
-     - 8,629, 1,082
-   * - power at tt (estimate)
-     - 98.1 mW
-     - 98.2 mW
-
-The abstract keeps every pin shape and the outline of 1.0, and differs only in the antenna
-figures of some pins. The timing models differ in small amounts throughout, because the
-incremental routing and the repairs moved many paths a little, and the ``hit0`` inputs now
-also reach stream 0's valid register through the wire 255 decode. A chip that has closed on
-the 1.0 views should re-time with those of 1.1. The hit streams' source rules are unchanged; a failed stream 0 link must be
-stopped ahead of the block, because masking stream 0 does not keep its noise out of the
-configuration.
 
 Outline
 =======
@@ -443,7 +398,9 @@ The hit streams come from the deserializers across the die without retiming. The
 counts from the ``clk_hit`` pin, while the block's input registers are clocked a full
 insertion delay later, so the block holds a hold delay of its own on every hit input (2.14 to
 2.36 ns needed at ss, flow reports). The hit window leaves 0.039 ns of setup at ss in the
-flow's timing (flow reports) and 0.027 ns in sign-off's.
+flow's timing (flow reports) and 0.027 ns in sign-off's. ``hit0_data[31:24]`` also reach
+stream 0's valid register through the configuration wire decode, whose path is held to the
+window of ``hit0_valid`` (specification, `Hit input delay window`).
 
 Drivers and loads
 -----------------
@@ -638,6 +595,13 @@ the stream at least 256 cycles without an edge. On a busier stream a dead entry 
 36,793 and 37,119 cycles old, modulo 36,864, can still pair (interface specification,
 `Where requests meet`).
 
+A stream whose deserializer link fails can be masked by clearing its bit of
+``stream_enable`` (interface specification, `Masked streams`). Its words then reach neither
+the pairing nor the counters. Configuration words pass a masked stream 0, so noise on that
+stream still writes and reads registers whenever its wire field is 255. Masking is therefore
+meant for streams 1 to 3, and a failed stream 0 link must be stopped ahead of the block with
+``hit0_valid`` held low.
+
 Power
 =====
 
@@ -728,7 +692,9 @@ Views
 ``make views`` writes the hand-off views of the routed block into ``build/views`` and checks
 them against the routed DEF. ``make views-commit`` copies the abstract, the timing models and
 the pin order into ``views``, where they are kept under version control. Every file is named
-after the block, with the corner or mode where there is one.
+after the block, with the corner or mode where there is one. The views of releases 1.0 and
+1.1 are in ``views`` and ``views/1.1`` of commit 6918bed, and ``views/1.1/dedx_trigger.lef``
+is kept here as the pin reference of release 1.1.
 
 .. list-table::
    :header-rows: 1

@@ -285,7 +285,7 @@ bits and unused addresses read 0. Writes to read-only or unused addresses are ig
      - ``[3:0]``
      - 0xF
      - read, write
-     - bit ``k`` takes hit stream ``k``; present from release 1.1 (release 1.0 reads 0)
+     - bit ``k`` enables hit stream ``k``, and a cleared bit masks the stream
    * - 0x08 to 0x0B
      - ``orphan_count`` of streams 0 to 3
      - ``[15:0]``

@@ -133,9 +133,9 @@ Cycle 0 is the rising edge of ``clk_hit`` at which ``hit_input`` registers a hit
 Stream masking
 --------------
 
-From release 1.1 the register ``stream_enable`` (address 0x05, bits ``[3:0]``, default 0xF)
-masks hit streams, so that the chamber keeps running when one deserializer link fails and
-sends noise. Bit ``k`` is ANDed into the valid input of stream ``k``'s input register, next to
+The register ``stream_enable`` (address 0x05, bits ``[3:0]``, default 0xF) masks hit
+streams, so that the chamber keeps running when one deserializer link fails and sends
+noise. Bit ``k`` is ANDed into the valid input of stream ``k``'s input register, next to
 the pairing sweep's ready, so a word on a masked stream is never registered. It reaches no
 pairing decision, no counter and no later stage, and its cycle is free for the stream's scrub
 exactly as a cycle without a word. Nothing else in the pipeline changes.
@@ -150,9 +150,8 @@ edge ``w + 1``, the edge after the one that registers its configuration word. A 
 at edge ``e`` is taken or refused by the value that the register holds in the cycle before
 edge ``e``, so a write registered at edge ``w`` applies to hit words presented at edge ``w + 2``
 and later, on every stream. The register returns to 0xF on ``rst_hit_n``, with the other
-configuration registers. Its four flops have an asynchronous set, are scan flops on
-``clk_hit`` behind controller A like the other registers, and are stitched into a chain of the
-hit domain ahead of its last flop.
+configuration registers. Its four flops have an asynchronous set and are scan flops on
+``clk_hit`` behind controller A like the other registers.
 
 The decode does not tell a configuration word from noise, so masking stream 0 keeps its noise
 out of the pairing but not out of the configuration. Noise with wire 255 writes and reads
@@ -690,56 +689,9 @@ stream's channel beside its input registers, and the flow reports every hit inpu
 ss and ff.
 
 Stream 0's valid input register also sees ``hit0_data[31:24]`` through the configuration
-wire decode (release 1.1). The decode takes about 0.7 ns at ss (NAND4, NOR2 and AND-OR) and
-its inputs come from the ports ahead of the data bits' hold delay. Its path must be padded to
-the lower end of the window like the data bits, and it is held to the window that the flow
-reports for ``hit0_valid``. In run signoff-5 that window was 2.35 to 3.03 ns at ss, which
-includes the derate and the insertion of that layout.
-
-Release 1.1 ECO
----------------
-
-Release 1.1 adds ``stream_enable`` to the routed database of release 1.0 without a new
-layout. The patched RTL is synthesized with the release's script, and the registers whose
-next state differs between the two syntheses are found by simulating both netlists on the
-same random register and port values (65,536 patterns). Eight register inputs differ
-(``word_valid`` of the four streams and bits 0 to 3 of the readback data) and four registers
-are new. Each changed input is rebuilt in front of its old logic (an AND with the enable bit,
-or a multiplexer that selects the new register at address 0x05), which keeps every released
-cell, and gates that the released layout already holds are taken as they are. The patch
-is 24 cells (20 gates and the four flops) on 55 nets: 24 new nets and 31 released nets that
-gain a load or lose their register input. No cell is removed.
-
-The four flops are ``sdfstp`` scan flops that start at the mean of the cells that they
-drive and read, join the ``clk_hit`` tree at the nearest leaf below controller A, and enter
-chain 3 behind the chain flop nearest to them. The other cells stay where they are.
-
-The ECO's targets follow from that size:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Limit
-     - Derivation
-   * - cells added
-     - 244
-     - the 24 cells of the patch, and at most 4 repair cells (repeaters, antenna load
-       buffers, slew and hold cells) on each of its 55 nets, which run up to 2 mm between
-       the stream 0 channel, the configuration registers and the four input channels
-   * - cells removed
-     - 0
-     - the patch removes none
-   * - cells resized
-     - 8
-     - one delay or gate cell on each of the 8 rewired register inputs
-   * - start cells moved
-     - 8
-     - only resized cells are placed again
-   * - nets rerouted
-     - 860
-     - the 55 nets of the patch and the one output net of each of up to 220 repair cells,
-       and up to twice as many neighbours again for the router's detours
+wire decode, which takes about 0.7 ns at ss. Its path must be padded to the lower end of the
+window like the data bits, and it is held to the window that the flow reports for
+``hit0_valid``.
 
 Protocol models
 ===============

@@ -65,6 +65,38 @@ new cones built whole added 523 cells and removed 409, and with the released net
 value reused, 293 and 398, mostly hold delay cells of the input paths that the old cones
 held.
 
+Size targets
+------------
+
+The patch is 24 cells (20 gates and the four flops) on 55 nets, of which 24 are new and 31
+are released nets that gain a load or lose their register input. The ECO's targets follow
+from that size:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Derivation
+   * - cells added
+     - 244
+     - the 24 cells of the patch, and at most 4 repair cells (repeaters, antenna load
+       buffers, slew and hold cells) on each of its 55 nets, which run up to 2 mm between
+       the stream 0 channel, the configuration registers and the four input channels
+   * - cells removed
+     - 0
+     - the patch removes none
+   * - cells resized
+     - 8
+     - one delay or gate cell on each of the 8 rewired register inputs
+   * - start cells moved
+     - 8
+     - only resized cells are placed again
+   * - nets rerouted
+     - 860
+     - the 55 nets of the patch and the one output net of each of up to 220 repair cells,
+       and up to twice as many neighbours again for the router's detours
+
 What failed on the way
 ----------------------
 
