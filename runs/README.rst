@@ -211,3 +211,13 @@ routed runs.
      - 0
      - 531,418
      - ``release-1.1.rst``
+   * - fold
+     - the folded 1.1 function laid out with the release flow, ``make signoff
+       SIGNOFF_ARGS=--record`` at 1cbc4ab, SIGNOFF FAIL (hit input setup, views not renewed)
+     - -0.029
+     - -0.043
+     - +0.055 (ss)
+     - 0
+     - 0
+     - 523,220
+     - ``fold.rst``, ``power-1.rst``
