@@ -120,3 +120,5 @@ SIM_SEED ?= 1
 SIM_RUN = $(SIM_TOOL) sim --threads 1 --build-threads $(TOOL_THREADS) --seed $(SIM_SEED)
 sim_run = $(SIM_RUN) -f $(1) --top $(2)
 sim_gates = $(SIM_RUN) -nospecify -f $(1) --top $(2)
+# the same, dumping every signal to a VCD file: file list, top, VCD
+sim_gates_vcd = $(SIM_RUN) -nospecify -f $(1) --top $(2) -vcd $(3)
