@@ -216,15 +216,19 @@ module dedx_trigger #(
     .orphan       (orphan[0])
   );
 
-  sram_256x32 u_pair_ram_0 (
-    .clk     (hit_clk),
-    .wr_en   (pair_wr_en[0]),
-    .wr_addr (pair_wr_addr[0]),
-    .wr_mask (4'b1111),
-    .wr_data (pair_wr_data[0]),
-    .rd_en   (pair_rd_en[0]),
-    .rd_addr (pair_rd_addr[0]),
-    .rd_data (pair_rd_data[0])
+  // the scrub selects the read port in every cycle without an edge
+  sram_256x32 #(
+    .READ_GATE (1'b0)
+  ) u_pair_ram_0 (
+    .clk         (hit_clk),
+    .test_enable (scan_en),
+    .wr_en       (pair_wr_en[0]),
+    .wr_addr     (pair_wr_addr[0]),
+    .wr_mask     (4'b1111),
+    .wr_data     (pair_wr_data[0]),
+    .rd_en       (pair_rd_en[0]),
+    .rd_addr     (pair_rd_addr[0]),
+    .rd_data     (pair_rd_data[0])
   );
 
   charge_conversion u_charge_conversion_0 (
@@ -283,15 +287,18 @@ module dedx_trigger #(
     .orphan       (orphan[1])
   );
 
-  sram_256x32 u_pair_ram_1 (
-    .clk     (hit_clk),
-    .wr_en   (pair_wr_en[1]),
-    .wr_addr (pair_wr_addr[1]),
-    .wr_mask (4'b1111),
-    .wr_data (pair_wr_data[1]),
-    .rd_en   (pair_rd_en[1]),
-    .rd_addr (pair_rd_addr[1]),
-    .rd_data (pair_rd_data[1])
+  sram_256x32 #(
+    .READ_GATE (1'b0)
+  ) u_pair_ram_1 (
+    .clk         (hit_clk),
+    .test_enable (scan_en),
+    .wr_en       (pair_wr_en[1]),
+    .wr_addr     (pair_wr_addr[1]),
+    .wr_mask     (4'b1111),
+    .wr_data     (pair_wr_data[1]),
+    .rd_en       (pair_rd_en[1]),
+    .rd_addr     (pair_rd_addr[1]),
+    .rd_data     (pair_rd_data[1])
   );
 
   charge_conversion u_charge_conversion_1 (
@@ -350,15 +357,18 @@ module dedx_trigger #(
     .orphan       (orphan[2])
   );
 
-  sram_256x32 u_pair_ram_2 (
-    .clk     (hit_clk),
-    .wr_en   (pair_wr_en[2]),
-    .wr_addr (pair_wr_addr[2]),
-    .wr_mask (4'b1111),
-    .wr_data (pair_wr_data[2]),
-    .rd_en   (pair_rd_en[2]),
-    .rd_addr (pair_rd_addr[2]),
-    .rd_data (pair_rd_data[2])
+  sram_256x32 #(
+    .READ_GATE (1'b0)
+  ) u_pair_ram_2 (
+    .clk         (hit_clk),
+    .test_enable (scan_en),
+    .wr_en       (pair_wr_en[2]),
+    .wr_addr     (pair_wr_addr[2]),
+    .wr_mask     (4'b1111),
+    .wr_data     (pair_wr_data[2]),
+    .rd_en       (pair_rd_en[2]),
+    .rd_addr     (pair_rd_addr[2]),
+    .rd_data     (pair_rd_data[2])
   );
 
   charge_conversion u_charge_conversion_2 (
@@ -417,15 +427,18 @@ module dedx_trigger #(
     .orphan       (orphan[3])
   );
 
-  sram_256x32 u_pair_ram_3 (
-    .clk     (hit_clk),
-    .wr_en   (pair_wr_en[3]),
-    .wr_addr (pair_wr_addr[3]),
-    .wr_mask (4'b1111),
-    .wr_data (pair_wr_data[3]),
-    .rd_en   (pair_rd_en[3]),
-    .rd_addr (pair_rd_addr[3]),
-    .rd_data (pair_rd_data[3])
+  sram_256x32 #(
+    .READ_GATE (1'b0)
+  ) u_pair_ram_3 (
+    .clk         (hit_clk),
+    .test_enable (scan_en),
+    .wr_en       (pair_wr_en[3]),
+    .wr_addr     (pair_wr_addr[3]),
+    .wr_mask     (4'b1111),
+    .wr_data     (pair_wr_data[3]),
+    .rd_en       (pair_rd_en[3]),
+    .rd_addr     (pair_rd_addr[3]),
+    .rd_data     (pair_rd_data[3])
   );
 
   charge_conversion u_charge_conversion_3 (
@@ -484,47 +497,51 @@ module dedx_trigger #(
   );
 
   sram_256x32 u_hit_ram_0 (
-    .clk     (hit_clk),
-    .wr_en   (bank_wr_en[0]),
-    .wr_addr (bank_wr_addr[0]),
-    .wr_mask (bank_wr_mask[0]),
-    .wr_data (bank_wr_data[0]),
-    .rd_en   (bank_rd_en[0]),
-    .rd_addr (bank_rd_addr[0]),
-    .rd_data (bank_rd_data[0])
+    .clk         (hit_clk),
+    .test_enable (scan_en),
+    .wr_en       (bank_wr_en[0]),
+    .wr_addr     (bank_wr_addr[0]),
+    .wr_mask     (bank_wr_mask[0]),
+    .wr_data     (bank_wr_data[0]),
+    .rd_en       (bank_rd_en[0]),
+    .rd_addr     (bank_rd_addr[0]),
+    .rd_data     (bank_rd_data[0])
   );
 
   sram_256x32 u_hit_ram_1 (
-    .clk     (hit_clk),
-    .wr_en   (bank_wr_en[1]),
-    .wr_addr (bank_wr_addr[1]),
-    .wr_mask (bank_wr_mask[1]),
-    .wr_data (bank_wr_data[1]),
-    .rd_en   (bank_rd_en[1]),
-    .rd_addr (bank_rd_addr[1]),
-    .rd_data (bank_rd_data[1])
+    .clk         (hit_clk),
+    .test_enable (scan_en),
+    .wr_en       (bank_wr_en[1]),
+    .wr_addr     (bank_wr_addr[1]),
+    .wr_mask     (bank_wr_mask[1]),
+    .wr_data     (bank_wr_data[1]),
+    .rd_en       (bank_rd_en[1]),
+    .rd_addr     (bank_rd_addr[1]),
+    .rd_data     (bank_rd_data[1])
   );
 
   sram_256x32 u_hit_ram_2 (
-    .clk     (hit_clk),
-    .wr_en   (bank_wr_en[2]),
-    .wr_addr (bank_wr_addr[2]),
-    .wr_mask (bank_wr_mask[2]),
-    .wr_data (bank_wr_data[2]),
-    .rd_en   (bank_rd_en[2]),
-    .rd_addr (bank_rd_addr[2]),
-    .rd_data (bank_rd_data[2])
+    .clk         (hit_clk),
+    .test_enable (scan_en),
+    .wr_en       (bank_wr_en[2]),
+    .wr_addr     (bank_wr_addr[2]),
+    .wr_mask     (bank_wr_mask[2]),
+    .wr_data     (bank_wr_data[2]),
+    .rd_en       (bank_rd_en[2]),
+    .rd_addr     (bank_rd_addr[2]),
+    .rd_data     (bank_rd_data[2])
   );
 
   sram_256x32 u_hit_ram_3 (
-    .clk     (hit_clk),
-    .wr_en   (bank_wr_en[3]),
-    .wr_addr (bank_wr_addr[3]),
-    .wr_mask (bank_wr_mask[3]),
-    .wr_data (bank_wr_data[3]),
-    .rd_en   (bank_rd_en[3]),
-    .rd_addr (bank_rd_addr[3]),
-    .rd_data (bank_rd_data[3])
+    .clk         (hit_clk),
+    .test_enable (scan_en),
+    .wr_en       (bank_wr_en[3]),
+    .wr_addr     (bank_wr_addr[3]),
+    .wr_mask     (bank_wr_mask[3]),
+    .wr_data     (bank_wr_data[3]),
+    .rd_en       (bank_rd_en[3]),
+    .rd_addr     (bank_rd_addr[3]),
+    .rd_data     (bank_rd_data[3])
   );
 
   // track records and engines
