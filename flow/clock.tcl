@@ -38,6 +38,9 @@ proc place_clock_controllers {} {
 # Copies of the gate, each at the middle of a compact group of its registers,
 # keep the gates at the leaves of the tree. A group is compact in count and in
 # span, since a few registers far apart also need a tree behind the gate.
+# Every gate, copied or not, starts at the middle of its loads' clock pins, so
+# that a gate in front of an SRAM port sits at the macro's clock pin rather
+# than near the logic of its enable.
 proc split_clock_gates {} {
   set block [ord::get_db_block]
   set split 0
@@ -51,10 +54,11 @@ proc split_clock_gates {} {
     set loads {}
     foreach iterm [$gated getITerms] {
       if {[$iterm isInputSignal]} {
-        lappend loads [list $iterm {*}[inst_center [$iterm getInst]]]
+        lappend loads [list $iterm {*}[load_location $iterm]]
       }
     }
     if {[llength $loads] <= $::clock_gate_max_loads && [load_span $loads] <= $::clock_gate_max_span} {
+      $inst setLocation {*}[group_center $loads]
       continue
     }
     set groups [split_by_location $loads $::clock_gate_max_loads]
@@ -101,6 +105,17 @@ proc split_by_location {loads limit} {
   set half [expr {[llength $sorted] / 2}]
   return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
             [split_by_location [lrange $sorted $half end] $limit]]
+}
+
+# clock pin of a load: its own shape on a macro, the cell's middle otherwise
+proc load_location {iterm} {
+  if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      return [list $x $y]
+    }
+  }
+  return [inst_center [$iterm getInst]]
 }
 
 # larger side of the loads' bounding box, in microns

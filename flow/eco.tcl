@@ -24,20 +24,23 @@ proc eco_end {} {
   global_connect
 }
 
-# delay cells on input paths that miss setup
+# delay cells on the hit inputs, centred in their window
 # Hold repair sizes the delay on the hit inputs from estimated wires, and the
-# routed wires then leave a few of them over their setup limit with hold to
-# spare. A delay cell on such a path is swapped for the one that meets setup
-# with the most hold left, as long as hold keeps its margin at every corner.
-proc trim_input_delay {} {
-  set inputs [lmap port [all_inputs] {get_full_name $port}]
-  set trimmed 0
-  foreach path [find_timing_paths -path_delay max -corner $::setup_corner -slack_max $::eco_setup_margin \
-                  -group_path_count 1000 -endpoint_path_count 1] {
-    if {[get_full_name [get_property $path startpoint]] ni $inputs} {
+# routed wires then leave some inputs close to their setup limit with hold to
+# spare, or the other way round. On each input whose setup or hold slack is
+# under its target, one delay cell or buffer of the path is swapped for the
+# cell that leaves the most slack on the tighter side, and the swap is kept
+# only if it improves that side.
+proc center_input_delay {} {
+  set swapped 0
+  foreach port [get_ports $::input_window_ports] {
+    set best_score [window_score $port]
+    if {$best_score >= 0} {
       continue
     }
-    set end [get_property $path endpoint]
+    set path [lindex [find_timing_paths -from $port -path_delay max -corner $::setup_corner \
+                        -group_path_count 1 -endpoint_path_count 1] 0]
+    set best_name ""
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"} {
@@ -49,43 +52,47 @@ proc trim_input_delay {} {
         continue
       }
       set name [get_full_name $cell]
-      set best ""
-      set best_hold ""
       foreach candidate $::input_delay_cells {
-        replace_cell $name $candidate
-        set hold [hold_slack $end]
-        if {[end_slack $end max $::setup_corner] >= $::eco_setup_margin && $hold >= $::hold_margin
-            && ($best eq "" || $hold > $best_hold)} {
-          set best $candidate
-          set best_hold $hold
+        if {$candidate eq $original} {
+          continue
         }
-      }
-      if {$best ne ""} {
-        replace_cell $name $best
-        puts "eco: [get_full_name $end] delay $name $original to $best"
-        incr trimmed
-        break
+        replace_cell $name $candidate
+        set score [window_score $port]
+        if {$score > $best_score} {
+          set best_score $score
+          set best_name $name
+          set best_cell $candidate
+        }
       }
       replace_cell $name $original
     }
-  }
-  puts "eco: $trimmed input delay cells swapped"
-}
-
-proc end_slack {pin delay corner} {
-  set paths [find_timing_paths -to $pin -path_delay $delay -corner $corner -group_path_count 1 -endpoint_path_count 1]
-  return [get_property [lindex $paths 0] slack]
-}
-
-proc hold_slack {pin} {
-  set worst ""
-  foreach corner $::hold_corners {
-    set slack [end_slack $pin min $corner]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
+    if {$best_name ne ""} {
+      set original [get_property [get_cells $best_name] ref_name]
+      replace_cell $best_name $best_cell
+      puts [format "eco: %s delay %s %s to %s, %.3f ns to the nearer target" \
+              [get_full_name $port] $best_name $original $best_cell $best_score]
+      incr swapped
     }
   }
-  return $worst
+  puts "eco: $swapped input delay cells swapped"
+}
+
+# distance to the nearer of the setup and hold targets of an input port
+proc window_score {port} {
+  set setup [expr {[port_slack $port max $::setup_corner] - $::input_setup_target}]
+  set hold ""
+  foreach corner $::hold_corners {
+    set slack [expr {[port_slack $port min $corner] - $::input_hold_target}]
+    if {$hold eq "" || $slack < $hold} {
+      set hold $slack
+    }
+  }
+  return [expr {min($setup, $hold)}]
+}
+
+proc port_slack {port delay corner} {
+  set paths [find_timing_paths -from $port -path_delay $delay -corner $corner -group_path_count 1 -endpoint_path_count 1]
+  return [get_property [lindex $paths 0] slack]
 }
 
 # cells whose npc breaks npc.2 beside a neighbour

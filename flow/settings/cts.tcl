@@ -26,6 +26,8 @@ set port_buffer_cell sky130_fd_sc_hd__buf_2
 set port_buffer_pattern {__(buf|clkbuf|dlygate|dlymetal)}
 
 # repair after the tree
-set hold_margin 0.05
+# Hold is repaired to 0.08 ns so that every mode keeps the hold slack of release 1.1
+# (0.0565 ns) after routing, which took up to 0.015 ns from shift mode's scan paths.
+set hold_margin 0.08
 set setup_margin 0.0
 

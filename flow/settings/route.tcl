@@ -20,9 +20,16 @@ set route_iterations 64
 # repairs setup to a small margin.
 set eco_setup_margin 0.05
 
-# delay cells that the input hold paths may swap
+# delay cells and buffers that the input hold paths may swap
 set input_delay_cells {}
 foreach cell {dlygate4sd1_1 dlygate4sd2_1 dlygate4sd3_1 dlymetal6s2s_1 dlymetal6s4s_1 dlymetal6s6s_1
-  clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1} {
+  clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1 buf_1 buf_2 buf_4 clkbuf_1 clkbuf_2 clkbuf_4} {
   lappend input_delay_cells sky130_fd_sc_hd__$cell
 }
+
+# Slack that the hit inputs aim at in their window. Sign-off takes the mean clock
+# arrival from one corner at a time and read the inputs' setup up to 0.036 ns worse
+# than the flow's three-corner session (runs/fold.rst), so setup aims further.
+set input_window_ports {hit0_* hit1_* hit2_* hit3_*}
+set input_setup_target 0.07
+set input_hold_target 0.08

@@ -21,7 +21,7 @@ report_worst_slack -min
 eco_begin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_remap -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
-trim_input_delay
+center_input_delay
 
 # test pin trees, with the pins left free
 unset_case_analysis [get_ports $test_ports]
