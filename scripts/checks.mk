@@ -265,3 +265,38 @@ model-arcs-bad:
 	python3 tests/cases/model_arcs_bad/edit_arc.py $(MODEL_ARCS_VIEWS)/dedx_trigger_ff_n40C_1v95.lib \
 	  $(MODEL_ARCS_BAD_VIEWS)/dedx_trigger_ff_n40C_1v95.lib
 	$(call expect_failure,model-arcs,^FAIL hit streams ff_n40C_1v95 hold: hit1_valid .* optimistic by 0.1,MODEL_ARCS_VIEWS=$(MODEL_ARCS_BAD_VIEWS) MODEL_ARCS_BLOCK_DIR=$(MODEL_ARCS_BLOCK_DIR))
+
+# power by share on the final layout: the workload at ss, tt and ff with the activity that the
+# sign-off's power check measured, the clock network alone, and the idle window at tt
+POWER_DIR ?= build/power
+POWER_SIGNOFF ?= build/signoff/dedx_trigger
+POWER_ACTIVITY = $(POWER_SIGNOFF)/activity/activity.tcl
+POWER_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+POWER_RUN = $(CHECK_OPENROAD) scripts/power_breakdown.tcl
+POWER_ENV = FLOW_BUILD=$(dir $(CHECK_NETLIST)) POWER_DEF=$(CHECK_DEF) POWER_SCOPE=dedx_trigger_tb/dut
+
+.PHONY: power-breakdown
+power-breakdown:
+	$(call need_files,$@,$(CHECK_DEF) $(CHECK_NETLIST) $(POWER_ACTIVITY))
+	@mkdir -p $(POWER_DIR)
+	$(call gate_files,$(POWER_DIR),$(CHECK_NETLIST) $(wildcard tb/*model.sv) tb/dedx_trigger_tb.sv)
+	$(CHECK_PIN) $(call sim_gates_vcd,$(POWER_DIR)/files.f,dedx_trigger_tb,$(POWER_DIR)/workload.vcd) +test=workload \
+	  > $(POWER_DIR)/workload_sim.log 2>&1 || { tail -20 $(POWER_DIR)/workload_sim.log; exit 1; }
+	grep -q "BENCH PASS" $(POWER_DIR)/workload_sim.log
+	python3 scripts/vcd_window.py --vcd $(POWER_DIR)/workload.vcd --scope dedx_trigger_tb.dut --out $(POWER_DIR)/idle.vcd
+	rm $(POWER_DIR)/workload.vcd
+	@for corner in $(POWER_CORNERS); do \
+	  for clocks in 0 1; do \
+	    $(POWER_ENV) POWER_CORNER=$$corner POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_CLOCKS=$$clocks \
+	      POWER_TABLE=$(POWER_DIR)/$${corner}_$$clocks.tsv $(POWER_RUN) > $(POWER_DIR)/$${corner}_$$clocks.log 2>&1 \
+	      || { tail -20 $(POWER_DIR)/$${corner}_$$clocks.log; exit 1; }; \
+	  done; \
+	  python3 scripts/power_report.py --table $(POWER_DIR)/$${corner}_0.tsv --clocks $(POWER_DIR)/$${corner}_1.tsv \
+	    --units --added > $(POWER_DIR)/$$corner.txt || exit 1; \
+	done
+	$(POWER_ENV) POWER_CORNER=tt_025C_1v80 POWER_ACTIVITY=$(POWER_DIR)/idle.vcd POWER_CLOCKS=0 \
+	  POWER_TABLE=$(POWER_DIR)/idle.tsv $(POWER_RUN) > $(POWER_DIR)/idle.log 2>&1 \
+	  || { tail -20 $(POWER_DIR)/idle.log; exit 1; }
+	python3 scripts/power_report.py --table $(POWER_DIR)/idle.tsv --clocks $(POWER_DIR)/tt_025C_1v80_1.tsv \
+	  > $(POWER_DIR)/idle.txt
+	@for file in $(POWER_CORNERS) idle; do echo "== $$file"; sed -n '1,/^total/p' $(POWER_DIR)/$$file.txt; done
