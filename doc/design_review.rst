@@ -443,3 +443,58 @@ a write, and the new flops in scan and capture.
      - Both documents say that a write is stored at the edge after the one that registers
        its word.
      - bench run ``test=config`` (words at ``w``, ``w + 1`` and ``w + 2`` on every stream)
+
+Release 1.2 clock gates
+=======================
+
+The clock gates that release 1.2 adds in front of the SRAM ports, the write crossbar entries
+and the track slots were reviewed as the specification plans them in its section "Power",
+together with the RTL of the gates and the savings of that section's table. The cases worked
+were scan shift and capture through the gates, an enable in the first cycle after each reset
+and after a long idle, a slot hit and cleared in one cycle, a pairing read and write at one
+falling edge, read data after unselected cycles, the enable's setup at the gate, and the
+insertion and hit input window at ss and ff.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 46
+     - After the tree stage of run fold the latest ``clk_hit`` sink at ss was the port 1
+       clock pin of ``u_hit_ram_3`` (3.487 ns), and the routed tree spans 3.254 to 3.659 ns
+       with a skew of 0.405 ns before any gate is added. The latest sink has no matching
+       delay to give up, so a gate in front of it adds its own delay (about 0.3 ns at ss for
+       ``sdlclkp_1`` into one macro pin) and the macro pins reach about 3.8 ns, against
+       3.479 ns for release 1.2. Left unbalanced, the skew passes 0.6 ns. Balanced, every
+       other sink moves about 0.3 ns later, the hit input registers included, which raises
+       the hold side of each hit input window at ss while the setup side stays. On run fold
+       22 of the 132 hit inputs keep less than 0.33 ns between the two (``hit0_data[24]``
+       0.163 ns). At ff the shift is about 0.12 ns against at least 0.44 ns of hold margin.
+     - high
+     - A port gate is kept only if a tree built with it meets 3.479 ns at ss with every hit
+       input window open. Each macro's branch must then reach its gate one gate delay sooner
+       than it reaches the pin today, with the gate in place of that branch's leaf inverters
+       rather than below them. Without the port gates the other changes give about 6.8 mW,
+       short of the 10.0 mW that the target needs from run fold, so the section must then
+       name another saving.
+     - ``make clock-tree`` at ss and ff and the flow's hit input window report on the
+       release 1.2 layout, then the sign-off run of release 1.2
+   * - 47
+     - The pairing RAM's read select is ``edge_valid | scrub_slot``, and the scrub takes
+       every cycle without an edge, so after the sweep the read port is selected in every
+       cycle. Its 86% on the workload run (``test=workload``, 1,914 cycles) comes from the
+       reset and the 256-cycle sweep, and all 1,638 cycles after the sweep select it. The
+       four read port gates close only during the sweep, and 0.86 mW of the table's 11.2 mW
+       is the start-up share of a short run.
+     - minor
+     - The four gates on port 1 of ``u_pair_ram_0`` to ``u_pair_ram_3`` are left out. The
+       table then gives 10.4 mW for the SRAM ports and about 17 mW in all, against the
+       10.0 mW needed from the 98.3 mW of run fold (9.9 mW is the need from the 98.17 mW of
+       release 1.1).
+     - extra bench tests/power_gates_tb.sv (to be written), which counts each port's
+       selected cycles on the workload and expects every pairing read after the sweep

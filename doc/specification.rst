@@ -560,6 +560,87 @@ on the manufacturing grid with a halo. Signals use met1 to met4, and met5 carrie
 ``VPWR`` and ``VGND`` have met1 followpin rails, met4 vertical and met5 horizontal straps, and
 a macro grid that joins each SRAM's ``vccd1`` and ``vssd1`` straps.
 
+Power
+=====
+
+Power is computed at tt on the workload run's activity (``+test=workload``) with 4 mW added
+for each SRAM, as the statement of work asks for the IR drop. The SRAM's view has a typical
+corner only and charges 9.589 pJ on every edge of each port's clock, whether the port is
+selected or not, so every SRAM figure below is an estimate. On the layout of the folded 1.1
+function (run fold) sign-off gave 98.3 mW, and the project's breakdown of the same activity
+97.4 mW (``runs/power-1.rst``). The clock network is the largest share after the SRAMs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share at tt, workload
+     - mW
+   * - SRAM view power, 16 port clocks
+     - 24.6
+   * - SRAM supply allowance, 8 x 4 mW
+     - 32.0
+   * - clock pins of the 3,804 ungated ``clk_hit`` flops
+     - 13.7
+   * - ``clk_hit`` tree (inverters and their wires)
+     - 13.0
+   * - data power of registers, logic and repair cells
+     - 12.8
+   * - clock gates, controllers, ``clk_lnk`` tree, leakage
+     - 1.3
+
+Release 1.2 gates the SRAM port clocks, the largest share that a register or port draws
+without need. Each port clock of the bank RAMs and the write port clock of each pairing RAM
+runs through its own clock gate, enabled by the port's select, so the port sees a clock edge
+only in a cycle that reads or writes it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Selected on the workload
+     - Saving at tt (mW)
+   * - bank write ports (port 0 of ``u_hit_ram_0`` to ``_3``)
+     - 33% of the cycles
+     - 4 x 1.537 x 0.67 = 4.1
+   * - bank read ports (port 1 of ``u_hit_ram_0`` to ``_3``)
+     - 17%
+     - 4 x 1.537 x 0.83 = 5.1
+   * - pairing write ports (port 0 of ``u_pair_ram_0`` to ``_3``)
+     - 81%
+     - 4 x 1.537 x 0.19 = 1.2
+
+A port's clock costs 1.537 mW (9.589 pJ on each of two edges at 80.16 MHz), and the saving
+is that cost times the share of unselected cycles, 10.4 mW in all. The pairing read ports
+keep the plain clock: the scrub selects them in every cycle that brings no edge, so a gate
+would save only during reset and the sweep. The select reaches the gate's latch a gate delay
+earlier than it reached the macro's ``csb`` pin, which the flow times as any gate enable.
+``flow/clock.tcl`` places every functional gate at the middle of its loads' clock pins, so
+the SRAM gates stand at the macros' clock pins and take the place of a leaf inverter.
+
+Two more changes were laid out and left out of the release (``runs/power-2.rst``). Gating
+the write crossbar's queue entries and the slot counts and flags (2.8 and 3.1 mW by the same
+reckoning) added 160 gates and left the slot paths 0.40 ns short of setup at ss. Giving setup
+repair's upsized cells back to power on the global routes changed no cell, because the hit
+inputs' slack was already under the margin that the step keeps. Hold is repaired to 0.08 ns
+in every mode (``flow/settings/cts.tcl``) so that the routed layout keeps the hold slack of
+release 1.1.
+
+The target on the workload at tt is 88.3 mW, 10% below the 98.17 mW of release 1.1 (run
+signoff-6), with the 4 mW per SRAM counted in both, so the changes must save 9.9 mW against
+release 1.1 and 10.0 mW against the fresh layout of run fold. The saving must not come from timing
+margin: the worst setup and hold slack stay at or above those of release 1.1 (+0.0148 and
++0.0565 ns), and the ``clk_hit`` insertion at ss at or below 3.479 ns, with a skew of 0.6 ns
+or less in each domain. Power and the two slacks are goals of the sign-off configuration,
+and the clock-tree check holds the insertion and the skew.
+
+Each new gate is a ``clock_gate`` inside the ``sram_256x32`` wrapper, with its test enable on
+``scan_en`` as the existing functional gates have. In shift mode every gate passes
+``scan_clk``, so the SRAMs see the same clocks as before. In capture mode a gate passes the
+controller's two pulses only while its port is selected, and an unselected port ignores an
+edge in any case. The selects are functions of flops on ``clk_hit`` alone, so they are settled
+before the first pulse. The macro holds its read data in a cycle without an edge as it does
+in a cycle without a select, so the trigger words do not change.
+
 Sizes and margins
 =================
 

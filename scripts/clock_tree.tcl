@@ -12,7 +12,9 @@ set out_file $env(CHECK_REPORT)
 
 # limits of the statement of work and the specification's stage budget at ss
 set skew_limit 0.6
-set insertion_limit 3.5
+# The statement of work allows 3.5 ns of insertion; release 1.2 keeps that of release 1.1
+# (specification, section "Power").
+set insertion_limit 3.479
 array set budget {to_controller 0.58 controller 0.74 tree 2.18}
 
 open_stage $stage
@@ -84,7 +86,7 @@ foreach {clock controller} {clk_hit u_occ_hit clk_lnk u_occ_lnk} {
       incr failures
     }
     if {$maximum > $insertion_limit} {
-      puts [format "FAIL %s %s: insertion %.3f ns over %.1f ns at %s" $clock $corner $maximum \
+      puts [format "FAIL %s %s: insertion %.3f ns over %.3f ns at %s" $clock $corner $maximum \
               $insertion_limit [lindex $latencies end 0]]
       incr failures
     }

@@ -103,6 +103,20 @@ figure = "core_height_um"
 min = 2477.0
 max = 2479.0
 
+# release 1.2: power on the workload at tt 10% below release 1.1, bought with no timing
+# margin, so the worst slacks stay at least those of release 1.1 (specification, "Power")
+[[goal]]
+figure = "power_mw"
+max = 88.3
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0148
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0565
+
 # hand-off views
 # make views-commit copies the small text views into views/, and each must equal the one
 # that make views has just built from this layout.
