@@ -37,7 +37,7 @@ ci: bench mutants flow-reports equiv early check-floorplan check-floorplan-bad p
 # and the project's own checks on the final netlist; any failure fails the target
 signoff: final final-reports views
 	@status=0; \
-	$(MAKE) -k checks clock-tree checks-bad clock-tree-bad model-arcs model-arcs-bad \
+	$(MAKE) -k checks clock-tree checks-bad clock-tree-bad model-arcs model-arcs-bad pin-shapes pin-shapes-bad \
 	  CHECK_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status

@@ -300,3 +300,24 @@ power-breakdown:
 	python3 scripts/power_report.py --table $(POWER_DIR)/idle.tsv --clocks $(POWER_DIR)/tt_025C_1v80_1.tsv \
 	  > $(POWER_DIR)/idle.txt
 	@for file in $(POWER_CORNERS) idle; do echo "== $$file"; sed -n '1,/^total/p' $(POWER_DIR)/$$file.txt; done
+
+# pin shapes of the rebuilt abstract against those of release 1.1
+PIN_REFERENCE := views/1.1/dedx_trigger.lef
+PIN_LEF ?= build/views/dedx_trigger.lef
+PIN_BAD_DIR = $(CHECK_BUILD)/bad/pin_shapes
+
+.PHONY: pin-shapes pin-shapes-bad
+pin-shapes:
+	$(call need_files,$@,$(PIN_LEF) $(PIN_REFERENCE))
+	$(call run_check,$@,$(CHECK_BUILD)/pin_shapes.log,python3 scripts/check_pins.py --lef $(PIN_LEF) --reference $(PIN_REFERENCE))
+
+# The first rectangle of trg_valid moved up by 0.46 um must fail the check.
+pin-shapes-bad:
+	$(call need_files,$@,$(PIN_LEF))
+	@mkdir -p $(PIN_BAD_DIR)
+	python3 tests/cases/pin_shapes_bad/move_pin.py $(PIN_LEF) trg_valid 0.46 > $(PIN_BAD_DIR)/dedx_trigger.lef
+	@if python3 scripts/check_pins.py --lef $(PIN_BAD_DIR)/dedx_trigger.lef --reference $(PIN_REFERENCE) \
+	  > $(PIN_BAD_DIR)/check.log 2>&1; then echo "FAIL pin-shapes-bad: a moved pin passed"; exit 1; fi
+	@grep -q "FAIL pin trg_valid: shapes differ" $(PIN_BAD_DIR)/check.log \
+	  || { cat $(PIN_BAD_DIR)/check.log; echo "FAIL pin-shapes-bad: wrong failure"; exit 1; }
+	@echo "PASS pin-shapes-bad: fails as intended"
