@@ -31,13 +31,13 @@ placed-checks: $(FLOW_BUILD)/place.odb
 	$(MAKE) checks checks-bad CHECK_NETLIST=$(FLOW_BUILD)/place.v
 
 # the checks of every landing
-ci: bench mutants flow-reports equiv early check-floorplan check-floorplan-bad placed-checks
+ci: bench mutants power-gates power-gates-bad flow-reports equiv early check-floorplan check-floorplan-bad placed-checks
 
 # the whole sign-off: layout to GDS and views, the sign-off run in every mode and corner,
 # and the project's own checks on the final netlist; any failure fails the target
 signoff: final final-reports views
 	@status=0; \
-	$(MAKE) -k checks clock-tree checks-bad clock-tree-bad model-arcs model-arcs-bad pin-shapes pin-shapes-bad \
+	$(MAKE) -k checks clock-tree checks-bad clock-tree-bad model-arcs model-arcs-bad pin-shapes pin-shapes-bad power-gates power-gates-bad \
 	  CHECK_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status

@@ -321,3 +321,39 @@ pin-shapes-bad:
 	@grep -q "FAIL pin trg_valid: shapes differ" $(PIN_BAD_DIR)/check.log \
 	  || { cat $(PIN_BAD_DIR)/check.log; echo "FAIL pin-shapes-bad: wrong failure"; exit 1; }
 	@echo "PASS pin-shapes-bad: fails as intended"
+
+# SRAM port clock gates, an idle unit waking and masking in capture mode, on the RTL. The
+# bench reads the ports' clock pins inside the hierarchy, which the sign-off's flattened
+# mutant builds do not keep, so it runs here rather than beside the sign-off bench.
+POWER_GATES_DIR = $(CHECK_BUILD)/power_gates
+POWER_GATES_RTL ?= $(RTL_FILES)
+POWER_GATES_CASES := sram_clocks wake mask_capture
+
+.PHONY: power-gates power-gates-bad
+power-gates:
+	@mkdir -p $(POWER_GATES_DIR)
+	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(POWER_GATES_RTL) $(SRAM_MODEL) $(CELL_MODELS)/primitives.v \
+	  $(CELL_MODELS)/sky130_fd_sc_hd.v tests/power_gates_tb.sv > $(POWER_GATES_DIR)/files.f
+	@failed=0; \
+	for test in $(POWER_GATES_CASES); do \
+	  log=$(POWER_GATES_DIR)/$$test.log; \
+	  timeout $(CHECK_TIMEOUT) $(CHECK_PIN) $(call sim_run,$(POWER_GATES_DIR)/files.f,power_gates_tb) +test=$$test \
+	    > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q "BENCH PASS" $$log && ! grep -q "^FAIL\|Error" $$log; then \
+	    echo "PASS power-gates $$test"; \
+	  else \
+	    grep -m3 -E "Error|error|FAIL" $$log; echo "FAIL power-gates $$test: exit $$status, log $$log"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# The read port gate of every SRAM enabled in every cycle must fail the clock case.
+POWER_GATES_BAD_RTL = $(patsubst rtl/%,$(BAD_INPUTS)/power-gates/%,$(RTL_FILES))
+
+power-gates-bad:
+	@mkdir -p $(BAD_INPUTS)/power-gates
+	cp $(RTL_FILES) $(BAD_INPUTS)/power-gates/
+	sed -i '/u_rd_gate/,/);/s/\.enable      (rd_en)/.enable      (1'"'"'b1)/' $(BAD_INPUTS)/power-gates/sram_256x32.sv
+	@grep -q "enable      (1'b1)" $(BAD_INPUTS)/power-gates/sram_256x32.sv \
+	  || { echo "FAIL power-gates-bad: the bad input was not made"; exit 1; }
+	$(call expect_failure,power-gates,clock edges in a cycle not selected,POWER_GATES_RTL="$(POWER_GATES_BAD_RTL)")

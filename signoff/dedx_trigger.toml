@@ -80,13 +80,6 @@ from = ["rst_hit_n", "rst_lnk_n"]
 modes = ["shift", "capture"]
 reason = "test_mode bypasses the reset synchronizers so that the tester controls the resets, which change only while the clocks are stopped"
 
-# SRAM port clock gates, an idle unit waking, and masking in capture mode (specification,
-# "Power" and "Stream masking"), in a bench of its own beside the locked one
-[[extra_bench]]
-top = "power_gates_tb"
-files = ["tests/power_gates_tb.sv"]
-plusargs = ["+test=sram_clocks", "+test=wake", "+test=mask_capture"]
-
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
