@@ -13,8 +13,9 @@ specification.
 The figures are those of sign-off run signoff-5, which judged the layout of release 1.0
 (commit 3b0855a) and ended in ``SIGNOFF PASS``, unless a table names another source. That
 layout has no register ``stream_enable``. Release 1.1 added the register to it, and the
-figures of release 1.1 are recorded in ``runs/eco-1.rst``. The figures of the new layout,
-which contains the register, follow in a later section. Figures that rest on the SRAMs'
+figures of release 1.1 are recorded in ``runs/eco-1.rst``. Release 1.2 lays out the same
+function anew, and what it changes for the chip is given in section `Release 1.2`_ with the
+figures of its sign-off run signoff-8. Figures that rest on the SRAMs'
 typical-only timing or power view are estimates and are marked so.
 
 .. list-table::
@@ -935,3 +936,49 @@ promises the top more than the block gives. Insertion differences count either w
      - 0.394
      - 0.342
      - 0.052 pessimistic
+
+Release 1.2
+===========
+
+Release 1.2 has the function, ports, pin shapes, pin order, outline and supply pins of
+release 1.1; ``make pin-shapes`` holds the 238 pins and 418 pin shapes of its abstract equal to
+those of ``views/1.1/dedx_trigger.lef``, and ``views/pin_order.txt`` is unchanged. The
+abstract's obstructions still cover the whole die on li1 to met4. Inside, the SRAM port clocks
+of the bank RAMs and the pairing RAMs' write ports are gated, and the layout is new, so the
+power, the clock insertion and the timing models change. The figures below are those of
+run signoff-8 (commit 0e46676) and of ``make power-breakdown`` on its layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - power on the workload, tt (an estimate)
+     - 98.17 mW
+     - 86.47 mW (sign-off); 86.04 mW by the project's breakdown
+   * - power on the workload, ss and ff (estimates, project's breakdown)
+     - not computed
+     - 78.83 mW and 91.36 mW
+   * - of which the SRAM view, tt (an estimate)
+     - 24.8 mW (release 1.0, signoff-5)
+     - 14.2 mW, with 32.0 mW of allowance as before
+   * - ``clk_hit`` insertion at ss, from the pin
+     - 3.136 to 3.479 ns
+     - 3.350 to 3.605 ns, over the 3.5 ns limit (``signoff/pending``)
+   * - ``clk_hit`` clock tree arcs in the ss model, first table entry
+     - 1.229 (min) and 3.176 ns (max)
+     - 1.274 and 3.396 ns
+   * - ``clk_lnk`` clock tree arcs in the ss model, first table entry
+     - 1.333 and 1.368 ns
+     - 1.170 and 1.204 ns
+   * - worst setup and hold inside the block
+     - +0.0148 and +0.0565 ns
+     - +0.127 and +0.074 ns
+
+The SRAM view gives the same power at every corner, so the ss and ff totals differ from tt
+in the standard cells only. The static IR drop stays far below its limit (0.034% at
+86.5 mW). A top that balanced its clock to the release 1.1 models must take the new clock
+tree arcs, which place ``clk_hit`` about 0.2 ns later and ``clk_lnk`` about 0.16 ns earlier at
+ss. The hit, track and trigger port arcs of the new models agree with the block within the
+model-arcs check's tolerance (868 arcs, 0 failed).

@@ -749,6 +749,9 @@ The three stages add up to the 3.5 ns limit and leave nothing in hand, so a chan
 floorplan or of the clock gates must be judged against the limit at ss first. The split is
 that of the re-closed layout (0.567, 0.735 and 2.175 ns, ``runs/signoff-5.rst``). The link controller sits nearer the east edge than to its pin, and its pin wire takes
 0.593 ns against a tree of only 0.48 ns.
+The layout of release 1.2 splits 0.597, 0.681 and 2.327 ns (3.605 ns, run signoff-8): its
+tree has the eight levels and the leaf gate of the budget but takes 0.15 ns more, and the
+limit is missed (``signoff/pending``).
 At ff every stage is about 2.6 times faster, 1.3 ns in all. The clock-tree check reports each
 stage against this budget at every corner. The plan's split of 0.5, 1.0 and 1.7 ns assumed a
 controller near the pin and no gate delay at the leaves, and the layouts of

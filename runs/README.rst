@@ -221,3 +221,22 @@ routed runs.
      - 0
      - 523,220
      - ``fold.rst``, ``power-1.rst``
+   * - try1 to try3, e1 to e7
+     - trial layouts of the power plan, flow's own extracted timing (see the record)
+     - +0.058 (e3) / +0.035 (e7)
+     - 0
+     - +0.057 / +0.076 (ss)
+     - 0
+     - 
+     - 
+     - ``power-2.rst``
+   * - signoff-7
+     - release 1.2 candidate at 3a0149b, ``make signoff SIGNOFF_ARGS=--record``, SIGNOFF FAIL
+       (mutant build of the extra bench), clock-tree check failed on insertion
+     - +0.127
+     - 0
+     - +0.074 (shift, ff)
+     - 0
+     - 0
+     - 523,193
+     - ``signoff-7.rst``
