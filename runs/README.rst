@@ -240,3 +240,13 @@ routed runs.
      - 0
      - 523,193
      - ``signoff-7.rst``
+   * - signoff-8
+     - release 1.2 at 0e46676, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout,
+       SIGNOFF PASS with the release 1.2 goals; the clock-tree check failed on insertion
+     - +0.127
+     - 0
+     - +0.074 (shift, ff)
+     - 0
+     - 0
+     - 523,193
+     - ``signoff-8.rst``
