@@ -250,3 +250,13 @@ routed runs.
      - 0
      - 523,193
      - ``signoff-8.rst``
+   * - release-1.2
+     - ``signoff run --release`` on the build of signoff-8 at 8faa918, SIGNOFF PASS with the
+       release bars; the clock-tree check's insertion miss stands
+     - +0.127
+     - 0
+     - +0.074 (shift, ff)
+     - 0
+     - 0
+     - 523,193
+     - ``release-1.2.rst``
