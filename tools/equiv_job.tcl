@@ -34,9 +34,10 @@ puts $channel "coarse_cells: true"
 puts $channel "clock: \[clk_hit, clk_lnk, scan_clk\]"
 puts $channel "control_rule: off"
 puts $channel "constants: {scan_en: 0}"
-# The layout splits and copies clock gates next to their registers, so each
-# library clock gate is read as the enable of its registers, and the copies
-# are matched from the reset state.
+# Each library clock gate is read as the enable of its registers. The clock
+# tree stage's copies of a gate are merged into it before this job, so the pass
+# line does not name the assumption of cloned_gates: allow that a copy powers
+# up as its original. The merge step prints it instead.
 puts $channel "clock_gates: as_enables"
 puts $channel "cloned_gates: allow"
 puts $channel "reset: {rst_hit_n: 0, rst_lnk_n: 0}"

@@ -31,6 +31,8 @@ synth: $(SYNTH_NETLIST)
 
 # Equivalence of the last placed netlist with the RTL. The checker refuses paths through
 # links and inputs in its own folder, so it runs in the real folder with inputs below it.
+# Copies of clock gates from the clock tree stage are merged into their originals first,
+# so that a routed netlist can be given too.
 PLACED_NETLIST ?= build/flow/place.v
 EQUIV_DIR ?= build/equiv
 EQUIV_WALL_S ?= 3600
@@ -41,12 +43,13 @@ equiv: $(SYNTH_NETLIST)
 	@test -f "$(PLACED_NETLIST)" || { echo "equiv: $(PLACED_NETLIST) is missing"; exit 1; }
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/inputs
+	tclsh tools/merge_gate_copies.tcl $(PLACED_NETLIST) $(EQUIV_DIR)/merged.v $(SLOW_LIB)
 	$(SYNTH_TOOL) ref --top $(TOP) -G ENGINES=$(ENGINES) --threads $(TOOL_THREADS) --lib $(SLOW_LIB) --lib $(SRAM_LIB) \
 	  --names slang --remove-port scan_out --findings $(EQUIV_DIR)/inputs/findings.txt \
 	  -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
-	tclsh tools/equiv_job.tcl $(PLACED_NETLIST) $(EQUIV_DIR) $(TOP) $(EQUIV_WALL_S) $(TOOL_THREADS) $(SLOW_LIB) $(SRAM_LIB)
+	tclsh tools/equiv_job.tcl $(EQUIV_DIR)/merged.v $(EQUIV_DIR) $(TOP) $(EQUIV_WALL_S) $(TOOL_THREADS) $(SLOW_LIB) $(SRAM_LIB)
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; tail -5 equiv.log; exit $$status
 
