@@ -31,9 +31,10 @@ set_register_policy keep
 set_keep_registers
 link_design
 
-# Clock gates and clock muxes stay as instantiated, so that each keeps its cell, name and
-# size for the clock tree and the clock controller simulation.
+# Clock gates and the controllers' clock select cells stay as instantiated, so that each
+# keeps its cell, name and size for the clock tree and the clock controller simulation.
 set_dont_touch [get_cells -hierarchical *.u_cell]
+set_dont_touch [get_cells -hierarchical *.u_mux.*]
 
 read_sdc -read_dir /opt/signoff [dict get $settings sdc]
 
