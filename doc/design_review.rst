@@ -500,3 +500,100 @@ insertion and hit input window at ss and ff.
        release 1.1).
      - ``make power-gates``, case ``sram_clocks``: every pairing read clock pin rises in every
        cycle, every other port's only in the cycles that select it
+
+Release 1.3 clock structure
+===========================
+
+The clock structure of release 1.3 was reviewed as the specification plans it in its section
+"Clock structure and insertion budget", with the controller's RTL, the constraints and the
+tree stage of the flow. The cases worked were the controller's pulses through func, shift,
+capture, shift and func at several PLL phases, the select moving under each mode change,
+scan shift hold across the two trees and through the lockup latches at ff, the hit input
+window at ss and ff, a gate's enable against its earlier clock, clock-pin slew behind a gate
+without a tree, case analysis and gating checks on the new select, and the budget recomputed
+from the cell libraries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 48
+     - The flow moved every ``dlxtn`` instance onto controller A's output as a lockup latch.
+       The controllers' new enable latches are ``dlxtn_1`` too, so both were clocked from the
+       hit tree. In simulation the hit controller then gives three pulses per capture (the
+       first about 2.4 ns late and 4 ns wide at ss), and controller B's enable follows
+       ``clk_hit``. Timing passes on the miswired netlist.
+     - high
+     - Lockup latches are found by their name (``scan_lockup_*``), so the controllers'
+       latches keep the PLL clock.
+     - ``make capture-trace`` (every controller cell traced to its PLL pin) and
+       ``make occ-netlist`` (two pulses per capture) on the final netlist
+   * - 49
+     - A ``sdlclkp_4`` reaches 150 ps of output slew at tt at about 46 fF. Sixteen scan flops
+       take 28.5 fF, and 16 registers spread over 100 um need 100 to 280 um of wire, so a
+       gate without a tree behind it gives 0.17 to 0.30 ns at their clock pins. The first
+       layout of the structure had 1,594 clock pins over 150 ps at tt (256 ps at most).
+     - high
+     - Each gate copy drives at most 40 fF of clock pins and wire (about 8 registers within
+       40 um), and the gates keep their ``sdlclkp_4`` through the tree stage and the repairs.
+     - sign-off ``clocks`` (clock-pin slew at tt), run record ``runs/clock-2.rst``
+   * - 50
+     - The leaf budget of 0.45 ns holds for a gate without wire. With 55 to 70 fF of pins and
+       wire the gate takes 0.52 to 0.59 ns at ss, and the budget's chain then comes to 3.31 to
+       3.38 ns with a gate at the leaf.
+     - medium
+     - The budget takes the leaf at 0.55 ns and the trunk and branches at 1.60 ns, which the
+       library gives for six ``clkinv_16`` stages (1.55 ns). The gate groups of row 49 keep
+       the gate's load under 40 fF.
+     - ``make clock-tree``, which reports each stage against its budget at ss and ff
+   * - 51
+     - "At least four PLL cycles" between ``test_mode`` and ``scan_en`` did not say which PLL.
+       Four ``clk_hit`` cycles (49.9 ns) leave controller B's enable latched open when the
+       select rises, and give a runt of 4 to 6 ns on ``clk_lnk`` at phase offsets of 10 to
+       12 ns. The controller of release 1.2 behaves alike.
+     - medium
+     - The spacing is stated in time, 63 ns or more (four ``clk_lnk`` cycles), when shift is
+       entered and left.
+     - ``make occ-rtl`` and ``make occ-netlist``, whose bench keeps 63 ns between pin changes
+   * - 52
+     - No minimum length of a capture was stated. With ``scan_en`` low for 62 ns ``clk_hit``
+       gives one full pulse and one runt at 27 of 63 phases, and ``clk_lnk`` needs 88 ns or
+       more for its two pulses. Release 1.2 behaves alike.
+     - medium
+     - ``scan_en`` stays low for at least 94 ns (six ``clk_lnk`` cycles) in a capture.
+     - ``make occ-rtl`` and ``make occ-netlist`` (capture of 252 ns)
+   * - 53
+     - The reason given for merging the gate into the select, that the enable is low whenever
+       the select is high, does not hold when the protocol is broken. With ``test_mode`` and
+       ``scan_en`` raised together from func the enable stays high for about three PLL
+       cycles after the select rises.
+     - minor
+     - The specification and the RTL say that the inverted select on the ``nand3`` keeps the
+       PLL clock out while ``scan_clk`` is selected. That input stays.
+     - equivalence of the block with the RTL in CI, ``make occ-rtl``
+   * - 54
+     - Synthesis kept only the ``u_cell`` instances as placed by the RTL, while the flow
+       names the select's other cells by pin, and the budget assumes a ``nand3_4``.
+     - minor
+     - Every cell of the controllers' ``u_mux`` is kept as instantiated in synthesis.
+     - the layout flow, which stops when a named controller pin is missing
+   * - 55
+     - The insertion figures are taken at the library's 1.60 V. The 3% static drop of the
+       specification would add about 0.2 to 0.3 ns to the tree at ss, which uses up the
+       margin to the 3.5 ns limit.
+     - minor
+     - Not changed. The specification states that the figures are at the library voltage.
+       The block's own static drop at sign-off was 0.6 mV (0.03%) on release 1.2, so the
+       share that the chip takes decides how much of the margin is used.
+     - sign-off ``ir``
+   * - 56
+     - The power breakdown passed the clock only through buffers, inverters and ``mux2``
+       cells, so the clock network stopped at the new controller.
+     - minor
+     - The controllers' select cells pass the clock on.
+     - ``make power-breakdown``

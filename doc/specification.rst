@@ -445,8 +445,10 @@ the shorter period, so no more than one pointer step is ever in flight.
      - 0
      - two pulses of each PLL clock from its controller
 
-Each clock controller holds a latch-based clock gate on its PLL clock and a clock mux that
-selects ``scan_clk`` while ``test_mode`` and ``scan_en`` are both high. The gate's enable comes
+Each clock controller holds a latch-based clock gate on its PLL clock and a clock select that
+passes ``scan_clk`` while ``test_mode`` and ``scan_en`` are both high. Both are built of three
+NAND gates behind the ``clock_mux`` wrapper, as derived in `Clock structure and insertion
+budget`_. The gate's enable comes
 from a small state machine on the PLL clock, which sees ``test_mode`` and ``scan_en`` through
 two-flop synchronizers:
 
@@ -479,13 +481,17 @@ The controller's flops are reset by the domain's reset pin in func mode only, so
 applied during a test never opens the gate. They are not scanned. Every other flop of the two
 fast domains is clocked only through a controller output. Functional clock gates
 (``sky130_fd_sc_hd__sdlclkp`` behind the ``clock_gate`` wrapper, test enable on ``scan_en``)
-sit at the leaves in place of leaf buffers.
+drive their registers without a tree behind them, one level above the leaf inverters.
 
 The test protocol keeps ``scan_clk`` low around every change of ``test_mode`` and
-``scan_en``, so the mux select moves only while the gate is closed and ``scan_clk`` is quiet.
-Shift is entered by raising ``test_mode`` while ``scan_en`` is low and then, at least four
-PLL cycles later, raising ``scan_en``. A capture is started by lowering ``scan_en``. Shift is
-left by lowering ``test_mode`` first and ``scan_en`` at least four PLL cycles later. The
+``scan_en``, so the select moves only while the gate is closed and ``scan_clk`` is quiet.
+The spacings below count in cycles of the slower PLL clock, ``clk_lnk``, since four
+``clk_hit`` cycles (49.9 ns) leave controller B's enable latched open and give a runt of 4 to
+6 ns on ``clk_lnk`` at some phases. Shift is entered by raising ``test_mode`` while
+``scan_en`` is low and then, at least 63 ns (four ``clk_lnk`` cycles) later, raising
+``scan_en``. A capture is started by lowering ``scan_en``, which then stays low for at least
+94 ns (six ``clk_lnk`` cycles), the time that both controllers need to give their two pulses.
+Shift is left by lowering ``test_mode`` first and ``scan_en`` at least 63 ns later. The
 opposite order would present the capture condition (``test_mode`` high and ``scan_en``
 falling) and fire two pulses. The controller opens the gate for func mode only once it has
 seen both low. The clock controller simulation of the final netlist steps through func,
@@ -720,43 +726,110 @@ from the two-cycle read spacing) stay below the link's rate for one and two engi
 FIFO must also cover the round trip of the pointers, two to three cycles of each clock or
 about seven words. Sixteen words leave room for that and for the bursts after a full FIFO.
 
-Insertion budget
-----------------
+Clock structure and insertion budget
+------------------------------------
 
-The insertion delay from the PLL pin through the controller to any flop may not exceed
-3.5 ns. Controller A sits at the centroid of the ``clk_hit`` registers, so the wire from the
-pin at the middle of the west edge spans half the core's width (about 800 um), and the tree
-below the controller reaches corners up to about 1.3 mm away. The budget follows the split
-that this floorplan gives at ss:
+The insertion delay from the PLL pin through the controller to any flop or SRAM clock pin
+may not exceed 3.5 ns. The ``clk_hit`` structure is designed to 3.2 ns at ss, so that the
+0.15 ns by which layouts of one netlist differ stays well inside the limit, and the routed
+layout must measure 3.3 ns or less.
+
+The 8,577 ``clk_hit`` sinks lie where the floorplan puts the logic. About 60% fill the tall
+channel between the two SRAM columns (x from 610 to 1,083 um), the rest the three channels
+between the macro rows and the 130 um strip west of the pairing column. The 16 SRAM clock
+pins stand at the macros' corners, port 0 at the lower west corner and port 1 at the upper
+east one, so the pairing write clocks and the bank read clocks lie near the die's west and
+east edges. The pin is at mid-height of the west edge (0, 1,250 um), the sinks' centroid
+near (813, 1,198 um) and the middle of their box near (834, 1,174 um). The farthest sinks
+lie about 1.9 mm (Manhattan) from the middle, so the tree must carry the clock over that
+distance and fan it out to about 1,000 leaf drivers and gates. At ss with the max RC rules a clock wire on met3
+or met4 has about 0.3 fF/um, and a ``clkinv_16`` (38 fF input) takes 0.24 ns into 200 fF,
+so one stage carries the clock 500 to 700 um. Wire resistance adds under 20 ps per
+millimetre, so every tap along one net sees nearly the same arrival.
+
+The structure from the pin to the sinks:
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
+     - Cells
      - Budget at ss (ns)
      - Derivation
    * - pin to controller
-     - 0.58
-     - the port's driver into the first inverter (0.16) and two inverters across 700 to 800 um
-   * - controller gate and mux
-     - 0.74
-     - ``sdlclkp`` (0.25 to 0.3) and ``mux2`` (0.45)
-   * - tree
-     - 2.18
-     - eight inverter levels of 0.11 to 0.28 ns and the leaf clock gate's 0.4 ns
+     - port buffer model, two inverters
+     - 0.60
+     - the port's ``buf_4`` into the first inverter (0.14), two inverters across 800 um
+       (0.45)
+   * - controller
+     - ``nand3_4`` and ``nand2_8``
+     - 0.45
+     - 0.17 to 0.21 and 0.20 to 0.23 ns at the loads of the layout
+   * - trunk and branches
+     - inverter pairs
+     - 1.60
+     - about six ``clkinv_16`` stages of 0.25 to 0.27 ns (1.55 ns), across the 1.85 mm to
+       the farthest sinks and out to about 1,000 leaf drivers
+   * - leaf
+     - functional gate or leaf inverter
+     - 0.55
+     - ``sdlclkp_4`` into at most 8 registers and their wire (0.47 to 0.55 ns), or the last
+       inverter pair
+   * - total
+     -
+     - 3.20
+     -
 
-The three stages add up to the 3.5 ns limit and leave nothing in hand, so a change of the
-floorplan or of the clock gates must be judged against the limit at ss first. The split is
-that of the re-closed layout (0.567, 0.735 and 2.175 ns, ``runs/signoff-5.rst``). The link controller sits nearer the east edge than to its pin, and its pin wire takes
-0.593 ns against a tree of only 0.48 ns.
-The layout of release 1.2 splits 0.597, 0.681 and 2.327 ns (3.605 ns, run signoff-8): its
-tree has the eight levels and the leaf gate of the budget but takes 0.15 ns more, and the
-limit is missed (``signoff/pending``).
-At ff every stage is about 2.6 times faster, 1.3 ns in all. The clock-tree check reports each
-stage against this budget at every corner. The plan's split of 0.5, 1.0 and 1.7 ns assumed a
-controller near the pin and no gate delay at the leaves, and the layouts of
-``runs/clock-tree.rst`` missed its pin and tree stages by 0.1 and 0.4 ns while meeting the
-limit.
+At ff every stage is about 2.4 to 2.6 times faster, about 1.3 ns in all. The figures are
+those of the libraries at their own supply voltage. The static drop that the specification
+allows (3%) would add about 0.2 to 0.3 ns at ss, which the 0.3 ns under the limit covers.
+
+The following choices were examined against this budget:
+
+* Controller at the pin, at the sinks' centroid or at the middle of their box. At the pin
+  the pin stage shrinks to 0.15 ns, but the controller's output must then cross the same
+  800 um, and the tree begins at the edge: on the layout of release 1.2 the tree stage
+  reached 3.356 ns with the controller at the pin against 3.277 ns at the centroid. The
+  centroid lies where the registers are densest, south of the middle on this floorplan,
+  so the farthest sinks in the north are up to 2.1 mm away. At the middle of the sinks'
+  box, on the pin's row, both the pin wire and the farthest branch are shorter, and the
+  routed insertion fell from 3.393 to 3.151 ns (``runs/clock-2.rst``). Controller A stands
+  there, and two ``clkinv_16`` carry the clock from the pin to it.
+* The controller's own cells. The gate (``sdlclkp_1``, 0.31 ns) and the ``mux2`` select
+  (0.40 to 0.66 ns by load) took 0.68 to 0.74 ns. Since the enable is low whenever the select
+  is high, the gate's AND and the select's first stage merge into one ``nand3`` of the PLL
+  clock, the latched enable and the inverted select. A ``nand2`` of ``scan_clk`` and the
+  select and an output ``nand2_8`` complete the select. The enable latch
+  (``sky130_fd_sc_hd__dlxtn``) is transparent while the PLL clock is low, as in the library's
+  gate. The PLL path then takes 0.40 ns, 0.3 ns less. The timer checks the enable against
+  the ``nand3``'s clock input as a gating check, and case analysis on the select blocks the
+  PLL side in shift mode and the ``scan_clk`` side in the other modes, as the mux did.
+* Functional gates at the leaves or one level up. A gate behind a leaf inverter adds its
+  0.5 ns to the leaf, and a tree behind the gate adds two more inverters. The tree builder
+  then delays every ungated register to the same depth. Gates are therefore copied into
+  small groups, placed at their registers, and the tree is
+  built on the controllers' outputs alone, so that no tree is built behind a gate and the
+  builder hangs each gate where its delay takes the place of a level. This took the tree
+  stage from 3.537 to 3.277 ns on the layout of release 1.2. A gate without a tree drives
+  150 ps of slew at tt into about 46 fF, so each copy drives at most 40 fF, counted as
+  2 fF a clock pin and 0.3 fF a micron of the half perimeter of its registers' box (about
+  8 registers within 40 um). The builder would size the gates down by their load, so the
+  gates keep the ``sdlclkp_4`` of the split. The SRAM port gates are treated alike.
+* A trunk built by script (a spine along the channel with balanced taps, or an H-tree of
+  ``clkinv_16`` pairs on met3 and met4). The builder's upper levels already form an H-tree
+  of this kind across the die, at 0.23 to 0.29 ns a stage with 500 to 800 um spans, so a
+  scripted trunk can only gain the delay cells that balance the short branches. It is held as
+  the next structure should the limit be missed.
+
+``clk_lnk`` reaches 68 registers in the east channel. Its pin stage (0.49 ns) and tree
+(0.36 ns) leave it near 1.5 ns with the same controller, so it needs no other structure. In
+shift mode ``scan_clk`` reaches both trees through the controllers' ``nand2`` inputs. Delay
+cells in front of controller B's ``scan_clk`` input bring the link registers to the mean of
+the hit tree within 0.15 ns, and the lockup latches hang on controller A's output, so they
+keep half a ``scan_clk`` period whatever the hit tree's depth.
+
+The clock-tree check holds each domain to 3.3 ns and 0.6 ns of skew at every corner, and
+reports each stage against this budget at ss and ff.
 
 Hit input delay window
 ----------------------
