@@ -23,7 +23,6 @@ module clock_controller (
   state_t state;
   state_t next_state;
   logic   clock_enable;
-  logic   gated_clk;
   logic   scan_select;
 
   // test mode holds these flops out of reset, so a reset pulse in shift or
@@ -85,23 +84,17 @@ module clock_controller (
     end
   end
 
-  // gate and mux
-  clock_gate u_gate (
-    .clk         (pll_clk),
-    .enable      (clock_enable),
-    .test_enable (1'b0),
-    .gclk        (gated_clk)
-  );
-
+  // gate and select
   // the select comes straight from the pins, which the test protocol only
   // moves while the gate is closed and scan_clk is low
   assign scan_select = test_mode & scan_en;
 
   clock_mux u_mux (
-    .clk0   (gated_clk),
-    .clk1   (scan_clk),
-    .select (scan_select),
-    .clk    (clk_out)
+    .clk0    (pll_clk),
+    .enable0 (clock_enable),
+    .clk1    (scan_clk),
+    .select  (scan_select),
+    .clk     (clk_out)
   );
 
 endmodule
