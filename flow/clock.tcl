@@ -1,25 +1,23 @@
 # clock controllers at the middle of their registers
-# Each controller's cells are moved to the centroid of the clock pins that its
-# output reaches, so that the tree below it starts from the middle and the
-# wire from the clock pin carries the rest of the insertion budget.
+# Each controller's cells are moved to the middle of the box around the clock
+# pins that its output reaches. The tree below it then reaches the farthest
+# pins in the fewest stages, and the wire from the clock pin carries the rest of
+# the insertion budget.
 proc place_clock_controllers {} {
   set block [ord::get_db_block]
   foreach {controller clock} $::clock_controllers {
-    set x 0
-    set y 0
-    set count 0
+    set xs {}
+    set ys {}
     foreach pin [all_registers -clock $clock -clock_pins] {
-      set inst [[sta::sta_to_db_pin $pin] getInst]
-      lassign [inst_center $inst] pin_x pin_y
-      incr x $pin_x
-      incr y $pin_y
-      incr count
+      lassign [inst_center [[sta::sta_to_db_pin $pin] getInst]] x y
+      lappend xs $x
+      lappend ys $y
     }
-    if {$count == 0} {
+    if {[llength $xs] == 0} {
       error "no register on $clock"
     }
-    set x [expr {$x / $count}]
-    set y [expr {$y / $count}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
     set moved 0
     foreach inst [$block getInsts] {
       if {[string match "$controller.*" [$inst getName]]} {
@@ -27,20 +25,18 @@ proc place_clock_controllers {} {
         incr moved
       }
     }
-    puts [format "%s: %d cells at %.1f %.1f um, the centroid of %d clock pins of %s" \
-            $controller $moved [microns $x] [microns $y] $count $clock]
+    puts [format "%s: %d cells at %.1f %.1f um, the middle of %d clock pins of %s" \
+            $controller $moved [microns $x] [microns $y] [llength $xs] $clock]
   }
 }
 
 # functional clock gates split by location
-# A gate whose registers are spread over the die needs a tree of its own
-# behind it, and the builder then delays every other register to that depth.
-# Copies of the gate, each at the middle of a compact group of its registers,
-# keep the gates at the leaves of the tree. A group is compact in count and in
-# span, since a few registers far apart also need a tree behind the gate.
-# Every gate, copied or not, starts at the middle of its loads' clock pins, so
-# that a gate in front of an SRAM port sits at the macro's clock pin rather
-# than near the logic of its enable.
+# No tree is built behind a functional gate, so each gate drives its registers
+# directly. A gate whose registers are many or spread is copied, each copy at
+# the middle of a compact group of its registers and sized to drive it. Every
+# gate, copied or not, starts at the middle of its loads' clock pins, so that a
+# gate in front of an SRAM port sits at the macro's clock pin rather than near
+# the logic of its enable.
 proc split_clock_gates {} {
   set block [ord::get_db_block]
   set split 0
@@ -50,6 +46,8 @@ proc split_clock_gates {} {
     if {![string match $::clock_gate_pattern [$master getName]] || [string match "u_occ_*" [$inst getName]]} {
       continue
     }
+    $inst swapMaster [[ord::get_db] findMaster $::clock_gate_cell]
+    set master [$inst getMaster]
     set gated [[$inst findITerm GCLK] getNet]
     set loads {}
     foreach iterm [$gated getITerms] {
@@ -57,11 +55,11 @@ proc split_clock_gates {} {
         lappend loads [list $iterm {*}[load_location $iterm]]
       }
     }
-    if {[llength $loads] <= $::clock_gate_max_loads && [load_span $loads] <= $::clock_gate_max_span} {
+    if {[gate_group_fits $loads]} {
       $inst setLocation {*}[group_center $loads]
       continue
     }
-    set groups [split_by_location $loads $::clock_gate_max_loads]
+    set groups [split_by_location $loads]
     set base [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
     set index 0
     foreach group $groups {
@@ -90,12 +88,12 @@ proc split_clock_gates {} {
     }
     incr split
   }
-  puts "clock gates: $split split into $copies more copies of at most $::clock_gate_max_loads loads"
+  puts "clock gates: $split split into $copies more copies of at most $::clock_gate_max_load_ff fF"
 }
 
-# groups of at most limit loads within the span, by halving along the longer side
-proc split_by_location {loads limit} {
-  if {[llength $loads] <= $limit && [load_span $loads] <= $::clock_gate_max_span} {
+# groups that a gate drives within the slew limit, by halving along the longer side
+proc split_by_location {loads} {
+  if {[gate_group_fits $loads]} {
     return [list $loads]
   }
   set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
@@ -103,8 +101,18 @@ proc split_by_location {loads limit} {
   set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
   set sorted [lsort -integer -index $axis $loads]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-            [split_by_location [lrange $sorted $half end] $limit]]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]]] \
+            [split_by_location [lrange $sorted $half end]]]
+}
+
+# A gate without a tree behind it drives its registers' clock pins and the wire
+# between them, about the half perimeter of their box.
+proc gate_group_fits {loads} {
+  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+  set wire [microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
+  set load_ff [expr {[llength $loads] * $::clock_gate_pin_ff + $wire * $::clock_wire_ff_per_um}]
+  return [expr {[llength $loads] <= $::clock_gate_max_loads && $load_ff <= $::clock_gate_max_load_ff}]
 }
 
 # clock pin of a load: its own shape on a macro, the cell's middle otherwise
@@ -118,13 +126,6 @@ proc load_location {iterm} {
   return [inst_center [$iterm getInst]]
 }
 
-# larger side of the loads' bounding box, in microns
-proc load_span {loads} {
-  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
-  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
-  return [microns [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]]
-}
-
 proc group_center {group} {
   set x 0
   set y 0
@@ -135,17 +136,82 @@ proc group_center {group} {
   return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
 }
 
+# wire from each clock pin to its controller
+# Two large inverters carry the clock from the pin across the core, one at the
+# pin and one at the controller, where the builder put four smaller ones.
+proc drive_clock_pins {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_pin_cell]
+  set core [$block getCoreArea]
+  foreach {controller clock} $::clock_controllers {
+    set port_net [$block findNet $clock]
+    set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set pin [[$block findBTerm $clock] getBBox]
+    set pin_x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set input_pin [sta::sta_to_db_pin [get_pins $controller.$::controller_clock_pin]]
+    lassign [inst_center [$input_pin getInst]] controller_x controller_y
+
+    set near [odb::dbInst_create $block $master ${clock}_pin_inverter]
+    set far [odb::dbInst_create $block $master ${clock}_controller_inverter]
+    set inverted [odb::dbNet_create $block ${clock}_inverted]
+    set driven [odb::dbNet_create $block ${clock}_controller]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $driven
+    }
+    [$near findITerm A] connect $port_net
+    [$near findITerm Y] connect $inverted
+    [$far findITerm A] connect $inverted
+    [$far findITerm Y] connect $driven
+    $near setLocation $pin_x $pin_y
+    $far setLocation $controller_x $controller_y
+    foreach inst [list $near $far] {
+      $inst setPlacementStatus PLACED
+      set_dont_touch [get_cells [$inst getName]]
+    }
+    puts [format "%s: inverters at %.1f %.1f and %.1f %.1f um for %d loads" $clock [microns $pin_x] \
+            [microns $pin_y] [microns $controller_x] [microns $controller_y] [llength $loads]]
+  }
+}
+
 # trees below the controllers
-# The builder starts at each clock pin and passes the controller's gate and
-# mux, so the wire from the pin and the tree below the mux are built and
-# balanced together. Functional clock gates are copied where their registers
-# lie and take the place of leaf buffers.
+# The builder starts at each controller's output. The gated nets are not listed, so they get no tree, and the builder balances
+# through the gates: a gate's delay takes the place of the levels that the
+# ungated registers get below the same branch.
 proc build_clock_trees {} {
-  set options [list -max_skew $::cts_max_skew -buf_list $::cts_cells]
+  set nets {}
+  foreach {controller clock} $::clock_controllers {
+    lappend nets [get_full_name [get_nets -of_objects [get_pins $controller.$::controller_output_pin]]]
+  }
+
+  # The builder sizes the gates by their load, which took the SRAM port gates to
+  # sdlclkp_1 and their pins over the slew limit, so the gates are kept as split.
+  set gates 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $::clock_gate_pattern [[$inst getMaster] getName]] && ![string match u_occ_* [$inst getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+      incr gates
+    }
+  }
+
+  set options [list -max_skew $::cts_max_skew -buf_list $::cts_cells -clk_nets $nets]
   if {[info exists ::env(FLOW_CTS_OPTIONS)]} {
     lappend options {*}$::env(FLOW_CTS_OPTIONS)
   }
   clock_tree_synthesis {*}$options
+
+  # Repairs size cells for area once the trees stand, which took leaf inverters
+  # over the clock slew limit, so the tree cells are kept too. The builder
+  # refuses a path through cells that it may not touch, so this waits for it.
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+      incr kept
+    }
+  }
+  puts "clock network: $gates gates and $kept tree cells kept from repairs"
 }
 
 # clock sinks behind a controller: register and SRAM clock pins, lockup
@@ -195,24 +261,24 @@ proc mean_latency {latencies} {
 # scan clock into the link controller
 # In shift mode scan_clk reaches both trees, and the link tree is far
 # shorter than the hit tree. Delay cells in front of the link controller's
-# mux input bring its registers to the hit tree's mean, which the scan chain
+# scan_clk input bring its registers to the hit tree's mean, which the scan chain
 # crossings and the port budgets of shift mode need.
 proc balance_scan_clock {} {
   set corner $::setup_corner
   create_clock -name scan_probe -period 40.0 [get_ports scan_clk]
   set_propagated_clock [get_clocks scan_probe]
 
-  # tree below each mux
+  # tree below each controller
   foreach {controller clock} $::clock_controllers {
-    set mux_out [get_pins $controller.u_mux.u_cell/X]
+    set mux_out [get_pins $controller.$::controller_output_pin]
     set below($controller) [expr {[mean_latency [sink_latencies $clock $corner]] \
                                     - [lindex [clock_arrival $mux_out $clock $corner] 1]}]
   }
 
   set target [lindex $::clock_controllers 0]
   set delayed [lindex $::clock_controllers 2]
-  set mux_in [get_pins $delayed.u_mux.u_cell/A1]
-  set location [inst_center [[ord::get_db_block] findInst $delayed.u_mux.u_cell]]
+  set mux_in [get_pins $delayed.$::controller_scan_pin]
+  set location [inst_center [[sta::sta_to_db_pin $mux_in] getInst]]
   set location [list [microns [lindex $location 0]] [microns [lindex $location 1]]]
   set added 0
   while {1} {
@@ -252,8 +318,8 @@ proc scan_clock_gap {target delayed below_list} {
   array set below $below_list
   set corner $::setup_corner
   estimate_parasitics -placement
-  set late_target [lindex [clock_arrival [get_pins $target.u_mux.u_cell/A1] scan_probe $corner] 1]
-  set late_delayed [lindex [clock_arrival [get_pins $delayed.u_mux.u_cell/A1] scan_probe $corner] 1]
+  set late_target [lindex [clock_arrival [get_pins $target.$::controller_scan_pin] scan_probe $corner] 1]
+  set late_delayed [lindex [clock_arrival [get_pins $delayed.$::controller_scan_pin] scan_probe $corner] 1]
   return [expr {$late_target + $below($target) - $late_delayed - $below($delayed)}]
 }
 
@@ -264,13 +330,13 @@ proc scan_clock_gap {target delayed below_list} {
 # controller's output, the latch still holds for half a scan_clk period.
 proc move_lockup_latches {} {
   set controller [lindex $::clock_controllers 0]
-  set mux [[ord::get_db_block] findInst $controller.u_mux.u_cell]
-  set root [[$mux findITerm X] getNet]
+  set output [sta::sta_to_db_pin [get_pins $controller.$::controller_output_pin]]
+  set mux [$output getInst]
+  set root [$output getNet]
   lassign [inst_center $mux] x y
   set moved 0
-  set family [regsub {_[0-9]+$} $::lockup_cell {}]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ${family}_* [[$inst getMaster] getName]]} {
+    if {[string match scan_lockup_* [$inst getName]]} {
       set gate [$inst findITerm GATE_N]
       $gate disconnect
       $gate connect $root

@@ -14,10 +14,11 @@ KIND_NAMES = {"flop": "flops", "latch": "latches", "clock gate": "clock gates", 
 
 
 class Tracer:
-    def __init__(self, design, constants, roots):
+    def __init__(self, design, constants, roots, clock_inputs=None):
         self.design = design
         self.constants = constants
         self.roots = roots
+        self.clock_inputs = clock_inputs or {}
         self.memo = {}
 
     def trace(self, net, depth=0):
@@ -42,7 +43,9 @@ class Tracer:
         if instance.name in self.roots:
             return self.roots[instance.name], [instance.name], ""
         cell = self.design.cells[instance.cell]
-        if cell.kind == "clock gate":
+        if instance.name in self.clock_inputs:
+            follow = instance.pins.get(self.clock_inputs[instance.name])
+        elif cell.kind == "clock gate":
             clock = sorted(cell.clocks)[0]
             follow = instance.pins.get(clock)
         elif cell.kind == "logic" and pin in cell.functions:
@@ -74,22 +77,27 @@ def main():
     # the controllers themselves
     roots = {}
     for controller, pll in CONTROLLERS.items():
-        mux = instances.get(controller + ".u_mux.u_cell")
-        gate = controller + ".u_gate.u_cell"
-        if mux is None or gate not in instances:
-            failures.append("%s: no clock mux or gate of that name" % controller)
+        output = instances.get(controller + ".u_mux.u_cell")
+        gate = instances.get(controller + ".u_mux.u_clk0_nand")
+        scan = instances.get(controller + ".u_mux.u_clk1_nand")
+        if output is None or gate is None or scan is None:
+            failures.append("%s: no clock select cells of that name" % controller)
             continue
-        roots[mux.name] = controller
-        select = constants.get(mux.pins.get("S"))
+        roots[output.name] = controller
+        select = constants.get(scan.pins.get("B"))
         if select != 0:
-            failures.append("%s: mux select is %s in capture mode, not 0" % (controller, select))
-        functional, path, reason = Tracer(design, constants, {}).trace(mux.pins.get("A0"))
-        if functional != "port " + pll or gate not in path:
+            failures.append("%s: select is %s in capture mode, not 0" % (controller, select))
+        if constants.get(scan.pins.get("Y")) != 1:
+            failures.append("%s: the scan_clk side is not held off in capture mode" % controller)
+        # the gate's nand3 also sees the latched enable, which is no clock
+        tracer = Tracer(design, constants, {}, {gate.name: "A"})
+        functional, path, reason = tracer.trace(output.pins.get("A"))
+        if functional != "port " + pll or gate.name not in path:
             failures.append("%s: functional input comes from %s %s, not %s through %s"
-                            % (controller, functional, reason, pll, gate))
-        shift, _, reason = Tracer(design, {}, {}).trace(mux.pins.get("A1"))
+                            % (controller, functional, reason, pll, gate.name))
+        shift, _, reason = Tracer(design, {}, {}).trace(scan.pins.get("A"))
         print("%s: output net %s, select %s in capture, functional input from %s through %d cells, "
-              "shift input from %s" % (controller, mux.pins.get("X"), select, functional, len(path), shift))
+              "shift input from %s" % (controller, output.pins.get("Y"), select, functional, len(path), shift))
 
     # every clock pin of every register, latch, clock gate and macro
     tracer = Tracer(design, constants, roots)

@@ -357,3 +357,18 @@ power-gates-bad:
 	@grep -q "enable      (1'b1)" $(BAD_INPUTS)/power-gates/sram_256x32.sv \
 	  || { echo "FAIL power-gates-bad: the bad input was not made"; exit 1; }
 	$(call expect_failure,power-gates,clock edges in a cycle not selected,POWER_GATES_RTL="$(POWER_GATES_BAD_RTL)")
+
+# the clk_hit tree level by level, its sink groups and latency histograms, and a picture
+CLOCK_LEVELS_DIR = $(CHECK_BUILD)/clock_levels
+CLOCK_LEVELS_PNG ?= $(CLOCK_LEVELS_DIR)/clock_tree.png
+
+.PHONY: clock-levels
+clock-levels:
+	$(call need_files,$@,$(CHECK_FLOW)/$(CLOCK_TREE_STAGE).odb)
+	@mkdir -p $(CLOCK_LEVELS_DIR)
+	$(call run_check,$@,$(CLOCK_LEVELS_DIR)/clock_levels.log,env FLOW_BUILD=$(CHECK_FLOW) CHECK_STAGE=$(CLOCK_TREE_STAGE) \
+	  CHECK_REPORT=$(CLOCK_LEVELS_DIR)/clock_levels.rpt CHECK_SEGMENTS=$(CLOCK_LEVELS_DIR)/segments.csv \
+	  $(CLOCK_LEVELS_ENV) $(LAYOUT_RUN) \
+	  scripts/clock_levels.tcl)
+	python3 scripts/clock_tree_picture.py $(CLOCK_LEVELS_DIR)/segments.csv $(CLOCK_LEVELS_PNG) --title "clk_hit tree"
+	@cat $(CLOCK_LEVELS_DIR)/clock_levels.rpt

@@ -11,11 +11,13 @@ if {[info exists env(CHECK_STAGE)]} {
 set out_file $env(CHECK_REPORT)
 
 # limits of the statement of work and the specification's stage budget at ss
+# The statement of work allows 3.5 ns of insertion. The routed layout is held to 3.3 ns so
+# that the spread between layouts of one netlist stays inside it (specification, section
+# "Clock structure and insertion budget"). At ff every stage is about 2.6 times faster.
 set skew_limit 0.6
-# The statement of work allows 3.5 ns of insertion; release 1.2 keeps that of release 1.1
-# (specification, section "Power").
-set insertion_limit 3.479
-array set budget {to_controller 0.58 controller 0.74 tree 2.18}
+set insertion_limit 3.3
+array set budget {to_controller 0.60 controller 0.45 tree 2.15}
+set ff_speedup 2.6
 
 open_stage $stage
 set ::clock_tree_built 1
@@ -29,6 +31,7 @@ if {[info exists env(CHECK_WEAK_TREE)]} {
     set master [get_property $inst ref_name]
     foreach kind {clkinv clkbuf} {
       if {[string match sky130_fd_sc_hd__${kind}_* $master] && $master ne "sky130_fd_sc_hd__${kind}_1"} {
+        unset_dont_touch $inst
         replace_cell $inst sky130_fd_sc_hd__${kind}_1
         incr weakened
       }
@@ -50,8 +53,8 @@ puts $out "# $stage, func mode, extracted parasitics; latency from the clock pin
 puts $out [format "%-8s %-13s %6s %7s %7s %7s %7s %9s %9s %7s" \
              clock corner sinks min max mean skew to_occ occ tree]
 foreach {clock controller} {clk_hit u_occ_hit clk_lnk u_occ_lnk} {
-  set gate_pin [get_pins $controller.u_gate.u_cell/CLK]
-  set mux_pin [get_pins $controller.u_mux.u_cell/X]
+  set gate_pin [get_pins $controller.$controller_clock_pin]
+  set mux_pin [get_pins $controller.$controller_output_pin]
   if {[llength $gate_pin] != 1 || [llength $mux_pin] != 1} {
     puts "FAIL $clock: controller pins of $controller not found"
     incr failures
@@ -90,12 +93,11 @@ foreach {clock controller} {clk_hit u_occ_hit clk_lnk u_occ_lnk} {
               $insertion_limit [lindex $latencies end 0]]
       incr failures
     }
-    if {$corner eq $setup_corner} {
+    if {$clock eq "clk_hit" && $corner in $hold_corners} {
+      set scale [expr {$corner eq $setup_corner ? 1.0 : 1.0 / $ff_speedup}]
       foreach part {to_controller controller tree} {
-        if {$stages($part) > $budget($part)} {
-          puts [format "note %s: %s takes %.3f ns against a budget of %.2f ns" $clock $part \
-                  $stages($part) $budget($part)]
-        }
+        puts [format "note %s %s: %s takes %.3f ns against a budget of %.3f ns" $clock $corner $part \
+                $stages($part) [expr {$budget($part) * $scale}]]
       }
     }
   }

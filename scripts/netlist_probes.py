@@ -22,10 +22,10 @@ def reference(name):
 def controller_outputs(design, out):
     for signal, controller in CONTROLLERS.items():
         mux = design.netlist.instances.get(controller + ".u_mux.u_cell")
-        if mux is None or "X" not in mux.pins:
-            raise SystemExit("FAIL %s: no clock mux %s.u_mux.u_cell in %s"
+        if mux is None or "Y" not in mux.pins:
+            raise SystemExit("FAIL %s: no clock select %s.u_mux.u_cell in %s"
                              % (controller, controller, design.netlist.path))
-        net = mux.pins["X"]
+        net = mux.pins["Y"]
         print("%s output: net %s" % (controller, net))
         out.write("assign %s = %s;\n" % (signal, reference(net)))
 

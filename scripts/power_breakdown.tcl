@@ -39,8 +39,8 @@ switch -glob $activity {
 # clock network
 # Every cell between a clock port and the clock pins of registers, latches, clock gates and
 # SRAMs, with the domain of the port that it is first reached from, and whether a
-# functional clock gate lies on the way. Only a gate's clock input and a clock mux's data
-# inputs pass the clock on.
+# functional clock gate lies on the way. Only a gate's clock input, the inputs of the
+# controllers' clock select and those of buffers and inverters pass the clock on.
 set block [ord::get_db_block]
 set clock_pins {CLK GATE_N clk0 clk1}
 set passing {A A0 A1}
@@ -70,7 +70,8 @@ foreach clock $clock_ports {
         continue
       }
       set gate [expr {[string match *dlclkp* $master] && $pin eq "CLK"}]
-      if {$gate || $pin in $passing && [regexp {clk|inv|buf|mux2|dly} $master]} {
+      set select [expr {[regexp {^u_occ_[a-z]+\.u_mux\.u_(cell|clk[01]_nand)$} $name] && $pin in {A B}}]
+      if {$gate || $select || $pin in $passing && [regexp {clk|inv|buf|mux2|dly} $master]} {
         set clock_cell($name) $clock
         set behind [expr {$gated || $gate && ![string match u_occ_* $name]}]
         foreach out [$inst getITerms] {

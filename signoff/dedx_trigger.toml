@@ -92,6 +92,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "the lockup latch where a scan chain passes from the hit controller's tree to the link controller's"
 
+[[allow]]
+what = "latch"
+names = ["u_occ_hit.u_mux.u_latch", "u_occ_lnk.u_mux.u_latch"]
+reason = "each clock controller's enable latch, open while its PLL clock is low, as in a library clock gate; with the select's nand3 it gates the PLL clock"
+
 # outline frozen with the RTL: 46% starting utilization at 1:1.5 from the synthesized cell area
 [[goal]]
 figure = "core_width_um"
@@ -103,15 +108,16 @@ figure = "core_height_um"
 min = 2477.0
 max = 2479.0
 
-# release 1.2: power on the workload at tt 10% below release 1.1, bought with no timing
-# margin, so the worst slacks stay at least those of release 1.1 (specification, "Power")
+# release 1.2: power on the workload at tt 10% below release 1.1 (specification, "Power");
+# release 1.3 keeps it and the hold margin of release 1.1, and holds setup to 0.05 ns at ss
+# so that the shorter clock tree gives no margin away
 [[goal]]
 figure = "power_mw"
 max = 88.3
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0148
+min = 0.05
 
 [[goal]]
 figure = "hold_slack_ns"

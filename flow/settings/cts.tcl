@@ -4,13 +4,18 @@
 set cts_max_skew 0.3
 set cts_cells {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__inv_16}
 
+# pin to controller
+set clock_pin_cell sky130_fd_sc_hd__clkinv_16
+
 # functional clock gates
+# A sdlclkp_4 without a tree behind it reaches 150 ps of slew at tt at about 46 fF,
+# so each copy drives at most 40 fF of clock pins and wire (runs/clock-2.rst).
 set clock_gate_pattern *dlclkp_*
-set clock_gate_max_loads 40
-# A gate whose registers spread wider than this is copied too, since a wide group needs a
-# tree of its own behind the gate. 120 um copied 69 gates and made the hit tree later;
-# 300 um copies the widest 18 (runs/clock-tree.rst).
-set clock_gate_max_span 300
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
+set clock_gate_max_loads 16
+set clock_gate_max_load_ff 40
+set clock_gate_pin_ff 2.0
+set clock_wire_ff_per_um 0.3
 
 # scan clock and lockup latches
 set lockup_clock_buffer sky130_fd_sc_hd__clkbuf_2

@@ -7,3 +7,6 @@ set tie_padding 1
 
 # clock controllers and the clock that each one drives
 set clock_controllers {u_occ_hit clk_hit u_occ_lnk clk_lnk}
+set controller_clock_pin u_mux.u_clk0_nand/A
+set controller_scan_pin u_mux.u_clk1_nand/A
+set controller_output_pin u_mux.u_cell/Y

@@ -1,1 +1,1 @@
-/ \\u_occ_lnk\.u_gate\.u_cell /,/;/s/\.SCE([^)]*)/.SCE(1'b1)/
+/ \\u_occ_lnk\.u_mux\.u_clk0_nand /,/;/s/\.B([^)]*)/.B(1'b1)/
