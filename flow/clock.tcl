@@ -262,27 +262,26 @@ proc mean_latency {latencies} {
 # In shift mode scan_clk reaches both trees, and the link tree is far
 # shorter than the hit tree. Delay cells in front of the link controller's
 # scan_clk input bring its registers to the hit tree's mean, which the scan chain
-# crossings and the port budgets of shift mode need.
+# crossings, the skew limit and the port budgets of shift mode need. The
+# select is set as in shift mode for this, so that scan_clk's own arrival at
+# the registers is measured, through both controllers.
 proc balance_scan_clock {} {
   set corner $::setup_corner
+  foreach {controller clock} $::clock_controllers {
+    set sinks($controller) [clock_sinks $clock]
+  }
   create_clock -name scan_probe -period 40.0 [get_ports scan_clk]
   set_propagated_clock [get_clocks scan_probe]
-
-  # tree below each controller
-  foreach {controller clock} $::clock_controllers {
-    set mux_out [get_pins $controller.$::controller_output_pin]
-    set below($controller) [expr {[mean_latency [sink_latencies $clock $corner]] \
-                                    - [lindex [clock_arrival $mux_out $clock $corner] 1]}]
-  }
+  set_case_analysis 1 [get_ports $::test_ports]
 
   set target [lindex $::clock_controllers 0]
   set delayed [lindex $::clock_controllers 2]
-  set mux_in [get_pins $delayed.$::controller_scan_pin]
-  set location [inst_center [[sta::sta_to_db_pin $mux_in] getInst]]
+  set scan_in [get_pins $delayed.$::controller_scan_pin]
+  set location [inst_center [[sta::sta_to_db_pin $scan_in] getInst]]
   set location [list [microns [lindex $location 0]] [microns [lindex $location 1]]]
   set added 0
   while {1} {
-    set gap [scan_clock_gap $target $delayed [array get below]]
+    set gap [scan_clock_gap $sinks($target) $sinks($delayed)]
     puts [format "scan_clk: %s %.3f ns behind %s at %s after %d delay cells" \
             $delayed $gap $target $corner $added]
     if {$gap < $::scan_clock_tolerance} {
@@ -293,13 +292,13 @@ proc balance_scan_clock {} {
     }
 
     # each new cell takes the size that leaves the smallest gap
-    set cell [insert_buffer -buffer_cell [lindex $::scan_clock_delay_cells 0] -load_pins $mux_in \
+    set cell [insert_buffer -buffer_cell [lindex $::scan_clock_delay_cells 0] -load_pins $scan_in \
                 -location $location -buffer_name scan_clk_delay -net_name scan_clk_delay]
     set name [get_name $cell]
     set best ""
     foreach size $::scan_clock_delay_cells {
       replace_cell $name $size
-      set left [expr {abs([scan_clock_gap $target $delayed [array get below]])}]
+      set left [expr {abs([scan_clock_gap $sinks($target) $sinks($delayed)])}]
       if {$best eq "" || $left < $best_left} {
         set best $size
         set best_left $left
@@ -309,18 +308,22 @@ proc balance_scan_clock {} {
     set_dont_touch $cell
     incr added
   }
+  set_case_analysis 0 [get_ports $::test_ports]
   delete_clock [get_clocks scan_probe]
 }
 
-# scan_clk arrival behind the delayed controller, less that behind the target,
-# both at the mean of their registers
-proc scan_clock_gap {target delayed below_list} {
-  array set below $below_list
-  set corner $::setup_corner
+# mean scan_clk arrival at the target's registers less that at the delayed ones'
+proc scan_clock_gap {target_pins delayed_pins} {
   estimate_parasitics -placement
-  set late_target [lindex [clock_arrival [get_pins $target.$::controller_scan_pin] scan_probe $corner] 1]
-  set late_delayed [lindex [clock_arrival [get_pins $delayed.$::controller_scan_pin] scan_probe $corner] 1]
-  return [expr {$late_target + $below($target) - $late_delayed - $below($delayed)}]
+  foreach side {target delayed} {
+    set sum 0.0
+    foreach pin [set ${side}_pins] {
+      lassign [clock_arrival $pin scan_probe $::setup_corner] early late
+      set sum [expr {$sum + ($early + $late) / 2.0}]
+    }
+    set mean($side) [expr {$sum / [llength [set ${side}_pins]]}]
+  }
+  return [expr {$mean(target) - $mean(delayed)}]
 }
 
 # lockup latches on the root of the hit tree

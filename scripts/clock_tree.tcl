@@ -102,13 +102,38 @@ foreach {clock controller} {clk_hit u_occ_hit clk_lnk u_occ_lnk} {
     }
   }
 }
+
+# scan_clk reaches every scan flop through both controllers in shift mode, so its two
+# trees are held to the skew limit together
+read_constraints shift
+read_parasitics $stage
+puts $out "\n# shift mode: scan_clk through both controllers"
+foreach corner $corners {
+  set latencies [lsort -real -index 1 [sink_latencies scan_clk $corner]]
+  set sink_count [llength [clock_sinks scan_clk]]
+  if {[llength $latencies] == 0 || [llength $latencies] != $sink_count} {
+    puts "FAIL scan_clk $corner: [llength $latencies] of $sink_count sinks have an arrival"
+    incr failures
+    continue
+  }
+  set minimum [lindex $latencies 0 1]
+  set maximum [lindex $latencies end 1]
+  set skew [expr {$maximum - $minimum}]
+  puts $out [format "%-8s %-13s %6d %7.3f %7.3f %7.3f %7.3f" scan_clk $corner [llength $latencies] \
+               $minimum $maximum [mean_latency $latencies] $skew]
+  if {$skew > $skew_limit} {
+    puts [format "FAIL scan_clk %s: skew %.3f ns over %.1f ns, %s to %s" $corner $skew $skew_limit \
+            [lindex $latencies 0 0] [lindex $latencies end 0]]
+    incr failures
+  }
+}
 close $out
 
 set text [read [set file [open $out_file]]]
 close $file
 puts -nonewline $text
 if {$failures == 0} {
-  puts "PASS clock-tree: skew and insertion within limits in both domains at every corner"
+  puts "PASS clock-tree: skew and insertion within limits in every domain at every corner"
 } else {
   puts "FAIL clock-tree: $failures limits missed"
 }

@@ -18,10 +18,6 @@ detailed_placement
 build_clock_trees
 move_lockup_latches
 detailed_placement
-estimate_parasitics -placement
-balance_scan_clock
-detailed_placement
-
 # Repairs leave nets under case analysis alone, and the tree builder adds
 # clock gates on scan_en, so the test pins' trees are repaired with the pins
 # left free.
@@ -49,6 +45,12 @@ foreach port [all_inputs] {
   incr buffered
 }
 puts "ports: $buffered input buffers added"
+detailed_placement
+
+# The scan clock is balanced once the repairs above have buffered its wires
+# to the two controllers, which moved the link registers 0.2 ns earlier.
+estimate_parasitics -placement
+balance_scan_clock
 detailed_placement
 
 # The port budgets count from the mean arrival of the built tree, so the
