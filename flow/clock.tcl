@@ -31,12 +31,12 @@ proc place_clock_controllers {} {
 }
 
 # functional clock gates split by location
-# No tree is built behind a functional gate, so each gate drives its registers
-# directly. A gate whose registers are many or spread is copied, each copy at
-# the middle of a compact group of its registers and sized to drive it. Every
-# gate, copied or not, starts at the middle of its loads' clock pins, so that a
-# gate in front of an SRAM port sits at the macro's clock pin rather than near
-# the logic of its enable.
+# A gate with many registers is copied, each copy at the middle of a group of
+# its registers, so that the tree behind each copy stays short. Every gate,
+# copied or not, starts at the middle of its loads' clock pins, so that a gate
+# in front of an SRAM port sits at the macro's clock pin rather than near the
+# logic of its enable, and starts at the largest size, which the tree builder
+# then sizes to its load.
 proc split_clock_gates {} {
   set block [ord::get_db_block]
   set split 0
@@ -55,7 +55,7 @@ proc split_clock_gates {} {
         lappend loads [list $iterm {*}[load_location $iterm]]
       }
     }
-    if {[gate_group_fits $loads]} {
+    if {[llength $loads] <= $::clock_gate_max_loads} {
       $inst setLocation {*}[group_center $loads]
       continue
     }
@@ -88,12 +88,12 @@ proc split_clock_gates {} {
     }
     incr split
   }
-  puts "clock gates: $split split into $copies more copies of at most $::clock_gate_max_load_ff fF"
+  puts "clock gates: $split split into $copies more copies of at most $::clock_gate_max_loads loads"
 }
 
-# groups that a gate drives within the slew limit, by halving along the longer side
+# groups of at most the limit, by halving along the longer side
 proc split_by_location {loads} {
-  if {[gate_group_fits $loads]} {
+  if {[llength $loads] <= $::clock_gate_max_loads} {
     return [list $loads]
   }
   set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
@@ -103,16 +103,6 @@ proc split_by_location {loads} {
   set half [expr {[llength $sorted] / 2}]
   return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]]] \
             [split_by_location [lrange $sorted $half end]]]
-}
-
-# A gate without a tree behind it drives its registers' clock pins and the wire
-# between them, about the half perimeter of their box.
-proc gate_group_fits {loads} {
-  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
-  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
-  set wire [microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
-  set load_ff [expr {[llength $loads] * $::clock_gate_pin_ff + $wire * $::clock_wire_ff_per_um}]
-  return [expr {[llength $loads] <= $::clock_gate_max_loads && $load_ff <= $::clock_gate_max_load_ff}]
 }
 
 # clock pin of a load: its own shape on a macro, the cell's middle otherwise
@@ -136,82 +126,18 @@ proc group_center {group} {
   return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
 }
 
-# wire from each clock pin to its controller
-# Two large inverters carry the clock from the pin across the core, one at the
-# pin and one at the controller, where the builder put four smaller ones.
-proc drive_clock_pins {} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::clock_pin_cell]
-  set core [$block getCoreArea]
-  foreach {controller clock} $::clock_controllers {
-    set port_net [$block findNet $clock]
-    set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    set pin [[$block findBTerm $clock] getBBox]
-    set pin_x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax])}]
-    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set input_pin [sta::sta_to_db_pin [get_pins $controller.$::controller_clock_pin]]
-    lassign [inst_center [$input_pin getInst]] controller_x controller_y
-
-    set near [odb::dbInst_create $block $master ${clock}_pin_inverter]
-    set far [odb::dbInst_create $block $master ${clock}_controller_inverter]
-    set inverted [odb::dbNet_create $block ${clock}_inverted]
-    set driven [odb::dbNet_create $block ${clock}_controller]
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $driven
-    }
-    [$near findITerm A] connect $port_net
-    [$near findITerm Y] connect $inverted
-    [$far findITerm A] connect $inverted
-    [$far findITerm Y] connect $driven
-    $near setLocation $pin_x $pin_y
-    $far setLocation $controller_x $controller_y
-    foreach inst [list $near $far] {
-      $inst setPlacementStatus PLACED
-      set_dont_touch [get_cells [$inst getName]]
-    }
-    puts [format "%s: inverters at %.1f %.1f and %.1f %.1f um for %d loads" $clock [microns $pin_x] \
-            [microns $pin_y] [microns $controller_x] [microns $controller_y] [llength $loads]]
-  }
-}
-
 # trees below the controllers
-# The builder starts at each controller's output. The gated nets are not listed, so they get no tree, and the builder balances
-# through the gates: a gate's delay takes the place of the levels that the
-# ungated registers get below the same branch.
+# The builder starts at each clock pin and passes the controller's select, so
+# the wire from the pin and the tree below the controller are built and
+# balanced together. Each gated net gets a tree of its own, and the builder
+# hangs the gate where the gate and that tree take the place of levels above
+# the ungated registers.
 proc build_clock_trees {} {
-  set nets {}
-  foreach {controller clock} $::clock_controllers {
-    lappend nets [get_full_name [get_nets -of_objects [get_pins $controller.$::controller_output_pin]]]
-  }
-
-  # The builder sizes the gates by their load, which took the SRAM port gates to
-  # sdlclkp_1 and their pins over the slew limit, so the gates are kept as split.
-  set gates 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $::clock_gate_pattern [[$inst getMaster] getName]] && ![string match u_occ_* [$inst getName]]} {
-      set_dont_touch [get_cells [$inst getName]]
-      incr gates
-    }
-  }
-
-  set options [list -max_skew $::cts_max_skew -buf_list $::cts_cells -clk_nets $nets]
+  set options [list -max_skew $::cts_max_skew -buf_list $::cts_cells]
   if {[info exists ::env(FLOW_CTS_OPTIONS)]} {
     lappend options {*}$::env(FLOW_CTS_OPTIONS)
   }
   clock_tree_synthesis {*}$options
-
-  # Repairs size cells for area once the trees stand, which took leaf inverters
-  # over the clock slew limit, so the tree cells are kept too. The builder
-  # refuses a path through cells that it may not touch, so this waits for it.
-  set kept 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match clkbuf_* [$inst getName]]} {
-      set_dont_touch [get_cells [$inst getName]]
-      incr kept
-    }
-  }
-  puts "clock network: $gates gates and $kept tree cells kept from repairs"
 }
 
 # clock sinks behind a controller: register and SRAM clock pins, lockup

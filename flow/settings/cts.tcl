@@ -4,18 +4,12 @@
 set cts_max_skew 0.3
 set cts_cells {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__inv_16}
 
-# pin to controller
-set clock_pin_cell sky130_fd_sc_hd__clkinv_16
-
 # functional clock gates
-# A sdlclkp_4 without a tree behind it reaches 150 ps of slew at tt at about 46 fF,
-# so each copy drives at most 40 fF of clock pins and wire (runs/clock-2.rst).
+# Up to 40 registers share one gate copy, which the tree builder drives and
+# gives a tree of its own (runs/clock-2.rst).
 set clock_gate_pattern *dlclkp_*
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
-set clock_gate_max_loads 16
-set clock_gate_max_load_ff 40
-set clock_gate_pin_ff 2.0
-set clock_wire_ff_per_um 0.3
+set clock_gate_max_loads 40
 
 # scan clock and lockup latches
 set lockup_clock_buffer sky130_fd_sc_hd__clkbuf_2

@@ -16,9 +16,9 @@ set fill_cells {sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set route_iterations 64
 
 # ECO
-# Routing the ECO's cells moved other paths by up to 0.035 ns, so the ECO
-# repairs setup to a small margin.
-set eco_setup_margin 0.05
+# Routing the ECO's cells moved other paths by up to 0.035 ns, and sign-off
+# holds setup to 0.05 ns, so the ECO repairs setup to 0.07 ns.
+set eco_setup_margin 0.07
 
 # delay cells and buffers that the input hold paths may swap
 set input_delay_cells {}

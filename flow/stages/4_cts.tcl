@@ -13,8 +13,6 @@ split_clock_gates
 detailed_placement
 estimate_parasitics -placement
 
-drive_clock_pins
-detailed_placement
 build_clock_trees
 move_lockup_latches
 detailed_placement
