@@ -537,19 +537,22 @@ from the cell libraries.
      - A ``sdlclkp_4`` reaches 150 ps of output slew at tt at about 46 fF. Sixteen scan flops
        take 28.5 fF, and 16 registers spread over 100 um need 100 to 280 um of wire, so a
        gate without a tree behind it gives 0.17 to 0.30 ns at their clock pins. The first
-       layout of the structure had 1,594 clock pins over 150 ps at tt (256 ps at most).
+       layout without trees behind the gates had 1,594 clock pins over 150 ps at tt (256 ps
+       at most).
      - high
-     - Each gate copy drives at most 40 fF of clock pins and wire (about 8 registers within
-       40 um), and the gates keep their ``sdlclkp_4`` through the tree stage and the repairs.
+     - Gates without a tree needed copies of at most 40 fF (over 1,000 gates), which met the
+       slew limit but cost 3.5 mW and missed the power goal. Each gate keeps a tree of its
+       own, which the builder sizes for the slew limit, and is copied only beyond 40
+       registers (207 gates, clock pins at 113 ps at most on the release layout).
      - sign-off ``clocks`` (clock-pin slew at tt), run record ``runs/clock-2.rst``
    * - 50
      - The leaf budget of 0.45 ns holds for a gate without wire. With 55 to 70 fF of pins and
        wire the gate takes 0.52 to 0.59 ns at ss, and the budget's chain then comes to 3.31 to
        3.38 ns with a gate at the leaf.
      - medium
-     - The budget takes the leaf at 0.55 ns and the trunk and branches at 1.60 ns, which the
-       library gives for six ``clkinv_16`` stages (1.55 ns). The gate groups of row 49 keep
-       the gate's load under 40 fF.
+     - The budget takes the tree at 2.15 ns: six ``clkinv_16`` stages (1.55 ns) and 0.6 ns for
+       a gate with the short tree behind it in place of the last levels of an ungated
+       branch.
      - ``make clock-tree``, which reports each stage against its budget at ss and ff
    * - 51
      - "At least four PLL cycles" between ``test_mode`` and ``scan_en`` did not say which PLL.

@@ -192,13 +192,14 @@ run on them, and the capture pulses and every switch between modes come from the
 Insertion delay
 ---------------
 
-The insertion delay runs from the clock pin through the controller's gate and mux and the
-tree to the register and SRAM clock pins, midway between early and late arrival, in func
-mode with extracted parasitics. It is split at the controller's gate (pin to controller) and
-at the output of its mux (controller), and the tree stage runs from the mux to the latest
-sink, so the three stages add up to the maximum. The limits are 3.5 ns of insertion and
-0.6 ns of skew at every corner, and the stage budget at ss is that of the specification
-(`Insertion budget`). The figures are those of the clock tree check.
+The insertion delay runs from the clock pin through the controller's select and the tree to
+the register and SRAM clock pins, midway between early and late arrival, in func mode with
+extracted parasitics. It is split at the controller's clock input (pin to controller) and at
+its output (controller), and the tree stage runs from the output to the latest sink, so the
+three stages add up to the maximum. The limits are 3.5 ns of insertion and 0.6 ns of skew at
+every corner, the layout is held to 3.3 ns, and the stage budget at ss is that of the
+specification (`Clock structure and insertion budget`). The figures are those of the clock
+tree check on the release 1.3 layout. Those of earlier releases are in their sections below.
 
 .. list-table::
    :header-rows: 1
@@ -214,74 +215,74 @@ sink, so the three stages add up to the maximum. The limits are 3.5 ns of insert
      - Tree (ns)
    * - ``clk_hit``
      - ss_100C_1v60
-     - 3.132
-     - 3.476
-     - 3.322
-     - 0.344
-     - 0.567
-     - 0.735
-     - 2.175
+     - 2.881
+     - 3.161
+     - 3.012
+     - 0.280
+     - 0.576
+     - 0.382
+     - 2.203
    * - ``clk_hit``
      - tt_025C_1v80
-     - 1.784
-     - 1.944
-     - 1.870
-     - 0.160
-     - 0.328
-     - 0.399
-     - 1.217
+     - 1.628
+     - 1.804
+     - 1.695
+     - 0.177
+     - 0.334
+     - 0.206
+     - 1.264
    * - ``clk_hit``
      - ff_n40C_1v95
-     - 1.221
-     - 1.328
-     - 1.270
-     - 0.107
-     - 0.224
-     - 0.263
-     - 0.841
+     - 1.106
+     - 1.240
+     - 1.158
+     - 0.135
+     - 0.231
+     - 0.141
+     - 0.869
    * - ``clk_lnk``
      - ss_100C_1v60
-     - 1.712
-     - 1.728
-     - 1.718
-     - 0.016
-     - 0.593
-     - 0.655
-     - 0.480
+     - 1.468
+     - 1.481
+     - 1.474
+     - 0.013
+     - 0.589
+     - 0.361
+     - 0.531
    * - ``clk_lnk``
      - tt_025C_1v80
-     - 0.952
-     - 0.962
-     - 0.957
-     - 0.010
-     - 0.341
-     - 0.349
-     - 0.272
+     - 0.821
+     - 0.830
+     - 0.825
+     - 0.009
+     - 0.339
+     - 0.186
+     - 0.306
    * - ``clk_lnk``
      - ff_n40C_1v95
-     - 0.642
-     - 0.650
-     - 0.647
-     - 0.008
-     - 0.232
-     - 0.230
-     - 0.188
-   * - stage budget
+     - 0.560
+     - 0.566
+     - 0.562
+     - 0.006
+     - 0.229
+     - 0.123
+     - 0.214
+   * - stage budget, ``clk_hit``
      - ss_100C_1v60
      -
-     - 3.5
+     - 3.3 (3.5)
      -
      - 0.6
-     - 0.58
-     - 0.74
-     - 2.18
+     - 0.60
+     - 0.45
+     - 2.15
 
-The ``clk_hit`` tree meets the limit at ss with 0.024 ns to spare and each of its stages is
-within budget. The ``clk_lnk`` pin wire takes 0.593 ns at ss, 0.013 ns over its 0.58 ns
-budget, while its tree takes only 0.48 ns, so the total stays at half the limit.
+The ``clk_hit`` tree meets the 3.3 ns at ss with 0.14 ns to spare. Its tree stage takes
+0.05 ns over its budget and the controller 0.07 ns less than its own. The ``clk_lnk`` tree
+stays under half the limit.
 
-The shift tree, from the flow reports (``final_clock_tree_shift.rpt``), reaches 8,641 sinks.
-It was not reported at tt.
+The shift tree reaches 8,645 sinks through both controllers. Its figures are those of the
+same check, which holds its skew to 0.6 ns.
 
 .. list-table::
    :header-rows: 1
@@ -294,16 +295,22 @@ It was not reported at tt.
      - Skew (ns)
    * - ``scan_clk``, shift
      - ss_100C_1v60
-     - 2.997
-     - 3.419
-     - 3.263
-     - 0.422
+     - 4.190
+     - 4.554
+     - 4.403
+     - 0.364
+   * - ``scan_clk``, shift
+     - tt_025C_1v80
+     - 2.254
+     - 2.446
+     - 2.336
+     - 0.192
    * - ``scan_clk``, shift
      - ff_n40C_1v95
-     - 1.090
-     - 1.297
-     - 1.239
-     - 0.208
+     - 1.473
+     - 1.608
+     - 1.525
+     - 0.135
 
 Source latency and uncertainty
 ------------------------------

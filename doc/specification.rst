@@ -481,7 +481,8 @@ The controller's flops are reset by the domain's reset pin in func mode only, so
 applied during a test never opens the gate. They are not scanned. Every other flop of the two
 fast domains is clocked only through a controller output. Functional clock gates
 (``sky130_fd_sc_hd__sdlclkp`` behind the ``clock_gate`` wrapper, test enable on ``scan_en``)
-drive their registers without a tree behind them, one level above the leaf inverters.
+sit in the tree, each with a short tree of its own, where the gate and that tree take the
+place of the last levels of an ungated branch.
 
 The test protocol keeps ``scan_clk`` low around every change of ``test_mode`` and
 ``scan_en``, so the select moves only while the gate is closed and ``scan_clk`` is quiet.
@@ -637,7 +638,9 @@ release 1.1 and 10.0 mW against the fresh layout of run fold. The saving must no
 margin: the worst setup and hold slack stay at or above those of release 1.1 (+0.0148 and
 +0.0565 ns), and the ``clk_hit`` insertion at ss at or below 3.479 ns, with a skew of 0.6 ns
 or less in each domain. Power and the two slacks are goals of the sign-off configuration,
-and the clock-tree check holds the insertion and the skew.
+and the clock-tree check holds the insertion and the skew. Release 1.3 keeps the power and
+hold goals, raises the setup goal to +0.05 ns and holds the insertion to 3.3 ns (`Clock
+structure and insertion budget`_).
 
 Each new gate is a ``clock_gate`` inside the ``sram_256x32`` wrapper, with its test enable on
 ``scan_en`` as the existing functional gates have. In shift mode every gate passes
@@ -742,10 +745,10 @@ east one, so the pairing write clocks and the bank read clocks lie near the die'
 east edges. The pin is at mid-height of the west edge (0, 1,250 um), the sinks' centroid
 near (813, 1,198 um) and the middle of their box near (834, 1,174 um). The farthest sinks
 lie about 1.9 mm (Manhattan) from the middle, so the tree must carry the clock over that
-distance and fan it out to about 1,000 leaf drivers and gates. At ss with the max RC rules a clock wire on met3
-or met4 has about 0.3 fF/um, and a ``clkinv_16`` (38 fF input) takes 0.24 ns into 200 fF,
-so one stage carries the clock 500 to 700 um. Wire resistance adds under 20 ps per
-millimetre, so every tap along one net sees nearly the same arrival.
+distance and fan it out to about 600 leaf drivers and 200 gates. At ss with the max RC
+rules a clock wire on met3 or met4 has about 0.3 fF/um, and a ``clkinv_16`` (38 fF input)
+takes 0.24 ns into 200 fF, so one stage carries the clock 500 to 700 um. Wire resistance
+adds under 20 ps per millimetre, so every tap along one net sees nearly the same arrival.
 
 The structure from the pin to the sinks:
 
@@ -759,22 +762,18 @@ The structure from the pin to the sinks:
    * - pin to controller
      - port buffer model, two inverters
      - 0.60
-     - the port's ``buf_4`` into the first inverter (0.14), two inverters across 800 um
-       (0.45)
+     - the port's ``buf_4`` into the first inverter (0.14), two inverters across 800 to
+       900 um (0.45)
    * - controller
-     - ``nand3_4`` and ``nand2_8``
+     - ``nand3_4`` and ``nand2``
      - 0.45
      - 0.17 to 0.21 and 0.20 to 0.23 ns at the loads of the layout
-   * - trunk and branches
-     - inverter pairs
-     - 1.60
-     - about six ``clkinv_16`` stages of 0.25 to 0.27 ns (1.55 ns), across the 1.85 mm to
-       the farthest sinks and out to about 1,000 leaf drivers
-   * - leaf
-     - functional gate or leaf inverter
-     - 0.55
-     - ``sdlclkp_4`` into at most 8 registers and their wire (0.47 to 0.55 ns), or the last
-       inverter pair
+   * - tree
+     - inverter levels, functional gates and the trees behind them
+     - 2.15
+     - about six ``clkinv_16`` stages of 0.25 to 0.27 ns (1.55 ns) across the 1.9 mm to the
+       farthest sinks and out to the leaves, and a gate with a short tree behind it in place
+       of the last levels of an ungated branch (0.6 ns)
    * - total
      -
      - 3.20
@@ -784,7 +783,7 @@ At ff every stage is about 2.4 to 2.6 times faster, about 1.3 ns in all. The fig
 those of the libraries at their own supply voltage. The static drop that the specification
 allows (3%) would add about 0.2 to 0.3 ns at ss, which the 0.3 ns under the limit covers.
 
-The following choices were examined against this budget:
+The following choices were examined against this budget (``runs/clock-2.rst``):
 
 * Controller at the pin, at the sinks' centroid or at the middle of their box. At the pin
   the pin stage shrinks to 0.15 ns, but the controller's output must then cross the same
@@ -793,43 +792,45 @@ The following choices were examined against this budget:
   centroid lies where the registers are densest, south of the middle on this floorplan,
   so the farthest sinks in the north are up to 2.1 mm away. At the middle of the sinks'
   box, on the pin's row, both the pin wire and the farthest branch are shorter, and the
-  routed insertion fell from 3.393 to 3.151 ns (``runs/clock-2.rst``). Controller A stands
-  there, and two ``clkinv_16`` carry the clock from the pin to it.
+  routed insertion fell from 3.393 to 3.151 ns. Controller A stands there.
 * The controller's own cells. The gate (``sdlclkp_1``, 0.31 ns) and the ``mux2`` select
-  (0.40 to 0.66 ns by load) took 0.68 to 0.74 ns. Since the enable is low whenever the select
-  is high, the gate's AND and the select's first stage merge into one ``nand3`` of the PLL
-  clock, the latched enable and the inverted select. A ``nand2`` of ``scan_clk`` and the
-  select and an output ``nand2_8`` complete the select. The enable latch
-  (``sky130_fd_sc_hd__dlxtn``) is transparent while the PLL clock is low, as in the library's
-  gate. The PLL path then takes 0.40 ns, 0.3 ns less. The timer checks the enable against
-  the ``nand3``'s clock input as a gating check, and case analysis on the select blocks the
-  PLL side in shift mode and the ``scan_clk`` side in the other modes, as the mux did.
-* Functional gates at the leaves or one level up. A gate behind a leaf inverter adds its
-  0.5 ns to the leaf, and a tree behind the gate adds two more inverters. The tree builder
-  then delays every ungated register to the same depth. Gates are therefore copied into
-  small groups, placed at their registers, and the tree is
-  built on the controllers' outputs alone, so that no tree is built behind a gate and the
-  builder hangs each gate where its delay takes the place of a level. This took the tree
-  stage from 3.537 to 3.277 ns on the layout of release 1.2. A gate without a tree drives
-  150 ps of slew at tt into about 46 fF, so each copy drives at most 40 fF, counted as
-  2 fF a clock pin and 0.3 fF a micron of the half perimeter of its registers' box (about
-  8 registers within 40 um). The builder would size the gates down by their load, so the
-  gates keep the ``sdlclkp_4`` of the split. The SRAM port gates are treated alike.
-* A trunk built by script (a spine along the channel with balanced taps, or an H-tree of
-  ``clkinv_16`` pairs on met3 and met4). The builder's upper levels already form an H-tree
-  of this kind across the die, at 0.23 to 0.29 ns a stage with 500 to 800 um spans, so a
-  scripted trunk can only gain the delay cells that balance the short branches. It is held as
-  the next structure should the limit be missed.
+  (0.40 to 0.66 ns by load) took 0.68 to 0.74 ns. The gate's AND and the select's first
+  stage merge into one ``nand3`` of the PLL clock, the latched enable and the inverted
+  select. A ``nand2`` of ``scan_clk`` and the select and an output ``nand2`` complete the
+  select. The inverted select on the ``nand3`` keeps the PLL clock out while ``scan_clk`` is
+  selected, whatever the enable. The enable latch (``sky130_fd_sc_hd__dlxtn``) is
+  transparent while the PLL clock is low, as in the library's gate. The PLL path then takes
+  0.35 to 0.45 ns, 0.3 ns less. The timer checks the enable against the ``nand3``'s clock
+  input as a gating check, and case analysis on the select blocks the PLL side in shift
+  mode and the ``scan_clk`` side in the other modes, as the mux did.
+* Functional gates without a tree behind them. A gate behind a leaf inverter adds its 0.5 ns
+  to the leaf, so gates were copied into small groups at their registers and the tree was
+  built on the controllers' outputs alone, with no tree behind any gate. A gate without a
+  tree reaches 150 ps of slew at tt at about 46 fF, which allowed about 8 registers within
+  40 um, and the layouts needed over 1,000 gate copies. Their insertion (3.15 to 3.31 ns)
+  was no better than with trees behind the gates, and the copies and the tree that drives
+  them cost 3.5 mW on the workload, which took the power at tt to 90.3 mW against the
+  88.3 mW goal. Each gate therefore keeps a tree of its own, which the builder sizes and
+  balances, and a gate is copied only where it has over 40 registers (207 gates in all).
+* A trunk built by script, of ``clkinv_16`` halving the controller's loads along the longer
+  side of their box down to 8 or 32 taps, with the builder's local trees below the taps.
+  The builder refused a tree on one tap net in every trial, so it was not laid out. Its upper
+  levels already form an H-tree of this kind, at 0.2 to 0.3 ns a stage with 300 to 700 um
+  spans.
 
 ``clk_lnk`` reaches 68 registers in the east channel. Its pin stage (0.49 ns) and tree
 (0.36 ns) leave it near 1.5 ns with the same controller, so it needs no other structure. In
 shift mode ``scan_clk`` reaches both trees through the controllers' ``nand2`` inputs. Delay
 cells in front of controller B's ``scan_clk`` input bring the link registers to the mean of
-the hit tree within 0.15 ns, and the lockup latches hang on controller A's output, so they
-keep half a ``scan_clk`` period whatever the hit tree's depth.
+the hit tree within 0.15 ns. They are sized with the select set as in shift mode, on
+``scan_clk``'s own arrival at the registers of both trees, since an estimate through the
+func trees left the link registers 0.5 ns early and the shift skew over 0.6 ns. The lockup
+latches hang on controller A's output, so they keep half a ``scan_clk`` period whatever the
+hit tree's depth.
 
-The clock-tree check holds each domain to 3.3 ns and 0.6 ns of skew at every corner, and
-reports each stage against this budget at ss and ff.
+The clock-tree check holds ``clk_hit`` and ``clk_lnk`` to 3.3 ns and 0.6 ns of skew at every
+corner, ``scan_clk`` in shift mode to the same skew, and reports each stage against this
+budget at ss and ff.
 
 Hit input delay window
 ----------------------

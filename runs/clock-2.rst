@@ -158,12 +158,26 @@ worst of every mode at ss and ff.
      - 3.286, 0.255
      - 0.549, 0.451, 2.286
      - +0.078, +0.090
+   * - s1i
+     - s1f with the scan clock sized in shift mode
+     -
+     - 3.281, 0.258
+     - 0.545, 0.452, 2.283
+     - +0.074, +0.103
+   * - s3
+     - the builder from each clock pin, a tree behind every gate, copies beyond 40
+       registers, ECO setup margin 0.07 ns
+     - 3.025
+     - 3.161, 0.280
+     - 0.576, 0.382, 2.203
+     - +0.069, +0.083
 
 The first layout with the NAND select stopped at the tree stage with setup at -4.7 ns: the
 flow's lockup latch step moved every ``dlxtn`` onto the hit tree, the controllers' new
-enable latches among them (review row 48). Latches are now found by name. With the builder's
-own tree from the pin (four inverters, 0.73 ns), the pin stage was no better than in 1.2,
-so two ``clkinv_16`` now carry it, one at the pin and one at the controller.
+enable latches among them (review row 48). Latches are now found by name. Where the tree
+was built on the controllers' outputs alone, the builder gave the pin's own net four
+inverters (0.73 ns), so in s1b to s1f two ``clkinv_16`` carried it, one at the pin and one at
+the controller. That step left the flow with s3, whose builder starts at the pin again.
 
 Layout s1c met the insertion target by 0.15 ns, but 1,594 clock pins had over 150 ps of slew
 at tt (256 ps at most), every one behind a ``sdlclkp_4`` driving 16 registers over up to
@@ -172,24 +186,86 @@ had sized to ``sdlclkp_1`` by their load and behind leaf inverters that setup re
 sized down, and the extra copies made the tree 0.2 ns later. In s1e each copy drives at
 most 40 fF, estimated from its pins and the half perimeter of their box, and the tree cells
 are kept once built; the SRAM port gates, still at ``sdlclkp_1`` from the builder, left the
-SRAM clock pins at 144 to 152 ps. In s1f the gates are kept from the builder as well. Its
-largest clock-pin slew at tt is 141.7 ps, on the registers of a configuration gate, and the
-routed insertion is 3.286 ns. A second run of the same commit gave the same figures. It is
-the structure of release 1.3.
+SRAM clock pins at 144 to 152 ps. In s1f the gates are kept from the builder as well, and
+the largest clock-pin slew at tt is 141.7 ps. A second run of the same commit gave the same
+figures.
+
+A sign-off of s1f's commit (signoff-9, stopped once its power check had run) gave
+90.31 mW on the workload at tt against the 88.3 mW goal. By the power table of the
+sign-off, the 1,016 gates drew 2.1 mW more than the 267 of release 1.2 and the tree that
+drives their clock pins 1.1 mW more. The clock-tree check of the same run, extended to
+``scan_clk`` in shift mode, found a skew of 0.638 ns there: the scan clock's delay cells had
+been sized on an estimate through the func trees, which left the link registers 0.5 ns
+early. Sizing them on ``scan_clk``'s own arrival, with the select set as in shift mode
+(s1i), brought the shift skew to 0.257 ns.
+
+Power was then judged with ``scripts/power_breakdown.tcl`` on signoff-9's workload
+activity, which gives 57.52 mW for s1i's instances (54.04 mW for release 1.2's layout on its
+own activity):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Change against s1i
+     - Gates
+     - Routed insertion, skew (ns)
+     - Instances at tt (mW)
+   * - pA
+     - tree cells left to the repairs
+     - 1,016
+     - 3.281, 0.258
+     - 57.52
+   * - pB
+     - copies of at most 46 fF
+     - 873
+     - 3.398, 0.310
+     - 57.46
+   * - pC
+     - groups cut into as many slices as their load needs
+     - 1,157
+     - 3.230, 0.340
+     - 57.84
+   * - s3
+     - the builder from each clock pin through the controller, a tree behind every gate,
+       copies only beyond 40 registers
+     - 207
+     - 3.161, 0.280
+     - 54.59
+
+The gates without trees saved no insertion once the controller stood at the middle of its
+sinks, and every layout of that kind stayed near 57.5 mW, since each gate draws about
+2.5 uW whatever its size. Layout s3 keeps the NAND select, the controller at the middle of
+its sinks' box, the lockup latches found by name and the scan clock sized in shift mode, and
+returns to the builder's own handling of gates. Its ECO repairs setup to 0.07 ns, since the
+goal is now 0.05. It is the structure of release 1.3.
 
 ::
 
     # final, func mode, extracted parasitics; latency from the clock pin in ns, midway between early and late
     clock    corner         sinks     min     max    mean    skew    to_occ       occ    tree
-    clk_hit  ss_100C_1v60    8577   3.032   3.286   3.179   0.255     0.549     0.451   2.286
-    clk_hit  ff_n40C_1v95    8577   1.153   1.271   1.219   0.118     0.219     0.161   0.891
-    clk_hit  tt_025C_1v80    8577   1.693   1.843   1.784   0.151     0.318     0.238   1.287
-    clk_lnk  ss_100C_1v60      68   1.470   1.485   1.475   0.016     0.591     0.355   0.539
+    clk_hit  ss_100C_1v60    8577   2.881   3.161   3.012   0.280     0.576     0.382   2.203
+    clk_hit  ff_n40C_1v95    8577   1.106   1.240   1.158   0.135     0.231     0.141   0.869
+    clk_hit  tt_025C_1v80    8577   1.628   1.804   1.695   0.177     0.334     0.206   1.264
+    clk_lnk  ss_100C_1v60      68   1.468   1.481   1.474   0.013     0.589     0.361   0.531
+    scan_clk ss_100C_1v60    8645   4.190   4.554   4.403   0.364
 
-The controller's stage moved from 0.344 to 0.451 ns between layouts with the wire that the
-``nand2_8`` drives to the builder's first inverters (40 to 172 um). The tree still has ten
-inverters above the latest register, and its latest path holds two inverters 3 and 6 um
-apart, which are the builder's delay towards its balance target.
+    level cells masters                                      fanout_avg fanout_max wire_um_avg cell_ns_avg out_latest
+        1     2 clkbuf_2:1 clkinv_16:1                            2.5        4     405.3     0.294     1.324
+        2     4 clkinv_16:1 clkinv_8:3                            2.2        3     280.8     0.265     1.677
+        3     9 clkinv_16:3 clkinv_8:5 inv_16:1                   1.0        1     218.1     0.194     1.944
+        4     9 clkinv_16:7 inv_16:2                              3.3        5     692.1     0.242     2.200
+        5    30 clkinv_16:2 clkinv_8:8 inv_16:16 sdlclkp_2:2 sdlclkp_4:2      1.2        2      77.5     0.192     2.530
+        6    35 clkinv_16:13 clkinv_8:15 inv_16:7                 6.7       19     362.8     0.177     2.834
+        7   235 clkinv_16:5 clkinv_8:13 inv_16:10 sdlclkp_2:148 sdlclkp_4:59      1.1        5      25.1     0.412     3.140
+        8   256 clkinv_16:15 clkinv_8:192 inv_16:49               2.8       18     133.2     0.165     3.171
+        9   412 clkinv_16:38 clkinv_8:254 inv_16:109 sdlclkp_2:11     12.2       39     191.4     0.154     3.321
+       10   259 clkinv_8:246 inv_16:13                           13.5       23     143.5     0.143     3.312
+
+The gates now sit at level 7, one level above the leaf inverters of the ungated registers,
+with two levels behind them, and every group of sinks ends at depth 9 to 12. The setup and
+hold of s3 in the flow are +0.069 and +0.083 ns, and its largest clock-pin slew at tt is
+113 ps. Sign-off's figures are in the release record.
 
 Structures that were not laid out
 ---------------------------------
@@ -202,10 +278,14 @@ one tap at a time, 31 of the 32 taps took a tree and one did not, with nothing i
 sinks that the others lacked. Nets named to end in letters and gates kept from the builder
 changed only which tap failed. The trunk was therefore not laid out, and its code is not in
 the flow. A builder cell list without ``clkinv_8`` (b1) made the tree stage 0.09 ns later
-than s1f and was left out.
+than s1f and was left out. Trees behind the gates listed to the builder beside the
+controllers' outputs (pD) were not balanced against the rest, with 1.27 ns of skew at the
+tree stage, and were dropped.
 
 What is not checked here
 ------------------------
 
-These are the flow's figures. Sign-off's own timing and clock figures for the release
-layout are in the release record.
+These are the flow's figures, and the power of pA to s3 is the project's breakdown on
+signoff-9's activity, an estimate beside sign-off's own power check. Sign-off's timing,
+clock and power figures for the release layout are in ``runs/release-1.3.rst``. The
+trials on the 1.2 placement, s1b to s1d and pA to pC were not run through sign-off.
