@@ -184,6 +184,16 @@ proc mean_latency {latencies} {
   return [expr {$sum / [llength $latencies]}]
 }
 
+# The func and capture constraints disable the held side of each controller's
+# select. Where scan_clk is traced on top of them, those arcs are enabled again.
+proc enable_held_select_arcs {} {
+  foreach {controller clock} $::clock_controllers {
+    foreach {cell from to} $::controller_held_arcs {
+      unset_disable_timing -from $from -to $to [get_cells $controller.$cell]
+    }
+  }
+}
+
 # scan clock into the link controller
 # In shift mode scan_clk reaches both trees, and the link tree is far
 # shorter than the hit tree. Delay cells in front of the link controller's
@@ -199,6 +209,7 @@ proc balance_scan_clock {} {
   create_clock -name scan_probe -period 40.0 [get_ports scan_clk]
   set_propagated_clock [get_clocks scan_probe]
   set_case_analysis 1 [get_ports $::test_ports]
+  enable_held_select_arcs
 
   set target [lindex $::clock_controllers 0]
   set delayed [lindex $::clock_controllers 2]

@@ -105,6 +105,7 @@ foreach {clock controller} {clk_hit u_occ_hit clk_lnk u_occ_lnk} {
 
 # scan_clk reaches every scan flop through both controllers in shift mode, so its two
 # trees are held to the skew limit together
+enable_held_select_arcs
 read_constraints shift
 read_parasitics $stage
 puts $out "\n# shift mode: scan_clk through both controllers"
