@@ -15,7 +15,9 @@ The figures are those of sign-off run signoff-5, which judged the layout of rele
 layout has no register ``stream_enable``. Release 1.1 added the register to it, and the
 figures of release 1.1 are recorded in ``runs/eco-1.rst``. Release 1.2 lays out the same
 function anew, and what it changes for the chip is given in section `Release 1.2`_ with the
-figures of its sign-off run signoff-8. Figures that rest on the SRAMs'
+figures of its sign-off run signoff-8. Release 1.3 keeps that function with a new clock
+structure, given in section `Release 1.3`_ with the figures of run signoff-11, and the
+section `Insertion delay`_ already gives its figures. Figures that rest on the SRAMs'
 typical-only timing or power view are estimates and are marked so.
 
 .. list-table::
@@ -989,3 +991,77 @@ in the standard cells only. The static IR drop stays far below its limit (0.034%
 tree arcs, which place ``clk_hit`` about 0.2 ns later and ``clk_lnk`` about 0.16 ns earlier at
 ss. The hit, track and trigger port arcs of the new models agree with the block within the
 model-arcs check's tolerance (868 arcs, 0 failed).
+
+Release 1.3
+===========
+
+Release 1.3 has the function, ports, pin shapes, pin order, outline and supply pins of
+release 1.1; ``make pin-shapes`` holds the 238 pins and 418 pin shapes of its abstract equal to
+those of ``views/1.1/dedx_trigger.lef``, and ``views/pin_order.txt`` is unchanged. Inside, each
+clock controller selects its clock with an enable latch and three NAND gates in place of a
+library clock gate and a ``mux2``, the tree is built anew from each clock pin through its
+controller, and the layout is new (specification, section "Clock structure and insertion
+budget"). The figures below are those of run signoff-11 (commit 718ef67) and of ``make
+power-breakdown`` on its layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - ``clk_hit`` insertion at ss, from the pin, and skew
+     - 3.350 to 3.605 ns, 0.255 ns
+     - 2.881 to 3.161 ns, 0.280 ns
+   * - ``clk_hit`` insertion at ff and skew
+     - 1.259 to 1.356 ns, 0.097 ns
+     - 1.106 to 1.240 ns, 0.135 ns
+   * - ``clk_lnk`` insertion at ss and ff
+     - 1.466 to 1.484 ns, 0.547 to 0.555 ns
+     - 1.468 to 1.481 ns, 0.560 to 0.566 ns
+   * - ``clk_hit`` clock tree arcs in the ss model, first table entry
+     - 1.274 (min) and 3.396 ns (max)
+     - 0.914 and 2.859 ns
+   * - ``clk_lnk`` clock tree arcs in the ss model, first table entry
+     - 1.170 and 1.204 ns
+     - 1.057 and 1.112 ns
+   * - clock pin load in the ss model, ``clk_hit`` and ``clk_lnk``
+     - 37.1 and 51.0 fF
+     - 56.4 and 70.5 fF
+   * - power on the workload, tt (an estimate)
+     - 86.47 mW
+     - 86.97 mW (sign-off); 86.58 mW by the project's breakdown
+   * - power on the workload, ss and ff (estimates, project's breakdown)
+     - 78.83 and 91.36 mW
+     - 79.33 and 91.92 mW
+   * - worst setup and hold inside the block
+     - +0.127 and +0.074 ns
+     - +0.068 and +0.102 ns
+   * - hit inputs: narrowest delay window at ss, hold cells
+     - 0.42 ns, 630 cells
+     - 1.008 ns, 475 cells
+
+The ``clk_hit`` tree takes 12.25 mW at tt against 11.95 mW in release 1.2, and the idle window
+(configuration words only) gives 75.04 mW at tt against 74.87 mW. The minimum arc of the
+``clk_hit`` model is the lockup latch of chain 5, which is clocked at the controller's output.
+The clock pins load the chip's drivers more, since the tree now starts with a large inverter at
+each pin (the pin to controller stage of the specification). A top that balanced its clock to
+the release 1.2 models must take the new clock tree arcs, which place the latest ``clk_hit``
+sink 0.54 ns earlier at ss. The hit inputs need 0.3 ns less hold delay, so their windows are
+wider. The hold cells are counted on the paths from the hit pins to their first gates in the
+final netlists of both layouts, and the release 1.2 figures at ff and of the hit inputs come
+from its layout rebuilt from commit 0e46676 (the same tree as signoff-8, 3.350 to 3.605 ns at
+ss).
+
+The test protocol keeps its steps, but the spacing between a change of ``test_mode`` and of
+``scan_en`` is now given in time (63 ns, four ``clk_lnk`` cycles), and a capture takes at
+least 94 ns (section `Test`_).
+
+The func and capture constraints disable the arcs from the held select inputs of each
+controller (the ``nand3``'s inverted select and the output ``nand2``'s ``scan_clk`` side),
+because the timer would otherwise carry those inputs' slow slew into the clock edge. A top that
+times the block flat reads the same lines in the written constraints. The timing models agree
+with the block within the model-arcs check's limits, but for one figure: the ff model gives
+``clk_lnk`` a minimum period of 2.900 ns where the block's paths need 2.40 ns. That is
+pessimistic and far below the 15.593 ns period, so the top loses nothing by it
+(``signoff/pending``).

@@ -802,7 +802,11 @@ The following choices were examined against this budget (``runs/clock-2.rst``):
   transparent while the PLL clock is low, as in the library's gate. The PLL path then takes
   0.35 to 0.45 ns, 0.3 ns less. The timer checks the enable against the ``nand3``'s clock
   input as a gating check, and case analysis on the select blocks the PLL side in shift
-  mode and the ``scan_clk`` side in the other modes, as the mux did.
+  mode and the ``scan_clk`` side in the other modes, as the mux did. The constraints of func
+  and capture modes also disable the arcs from the held inputs (the ``nand3``'s select and
+  the output ``nand2``'s ``scan_clk`` side), because the timer would otherwise carry their
+  0.45 to 0.50 ns slew into the clock edge. That made the late ``clk_hit`` tree 0.024 ns
+  longer than in the timing model, which leaves held inputs out (``runs/signoff-10.rst``).
 * Functional gates without a tree behind them. A gate behind a leaf inverter adds its 0.5 ns
   to the leaf, so gates were copied into small groups at their registers and the tree was
   built on the controllers' outputs alone, with no tree behind any gate. A gate without a

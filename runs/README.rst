@@ -260,3 +260,43 @@ routed runs.
      - 0
      - 523,193
      - ``release-1.2.rst``
+   * - e0 to e6, s1b to s1i, s3, pA to pC
+     - tree stage on the release 1.2 placement (e*), whole flow to GDS (s*, p*), the flow's
+       own extracted timing
+     - +0.055 to +0.078
+     - 0
+     - +0.067 to +0.131
+     - 0
+     -
+     -
+     - ``clock-2.rst``
+   * - signoff-9
+     - s1f at its commit, ``make signoff``, stopped after its power check (90.31 mW against
+       88.3)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - ``clock-2.rst``
+   * - signoff-10
+     - release 1.3 layout at 5ee4fee, ``make signoff SIGNOFF_ARGS=--record`` from a clean
+       checkout, SIGNOFF PASS; the model-arcs check failed
+     - +0.058
+     - 0
+     - +0.102 (shift, ff)
+     - 0
+     - 0
+     - 535,196
+     - ``signoff-10.rst``
+   * - signoff-11
+     - release 1.3 at 718ef67, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout,
+       SIGNOFF PASS with the release 1.3 goals; model-arcs failed on one figure
+     - +0.068
+     - 0
+     - +0.102 (shift, ff)
+     - 0
+     - 0
+     - 535,196
+     - ``signoff-11.rst``
