@@ -724,7 +724,8 @@ is kept here as the pin reference of release 1.1.
    * - timing model, per corner
      - ``dedx_trigger_<corner>.lib``
      - ``write_timing_model`` in a session of its own for each corner, from the func-mode
-       constraints and that corner's parasitics
+       constraints and that corner's parasitics, with the controllers' enable gating checks
+       left out
    * - parasitics, per corner
      - ``dedx_trigger_<corner>.spef``
      - a copy of the extraction
@@ -1061,7 +1062,8 @@ The func and capture constraints disable the arcs from the held select inputs of
 controller (the ``nand3``'s inverted select and the output ``nand2``'s ``scan_clk`` side),
 because the timer would otherwise carry those inputs' slow slew into the clock edge. A top that
 times the block flat reads the same lines in the written constraints. The timing models agree
-with the block within the model-arcs check's limits, but for one figure: the ff model gives
-``clk_lnk`` a minimum period of 2.900 ns where the block's paths need 2.40 ns. That is
-pessimistic and far below the 15.593 ns period, so the top loses nothing by it
-(``signoff/pending``).
+with the block within the model-arcs check's limits (868 arcs at ss and ff, none failed). The
+models leave out the gating check of each controller's enable latch, from which the writer took
+a ``clk_lnk`` minimum period of 2.900 ns at ff where the block meets that check at 2.6 ns with
+0.59 ns to spare (``runs/signoff-11.rst``). The ff model's minimum period is 2.400 ns, that of
+the block's other paths.

@@ -58,6 +58,29 @@ figures.
      - 204 (ss hold and late arcs, ff ``clk_lnk`` period)
      - 1 (ff ``clk_lnk`` period)
 
+The miss was traced after the run. With the inferred gating check of controller B's
+``nand3`` disabled, the layout tool's writer gives ``clk_lnk`` a minimum period of 2.400 ns
+at ff, and with the enable latch's arcs disabled 2.400 ns as well, while excluding the paths
+between the two clocks leaves 2.900 ns. OpenROAD's timing of the same block at ff with a
+2.6 ns ``clk_lnk`` period and no derates times that check with +0.593 ns of setup and
++0.545 ns of hold:
+
+::
+
+    Startpoint: u_occ_lnk.u_mux.u_latch
+    Endpoint: u_occ_lnk.u_mux.u_clk0_nand
+              (rising clock gating-check end-point clocked by clk_lnk)
+       1.300    1.300   clock clk_lnk (fall edge)
+                2.103   data arrival time
+       2.600    2.600   clock clk_lnk (rise edge)
+       0.000    2.695   clock gating setup time
+                0.593   slack (MET)
+
+The writer's figure is therefore pessimistic, and the timing views now leave the gating check
+of both controllers out (commit 27e9ed3), which changes only that line of the ff model. On this
+layout the model check then compares 868 arcs with none failed. The views of the release are
+written that way, and run signoff-12 repeats the whole sign-off with them.
+
 ``make power-breakdown`` on this build:
 
 .. list-table::
