@@ -16,7 +16,7 @@ layout has no register ``stream_enable``. Release 1.1 added the register to it, 
 figures of release 1.1 are recorded in ``runs/eco-1.rst``. Release 1.2 lays out the same
 function anew, and what it changes for the chip is given in section `Release 1.2`_ with the
 figures of its sign-off run signoff-8. Release 1.3 keeps that function with a new clock
-structure, given in section `Release 1.3`_ with the figures of run signoff-11, and the
+structure, given in section `Release 1.3`_ with the figures of run signoff-12, and the
 section `Insertion delay`_ already gives its figures. Figures that rest on the SRAMs'
 typical-only timing or power view are estimates and are marked so.
 
@@ -1002,8 +1002,8 @@ those of ``views/1.1/dedx_trigger.lef``, and ``views/pin_order.txt`` is unchange
 clock controller selects its clock with an enable latch and three NAND gates in place of a
 library clock gate and a ``mux2``, the tree is built anew from each clock pin through its
 controller, and the layout is new (specification, section "Clock structure and insertion
-budget"). The figures below are those of run signoff-11 (commit 718ef67) and of ``make
-power-breakdown`` on its layout.
+budget"). The figures below are those of run signoff-12 (commit bf323f2) and of ``make
+power-breakdown`` on the same layout in run signoff-11.
 
 .. list-table::
    :header-rows: 1

@@ -300,3 +300,13 @@ routed runs.
      - 0
      - 535,196
      - ``signoff-11.rst``
+   * - signoff-12
+     - release 1.3 at bf323f2, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout,
+       SIGNOFF PASS with the release 1.3 goals and every own check passing
+     - +0.068
+     - 0
+     - +0.102 (shift, ff)
+     - 0
+     - 0
+     - 535,196
+     - ``signoff-12.rst``
