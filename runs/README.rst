@@ -310,3 +310,13 @@ routed runs.
      - 0
      - 535,196
      - ``signoff-12.rst``
+   * - release-1.3
+     - ``signoff run --release`` on the build of signoff-12 at c5ed0a6, SIGNOFF PASS with the
+       release bars
+     - +0.068
+     - 0
+     - +0.102 (shift, ff)
+     - 0
+     - 0
+     - 535,196
+     - ``release-1.3.rst``
