@@ -125,3 +125,15 @@ sim_run = $(SIM_RUN) -f $(1) --top $(2)
 sim_gates = $(SIM_RUN) -nospecify -f $(1) --top $(2)
 # the same, dumping every signal to a VCD file: file list, top, VCD
 sim_gates_vcd = $(SIM_RUN) -nospecify -f $(1) --top $(2) -vcd $(3)
+
+# The synthesized netlist timed by synthesis's own timer, as written, with its constraints:
+# a path report for every endpoint of each clock, for the area breakdown.
+SYNTH_TIMING_DIR ?= build/checks/area/synth
+
+.PHONY: synth-timing
+synth-timing:
+	@test -s $(SYNTH_NETLIST) || { echo "FAIL synth-timing: $(SYNTH_NETLIST) is missing"; exit 1; }
+	@mkdir -p $(SYNTH_TIMING_DIR)
+	$(SYNTH_TOOL) tools/synth_timing.tcl netlist=$(SYNTH_NETLIST) sdc=$(SYNTH_SDC) reports=$(SYNTH_TIMING_DIR) \
+	  > $(SYNTH_TIMING_DIR)/timing.log 2>&1 || { tail -20 $(SYNTH_TIMING_DIR)/timing.log; exit 1; }
+	@grep -E "^(worst slack|tns)" $(SYNTH_TIMING_DIR)/timing.log
