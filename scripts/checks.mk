@@ -372,3 +372,67 @@ clock-levels:
 	  scripts/clock_levels.tcl)
 	python3 scripts/clock_tree_picture.py $(CLOCK_LEVELS_DIR)/segments.csv $(CLOCK_LEVELS_PNG) --title "clk_hit tree"
 	@cat $(CLOCK_LEVELS_DIR)/clock_levels.rpt
+
+# Standard-cell area of a layout by the flow step that added or resized each cell and by
+# unit, the synthesized netlist's own slack, and the slack that placement loses before
+# setup repair. Each stage from scan to eco is run again from its input database with the
+# cells listed around every repair command, which splits a stage's changes among its steps.
+# Nothing is written into FLOW_BUILD.
+AREA_DIR ?= $(CHECK_BUILD)/area
+AREA_FINAL_DEF ?= $(FLOW_BUILD)/final.def
+AREA_SIGNOFF_UM2 ?=
+AREA_CELL_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+  $(FLOW_BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+AREA_STEPS = $(AREA_DIR)/steps
+AREA_REPORT = python3 scripts/area_breakdown.py --synth-netlist $(SYNTH_NETLIST) --synth-log $(SYNTH_DIR)/synth.log \
+  --synth-paths $(AREA_DIR)/synth --flow $(FLOW_BUILD) --steps $(AREA_STEPS) \
+  --units $(AREA_DIR)/units.tsv --repaired $(AREA_DIR)/repaired.tsv --place-slack $(AREA_STEPS)/place_slack.tsv \
+  --liberty $(SLOW_LIB) --lef $(AREA_CELL_LEFS) $(if $(AREA_SIGNOFF_UM2),--signoff-area $(AREA_SIGNOFF_UM2))
+
+# one stage again: stage, script, input stage, settings
+define area_stage
+	@rm -rf $(AREA_STEPS)/$(1)
+	@mkdir -p $(AREA_STEPS)/$(1)/build
+	@for item in $(3).odb views spef; do ln -s $(abspath $(FLOW_BUILD))/$$item $(AREA_STEPS)/$(1)/build/$$item; done
+	@echo "area-breakdown: $(1) again from $(3).odb"
+	@env $(4) AREA_SNAPSHOTS=$(AREA_STEPS)/$(1)/snapshots AREA_STAGE_SCRIPT=flow/stages/$(2) \
+	  FLOW_BUILD=$(AREA_STEPS)/$(1)/build FLOW_SDC_DIR=$(FLOW_SDC_DIR) FLOW_THREADS=$(TOOL_THREADS) \
+	  $(LAYOUT_RUN) scripts/area_steps.tcl > $(AREA_STEPS)/$(1)/steps.log 2>&1 \
+	  || { tail -20 $(AREA_STEPS)/$(1)/steps.log; echo "FAIL area-breakdown: $(1) stopped"; exit 1; }
+
+endef
+
+.PHONY: area-breakdown area-breakdown-bad
+area-breakdown:
+	$(call need_files,$@,$(SYNTH_NETLIST) $(SYNTH_DIR)/synth.log $(AREA_FINAL_DEF) $(AREA_CELL_LEFS) \
+	  $(foreach stage,floorplan scan place cts_tree cts_capture cts route eco,$(FLOW_BUILD)/$(stage).def $(FLOW_BUILD)/$(stage).odb))
+	@mkdir -p $(AREA_DIR)
+	$(CHECK_PIN) $(MAKE) --no-print-directory synth-timing SYNTH_TIMING_DIR=$(AREA_DIR)/synth
+	$(call area_stage,scan,2_scan.tcl,floorplan)
+	$(call area_stage,place,3_place.tcl,scan,AREA_SLACK_FILE=$(AREA_STEPS)/place_slack.tsv)
+	$(call area_stage,cts_tree,4_cts.tcl,place,FLOW_CTS_OPTIONS="$(LAYOUT_CTS_OPTIONS)")
+	$(call area_stage,cts_capture,4_modes.tcl,cts_tree,REPAIR_MODE=capture REPAIR_FROM=cts_tree REPAIR_TO=cts_capture)
+	$(call area_stage,cts,4_modes.tcl,cts_capture,REPAIR_MODE=shift REPAIR_FROM=cts_capture REPAIR_TO=cts)
+	$(call area_stage,route,5_route.tcl,cts)
+	$(call area_stage,eco,7_eco.tcl,route)
+	env FLOW_BUILD=$(FLOW_BUILD) AREA_DEF=$(AREA_FINAL_DEF) AREA_UNITS=$(AREA_DIR)/units.tsv \
+	  AREA_REPAIRED_NETS=$(AREA_DIR)/repaired.tsv $(CHECK_OPENROAD) scripts/area_units.tcl > $(AREA_DIR)/units.log 2>&1 \
+	  || { tail -20 $(AREA_DIR)/units.log; echo "FAIL area-breakdown: no unit table"; exit 1; }
+	$(call run_check,$@,$(AREA_DIR)/area_breakdown.log,$(CHECK_PIN) $(AREA_REPORT) --final-def $(AREA_FINAL_DEF) --out $(AREA_DIR))
+	@cat $(AREA_DIR)/steps.txt
+
+# A final DEF whose first inverter names a master that the library lacks must fail, with
+# the tables of the last area-breakdown run.
+AREA_BAD_DIR = $(BAD_BUILD)/area
+
+area-breakdown-bad:
+	$(call need_files,$@,$(AREA_FINAL_DEF) $(AREA_DIR)/units.tsv $(AREA_STEPS)/place_slack.tsv)
+	@mkdir -p $(AREA_BAD_DIR)
+	sed '0,/ sky130_fd_sc_hd__inv_2 /s// sky130_fd_sc_hd__inv_2_renamed /' $(AREA_FINAL_DEF) > $(AREA_BAD_DIR)/final.def
+	@if $(CHECK_PIN) $(AREA_REPORT) --final-def $(AREA_BAD_DIR)/final.def --out $(AREA_BAD_DIR) \
+	  > $(AREA_BAD_DIR)/area_breakdown.log 2>&1; then \
+	  cat $(AREA_BAD_DIR)/area_breakdown.log; echo "FAIL area-breakdown-bad: a renamed master passed"; exit 1; fi
+	@grep -q "^FAIL area-breakdown: no Liberty area for sky130_fd_sc_hd__inv_2_renamed" $(AREA_BAD_DIR)/area_breakdown.log \
+	  || { cat $(AREA_BAD_DIR)/area_breakdown.log; echo "FAIL area-breakdown-bad: failed for another reason"; exit 1; }
+	@grep "^FAIL" $(AREA_BAD_DIR)/area_breakdown.log
+	@echo "PASS area-breakdown-bad: fails as intended"
