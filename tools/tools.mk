@@ -127,7 +127,8 @@ sim_gates = $(SIM_RUN) -nospecify -f $(1) --top $(2)
 sim_gates_vcd = $(SIM_RUN) -nospecify -f $(1) --top $(2) -vcd $(3)
 
 # The synthesized netlist timed by synthesis's own timer, as written, with its constraints:
-# a path report for every endpoint of each clock, for the area breakdown.
+# a path report for every endpoint of each clock and the notes of the synthesis log on its
+# layout estimate, for the area breakdown.
 SYNTH_TIMING_DIR ?= build/checks/area/synth
 
 .PHONY: synth-timing
@@ -136,4 +137,5 @@ synth-timing:
 	@mkdir -p $(SYNTH_TIMING_DIR)
 	$(SYNTH_TOOL) tools/synth_timing.tcl netlist=$(SYNTH_NETLIST) sdc=$(SYNTH_SDC) reports=$(SYNTH_TIMING_DIR) \
 	  > $(SYNTH_TIMING_DIR)/timing.log 2>&1 || { tail -20 $(SYNTH_TIMING_DIR)/timing.log; exit 1; }
+	grep -h -E "FLOW-04[0456]" $(SYNTH_DIR)/synth.log > $(SYNTH_TIMING_DIR)/notes.txt
 	@grep -E "^(worst slack|tns)" $(SYNTH_TIMING_DIR)/timing.log
