@@ -544,7 +544,7 @@ def wide_nets(out, synth_netlist, buffered, least):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--synth-netlist", required=True)
-    parser.add_argument("--synth-log", required=True)
+    parser.add_argument("--synth-notes", required=True, help="synthesis's notes on its estimate")
     parser.add_argument("--synth-paths", required=True, help="folder of the synthesized netlist's path reports")
     parser.add_argument("--flow", required=True, help="folder of the stage DEFs")
     parser.add_argument("--final-def", required=True)
@@ -560,7 +560,7 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        require(arguments.liberty + arguments.lef + [arguments.units, arguments.synth_log])
+        require(arguments.liberty + arguments.lef + [arguments.units, arguments.synth_notes])
         areas = read_liberty_areas(arguments.liberty)
         physical_areas = {}
         for path in arguments.lef:
@@ -594,10 +594,8 @@ def main():
             print("", file=out)
             slack_table(out, recovery, "synthesized netlist at ss, recovery of reset and set pins")
             print("", file=out)
-            with open(arguments.synth_log) as log:
-                for line in log:
-                    if re.search(r"FLOW-04[0456]", line):
-                        out.write(line)
+            with open(arguments.synth_notes) as notes:
+                out.write(notes.read())
         with open(os.path.join(arguments.out, "paths.txt"), "w") as out:
             write_paths(out, data, setup_cells, arguments.setup_cells, 4)
         with open(os.path.join(arguments.out, "wire_delay.txt"), "w") as out:

@@ -384,7 +384,7 @@ AREA_SIGNOFF_UM2 ?=
 AREA_CELL_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
   $(FLOW_BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 AREA_STEPS = $(AREA_DIR)/steps
-AREA_REPORT = python3 scripts/area_breakdown.py --synth-netlist $(SYNTH_NETLIST) --synth-log $(SYNTH_DIR)/synth.log \
+AREA_REPORT = python3 scripts/area_breakdown.py --synth-netlist $(SYNTH_NETLIST) --synth-notes $(AREA_DIR)/synth/notes.txt \
   --synth-paths $(AREA_DIR)/synth --flow $(FLOW_BUILD) --steps $(AREA_STEPS) \
   --units $(AREA_DIR)/units.tsv --repaired $(AREA_DIR)/repaired.tsv --place-slack $(AREA_STEPS)/place_slack.tsv \
   --liberty $(SLOW_LIB) --lef $(AREA_CELL_LEFS) $(if $(AREA_SIGNOFF_UM2),--signoff-area $(AREA_SIGNOFF_UM2))
