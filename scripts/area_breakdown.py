@@ -209,6 +209,9 @@ class Ledger:
                 row = (group, f"{where}, inserted")
                 self.birth[name] = row
                 self.shares[name] = {row: self.area(master)}
+            elif PHYSICAL.search(old) and PHYSICAL.search(master):
+                # fill cells swapped by the refill are not part of the total
+                pass
             else:
                 group = self.resize_group(name, old, master, command)
                 if group is None or command == "rest" and not PHYSICAL.search(master):
