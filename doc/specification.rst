@@ -513,8 +513,9 @@ cleared only after the far side has stopped:
 1. The reset stops its own side at once (no writes on the ``clk_hit`` side, no reads and an
    empty output register on the ``clk_lnk`` side).
 2. Its copy in the far domain stops the far side two or three far cycles later.
-3. Each side clears its own pointer, its copy of the far pointer and that copy's synchronizer
-   chain only when the far side reports, again through two flops, that it has stopped.
+3. Each side clears its own pointer, and holds its copy of the far pointer at zero, only when
+   the far side reports, again through two flops, that it has stopped. The copy is held after
+   its synchronizer chain, so the chain's first flop sees nothing but the far pointer.
 4. Writes and reads resume only when both the stop and the clear of their side have ended.
 
 While the ``clk_hit`` side's copy of the link reset is asserted, the arbiter takes every
@@ -526,8 +527,9 @@ registers to their defaults and starts the pairing sweep.
 Minimum reset length
 --------------------
 
-A reset must last until the FIFO handshake has cleared the far side's copy of the pointer
-that it resets, because a synchronizer chain is cleared only while its clear is held. Each
+A reset must last until the FIFO handshake has cleared the pointer that it resets and the
+far side's chain has sampled the cleared value, because the far side's copy of that pointer
+reads zero only while its clear is held. Each
 two-flop copy takes two edges of its clock, or three when the first flop goes metastable,
 and each stop signal is one flop. The worst case is the hit reset alone. The write pointer
 is cleared after the ``clk_lnk`` copy of the reset (three edges), the link side's stop flop

@@ -29,12 +29,14 @@ module trigger_fifo (
   logic [4:0]       wr_ptr;
   logic [4:0]       wr_ptr_next;
   logic [4:0]       wr_gray;
+  logic [4:0]       rd_gray_seen;
   logic [4:0]       rd_gray_at_wr;
   logic             write;
 
   logic [4:0]       rd_ptr;
   logic [4:0]       rd_ptr_next;
   logic [4:0]       rd_gray;
+  logic [4:0]       wr_gray_seen;
   logic [4:0]       wr_gray_at_rd;
   logic             empty;
   logic             read;
@@ -109,10 +111,12 @@ module trigger_fifo (
     sync_2ff u_sync (
       .clk   (wr_clk),
       .rst_n (1'b1),
-      .d     (rd_gray[i] & ~hit_clear),
-      .q     (rd_gray_at_wr[i])
+      .d     (rd_gray[i]),
+      .q     (rd_gray_seen[i])
     );
   end
+
+  assign rd_gray_at_wr = hit_clear ? 5'd0 : rd_gray_seen;
 
   // storage
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -138,10 +142,12 @@ module trigger_fifo (
     sync_2ff u_sync (
       .clk   (rd_clk),
       .rst_n (1'b1),
-      .d     (wr_gray[i] & ~lnk_clear),
-      .q     (wr_gray_at_rd[i])
+      .d     (wr_gray[i]),
+      .q     (wr_gray_seen[i])
     );
   end
+
+  assign wr_gray_at_rd = lnk_clear ? 5'd0 : wr_gray_seen;
 
   assign empty = (wr_gray_at_rd == rd_gray);
   assign read = !empty && !lnk_stop && !lnk_clear;

@@ -42,8 +42,7 @@ reason = "the SRAM view limits address and mask slew to 0.04 ns, which no cell m
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_trigger_fifo.wr_gray", "u_trigger_fifo.rd_gray"]
-gated_by = ["u_trigger_fifo.u_hit_clear_sync.stage_2", "u_trigger_fifo.u_lnk_clear_sync.stage_2"]
-reason = "Gray pointers of the trigger FIFO, one bit changing per step; the far side's pointer clear gates the chain input"
+reason = "Gray pointers of the trigger FIFO, one bit changing per step; each side holds its copy at zero after the chain while its pointer clear is asserted"
 
 [[crossing]]
 scheme = "synchroniser"
