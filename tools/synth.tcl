@@ -1,5 +1,5 @@
 set settings [dict create engines 2 threads 4 netlist build/synth/dedx_trigger.v stages build/synth/stages \
-    reports build/synth sdc constraints/func.sdc]
+    reports build/synth sdc constraints/func.sdc aim 1]
 set rtl_files {}
 foreach word $argv {
     if {[regexp {^(\w+)=(.*)$} $word -> name value]} {
@@ -38,6 +38,9 @@ set_dont_touch [get_cells -hierarchical *.u_mux.*]
 
 read_sdc -read_dir /opt/signoff [dict get $settings sdc]
 
+# The aim leaves the part of the period that placement takes from paths without heavy
+# nets, so that the layout does not have to size and buffer for it.
+set_layout_estimate -figures [list aim [dict get $settings aim]]
 synthesize -stages [dict get $settings stages]
 
 report_results > $reports/results.txt

@@ -16,12 +16,14 @@ SRAM_LIB := $(KIT_VIEWS)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_
 # synthesis
 SYNTH_DIR ?= build/synth
 SYNTH_SDC ?= constraints/func.sdc
+# share of the period that synthesis aims at (specification, section "Synthesis aim")
+SYNTH_AIM ?= 0.932
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
+$(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
-	$(SYNTH_TOOL) tools/synth.tcl engines=$(ENGINES) threads=$(TOOL_THREADS) sdc=$(SYNTH_SDC) \
+	$(SYNTH_TOOL) tools/synth.tcl engines=$(ENGINES) threads=$(TOOL_THREADS) sdc=$(SYNTH_SDC) aim=$(SYNTH_AIM) \
 	  netlist=$@ stages=$(SYNTH_DIR)/stages reports=$(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { rm -f $@; tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
