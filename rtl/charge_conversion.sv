@@ -7,8 +7,8 @@ module charge_conversion (
   input  logic [83:0]  breakpoints,
   input  logic [79:0]  slopes,
   input  logic [111:0] offsets,
-  output logic         hit_valid,
-  output logic [6:0]   hit_tag,
+  output logic         ahead_valid,
+  output logic [6:0]   ahead_tag,
   output logic [13:0]  hit_charge
 );
 
@@ -81,18 +81,14 @@ module charge_conversion (
   end
 
   // c3: offset and saturation
+  // Valid and tag leave from c2. The allocator holds their c3 copy, so that the long wire
+  // to it ends at a register.
+  assign ahead_valid = c2_valid;
+  assign ahead_tag = c2_tag;
+
   assign sum = {3'd0, c2_offset} + {1'b0, c2_product};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hit_valid <= 1'b0;
-    end else begin
-      hit_valid <= c2_valid;
-    end
-  end
-
   always_ff @(posedge clk) begin
-    hit_tag <= c2_tag;
     hit_charge <= (sum > 17'(CHARGE_LIMIT)) ? CHARGE_LIMIT : sum[13:0];
   end
 

@@ -53,8 +53,8 @@ module dedx_trigger #(
   logic [3:0]              pair_wr_en;
   logic [3:0][7:0]         pair_wr_addr;
   logic [3:0][31:0]        pair_wr_data;
-  logic [3:0]              conv_valid;
-  logic [3:0][6:0]         conv_tag;
+  logic [3:0]              ahead_valid;
+  logic [3:0][6:0]         ahead_tag;
   logic [3:0][13:0]        conv_charge;
 
   // configuration split from stream 0
@@ -240,8 +240,8 @@ module dedx_trigger #(
     .breakpoints (breakpoints[0]),
     .slopes      (slopes[0]),
     .offsets     (offsets[0]),
-    .hit_valid   (conv_valid[0]),
-    .hit_tag     (conv_tag[0]),
+    .ahead_valid (ahead_valid[0]),
+    .ahead_tag   (ahead_tag[0]),
     .hit_charge  (conv_charge[0])
   );
 
@@ -310,8 +310,8 @@ module dedx_trigger #(
     .breakpoints (breakpoints[1]),
     .slopes      (slopes[1]),
     .offsets     (offsets[1]),
-    .hit_valid   (conv_valid[1]),
-    .hit_tag     (conv_tag[1]),
+    .ahead_valid (ahead_valid[1]),
+    .ahead_tag   (ahead_tag[1]),
     .hit_charge  (conv_charge[1])
   );
 
@@ -380,8 +380,8 @@ module dedx_trigger #(
     .breakpoints (breakpoints[2]),
     .slopes      (slopes[2]),
     .offsets     (offsets[2]),
-    .hit_valid   (conv_valid[2]),
-    .hit_tag     (conv_tag[2]),
+    .ahead_valid (ahead_valid[2]),
+    .ahead_tag   (ahead_tag[2]),
     .hit_charge  (conv_charge[2])
   );
 
@@ -450,8 +450,8 @@ module dedx_trigger #(
     .breakpoints (breakpoints[3]),
     .slopes      (slopes[3]),
     .offsets     (offsets[3]),
-    .hit_valid   (conv_valid[3]),
-    .hit_tag     (conv_tag[3]),
+    .ahead_valid (ahead_valid[3]),
+    .ahead_tag   (ahead_tag[3]),
     .hit_charge  (conv_charge[3])
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -460,8 +460,8 @@ module dedx_trigger #(
   slot_allocator u_slot_allocator (
     .clk            (hit_clk),
     .rst_n          (hit_rst_n),
-    .hit_valid      (conv_valid),
-    .hit_tag        (conv_tag),
+    .ahead_valid    (ahead_valid),
+    .ahead_tag      (ahead_tag),
     .hit_charge     (conv_charge),
     .credit_return  (credit_return),
     .clear_valid    (clear_valid),

@@ -3,8 +3,8 @@ module slot_allocator
 (
   input  logic                               clk,
   input  logic                               rst_n,
-  input  logic [STREAMS-1:0]                 hit_valid,
-  input  logic [STREAMS*TAG_BITS-1:0]        hit_tag,
+  input  logic [STREAMS-1:0]                 ahead_valid,
+  input  logic [STREAMS*TAG_BITS-1:0]        ahead_tag,
   input  logic [STREAMS*CHARGE_BITS-1:0]     hit_charge,
   input  logic [STREAMS*BANKS-1:0]           credit_return,
   input  logic [1:0]                         clear_valid,
@@ -29,6 +29,9 @@ module slot_allocator
   logic       slot_lost [SLOTS];
   logic [1:0] credit [QUEUES];
 
+  logic [STREAMS-1:0]          hit_valid;
+  logic [STREAMS*TAG_BITS-1:0] hit_tag;
+
   logic [TAG_BITS-1:0] tag [STREAMS];
   logic [STREAMS-1:0]  same_tag [STREAMS];
   logic [STREAMS-1:0]  cleared;
@@ -41,6 +44,19 @@ module slot_allocator
   logic [STREAMS-1:0]  taken;
   logic [STREAMS-1:0]  tag_lost;
   logic [4:0]          final_count [STREAMS];
+
+  // c3 valid and tag
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_valid <= '0;
+    end else begin
+      hit_valid <= ahead_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hit_tag <= ahead_tag;
+  end
 
   // pairwise tag match
   always_comb begin

@@ -486,8 +486,8 @@ module power_gates_tb;
     slot_before = slot_now;
     slot_touch_before = '0;
     for (int s = 0; s < STREAMS; s++)
-      if (dut.conv_valid[s] === 1'b1)
-        slot_touch_before[dut.conv_tag[s]] = 1'b1;
+      if (dut.u_slot_allocator.hit_valid[s] === 1'b1)
+        slot_touch_before[dut.u_slot_allocator.hit_tag[7 * s +: 7]] = 1'b1;
     for (int k = 0; k < 2; k++)
       if (dut.clear_valid[k] === 1'b1)
         slot_touch_before[dut.clear_tag[7 * k +: 7]] = 1'b1;
