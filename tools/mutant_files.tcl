@@ -33,8 +33,8 @@ puts -nonewline $channel {module credit_loop
 (
   input  logic                           clk,
   input  logic                           rst_n,
-  input  logic [STREAMS-1:0]             hit_valid,
-  input  logic [STREAMS*TAG_BITS-1:0]    hit_tag,
+  input  logic [STREAMS-1:0]             ahead_valid,
+  input  logic [STREAMS*TAG_BITS-1:0]    ahead_tag,
   input  logic [STREAMS*CHARGE_BITS-1:0] hit_charge,
   input  logic [1:0]                     clear_valid,
   input  logic [2*TAG_BITS-1:0]          clear_tag,
@@ -58,7 +58,7 @@ puts -nonewline $channel {module credit_loop
 );
 
   slot_allocator u_slot_allocator (
-    .clk, .rst_n, .hit_valid, .hit_tag, .hit_charge, .credit_return, .clear_valid, .clear_tag,
+    .clk, .rst_n, .ahead_valid, .ahead_tag, .hit_charge, .credit_return, .clear_valid, .clear_tag,
     .query_tag, .query_count, .query_overflow, .query_lost, .alloc_valid, .alloc_tag,
     .alloc_index, .alloc_bank, .alloc_charge, .overflow_event, .lost_event
   );
