@@ -23,6 +23,7 @@ module slot_allocator
 );
 
   localparam int QUEUES = STREAMS * BANKS;
+  localparam int PAIRS = STREAMS * (STREAMS - 1) / 2;
 
   logic [4:0] slot_count [SLOTS];
   logic       slot_overflow [SLOTS];
@@ -31,6 +32,15 @@ module slot_allocator
 
   logic [STREAMS-1:0]          hit_valid;
   logic [STREAMS*TAG_BITS-1:0] hit_tag;
+
+  logic [TAG_BITS-1:0] next_tag [STREAMS];
+  logic [4:0]          ahead_count [STREAMS];
+  logic [STREAMS-1:0]  ahead_writer [STREAMS];
+  logic [STREAMS-1:0]  ahead_cleared;
+  logic [PAIRS-1:0]    ahead_pair;
+  logic [4:0]          written_count [STREAMS];
+  logic [4:0]          written [STREAMS];
+  logic [4:0]          base_count [STREAMS];
 
   logic [TAG_BITS-1:0] tag [STREAMS];
   logic [STREAMS-1:0]  same_tag [STREAMS];
@@ -58,16 +68,44 @@ module slot_allocator
     hit_tag <= ahead_tag;
   end
 
-  // pairwise tag match
+  // pairwise tag match, compared a cycle ahead
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
       tag[s] = hit_tag[s*TAG_BITS +: TAG_BITS];
     end
     for (int s = 0; s < STREAMS; s++) begin
       for (int j = 0; j < STREAMS; j++) begin
-        same_tag[s][j] = hit_valid[j] && tag[j] == tag[s];
+        if (j < s) begin
+          same_tag[s][j] = hit_valid[j] && ahead_pair[s * (s - 1) / 2 + j];
+        end else if (j > s) begin
+          same_tag[s][j] = hit_valid[j] && ahead_pair[j * (j - 1) / 2 + s];
+        end else begin
+          same_tag[s][j] = hit_valid[j];
+        end
       end
     end
+  end
+
+  // base count, the last cycle's writes first
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      written[s] = 5'd0;
+      for (int j = 0; j < STREAMS; j++) begin
+        written[s] = written[s] | (ahead_writer[s][j] ? written_count[j] : 5'd0);
+      end
+      if (|ahead_writer[s]) begin
+        base_count[s] = written[s];
+      end else if (ahead_cleared[s]) begin
+        base_count[s] = 5'd0;
+      end else begin
+        base_count[s] = ahead_count[s];
+      end
+    end
+  end
+
+  // base count against the direct read
+  for (genvar s = 0; s < STREAMS; s++) begin : g_base
+    base_exact: assert property (@(posedge clk) disable iff (!rst_n) !hit_valid[s] || base_count[s] == slot_count[tag[s]]);
   end
 
   // a clear of this cycle takes effect before the hits of this cycle
@@ -85,7 +123,7 @@ module slot_allocator
     taken = '0;
     lost_hit = '0;
     for (int s = 0; s < STREAMS; s++) begin
-      index[s] = cleared[s] ? 5'd0 : slot_count[tag[s]];
+      index[s] = cleared[s] ? 5'd0 : base_count[s];
       tag_lost[s] = 1'b0;
       for (int j = 0; j < s; j++) begin
         if (same_tag[s][j] && taken[j]) begin
@@ -113,6 +151,46 @@ module slot_allocator
         if (same_tag[s][j]) begin
           last_of_tag[s] = 1'b0;
         end
+      end
+    end
+  end
+
+  // look-ahead read for the next cycle
+  // The read misses what the allocation and the clears of this cycle write at the next
+  // edge, so their tag matches and the written counts are registered for a bypass.
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      next_tag[s] = ahead_tag[s*TAG_BITS +: TAG_BITS];
+    end
+  end
+
+  // A reset empties every slot, so it sets the clear matches. The base count then stays
+  // exact after a reset that starts and ends between two edges.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead_cleared <= '1;
+      for (int s = 0; s < STREAMS; s++) begin
+        ahead_writer[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < STREAMS; s++) begin
+        ahead_cleared[s] <= (clear_valid[0] && clear_tag[0 +: TAG_BITS] == next_tag[s])
+                         || (clear_valid[1] && clear_tag[TAG_BITS +: TAG_BITS] == next_tag[s]);
+        for (int j = 0; j < STREAMS; j++) begin
+          ahead_writer[s][j] <= last_of_tag[j] && tag[j] == next_tag[s];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < STREAMS; s++) begin
+      ahead_count[s] <= slot_count[next_tag[s]];
+      written_count[s] <= final_count[s];
+    end
+    for (int s = 1; s < STREAMS; s++) begin
+      for (int j = 0; j < s; j++) begin
+        ahead_pair[s * (s - 1) / 2 + j] <= next_tag[j] == next_tag[s];
       end
     end
   end
