@@ -119,10 +119,11 @@ Cycle 0 is the rising edge of ``clk_hit`` at which ``hit_input`` registers a hit
      - segment selected, operands and curve values registered
    * - 5
      - conversion C2
-     - 12 x 10 product registered
+     - 12 x 10 product registered, slot count of the C2 tag read by the allocator
    * - 6
-     - conversion C3
-     - shift, offset and saturation: the hit (tag, charge)
+     - conversion C3 (charge), allocator's C3 copy (tag, valid)
+     - shift, offset and saturation: the hit (tag, charge). Slot index from the count read
+       in cycle 5
    * - 7
      - allocation register A
      - slot index, bank, word and half of the hit
@@ -269,7 +270,9 @@ charge is
     charge = min(16383, offset[s] + (((tot - bp[s]) x slope[s]) >> 6))
 
 The curve values are registered with the operands in C1, so a hit uses the values of one
-configuration. The 12 x 10 unsigned product has its own cycle.
+configuration. The 12 x 10 unsigned product has its own cycle. Only the charge is
+registered in C3. The valid and tag leave the unit from C2, and the slot allocator holds
+their C3 copy (see `Hit buffers`_).
 
 Hit buffers
 -----------
@@ -278,6 +281,23 @@ A track's hits are kept in a slot of 16 positions, one slot for each of the 128 
 slot allocator gives each hit the next index ``i`` of its tag's slot. Hits of one tag in one
 cycle take consecutive indices in stream order (stream 0 first). A 17th and later hit is
 dropped and sets the slot's overflow flag.
+
+The allocator registers the C2 valid and tag of each stream at the edge that loads the
+charge into C3, so the wires from the four conversion units end at its own registers. It
+reads the slot count of the C2 tag one cycle ahead and registers it. That read misses the
+slot writes that the allocation and the clears of the same cycle make at the next edge.
+The allocator therefore also registers, for each stream, which stream of that allocation
+writes the same tag, whether a clear hits the tag, and the four counts that the
+allocation writes. A hit's base count is then taken in this order:
+
+* the count written by the matching stream of the previous allocation
+* 0 if a clear of the previous cycle hit the tag
+* the count read ahead
+
+A clear in the hit's own cycle takes effect before the hit and gives 0. A reset
+counts as a clear of every slot. An assertion checks the base count of every valid hit
+against a direct read of its slot count. The pairwise tag matches between the streams are
+also compared in C2 and registered.
 
 The index selects the bank ``b = (i[1:0] + h(tag)) mod 4``, with
 ``h(tag) = tag[1:0] xor tag[3:2] xor tag[5:4] xor {0, tag[6]}``, the word ``{tag, i[3]}`` and
