@@ -672,6 +672,106 @@ edge in any case. The selects are functions of flops on ``clk_hit`` alone, so th
 before the first pulse. The macro holds its read data in a cycle without an edge as it does
 in a cycle without a select, so the trigger words do not change.
 
+Area
+====
+
+The standard-cell area is the sign-off figure ``cell_area_um2``, every cell of the routed
+block but taps, fill and decap. Release 1.3 has 535,196 um2 of it against 364,946 um2 after
+synthesis (``runs/area-1.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of the flow
+     - Release 1.3 (um2)
+   * - synthesized logic
+     - 364,946
+   * - scan flop replacement
+     - 54,257
+   * - setup repair, cells inserted (global placement, place, route)
+     - 59,777
+   * - setup repair, cells resized
+     - 16,729
+   * - clock tree and clock gate copies
+     - 20,921
+   * - hold repair
+     - 6,070
+   * - slew and load repair
+     - 7,461
+   * - port buffers, scan enable tree, antennas, tie cells
+     - 5,035
+
+Release 1.4 holds the area to 500,000 um2, a goal of the sign-off configuration, with the
+function, pins and outline of release 1.3, power on the workload at tt of at most 87.0 mW,
+and the setup and hold goals of release 1.3. The scan flops, the clock tree and the hold
+delay on the hit inputs follow from the design and stay. Setup repair is the share that the
+RTL and synthesis decide. On the release 1.3 layout after the placer's buffering and before
+setup repair, about 850 endpoints missed setup at ss by up to 1.86 ns, almost all of them
+slot counts of the allocator reached from the conversion units' C3 registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Setup repair cells, 1.3
+     - Long path
+     - Change
+     - Cost
+   * - ``slot_allocator``
+     - 4,630
+     - C3 tag in the west, 128-way read, index chain, 128 slot writes
+     - C3 copy of tag and valid in the allocator, slot count read a cycle ahead with a
+       one-cycle bypass (`Hit buffers`_)
+     - 66 registers, no cycle
+   * - ``track_queue``
+     - 1,467
+     - read pointer through the 32-record read to the head tag, +2.58 ns in synthesis
+     - none, its repair follows the wires from the south edge to the banks and engines
+     -
+   * - ``sort_engine`` (each of two)
+     - 528, 441
+     - key compare against the list and five-way select of each place (-2.28 ns), the
+       reciprocal multiply (-1.65 ns) and the beta multiply (-1.19 ns)
+     - none, the synthesis aim below
+     -
+   * - ``write_crossbar``
+     - 461
+     - queue head select into the bank write register, +3.68 ns
+     - none, its repair follows the wires to the four banks
+     -
+   * - ``packet_decoder``
+     - 411
+     - configuration word to the readback word, +2.86 ns
+     - none, as for the crossbar
+     -
+   * - ``config_registers``
+     - 329
+     - event counter incremented on an event decoded in the same cycle, -1.07 ns
+     - none, the synthesis aim below
+     -
+
+Edge pairing (773 cells in four copies) and charge conversion (604 in four) take fewer than
+300 each and are left to the synthesis aim. Slack figures are synthesis's own at ss with
+the wire loads of fan-out alone.
+
+The trigger FIFO's copies of the far pointer are held at zero after their synchronizers
+(`Resets`_). Before, the clear was gated into each chain's first flop, and synthesis applied
+the pointer bound's required time to the clear path into that flop, so its estimate missed
+the clock by 0.27 ns on a path that the layout never had to repair. The change costs no
+register.
+
+Synthesis aims at 93.2% of each clock period (`Synthesis aim`_), so that the slack that
+placement takes is left in synthesis, where the logic is built, and not bought back by the
+layout's sizing and buffering.
+
+The nets that synthesis leaves to the layout's buffering (121 nets to 16 or more register
+data or enable pins, up to 96) are the write buses of register arrays: the hit input
+register of stream 0 into the configuration registers, the track queue's input register into
+its 32 records, the arbiter's word into the FIFO's 16 entries, and the crossbar's incoming
+hits into its queues. Each pin takes the bus only at a write and none of these paths missed
+setup at placement, so a register copy would add area without removing the buffer tree, and
+they are left to the layout.
+
 Sizes and margins
 =================
 
@@ -684,6 +784,17 @@ the first synthesis the core area is ``(A + 1.526 mm2) / 0.46`` and its width
 2.54 mm. The first synthesis with two engines gave ``A`` = 0.359 mm2 and the core of
 1652.78 x 2477.92 um (die 1673.02 x 2499.68 um), which is frozen with the RTL. Later netlists
 keep that outline, and their starting utilization is reported against 46%.
+
+Synthesis aim
+-------------
+
+Placement takes slack from paths that synthesis timed with wire loads by fan-out alone. On
+the release 1.3 layout, before setup repair, the 3,884 endpoints whose paths carry no net of
+16 or more pins lost 0.244 ns at the median and 0.844 ns at the 90th percentile
+(``runs/area-1.rst``). Synthesis therefore aims 0.844 ns short of each period, at
+1 - 0.844 / 12.475 = 93.2% (``SYNTH_AIM``), with the constraints' uncertainties unchanged.
+Nets of 16 pins and more are left out of the figure, because the layout builds their trees
+anew whatever synthesis does.
 
 Cell count
 ----------
