@@ -46,9 +46,27 @@ module slot_allocator
   logic [STREAMS-1:0]  same_tag [STREAMS];
   logic [STREAMS-1:0]  cleared;
   logic [STREAMS-1:0]  last_of_tag;
+  logic [4:0]          start_index;
+  logic [1:0]          start_bank;
+  logic [4:0]          case_index [2][STREAMS+1];
+  logic [1:0]          case_bank [2][STREAMS];
+  logic [STREAMS-1:0]  case_open [2];
+  logic [STREAMS-1:0]  case_held [2];
+  logic [STREAMS-1:0]  case_returned [2];
+  logic [4:0]          option_index [STREAMS][STREAMS+1];
+  logic [1:0]          option_bank [STREAMS][STREAMS];
+  logic [STREAMS-1:0]  option_open [STREAMS];
+  logic [STREAMS-1:0]  option_held [STREAMS];
+  logic [STREAMS-1:0]  option_returned [STREAMS];
+  logic [STREAMS-1:0]  option_taken [STREAMS];
+  logic [STREAMS-1:0]  option_lost [STREAMS];
+  logic [4:0]          pick_index [STREAMS+1];
+  logic [1:0]          pick_bank [STREAMS];
+  logic [STREAMS-1:0]  pick_taken;
+  logic [STREAMS-1:0]  pick_lost;
+  logic                step;
   logic [4:0]          index [STREAMS];
   logic [1:0]          bank [STREAMS];
-  logic [STREAMS-1:0]  has_credit;
   logic [STREAMS-1:0]  overflow_hit;
   logic [STREAMS-1:0]  lost_hit;
   logic [STREAMS-1:0]  taken;
@@ -116,31 +134,84 @@ module slot_allocator
     end
   end
 
-  // indices in stream order
+  // outcomes of each stream for 0 to 3 earlier takes of its tag
+  // Each outcome is found from the base count and from an empty slot, and a clear of this
+  // cycle picks one after the credit lookup, because the clear of a dispatch comes late.
   // A credit returned in this cycle is used at once, so two credits keep one hit a cycle
-  // flowing through a queue whose bank serves it every cycle.
+  // flowing through a queue whose bank serves it every cycle. The returns come late from
+  // the crossbar's grant and enter each outcome last.
   always_comb begin
-    taken = '0;
-    lost_hit = '0;
     for (int s = 0; s < STREAMS; s++) begin
-      index[s] = cleared[s] ? 5'd0 : base_count[s];
-      tag_lost[s] = 1'b0;
-      for (int j = 0; j < s; j++) begin
-        if (same_tag[s][j] && taken[j]) begin
-          index[s] = index[s] + 5'd1;
+      for (int c = 0; c < 2; c++) begin
+        start_index = c == 1 ? 5'd0 : base_count[s];
+        start_bank = bank_of(tag[s], start_index[3:0]);
+        for (int k = 0; k <= STREAMS; k++) begin
+          case_index[c][k] = start_index + 5'(k);
         end
-        if (same_tag[s][j] && lost_hit[j]) begin
-          tag_lost[s] = 1'b1;
+        for (int k = 0; k < STREAMS; k++) begin
+          case_bank[c][k] = start_bank + 2'(k);
+          case_open[c][k] = hit_valid[s] && !case_index[c][k][4];
+          case_held[c][k] = credit[s*BANKS + int'(case_bank[c][k])] != 2'd0;
+          case_returned[c][k] = credit_return[s*BANKS + int'(case_bank[c][k])];
         end
       end
-      bank[s] = bank_of(tag[s], index[s][3:0]);
-      has_credit[s] = credit[s*BANKS + int'(bank[s])] != 2'd0 || credit_return[s*BANKS + int'(bank[s])];
-      overflow_hit[s] = hit_valid[s] && index[s][4];
-      lost_hit[s] = hit_valid[s] && !index[s][4] && !has_credit[s];
-      taken[s] = hit_valid[s] && !index[s][4] && has_credit[s];
-      tag_lost[s] = tag_lost[s] || lost_hit[s];
-      final_count[s] = index[s] + 5'(taken[s]);
+      for (int k = 0; k <= STREAMS; k++) begin
+        option_index[s][k] = cleared[s] ? case_index[1][k] : case_index[0][k];
+      end
+      for (int k = 0; k < STREAMS; k++) begin
+        option_bank[s][k] = cleared[s] ? case_bank[1][k] : case_bank[0][k];
+        option_open[s][k] = cleared[s] ? case_open[1][k] : case_open[0][k];
+        option_held[s][k] = cleared[s] ? case_held[1][k] : case_held[0][k];
+        option_returned[s][k] = cleared[s] ? case_returned[1][k] : case_returned[0][k];
+        option_taken[s][k] = option_open[s][k] && (option_held[s][k] || option_returned[s][k]);
+        option_lost[s][k] = option_open[s][k] && !option_held[s][k] && !option_returned[s][k];
+      end
     end
+  end
+
+  // select by the earlier takes of the same tag, the latest stream last
+  always_comb begin
+    taken = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      pick_index = option_index[s];
+      pick_bank = option_bank[s];
+      pick_taken = option_taken[s];
+      pick_lost = option_lost[s];
+      for (int j = 0; j < s; j++) begin
+        step = same_tag[s][j] && taken[j];
+        for (int k = 0; k < STREAMS; k++) begin
+          pick_index[k] = step ? pick_index[k+1] : pick_index[k];
+        end
+        for (int k = 0; k < STREAMS - 1; k++) begin
+          pick_bank[k] = step ? pick_bank[k+1] : pick_bank[k];
+        end
+        pick_taken = step ? pick_taken >> 1 : pick_taken;
+        pick_lost = step ? pick_lost >> 1 : pick_lost;
+      end
+      index[s] = pick_index[0];
+      bank[s] = pick_bank[0];
+      taken[s] = pick_taken[0];
+      lost_hit[s] = pick_lost[0];
+      overflow_hit[s] = hit_valid[s] && index[s][4];
+      final_count[s] = taken[s] ? pick_index[1] : pick_index[0];
+    end
+  end
+
+  // lost hits of each tag
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      tag_lost[s] = lost_hit[s];
+      for (int j = 0; j < s; j++) begin
+        tag_lost[s] = tag_lost[s] || (same_tag[s][j] && lost_hit[j]);
+      end
+    end
+  end
+
+  // the selected outcome against the stream-order count
+  for (genvar s = 0; s < STREAMS; s++) begin : g_outcome
+    index_exact: assert property (@(posedge clk) disable iff (!rst_n) index[s] == (cleared[s] ? 5'd0 : base_count[s]) + 5'($countones(same_tag[s] & taken & STREAMS'((1 << s) - 1))));
+    credit_exact: assert property (@(posedge clk) disable iff (!rst_n) bank[s] == bank_of(tag[s], index[s][3:0]) && taken[s] == (hit_valid[s] && !index[s][4] && (credit[s*BANKS + int'(bank[s])] != 2'd0 || credit_return[s*BANKS + int'(bank[s])])));
+    count_exact: assert property (@(posedge clk) disable iff (!rst_n) lost_hit[s] == (hit_valid[s] && !index[s][4] && !taken[s]) && final_count[s] == index[s] + 5'(taken[s]));
   end
 
   // the last hit of a tag in this cycle writes the slot state
