@@ -316,6 +316,12 @@ the same edge, so a queue takes one hit a cycle while its bank serves it. A hit 
 counted as lost, and sets the slot's lost flag, so the hit count never covers a position that
 was not written.
 
+To keep this stream-order count short enough for one cycle, the allocator works out every
+outcome of a hit (index, bank, credit check, drop) for each number of earlier takes of its
+tag, both from the base count and from an empty slot. The clear of the cycle, the returned
+credits and the takes of the earlier streams then only select among these outcomes, through
+a chain of small multiplexers in stream order.
+
 Track queue and dispatch
 ------------------------
 
