@@ -15,10 +15,10 @@ proc eco_begin {} {
 
 # Nets whose pins moved lose their wires, and the router routes them again
 # around the rest. The cells keep their places except the new and resized.
-proc eco_end {} {
+proc eco_end {stage} {
   detailed_placement
   global_route -end_incremental
-  detailed_route -output_drc [report_file eco_drc.rpt] -droute_end_iter $::route_iterations \
+  detailed_route -output_drc [report_file ${stage}_drc.rpt] -droute_end_iter $::route_iterations \
     -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers end]
   filler_placement $::fill_cells
   global_connect

@@ -176,12 +176,19 @@ $(FLOW_BUILD)/spef/%.stamp: $(FLOW_BUILD)/%.odb flow/setup.tcl flow/lib/extract_
 	@touch $@
 
 # last repairs on the routed database
-$(FLOW_BUILD)/eco.sum: $(FLOW_COMMON) flow/eco.tcl flow/stages/7_eco.tcl $(FLOW_SDC) $(FLOW_BUILD)/route.odb \
+$(FLOW_BUILD)/eco_capture.sum: $(FLOW_COMMON) flow/eco.tcl flow/stages/7_eco.tcl $(FLOW_SDC) $(FLOW_BUILD)/route.odb \
   $(FLOW_BUILD)/spef/route.stamp FORCE
 	$(input_sum)
 
+$(FLOW_BUILD)/eco_capture.odb: $(FLOW_BUILD)/eco_capture.sum
+	$(call run_stage,eco_capture,7_eco.tcl,ECO_MODE=capture ECO_FROM=route ECO_TO=eco_capture)
+
+$(FLOW_BUILD)/eco.sum: $(FLOW_COMMON) flow/eco.tcl flow/stages/7_eco.tcl $(FLOW_SDC) $(FLOW_BUILD)/eco_capture.odb \
+  $(FLOW_BUILD)/spef/eco_capture.stamp FORCE
+	$(input_sum)
+
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.sum
-	$(call run_stage,eco,7_eco.tcl)
+	$(call run_stage,eco,7_eco.tcl,ECO_MODE=shift ECO_FROM=eco_capture ECO_TO=eco)
 
 # final views, rule check of the routed database
 $(FLOW_BUILD)/final.sum: $(FLOW_COMMON) flow/stages/6_finish.tcl $(FLOW_BUILD)/eco.odb FORCE

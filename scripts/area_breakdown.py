@@ -14,9 +14,10 @@ from collections import Counter, defaultdict
 
 from netlist import Netlist
 
-STAGES = ["floorplan", "scan", "place", "cts_tree", "cts_capture", "cts", "route", "eco", "final"]
+STAGES = ["floorplan", "scan", "place", "cts_tree", "cts_capture", "cts", "route", "eco_capture", "eco", "final"]
 STAGE_NAMES = {"scan": "scan", "place": "place", "cts_tree": "cts tree", "cts_capture": "cts capture",
-               "cts": "cts shift", "route": "route", "eco": "eco", "final": "final"}
+               "cts": "cts shift", "route": "route", "eco_capture": "eco capture", "eco": "eco shift",
+               "final": "final"}
 
 GROUPS = [
     ("synthesis", "synthesized logic"),

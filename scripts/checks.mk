@@ -405,7 +405,7 @@ endef
 .PHONY: area-breakdown area-breakdown-bad
 area-breakdown:
 	$(call need_files,$@,$(SYNTH_NETLIST) $(SYNTH_DIR)/synth.log $(AREA_FINAL_DEF) $(AREA_CELL_LEFS) \
-	  $(foreach stage,floorplan scan place cts_tree cts_capture cts route eco,$(FLOW_BUILD)/$(stage).def $(FLOW_BUILD)/$(stage).odb))
+	  $(foreach stage,floorplan scan place cts_tree cts_capture cts route eco_capture eco,$(FLOW_BUILD)/$(stage).def $(FLOW_BUILD)/$(stage).odb))
 	@mkdir -p $(AREA_DIR)
 	$(CHECK_PIN) $(MAKE) --no-print-directory synth-timing SYNTH_TIMING_DIR=$(AREA_DIR)/synth
 	$(call area_stage,scan,2_scan.tcl,floorplan)
@@ -414,7 +414,8 @@ area-breakdown:
 	$(call area_stage,cts_capture,4_modes.tcl,cts_tree,REPAIR_MODE=capture REPAIR_FROM=cts_tree REPAIR_TO=cts_capture)
 	$(call area_stage,cts,4_modes.tcl,cts_capture,REPAIR_MODE=shift REPAIR_FROM=cts_capture REPAIR_TO=cts)
 	$(call area_stage,route,5_route.tcl,cts)
-	$(call area_stage,eco,7_eco.tcl,route)
+	$(call area_stage,eco_capture,7_eco.tcl,route,ECO_MODE=capture ECO_FROM=route ECO_TO=eco_capture)
+	$(call area_stage,eco,7_eco.tcl,eco_capture,ECO_MODE=shift ECO_FROM=eco_capture ECO_TO=eco)
 	env FLOW_BUILD=$(FLOW_BUILD) AREA_DEF=$(AREA_FINAL_DEF) AREA_UNITS=$(AREA_DIR)/units.tsv \
 	  AREA_REPAIRED_NETS=$(AREA_DIR)/repaired.tsv $(CHECK_OPENROAD) scripts/area_units.tcl > $(AREA_DIR)/units.log 2>&1 \
 	  || { tail -20 $(AREA_DIR)/units.log; echo "FAIL area-breakdown: no unit table"; exit 1; }

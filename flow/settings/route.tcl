@@ -20,6 +20,9 @@ set route_iterations 64
 # holds setup to 0.05 ns, so the ECO repairs setup to 0.07 ns.
 set eco_setup_margin 0.07
 
+# Sign-off read up to 1% more slew than the ECO on nets that the ECO had rerouted.
+set eco_slew_margin 3
+
 # delay cells and buffers that the input hold paths may swap
 set input_delay_cells {}
 foreach cell {dlygate4sd1_1 dlygate4sd2_1 dlygate4sd3_1 dlymetal6s2s_1 dlymetal6s4s_1 dlymetal6s6s_1
