@@ -290,11 +290,13 @@ The allocator therefore also registers, for each stream, which stream of that al
 writes the same tag, whether a clear hits the tag, and the four counts that the
 allocation writes. A hit's base count is then taken in this order:
 
-* the count written by the matching stream of the previous allocation
+* the count that the previous allocation wrote to the slot, which the last stream of that
+  tag in that cycle writes
 * 0 if a clear of the previous cycle hit the tag
 * the count read ahead
 
-A clear in the hit's own cycle takes effect before the hit and gives 0. A reset
+A clear in the hit's own cycle, from dispatch or from the dropped-record delay line, takes
+effect before the hit and gives 0 whatever the three sources hold. A reset
 counts as a clear of every slot. An assertion checks the base count of every valid hit
 against a direct read of its slot count. The pairwise tag matches between the streams are
 also compared in C2 and registered.
@@ -448,8 +450,9 @@ Clocking and modes
 
 ``clk_hit`` and ``clk_lnk`` come from separate PLLs and are asynchronous. The only crossings
 are the FIFO's Gray pointers, its data words, which are read only after the write pointer
-that covers them has crossed, and the reset copies. Every Gray pointer bit is bounded below
-the shorter period, so no more than one pointer step is ever in flight.
+that covers them has crossed, and the reset copies. Every Gray pointer bit is bounded to
+6.0 ns, below the shorter period, so no more than one pointer step is ever in flight, and
+the minimum reset length rests on the same bound (`Minimum reset length`_).
 
 .. list-table::
    :header-rows: 1
@@ -522,7 +525,9 @@ Shift is left by lowering ``test_mode`` first and ``scan_en`` at least 63 ns lat
 opposite order would present the capture condition (``test_mode`` high and ``scan_en``
 falling) and fire two pulses. The controller opens the gate for func mode only once it has
 seen both low. The clock controller simulation of the final netlist steps through func,
-shift, capture, shift and func.
+shift, capture, shift and func. A scan load leaves every register, the allocator's look-ahead
+counts and copies among them, at the loaded values, so both resets must be applied after
+the test before the block is used in func mode.
 
 Resets
 ======
@@ -555,24 +560,26 @@ Minimum reset length
 
 A reset must last until the FIFO handshake has cleared the pointer that it resets and the
 far side's chain has sampled the cleared value, because the far side's copy of that pointer
-reads zero only while its clear is held. Each
-two-flop copy takes two edges of its clock, or three when the first flop goes metastable,
-and each stop signal is one flop. The worst case is the hit reset alone. The write pointer
-is cleared after the ``clk_lnk`` copy of the reset (three edges), the link side's stop flop
-(one edge), the ``clk_hit`` copy of that stop (three edges) and the pointer flop (one edge),
-and it must be cleared before the read side samples it again, one ``clk_hit`` period of
-Gray-path bound later:
+reads zero only while its clear is held and shows the chain's samples once the clear ends.
+Each two-flop copy takes two edges of its clock, or three when the first flop goes
+metastable, and each stop signal is one flop. A Gray pointer bit reaches the far chain
+within the 6.0 ns bound of ``constraints/crossings.sdc``. The worst case is the hit reset
+alone. The write pointer is cleared after the ``clk_lnk`` copy of the reset (three edges),
+the link side's stop flop (one edge), the ``clk_hit`` copy of that stop (three edges) and
+the pointer flop (one edge), and the cleared value must then cross within the bound before
+the link side's chain takes its last sample under the clear:
 
-    t_hit = 2 x 15.593 + 3 x 12.475 = 68.6 ns
+    t_hit = 2 x 15.593 + 3 x 12.475 + 6.0 = 74.6 ns
 
-For the link reset alone the read side's clear must be set before its stop falls, which
-takes the ``clk_hit`` copy (three edges), the write side's stop flop (one edge) and the
-``clk_lnk`` copy of that stop:
+For the link reset alone the read side's pointer is cleared within the reset, after the
+``clk_hit`` copy (three edges), the write side's stop flop (one edge) and the ``clk_lnk``
+copy of that stop, and it must reach the write side's chain within the bound:
 
-    t_lnk = 4 x 12.475 + 15.593 = 65.5 ns
+    t_lnk = 4 x 12.475 + 15.593 + 6.0 = 71.5 ns
 
 Both resets are therefore specified with a minimum length of five ``clk_lnk`` periods,
-78.0 ns, which covers either figure with one period of margin. In shift and capture modes
+78.0 ns, which covers either figure with at least 3.4 ns of margin. The bound on the
+Gray paths is part of this derivation and must not be raised above 9.4 ns. In shift and capture modes
 the handshake runs on ``scan_clk``, so a reset there must last at least eight ``scan_clk``
 edges, and a reset applied with the clocks stopped acts on the flops of its own domain only. The hit reset is followed by
 the 256-cycle pairing sweep, which the block performs by itself.
@@ -728,7 +735,8 @@ slot counts of the allocator reached from the conversion units' C3 registers.
      - C3 tag in the west, 128-way read, index chain, 128 slot writes
      - C3 copy of tag and valid in the allocator, slot count read a cycle ahead with a
        one-cycle bypass (`Hit buffers`_)
-     - 66 registers, no cycle
+     - 66 new registers (the 32 flops of the C3 tag and valid move from the conversion
+       units), no cycle
    * - ``track_queue``
      - 1,467
      - read pointer through the 32-record read to the head tag, +2.58 ns in synthesis
@@ -797,8 +805,9 @@ Synthesis aim
 Placement takes slack from paths that synthesis timed with wire loads by fan-out alone. On
 the release 1.3 layout, before setup repair, the 3,884 endpoints whose paths carry no net of
 16 or more pins lost 0.244 ns at the median and 0.844 ns at the 90th percentile
-(``runs/area-1.rst``). Synthesis therefore aims 0.844 ns short of each period, at
-1 - 0.844 / 12.475 = 93.2% (``SYNTH_AIM``), with the constraints' uncertainties unchanged.
+(``runs/area-1.rst``). Synthesis therefore aims at 1 - 0.844 / 12.475 = 93.2% of each
+clock period (``SYNTH_AIM``), 0.844 ns short of the ``clk_hit`` period and 1.06 ns short of
+``clk_lnk``'s, with the constraints' uncertainties unchanged.
 Nets of 16 pins and more are left out of the figure, because the layout builds their trees
 anew whatever synthesis does.
 
