@@ -1,7 +1,7 @@
 # Every path between clk_hit and clk_lnk ends in the trigger FIFO. Each is bounded to 6.0 ns
 # without clock latency, under half the clk_hit period, so that a Gray pointer never has two
-# steps in flight and a word is stable long before its pointer is seen. Hold has no meaning
-# between the two clocks.
+# steps in flight and a word is stable long before its pointer is seen. The minimum reset
+# length rests on this bound as well. Hold has no meaning between the two clocks.
 set crossing_bound 6.0
 
 # write pointer into the read side

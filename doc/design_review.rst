@@ -600,3 +600,93 @@ from the cell libraries.
      - minor
      - The controllers' select cells pass the clock on.
      - ``make power-breakdown``
+
+Review of the area recovery
+===========================
+
+Release 1.4 moves the allocator's C3 tag and valid into the allocator, reads the slot count a
+cycle ahead with a bypass, holds the FIFO's copies of the far pointer at zero after their
+synchronizers, and lets synthesis aim at 93.2% of each period. The plan was reviewed from the
+requirements and the specification alone. The cases worked without a fault were two to four
+streams of one new tag, including the 16th and 17th hit; a hit one, two and three cycles
+after its slot was written; a hit in the cycle of its slot's clear and in the cycle after;
+all 128 slots taken; a record that finds the queue full; a record whose last hit is still in
+C2 or C3 when its window ends; each reset alone and both in the allocator; a credit returned
+in the cycle of an allocation; the new registers in the scan chains and in capture; and the
+latency, throughput, pin and outline figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 57
+     - With the copy held after the chain, a hit reset of exactly 78.0 ns and a Gray path of
+       10 ns let the link side's chain take its last sample under the clear before the
+       cleared write pointer had crossed. The read side then showed the stale pointer 01101
+       once its clear ended and put out 32 stale words. The requirement is
+       2 x 15.593 + 3 x 12.475 + d, which exceeds 78.0 ns for a path delay d above about
+       9.2 ns, with the setup window of the first flop.
+     - high
+     - The Gray paths are bounded to 6.0 ns in ``constraints/crossings.sdc``, which gives
+       74.6 ns for the hit reset and 71.5 ns for the link reset. The specification now derives
+       both lengths with that bound and forbids raising it above 9.0 ns.
+     - sign-off timing of the 6.0 ns bounds (``slack``, ``exceptions``) and the bench's reset
+       runs. A sweep of the reset over the ``clk_lnk`` phase with the Gray
+       paths at their bound is not written.
+   * - 58
+     - The derivation of the hit reset's length named a period of Gray-path bound that its
+       formula left out, and the link reset's figure was not derived again for the copy held
+       after the chain.
+     - minor
+     - Both lengths are derived with the bound (`Minimum reset length` in the specification).
+     - as row 57
+   * - 59
+     - With streams 1 and 3 of one tag in an allocation, "which stream writes the same tag"
+       could be read as the lower stream, whose running count is one below the count written,
+       and a hit of the next cycle would then take an index that is already written.
+     - minor
+     - The specification names the count that the last stream of the tag writes. The RTL
+       matches only that stream.
+     - the allocator's assertions ``base_exact``, ``index_exact`` and ``count_exact`` in
+       every bench run
+   * - 60
+     - A clear of the hit's own cycle from the dropped-record delay line does not wait for
+       pending writes, so the order between it and the bypass decides the index of a late
+       edge.
+     - minor
+     - A clear of the hit's own cycle, from dispatch or from the delay line, overrides all
+       sources of the base count, as in release 1.3.
+     - ``base_exact`` and the bench's queue-full runs; a directed late edge after a dropped
+       record is not in the bench, whose input contract excludes it
+   * - 61
+     - The register cost of the allocator change counted only new flops.
+     - minor
+     - 66 new registers, and the 32 flops of the C3 tag and valid move from the conversion
+       units.
+     - synthesis register count
+   * - 62
+     - The aim was given both as 0.844 ns and as 93.2% of each period, which differ on
+       ``clk_lnk``.
+     - minor
+     - The aim is a share of every period, 0.844 ns short of ``clk_hit`` and 1.06 ns of
+       ``clk_lnk``.
+     - synthesis estimate
+   * - 63
+     - The plan's saving was not estimated step by step, and the allocator change alone
+       saves about 34,000 um2 of the 35,196 needed.
+     - minor
+     - Each step was laid out and its figures recorded (``runs/area-2.rst``); the sign-off
+       goal stays the check.
+     - sign-off ``cell_area_um2``
+   * - 64
+     - After a scan load the look-ahead counts and copies no longer agree with the slot
+       counts, and ``base_exact`` would fire in an RTL capture simulation.
+     - minor
+     - Both resets are required after a test before func mode. No RTL simulation of a
+       capture runs with the allocator's assertions.
+     - the four-state reset check on the final netlist

@@ -579,7 +579,7 @@ copy of that stop, and it must reach the write side's chain within the bound:
 
 Both resets are therefore specified with a minimum length of five ``clk_lnk`` periods,
 78.0 ns, which covers either figure with at least 3.4 ns of margin. The bound on the
-Gray paths is part of this derivation and must not be raised above 9.4 ns. In shift and capture modes
+Gray paths is part of this derivation and must not be raised above 9.0 ns. In shift and capture modes
 the handshake runs on ``scan_clk``, so a reset there must last at least eight ``scan_clk``
 edges, and a reset applied with the clocks stopped acts on the flops of its own domain only. The hit reset is followed by
 the 256-cycle pairing sweep, which the block performs by itself.
