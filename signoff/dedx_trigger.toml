@@ -108,11 +108,16 @@ min = 2477.0
 max = 2479.0
 
 # release 1.2: power on the workload at tt 10% below release 1.1 (specification, "Power");
-# release 1.3 keeps it and the hold margin of release 1.1, and holds setup to 0.05 ns at ss
-# so that the shorter clock tree gives no margin away
+# release 1.3 keeps the hold margin of release 1.1 and holds setup to 0.05 ns at ss so that
+# the shorter clock tree gives no margin away; release 1.4 holds the standard-cell area to
+# 500,000 um2 and power to 87.0 mW, its figure of release 1.3 (specification, "Area")
 [[goal]]
 figure = "power_mw"
-max = 88.3
+max = 87.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 500000.0
 
 [[goal]]
 figure = "setup_slack_ns"
