@@ -820,6 +820,8 @@ taps not counted) and 46,500 in the final layout with the clock tree, the repair
 eight macros, again without taps, fill and decap cells. One engine would give about 38,000
 placed cells but cannot carry 8-hit tracks at four words a cycle, and three give about
 45,000 placed cells. The figures come from the layout recorded in ``runs/signoff-5.rst``.
+Release 1.4 has 33,410 cells after synthesis and 45,353 standard cells in the final layout,
+again without taps and fill (``runs/area-2.rst``).
 
 Latency
 -------

@@ -320,3 +320,57 @@ routed runs.
      - 0
      - 535,196
      - ``release-1.3.rst``
+   * - area-1
+     - area breakdown of the release 1.3 layout (build of signoff-12)
+     - -1.857 (place, before repair)
+     - -520.9
+     -
+     -
+     -
+     - 535,196
+     - ``area-1.rst``
+   * - area-try1
+     - routed, allocator look-ahead and FIFO pointer copies held after the chains
+     - -2.638 (place, before repair)
+     - -65.0
+     -
+     -
+     -
+     - 510,970
+     - ``area-2.rst``
+   * - area-keep0
+     - placed, release 1.3 netlist, global placement keeping none of its repairs
+     - -8.212 (place, before repair)
+     - -1,801.7
+     -
+     -
+     -
+     - 493,692 (placed)
+     - ``area-2.rst``
+   * - area-try2
+     - routed, try1 with global placement keeping none of its repairs
+     - -1.196 (place, before repair)
+     - -19.6
+     -
+     -
+     -
+     - 518,735
+     - ``area-2.rst``
+   * - area-try3
+     - routed, try1 with the synthesis aim of 93.2%
+     - +0.062
+     - 0
+     - +0.0425 (shift, ff)
+     -
+     -
+     - 504,502
+     - ``area-2.rst``
+   * - area-try4
+     - routed, try3 with the parallel index chain and the two-pass ECO (release 1.4 RTL)
+     - +0.374
+     - 0
+     - +0.137
+     -
+     -
+     - 509,106
+     - ``area-2.rst``
