@@ -1067,3 +1067,58 @@ models leave out the gating check of each controller's enable latch, from which 
 a ``clk_lnk`` minimum period of 2.900 ns at ff where the block meets that check at 2.6 ns with
 0.59 ns to spare (``runs/signoff-11.rst``). The ff model's minimum period is 2.400 ns, that of
 the block's other paths.
+
+Release 1.4
+===========
+
+Release 1.4 has the function, ports, pin shapes, pin order, outline and supply pins of release
+1.3, and ``make pin-shapes`` holds its 238 pins and 418 pin shapes equal to those of release
+1.1. Inside, the slot allocator reads its slot counts a cycle ahead, the trigger FIFO holds its
+pointer copies at zero after the synchronizers, synthesis aims at 93.2% of each period, and
+the layout is new (specification, section "Area"). Every cycle at the ports is as in release
+1.3. The figures below are those of run signoff-13 (commit bf6c50d) and of ``make
+power-breakdown`` on the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - standard-cell area, placed cells
+     - 535,196 um2, 47,110
+     - 509,106 um2, 45,353
+   * - power on the workload, tt (an estimate)
+     - 86.97 mW (sign-off); 86.58 mW by the project's breakdown
+     - 87.15 mW (sign-off); 86.49 mW by the project's breakdown
+   * - power on the workload, ss and ff (estimates, project's breakdown)
+     - 79.33 and 91.92 mW
+     - 79.22 and 91.86 mW
+   * - power in the idle window, tt (an estimate)
+     - 75.04 mW
+     - 75.38 mW
+   * - ``clk_hit`` insertion at ss, from the pin, and skew
+     - 2.881 to 3.161 ns, 0.280 ns
+     - 2.764 to 3.006 ns, 0.242 ns
+   * - ``clk_hit`` insertion at ff and skew
+     - 1.106 to 1.240 ns, 0.135 ns
+     - 1.035 to 1.147 ns, 0.112 ns
+   * - ``clk_lnk`` insertion at ss and ff
+     - 1.468 to 1.481 ns, 0.560 to 0.566 ns
+     - 1.438 to 1.445 ns, 0.552 to 0.558 ns
+   * - worst setup and hold inside the block
+     - +0.068 and +0.102 ns
+     - +0.374 and +0.137 ns
+   * - skew of the port registers against the mean arrival, ss
+     - within the 0.5 ns check
+     - 0.089 ns (``clk_hit``), 0.007 ns (``clk_lnk``), 0.205 ns (``scan_clk`` in shift)
+
+The port budgets of the specification are unchanged and met at every corner in every mode.
+The worst setup path inside the block now starts at a hit port (``hit3_valid``, +0.374 ns at
+ss), and the trigger outputs meet their 6.9 ns budget with 5.90 ns of slack at ss. A top
+that balanced its clocks to the release 1.3 models must take the new clock tree arcs, since
+the latest ``clk_hit`` sink is 0.155 ns earlier at ss. The block's minimum reset length stays 78.0 ns,
+and it now also rests on the 6.0 ns bound of the FIFO's Gray paths (section `Resets`_). Both
+resets must be applied after a test before the block is used in func mode. The area goal of
+500,000 um2 and the power goal of 87.0 mW are not met, so release 1.4 is not signed off
+(``signoff/pending``).
