@@ -374,3 +374,23 @@ routed runs.
      -
      - 509,106
      - ``area-2.rst``
+   * - signoff-13
+     - release 1.4 at bf6c50d, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout,
+       SIGNOFF FAIL on the area and power goals only; every own check passed
+     - +0.374
+     - 0
+     - +0.137 (shift, ff)
+     - 0
+     - 0
+     - 509,106
+     - ``signoff-13.rst``
+   * - signoff-14
+     - ``signoff run`` on the build of signoff-13 at 22996d3, with both misses pending,
+       SIGNOFF OPEN
+     - +0.374
+     - 0
+     - +0.137 (shift, ff)
+     - 0
+     - 0
+     - 509,106
+     - ``signoff-13.rst``

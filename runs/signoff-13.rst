@@ -82,3 +82,23 @@ layout (below). ``runs/signoff.csv`` was renewed.
 The clock-tree figures are those of the project's check (``make clock-tree``) on the final
 netlist. The pins and their shapes equal those of release 1.1, and the outline is the frozen
 one.
+
+Run signoff-14
+--------------
+
+With the power miss added to the pending list (commit 22996d3), ``signoff run
+signoff/dedx_trigger.toml -j 7`` ran again on the same build in the updated checkout. The
+figures, and ``runs/signoff.csv`` (``record``), came out unchanged::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN dedx_trigger (not signed off): 30 passed; open: goals; not applicable: frozen, levels, faults
+
+The final netlist of this build was proved equal to the RTL once the flow's clock gate copies
+were merged (``make equiv PLACED_NETLIST=build/flow/final.v``, 82 s on three threads)::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+
+``make power-breakdown`` on the build gave 79.22, 86.49 and 91.86 mW at ss, tt and ff and
+75.38 mW in the idle window at tt, all estimates. At tt the ``clk_hit`` tree takes 12.64 mW
+(release 1.3: 12.25) and the clock pins of the 3,871 ungated ``clk_hit`` flops 13.95 mW
+(13.72), while setup repair cells draw 4.88 mW.
