@@ -786,6 +786,12 @@ hits into its queues. Each pin takes the bus only at a write and none of these p
 setup at placement, so a register copy would add area without removing the buffer tree, and
 they are left to the layout.
 
+The release 1.4 layout has 509,106 um2 of standard cells and draws 87.15 mW on the workload
+at tt, so both goals are missed and stand in the sign-off's pending list (runs signoff-13 and
+area-2). Setup repair fell from 76,506 to 50,869 um2, of which 36,267 um2 is buffering that
+timing-driven global placement does on long nets for the 0.75 ns slew limit, with no setup
+miss left at placement.
+
 Sizes and margins
 =================
 
