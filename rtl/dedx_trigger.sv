@@ -460,6 +460,8 @@ module dedx_trigger #(
   slot_allocator u_slot_allocator (
     .clk            (hit_clk),
     .rst_n          (hit_rst_n),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
     .ahead_valid    (ahead_valid),
     .ahead_tag      (ahead_tag),
     .hit_charge     (conv_charge),

@@ -3,6 +3,8 @@ module slot_allocator
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
+  input  logic                               test_mode,
   input  logic [STREAMS-1:0]                 ahead_valid,
   input  logic [STREAMS*TAG_BITS-1:0]        ahead_tag,
   input  logic [STREAMS*CHARGE_BITS-1:0]     hit_charge,
@@ -36,8 +38,8 @@ module slot_allocator
   logic [TAG_BITS-1:0] next_tag [STREAMS];
   logic [4:0]          ahead_count [STREAMS];
   logic [STREAMS-1:0]  ahead_writer [STREAMS];
-  logic [STREAMS-1:0]  ahead_cleared;
-  logic [PAIRS-1:0]    ahead_pair;
+  logic                ahead_cleared [STREAMS];
+  logic                ahead_pair [PAIRS];
   logic [4:0]          written_count [STREAMS];
   logic [4:0]          written [STREAMS];
   logic [4:0]          base_count [STREAMS];
@@ -122,8 +124,11 @@ module slot_allocator
   end
 
   // base count against the direct read
+  // A scan load leaves the look-ahead copies at the loaded values, which the first edge
+  // after it still sees, so the check is off in test mode and at that edge. From any state
+  // the next edge loads the copies and their bypass together with the slot state.
   for (genvar s = 0; s < STREAMS; s++) begin : g_base
-    base_exact: assert property (@(posedge clk) disable iff (!rst_n) !hit_valid[s] || base_count[s] == slot_count[tag[s]]);
+    base_exact: assert property (@(posedge clk) disable iff (!rst_n || test_mode) $past(test_mode) || !hit_valid[s] || base_count[s] == slot_count[tag[s]]);
   end
 
   // a clear of this cycle takes effect before the hits of this cycle
@@ -208,10 +213,12 @@ module slot_allocator
   end
 
   // the selected outcome against the stream-order count
+  // An idle stream's index is left unknown, since its look-ahead registers load only
+  // ahead of a hit.
   for (genvar s = 0; s < STREAMS; s++) begin : g_outcome
-    index_exact: assert property (@(posedge clk) disable iff (!rst_n) index[s] == (cleared[s] ? 5'd0 : base_count[s]) + 5'($countones(same_tag[s] & taken & STREAMS'((1 << s) - 1))));
-    credit_exact: assert property (@(posedge clk) disable iff (!rst_n) bank[s] == bank_of(tag[s], index[s][3:0]) && taken[s] == (hit_valid[s] && !index[s][4] && (credit[s*BANKS + int'(bank[s])] != 2'd0 || credit_return[s*BANKS + int'(bank[s])])));
-    count_exact: assert property (@(posedge clk) disable iff (!rst_n) lost_hit[s] == (hit_valid[s] && !index[s][4] && !taken[s]) && final_count[s] == index[s] + 5'(taken[s]));
+    index_exact: assert property (@(posedge clk) disable iff (!rst_n) !hit_valid[s] || index[s] == (cleared[s] ? 5'd0 : base_count[s]) + 5'($countones(same_tag[s] & taken & STREAMS'((1 << s) - 1))));
+    credit_exact: assert property (@(posedge clk) disable iff (!rst_n) (!hit_valid[s] || bank[s] == bank_of(tag[s], index[s][3:0])) && taken[s] == (hit_valid[s] && !index[s][4] && (credit[s*BANKS + int'(bank[s])] != 2'd0 || credit_return[s*BANKS + int'(bank[s])])));
+    count_exact: assert property (@(posedge clk) disable iff (!rst_n) lost_hit[s] == (hit_valid[s] && !index[s][4] && !taken[s]) && (!hit_valid[s] || final_count[s] == index[s] + 5'(taken[s])));
   end
 
   // the last hit of a tag in this cycle writes the slot state
@@ -235,16 +242,25 @@ module slot_allocator
     end
   end
 
+  // look-ahead registers, loaded only in a cycle whose value a hit uses next
   // A reset empties every slot, so it sets the clear matches. The base count then stays
   // exact after a reset that starts and ends between two edges.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ahead_cleared <= '1;
-      for (int s = 0; s < STREAMS; s++) begin
+  for (genvar s = 0; s < STREAMS; s++) begin : g_ahead
+    logic ahead_clk;
+    logic written_clk;
+
+    clock_gate u_gate_ahead (
+      .clk         (clk),
+      .enable      (ahead_valid[s]),
+      .test_enable (scan_en),
+      .gclk        (ahead_clk)
+    );
+
+    always_ff @(posedge ahead_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ahead_cleared[s] <= 1'b1;
         ahead_writer[s] <= '0;
-      end
-    end else begin
-      for (int s = 0; s < STREAMS; s++) begin
+      end else begin
         ahead_cleared[s] <= (clear_valid[0] && clear_tag[0 +: TAG_BITS] == next_tag[s])
                          || (clear_valid[1] && clear_tag[TAG_BITS +: TAG_BITS] == next_tag[s]);
         for (int j = 0; j < STREAMS; j++) begin
@@ -252,17 +268,25 @@ module slot_allocator
         end
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < STREAMS; s++) begin
+    // a pair is used only when both of its hits are valid
+    always_ff @(posedge ahead_clk) begin
       ahead_count[s] <= slot_count[next_tag[s]];
-      written_count[s] <= final_count[s];
-    end
-    for (int s = 1; s < STREAMS; s++) begin
       for (int j = 0; j < s; j++) begin
         ahead_pair[s * (s - 1) / 2 + j] <= next_tag[j] == next_tag[s];
       end
+    end
+
+    // the written count is read only after a hit of this stream
+    clock_gate u_gate_written (
+      .clk         (clk),
+      .enable      (hit_valid[s]),
+      .test_enable (scan_en),
+      .gclk        (written_clk)
+    );
+
+    always_ff @(posedge written_clk) begin
+      written_count[s] <= final_count[s];
     end
   end
 
@@ -311,7 +335,9 @@ module slot_allocator
       end
     end
 
-    credit_bounded: assert property (@(posedge clk) disable iff (!rst_n) !(credit_return[q] && credit[q] == 2'd2 && !take));
+    // A scan load leaves credits that need not match the queues until the next reset, which
+    // must follow a test.
+    credit_bounded: assert property (@(posedge clk) disable iff (!rst_n || test_mode) !(credit_return[q] && credit[q] == 2'd2 && !take));
   end
 
   // read port for dispatch
