@@ -269,12 +269,24 @@ module slot_allocator
       end
     end
 
-    // a pair is used only when both of its hits are valid
+    logic [4:0] count_read;
+    logic [4:0] count_written;
+
     always_ff @(posedge ahead_clk) begin
-      ahead_count[s] <= slot_count[next_tag[s]];
-      for (int j = 0; j < s; j++) begin
-        ahead_pair[s * (s - 1) / 2 + j] <= next_tag[j] == next_tag[s];
+      count_read <= slot_count[next_tag[s]];
+    end
+
+    assign ahead_count[s] = count_read;
+
+    // a pair is used only when both of its hits are valid
+    for (genvar j = 0; j < s; j++) begin : g_pair
+      logic match;
+
+      always_ff @(posedge ahead_clk) begin
+        match <= next_tag[j] == next_tag[s];
       end
+
+      assign ahead_pair[s * (s - 1) / 2 + j] = match;
     end
 
     // the written count is read only after a hit of this stream
@@ -286,8 +298,10 @@ module slot_allocator
     );
 
     always_ff @(posedge written_clk) begin
-      written_count[s] <= final_count[s];
+      count_written <= final_count[s];
     end
+
+    assign written_count[s] = count_written;
   end
 
   // slot state
