@@ -1,6 +1,6 @@
 # metal and cell changes on a routed database
-# Decap and fill cells leave the rows for the new cells, and fill alone
-# closes the rows again.
+# Decap and fill cells leave the rows for the new and resized cells, and both go
+# back into the free rows before the detailed route, as in the route stage.
 proc eco_begin {} {
   set removed 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -16,12 +16,13 @@ proc eco_begin {} {
 # Nets whose pins moved lose their wires, and the router routes them again
 # around the rest. The cells keep their places except the new and resized.
 proc eco_end {stage} {
+  set_placement_padding -masters $::tie_cell -left $::tie_padding -right $::tie_padding
   detailed_placement
+  place_decap_and_fill
+  global_connect
   global_route -end_incremental
   detailed_route -output_drc [report_file ${stage}_drc.rpt] -droute_end_iter $::route_iterations \
     -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers end]
-  filler_placement $::fill_cells
-  global_connect
 }
 
 # delay cells on the hit inputs, centred in their window

@@ -133,3 +133,38 @@ proc check_supplies {} {
     }
   }
 }
+
+# decap in the free rows, fill in the rest
+# Decap cells carry npc, so the tie cells' padding is given to fill cells alone.
+proc place_decap_and_fill {} {
+  filler_placement [concat $::decap_cells $::fill_cells]
+  set block [ord::get_db_block]
+  set pad [expr {$::tie_padding * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::tie_cell} {
+      set box [$inst getBBox]
+      dict lappend ties [$box yMin] [list [expr {[$box xMin] - $pad}] [expr {[$box xMax] + $pad}]]
+    }
+  }
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::decap_cells} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {![dict exists $ties [$box yMin]]} {
+      continue
+    }
+    foreach span [dict get $ties [$box yMin]] {
+      if {[$box xMax] > [lindex $span 0] && [$box xMin] < [lindex $span 1]} {
+        odb::dbInst_destroy $inst
+        incr removed
+        break
+      }
+    }
+  }
+  puts "decap: $removed cells beside tie cells replaced by fill"
+  filler_placement $::fill_cells
+  set_placement_padding -masters $::tie_cell -left 0 -right 0
+}

@@ -31,37 +31,7 @@ check_antennas -report_file [report_file route_antenna_global.rpt]
 
 # Decap and fill go in before detailed routing, since decap cells placed
 # next to finished wires can break spacing rules.
-# Decap cells carry npc, so the tie cells' padding is given to fill cells alone.
-filler_placement [concat $decap_cells $fill_cells]
-set block [ord::get_db_block]
-set pad [expr {$tie_padding * [[[lindex [$block getRows] 0] getSite] getWidth]}]
-set ties {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $tie_cell} {
-    set box [$inst getBBox]
-    dict lappend ties [$box yMin] [list [expr {[$box xMin] - $pad}] [expr {[$box xMax] + $pad}]]
-  }
-}
-set removed 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $decap_cells} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {![dict exists $ties [$box yMin]]} {
-    continue
-  }
-  foreach span [dict get $ties [$box yMin]] {
-    if {[$box xMax] > [lindex $span 0] && [$box xMin] < [lindex $span 1]} {
-      odb::dbInst_destroy $inst
-      incr removed
-      break
-    }
-  }
-}
-puts "decap: $removed cells beside tie cells replaced by fill"
-filler_placement $fill_cells
-set_placement_padding -masters $tie_cell -left 0 -right 0
+place_decap_and_fill
 global_connect
 check_placement
 
