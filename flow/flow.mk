@@ -10,7 +10,7 @@ FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC_DIR=$(
   FLOW_THREADS=$(TOOL_THREADS)
 FLOW_MODES := func shift capture
 
-FLOW_COMMON := flow/setup.tcl flow/lib/common.tcl $(wildcard flow/settings/*.tcl)
+FLOW_COMMON := flow/setup.tcl flow/lib/common.tcl flow/lib/spares.tcl $(wildcard flow/settings/*.tcl)
 FLOW_SDC := $(wildcard $(FLOW_SDC_DIR)/*.sdc)
 SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_SOURCES := $(SRAM_VIEWS)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
@@ -247,6 +247,7 @@ VIEWS_DIR ?= build/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_ENV = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR)
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/dedx_trigger,.gds .v .lef) $(VIEWS_DIR)/pin_order.txt \
+  $(VIEWS_DIR)/dedx_trigger_spares.txt \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dedx_trigger_$(corner).lib $(VIEWS_DIR)/dedx_trigger_$(corner).spef) \
   $(foreach mode,$(FLOW_MODES),$(VIEWS_DIR)/dedx_trigger_$(mode).sdc)
 CHECK_VIEWS = python3 scripts/check_views.py --def $(FLOW_BUILD)/final.def --corners $(VIEW_CORNERS) \
@@ -259,7 +260,8 @@ define run_view
 endef
 
 # the small text views, which are committed in views/ as make views-commit writes them
-COMMITTED_VIEWS := dedx_trigger.lef $(foreach corner,$(VIEW_CORNERS),dedx_trigger_$(corner).lib) pin_order.txt
+COMMITTED_VIEWS := dedx_trigger.lef $(foreach corner,$(VIEW_CORNERS),dedx_trigger_$(corner).lib) pin_order.txt \
+  dedx_trigger_spares.txt
 VIEW_HEADER = python3 flow/lib/view_header.py $@ views-commit
 
 $(VIEWS_DIR)/dedx_trigger.gds: $(FLOW_BUILD)/final.gds
@@ -278,6 +280,11 @@ $(VIEWS_DIR)/pin_order.txt: $(FLOW_BUILD)/final.odb flow/lib/view_header.py
 $(VIEWS_DIR)/dedx_trigger_%.spef: $(FLOW_BUILD)/spef/final.stamp
 	@mkdir -p $(@D)
 	cp $(FLOW_BUILD)/spef/final_$*.spef $@
+
+# spare cells by cluster, kind and place, for a later change in metal
+$(VIEWS_DIR)/dedx_trigger_spares.txt: $(FLOW_BUILD)/final.odb flow/lib/spare_view.tcl flow/lib/view_header.py
+	$(call run_view,spare_view,,spares)
+	$(VIEW_HEADER)
 
 $(VIEWS_DIR)/dedx_trigger.lef: $(FLOW_BUILD)/final.odb flow/lib/abstract_view.tcl flow/lib/view_header.py
 	$(call run_view,abstract_view,,abstract)

@@ -149,3 +149,7 @@ built = "$views/dedx_trigger_ff_n40C_1v95.lib"
 [[rebuilt]]
 committed = "views/pin_order.txt"
 built = "$views/pin_order.txt"
+
+[[rebuilt]]
+committed = "views/dedx_trigger_spares.txt"
+built = "$views/dedx_trigger_spares.txt"

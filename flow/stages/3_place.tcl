@@ -1,5 +1,6 @@
 source [file join [file dirname [file normalize [info script]]] .. setup.tcl]
 source $flow_dir/lib/common.tcl
+source $flow_dir/lib/spares.tcl
 load_settings
 set_threads
 
@@ -18,10 +19,17 @@ detailed_placement
 # buffered but not rebuilt, which keeps the equivalence proof short.
 estimate_parasitics -placement
 repair_timing -setup -skip_remap
+
+# Spares go in once the chains are stitched and the repair buffers placed, so that
+# none joins a chain and the clusters cover the repair too. The tree then leaves
+# their registers unclocked.
+insert_spare_cells
+global_connect
 detailed_placement
 check_placement
 global_connect
 check_supplies
+report_spare_reach
 
 # congestion estimate
 global_route -allow_congestion -verbose

@@ -1,5 +1,6 @@
 source [file join [file dirname [file normalize [info script]]] .. setup.tcl]
 source $flow_dir/lib/common.tcl
+source $flow_dir/lib/spares.tcl
 load_settings
 source $flow_dir/settings/route.tcl
 set_threads
@@ -8,6 +9,7 @@ open_stage eco
 global_connect
 check_placement
 check_supplies
+report_spare_reach
 
 # The views are written ahead of any extraction, which drops the router's
 # patches from the database.

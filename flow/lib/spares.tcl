@@ -1,0 +1,198 @@
+# spare cell clusters
+# The placed cells are grouped on a lattice of diamonds whose corners lie spare_reach apart,
+# so every cell lies within spare_reach (met1 to met4 wiring, x plus y) of its diamond's
+# centre. Each diamond that holds cells or pins gets one cluster, at the point nearest to
+# all of them (the middle of their extent along both diagonals), or at the cell nearest
+# that point where it lies in a macro.
+proc insert_spare_cells {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set reach [expr {round($::spare_reach * [$block getDbUnitsPerMicron])}]
+
+  set regions [dict create]
+  foreach inst [$block getInsts] {
+    if {![placed_logic_cell $inst]} {
+      continue
+    }
+    lassign [cell_center $inst] x y
+    dict lappend regions [lattice_point $x $y $reach] [list $x $y]
+  }
+
+  # the port buffers come later, at the pins
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$port getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend regions [lattice_point $x $y $reach] [list $x $y]
+  }
+
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend macros [$inst getBBox]
+    }
+  }
+
+  set cluster 0
+  set area 0.0
+  set registers 0
+  foreach key [lsort -index 0 -integer [lsort -index 1 -integer [dict keys $regions]]] {
+    set points [dict get $regions $key]
+    set count [llength $points]
+    lassign [lindex $points 0] x y
+    set low_u [set high_u [expr {$x + $y}]]
+    set low_v [set high_v [expr {$x - $y}]]
+    foreach point $points {
+      lassign $point x y
+      set low_u [expr {min($low_u, $x + $y)}]
+      set high_u [expr {max($high_u, $x + $y)}]
+      set low_v [expr {min($low_v, $x - $y)}]
+      set high_v [expr {max($high_v, $x - $y)}]
+    }
+    set x [expr {($low_u + $high_u + $low_v + $high_v) / 4}]
+    set y [expr {($low_u + $high_u - $low_v - $high_v) / 4}]
+    if {[inside_any $macros $x $y]} {
+      set nearest ""
+      foreach point $points {
+        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+          set anchor $point
+        }
+      }
+      lassign $anchor x y
+    }
+
+    set prefix [format "spare_c%03d" $cluster]
+    set low [odb::dbNet_create $block ${prefix}_low]
+    $low setSigType SIGNAL
+    set cells [list {*}$::spare_gates {*}$::spare_tie]
+    if {$count >= $::spare_register_min_cells} {
+      set cells [list {*}$::spare_gates {*}$::spare_tie {*}$::spare_register_cells]
+      incr registers
+    }
+    set width 0
+    foreach {kind master_name} $cells {
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL"} {
+        error "spare cells: no master $master_name"
+      }
+      incr width [$master getWidth]
+    }
+    set left [expr {$x - $width / 2}]
+    foreach {kind master_name} $cells {
+      set master [$db findMaster $master_name]
+      set inst [odb::dbInst_create $block $master ${prefix}_$kind]
+      $inst setLocation [expr {$left - $left % [site_width]}] $y
+      incr left [$master getWidth]
+      $inst setPlacementStatus PLACED
+      set area [expr {$area + [$master getWidth] * [$master getHeight] * 1e-6}]
+      foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type in {POWER GROUND}} {
+          continue
+        }
+        if {$kind eq "tie" && [[$iterm getMTerm] getName] eq "LO"} {
+          $iterm connect $low
+        } elseif {$kind ne "tie" && [$iterm isInputSignal]} {
+          $iterm connect $low
+        }
+      }
+      # registers stay free for the tree builder, which stops at a fixed register
+      if {$kind ne "flop"} {
+        $inst setDoNotTouch 1
+      }
+    }
+    $low setDoNotTouch 1
+    incr cluster
+  }
+  puts [format "spare cells: %d clusters, %d with registers, %.1f um2 within %d um of every placed cell" \
+          $cluster $registers $area $::spare_reach]
+  return $area
+}
+
+# centre of the diamond that holds a point, as y and x
+proc lattice_point {x y reach} {
+  set u [expr {round(double($x + $y) / (2 * $reach))}]
+  set v [expr {round(double($x - $y) / (2 * $reach))}]
+  return [list [expr {$reach * ($u - $v)}] [expr {$reach * ($u + $v)}]]
+}
+
+proc placed_logic_cell {inst} {
+  set master [$inst getMaster]
+  set type [$master getType]
+  return [expr {[string match CORE* $type] && $type ni {CORE_WELLTAP CORE_SPACER}
+                && ![regexp {__(tapvpwrvgnd|fill|decap)_} [$master getName]]
+                && ![string match spare_* [$inst getName]]}]
+}
+
+proc inside_any {boxes x y} {
+  foreach box $boxes {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc cell_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc site_width {} {
+  return [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+}
+
+# farthest placed cell from the middle of the nearest cluster, x plus y
+proc report_spare_reach {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_c[0-9]+)_} [$inst getName] -> cluster]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[dict exists $boxes $cluster]} {
+      lassign [dict get $boxes $cluster] x0 y0 x1 y1
+      dict set boxes $cluster [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                                 [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+      dict set boxes $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {[dict size $boxes] == 0} {
+    error "spare cells: no cluster in the layout"
+  }
+  set centers {}
+  dict for {cluster box} $boxes {
+    lassign $box x0 y0 x1 y1
+    lappend centers [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+  }
+  set worst 0
+  set worst_cell ""
+  foreach inst [$block getInsts] {
+    if {![placed_logic_cell $inst]} {
+      continue
+    }
+    lassign [cell_center $inst] x y
+    set best ""
+    foreach {cx cy} $centers {
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+      }
+    }
+    if {$best > $worst} {
+      set worst $best
+      set worst_cell [$inst getName]
+    }
+  }
+  puts [format "spare cells: %d clusters, farthest cell %s at %.1f um from the middle of a cluster" \
+          [dict size $boxes] $worst_cell [expr {double($worst) / $dbu}]]
+  return [expr {double($worst) / $dbu}]
+}
