@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import re
 import sys
 from collections import Counter
 
@@ -10,6 +11,7 @@ from netlist import Design, live_input  # noqa: E402
 
 CONTROLLERS = {"u_occ_hit": "clk_hit", "u_occ_lnk": "clk_lnk"}
 CAPTURE = {"test_mode": 1, "scan_en": 0}
+SPARE = re.compile(r"^spare_c\d+_")
 KIND_NAMES = {"flop": "flops", "latch": "latches", "clock gate": "clock gates", "macro": "macro clock pins"}
 
 
@@ -102,6 +104,7 @@ def main():
     # every clock pin of every register, latch, clock gate and macro
     tracer = Tracer(design, constants, roots)
     counts = Counter()
+    spares = 0
     own = Counter()
     own_names = {controller: [] for controller in CONTROLLERS}
     for instance in sorted(instances.values(), key=lambda item: item.name):
@@ -126,6 +129,9 @@ def main():
             root, _, reason = tracer.trace(net)
             if root in CONTROLLERS:
                 counts[(root, cell.kind)] += 1
+            elif root is None and SPARE.match(instance.name) and reason.startswith("constant 0"):
+                # an unused spare register is never clocked
+                spares += 1
             elif root is None:
                 failures.append("%s %s: %s" % (instance.name, clock, reason))
             else:
@@ -141,6 +147,7 @@ def main():
         for name in own_names[controller]:
             print("  " + name)
 
+    print("spare registers with the clock tied low: %d" % spares)
     total = sum(counts.values())
     if total == 0:
         failures.append("no clock pin traced to a controller")
