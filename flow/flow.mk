@@ -124,8 +124,9 @@ CHECK_ENV = FLOW_BUILD=$(FLOW_BUILD) CHECK_START_DEF=$(FLOW_BUILD)/floorplan.def
 check-floorplan: $(FLOW_BUILD)/place.odb
 	$(CHECK_ENV) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# A layout with a turned macro, a pin on the wrong edge, a short scan chain, an unfrozen outline and
-# met5 among the signal layers must fail the check, each for its own reason.
+# A layout with a turned macro, a pin on the wrong edge, a short scan chain, an unfrozen outline,
+# met5 among the signal layers, an untied spare input and missing spare clusters must fail the
+# check, each for its own reason.
 BAD_DIR := $(FLOW_BUILD)/check_bad
 check-floorplan-bad: $(FLOW_BUILD)/place.odb
 	@mkdir -p $(BAD_DIR)
@@ -136,7 +137,7 @@ check-floorplan-bad: $(FLOW_BUILD)/place.odb
 	  CHECK_SETTINGS=tests/cases/floorplan_bad/settings.tcl \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BAD_DIR)/check.log 2>&1; then \
 	  echo "check_floorplan passed a bad layout"; exit 1; fi
-	@for fault in "orientation" "edge" "chain" "signal layers" "frozen core"; do \
+	@for fault in "orientation" "edge" "chain" "signal layers" "frozen core" "spare cells" "spare reach"; do \
 	  grep -q "FAIL.*$$fault" $(BAD_DIR)/check.log \
 	    || { echo "check_floorplan missed the fault: $$fault"; cat $(BAD_DIR)/check.log; exit 1; }; \
 	done

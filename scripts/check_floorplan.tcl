@@ -1,5 +1,6 @@
 set root_dir [file dirname [file dirname [file normalize [info script]]]]
 source $root_dir/flow/setup.tcl
+source $flow_dir/lib/spares.tcl
 foreach stage {floorplan scan place} {
   source $flow_dir/settings/$stage.tcl
 }
@@ -34,6 +35,8 @@ set pin_edges {
 set clock_pin_window 20.0
 set chain_count 8
 set chain_balance 0.10
+set spare_reach_limit 125.0
+set spare_area_limit 5091.0
 
 set passed 0
 set failed 0
@@ -501,6 +504,37 @@ foreach inst [$block getInsts] {
 }
 check "scan enable" [expr {$unreached == 0 && $scan_flops > 0}] \
   "$unreached of $scan_flops scan flops without $scan_enable_port"
+
+# spare cells: inputs on their cluster's tie net, outputs open, every cell near a cluster
+set spare_cells 0
+set spare_area 0.0
+set spare_faults {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_c[0-9]+)_([a-z0-9]+)$} [$inst getName] -> cluster kind]} {
+    continue
+  }
+  incr spare_cells
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [um $block [$master getWidth]] * [um $block [$master getHeight]]}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+    if {[$iterm isInputSignal] && $net_name ne "${cluster}_low"} {
+      lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName] on '$net_name'"
+    } elseif {[$iterm isOutputSignal] && $net_name ne "" && !($kind eq "tie" && $net_name eq "${cluster}_low")} {
+      lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName] drives $net_name"
+    }
+  }
+}
+lassign [spare_reach $block] reach far_cell clusters
+check "spare cells" [expr {$clusters > 0 && [llength $spare_faults] == 0 && $spare_area <= $spare_area_limit}] \
+  [format "%d cells in %d clusters, %.1f um2 (at most %.0f), %d not tied or not open %s" \
+     $spare_cells $clusters $spare_area $spare_area_limit [llength $spare_faults] [lrange $spare_faults 0 3]]
+check "spare reach" [expr {$clusters > 0 && $reach <= $spare_reach_limit}] \
+  [format "farthest cell %s at %.1f um from a cluster (at most %.0f)" $far_cell $reach $spare_reach_limit]
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]

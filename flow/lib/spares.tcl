@@ -147,9 +147,9 @@ proc site_width {} {
   return [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
 }
 
-# farthest placed cell from the middle of the nearest cluster, x plus y
-proc report_spare_reach {} {
-  set block [ord::get_db_block]
+# farthest placed cell from the middle of the nearest cluster, x plus y: microns, cell
+# and cluster count
+proc spare_reach {block} {
   set dbu [$block getDbUnitsPerMicron]
   set boxes [dict create]
   foreach inst [$block getInsts] {
@@ -166,7 +166,7 @@ proc report_spare_reach {} {
     }
   }
   if {[dict size $boxes] == 0} {
-    error "spare cells: no cluster in the layout"
+    return [list 0 "" 0]
   }
   set centers {}
   dict for {cluster box} $boxes {
@@ -192,7 +192,14 @@ proc report_spare_reach {} {
       set worst_cell [$inst getName]
     }
   }
+  return [list [expr {double($worst) / $dbu}] $worst_cell [dict size $boxes]]
+}
+
+proc report_spare_reach {} {
+  lassign [spare_reach [ord::get_db_block]] reach cell clusters
+  if {$clusters == 0} {
+    error "spare cells: no cluster in the layout"
+  }
   puts [format "spare cells: %d clusters, farthest cell %s at %.1f um from the middle of a cluster" \
-          [dict size $boxes] $worst_cell [expr {double($worst) / $dbu}]]
-  return [expr {double($worst) / $dbu}]
+          $clusters $cell $reach]
 }

@@ -68,4 +68,13 @@ set scd [$flop findITerm SCD]
 $scd disconnect
 $scd connect [[$block findBTerm "$scan_in_port\[3\]"] getNet]
 
+# a spare input cut from its tie net, and the first 50 clusters removed
+set spare_input [[$block findInst spare_c100_inv] findITerm A]
+$spare_input disconnect
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_c0[0-4][0-9]_} [$inst getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+
 write_def $env(BAD_DEF)
