@@ -29,6 +29,7 @@ GROUPS = [
     ("port", "port buffers"),
     ("scan_test", "scan enable tree, scan outputs, lockup latch"),
     ("antenna", "antenna buffers and diodes"),
+    ("spare", "spare cells"),
     ("tie", "tie cells"),
     ("npc", "npc rule swaps"),
 ]
@@ -44,6 +45,7 @@ ADDED_NAMES = [
     (r"^(clkbuf|lockup_clock|scan_clk_delay)|_split\d+$", "clock"),
     (r"^(antbuf|antload|ANTENNA)", "antenna"),
 ]
+SPARE = re.compile(r"^spare_")
 PHYSICAL = re.compile(r"__(tapvpwrvgnd|fill|decap)_")
 TIE = re.compile(r"__conb_")
 MACRO = re.compile(r"^sky130_sram_")
@@ -128,6 +130,8 @@ def short(master):
 
 
 def added_group(name, master):
+    if SPARE.match(name):
+        return "spare"
     if TIE.search(master):
         return "tie"
     if PHYSICAL.search(master):
@@ -204,7 +208,8 @@ class Ledger:
                 continue
             if old is None:
                 group = added_group(name, master)
-                if group is None or command == "rest" and group not in ("physical", "antenna"):
+                if (group is None or command == "rest" and group not in ("physical", "antenna")
+                        or group == "spare" and command != "insert_spare_cells"):
                     self.unclassified.append(f"{stage} {command or 'script'}: {name} ({short(master)}) added")
                     group = "?"
                 row = (group, f"{where}, inserted")
@@ -306,7 +311,7 @@ def write_steps(out, ledger, rows, final_cells, physical_areas, expected):
                 count, resized, area = rows[key]
                 print(f"  {key[1]:56s} {count:7d} {resized:8d} {area:12.2f}", file=out)
     print(f"{'total':58s} {sum(v[0] for v in group_totals.values()):7d} {'':8s} {total:12.2f}", file=out)
-    print(f"{'final layout, every standard cell but tap and fill':58s} "
+    print(f"{'final layout, every standard cell but tap, fill and decap':58s} "
           f"{sum(1 for m in final_cells.values() if not PHYSICAL.search(m) and not MACRO.match(m)):7d} "
           f"{'':8s} {direct:12.2f}", file=out)
     print("", file=out)
@@ -341,7 +346,9 @@ def read_units(path):
     with open(path) as stream:
         for row in csv.DictReader(stream, delimiter="\t"):
             unit = row["unit"]
-            if unit == "-":
+            if row["kind"] == "spare":
+                unit = "(spare cells)"
+            elif unit == "-":
                 unit = "(clock network)" if row["domain"] != "-" else "(none)"
             units[row["instance"].replace("\\", "")] = unit
     return units
@@ -365,7 +372,8 @@ def write_units(out, ledger, final_cells, units):
         for row, value in ledger.shares[name].items():
             table[unit][row[0]] += value
     heads = {"synthesis": "synth", "scan": "scan", "clock": "clock", "setup": "setup", "hold": "hold",
-             "slew_load": "slew", "port": "port", "scan_test": "test", "antenna": "ant", "tie": "tie", "npc": "npc"}
+             "slew_load": "slew", "port": "port", "scan_test": "test", "antenna": "ant", "spare": "spare",
+             "tie": "tie", "npc": "npc"}
     print(f"{'unit':22s} {'cells':>6s} {'setup':>6s} " + " ".join(f"{heads[c]:>9s}" for c in columns)
           + f" {'total':>10s}", file=out)
     order = sorted(table, key=lambda unit: -sum(table[unit].values()))

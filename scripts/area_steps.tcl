@@ -36,7 +36,7 @@ proc write_endpoint_slacks {path} {
   close $out
 }
 
-foreach command {global_placement repair_design repair_timing clock_tree_synthesis repair_antennas} {
+proc wrap_step {command} {
   rename $command original_$command
   proc $command args [string map [list @COMMAND@ $command] {
     set label @COMMAND@[join [lmap word $args {expr {$word in {-setup -hold} ? $word : ""}}] ""]
@@ -50,6 +50,25 @@ foreach command {global_placement repair_design repair_timing clock_tree_synthes
     return $result
   }]
 }
+
+foreach command {global_placement repair_design repair_timing clock_tree_synthesis repair_antennas} {
+  wrap_step $command
+}
+
+# The place stage defines insert_spare_cells when it sources flow/lib/spares.tcl, so the
+# proc is wrapped after each source. A second source would replace the wrapper, which is
+# then put back.
+proc wrap_spares args {
+  if {[info procs insert_spare_cells] eq ""
+      || [string match *original_insert_spare_cells* [info body insert_spare_cells]]} {
+    return
+  }
+  if {[info commands original_insert_spare_cells] ne ""} {
+    rename original_insert_spare_cells ""
+  }
+  wrap_step insert_spare_cells
+}
+trace add execution source leave wrap_spares
 
 foreach command {write_db write_def write_verilog} {
   rename $command original_$command

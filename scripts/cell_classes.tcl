@@ -114,8 +114,15 @@ proc kind_of {name master} {
   if {[string match sky130_sram_* $master]} {
     return sram
   }
-  if {[regexp {^(tap|fill|decap|diode)} $cell]} {
+  if {[string match decap_* $cell]} {
+    return decap
+  }
+  if {[regexp {^(tap|fill|diode)} $cell]} {
     return physical
+  }
+  # spare clusters, their own tie cells included
+  if {[string match spare_* $name]} {
+    return spare
   }
   if {[info exists clock_cell($name)]} {
     if {[string match u_occ_* $name]} {
