@@ -243,8 +243,8 @@ module slot_allocator
   end
 
   // look-ahead registers, loaded only in a cycle whose value a hit uses next
-  // A reset empties every slot, so it sets the clear matches. The base count then stays
-  // exact after a reset that starts and ends between two edges.
+  // A hit reaches C3 only from a valid C2 cycle, which loads its registers, so no hit reads
+  // a value from before a reset. The reset keeps the bypass matches known.
   for (genvar s = 0; s < STREAMS; s++) begin : g_ahead
     logic ahead_clk;
     logic written_clk;
