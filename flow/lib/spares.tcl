@@ -1,9 +1,11 @@
 # spare cell clusters
-# The placed cells are grouped on a lattice of diamonds whose corners lie spare_reach apart,
-# so every cell lies within spare_reach (met1 to met4 wiring, x plus y) of its diamond's
-# centre. Each diamond that holds cells or pins gets one cluster, at the point nearest to
-# all of them (the middle of their extent along both diagonals), or at the cell nearest
-# that point where it lies in a macro.
+# The placed cells are grouped on a lattice of diamonds whose centres lie spare_reach from
+# their corners, so every cell lies within spare_reach (met1 to met4 wiring, x plus y) of its
+# diamond's centre. Each diamond that holds cells or pins gets one cluster, at the point
+# nearest to all of them (the middle of their extent along both diagonals), or at the cell
+# nearest that point where it lies in a macro. A second lattice, spare_register_reach from
+# centre to corner, gives the cluster nearest the middle of each of its diamonds' cells a
+# register and its gates.
 proc insert_spare_cells {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -36,41 +38,47 @@ proc insert_spare_cells {} {
     }
   }
 
+  set anchors {}
+  foreach key [lsort -index 0 -integer [lsort -index 1 -integer [dict keys $regions]]] {
+    lappend anchors [group_anchor [dict get $regions $key] $macros]
+  }
+
+  # register lattice over the placed cells
+  set register_reach [expr {round($::spare_register_reach * [$block getDbUnitsPerMicron])}]
+  set register_regions [dict create]
+  foreach inst [$block getInsts] {
+    if {[placed_logic_cell $inst]} {
+      lassign [cell_center $inst] x y
+      dict lappend register_regions [lattice_point $x $y $register_reach] [list $x $y]
+    }
+  }
+  set with_register {}
+  dict for {key points} $register_regions {
+    lassign [group_anchor $points $macros] x y
+    set nearest ""
+    set index 0
+    foreach anchor $anchors {
+      set distance [expr {abs([lindex $anchor 0] - $x) + abs([lindex $anchor 1] - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set chosen $index
+      }
+      incr index
+    }
+    lappend with_register $chosen
+  }
+
   set cluster 0
   set area 0.0
   set registers 0
-  foreach key [lsort -index 0 -integer [lsort -index 1 -integer [dict keys $regions]]] {
-    set points [dict get $regions $key]
-    set count [llength $points]
-    lassign [lindex $points 0] x y
-    set low_u [set high_u [expr {$x + $y}]]
-    set low_v [set high_v [expr {$x - $y}]]
-    foreach point $points {
-      lassign $point x y
-      set low_u [expr {min($low_u, $x + $y)}]
-      set high_u [expr {max($high_u, $x + $y)}]
-      set low_v [expr {min($low_v, $x - $y)}]
-      set high_v [expr {max($high_v, $x - $y)}]
-    }
-    set x [expr {($low_u + $high_u + $low_v + $high_v) / 4}]
-    set y [expr {($low_u + $high_u - $low_v - $high_v) / 4}]
-    if {[inside_any $macros $x $y]} {
-      set nearest ""
-      foreach point $points {
-        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-        if {$nearest eq "" || $distance < $nearest} {
-          set nearest $distance
-          set anchor $point
-        }
-      }
-      lassign $anchor x y
-    }
+  foreach anchor $anchors {
+    lassign $anchor x y
 
     set prefix [format "spare_c%03d" $cluster]
     set low [odb::dbNet_create $block ${prefix}_low]
     $low setSigType SIGNAL
     set cells [list {*}$::spare_gates {*}$::spare_tie]
-    if {$count >= $::spare_register_min_cells} {
+    if {$cluster in $with_register} {
       set cells [list {*}$::spare_gates {*}$::spare_tie {*}$::spare_register_cells]
       incr registers
     }
@@ -109,9 +117,38 @@ proc insert_spare_cells {} {
     $low setDoNotTouch 1
     incr cluster
   }
-  puts [format "spare cells: %d clusters, %d with registers, %.1f um2 within %d um of every placed cell" \
-          $cluster $registers $area $::spare_reach]
+  puts [format "spare cells: %d clusters, %d with registers, %.1f um2, lattices of %d and %d um" \
+          $cluster $registers $area $::spare_reach $::spare_register_reach]
   return $area
+}
+
+# the point nearest to a group of points, x plus y, or the group's point nearest to it
+# where it falls on a macro
+proc group_anchor {points macros} {
+  lassign [lindex $points 0] x y
+  set low_u [set high_u [expr {$x + $y}]]
+  set low_v [set high_v [expr {$x - $y}]]
+  foreach point $points {
+    lassign $point x y
+    set low_u [expr {min($low_u, $x + $y)}]
+    set high_u [expr {max($high_u, $x + $y)}]
+    set low_v [expr {min($low_v, $x - $y)}]
+    set high_v [expr {max($high_v, $x - $y)}]
+  }
+  set x [expr {($low_u + $high_u + $low_v + $high_v) / 4}]
+  set y [expr {($low_u + $high_u - $low_v - $high_v) / 4}]
+  if {![inside_any $macros $x $y]} {
+    return [list $x $y]
+  }
+  set nearest ""
+  foreach point $points {
+    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set anchor $point
+    }
+  }
+  return $anchor
 }
 
 # centre of the diamond that holds a point, as y and x
@@ -147,14 +184,18 @@ proc site_width {} {
   return [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
 }
 
-# farthest placed cell from the middle of the nearest cluster, x plus y: microns, cell
-# and cluster count
+# farthest placed cell from the middle of the nearest cluster, and from the nearest spare
+# register, x plus y: microns and cell of each, and the cluster count
 proc spare_reach {block} {
   set dbu [$block getDbUnitsPerMicron]
   set boxes [dict create]
+  set registers {}
   foreach inst [$block getInsts] {
-    if {![regexp {^(spare_c[0-9]+)_} [$inst getName] -> cluster]} {
+    if {![regexp {^(spare_c[0-9]+)_([a-z0-9]+)$} [$inst getName] -> cluster kind]} {
       continue
+    }
+    if {$kind eq "flop"} {
+      lappend registers {*}[cell_center $inst]
     }
     set box [$inst getBBox]
     if {[dict exists $boxes $cluster]} {
@@ -165,41 +206,47 @@ proc spare_reach {block} {
       dict set boxes $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  if {[dict size $boxes] == 0} {
-    return [list 0 "" 0]
+  if {[dict size $boxes] == 0 || [llength $registers] == 0} {
+    return [list 0 "" 0 "" 0]
   }
   set centers {}
   dict for {cluster box} $boxes {
     lassign $box x0 y0 x1 y1
     lappend centers [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
   }
-  set worst 0
-  set worst_cell ""
+  set worst {0 0}
+  set worst_cell {"" ""}
   foreach inst [$block getInsts] {
     if {![placed_logic_cell $inst]} {
       continue
     }
     lassign [cell_center $inst] x y
-    set best ""
-    foreach {cx cy} $centers {
-      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-      if {$best eq "" || $distance < $best} {
-        set best $distance
+    set index 0
+    foreach points [list $centers $registers] {
+      set best ""
+      foreach {cx cy} $points {
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+        }
       }
-    }
-    if {$best > $worst} {
-      set worst $best
-      set worst_cell [$inst getName]
+      if {$best > [lindex $worst $index]} {
+        lset worst $index $best
+        lset worst_cell $index [$inst getName]
+      }
+      incr index
     }
   }
-  return [list [expr {double($worst) / $dbu}] $worst_cell [dict size $boxes]]
+  return [list [expr {double([lindex $worst 0]) / $dbu}] [lindex $worst_cell 0] \
+            [expr {double([lindex $worst 1]) / $dbu}] [lindex $worst_cell 1] [dict size $boxes]]
 }
 
 proc report_spare_reach {} {
-  lassign [spare_reach [ord::get_db_block]] reach cell clusters
+  lassign [spare_reach [ord::get_db_block]] reach cell register_reach register_cell clusters
   if {$clusters == 0} {
-    error "spare cells: no cluster in the layout"
+    error "spare cells: no cluster or no register in the layout"
   }
   puts [format "spare cells: %d clusters, farthest cell %s at %.1f um from the middle of a cluster" \
           $clusters $cell $reach]
+  puts [format "spare cells: farthest cell %s at %.1f um from a spare register" $register_cell $register_reach]
 }
