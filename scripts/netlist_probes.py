@@ -50,7 +50,8 @@ def control_registers(design, out):
             reasons["name"] += 1
         else:
             continue
-        output = "Q" if "Q" in instance.pins else "Q_N"
+        # the connected output, or Q of a spare register whose outputs are open
+        output = "Q" if "Q" in instance.pins or "Q" in cell.directions else "Q_N"
         label = instance.name.replace("\\", "\\\\").replace('"', '\\"')
         out.write('probe("%s", %s.%s);\n' % (label, reference(instance.name), output))
         count += 1
