@@ -6,7 +6,7 @@ module clock_controller_tb;
   localparam realtime LNK_PERIOD = 15.593;
   localparam realtime SCAN_HALF = 20.0;
   localparam realtime SETTLE = 63.0;
-  localparam realtime RESET_LENGTH = 78.0;
+  localparam realtime RESET_LENGTH = 124.7;
   localparam realtime FUNC_WINDOW = 1000.0;
   localparam realtime TOLERANCE = 0.002;
   localparam int SHIFT_CYCLES = 16;

@@ -9,7 +9,7 @@ module power_gates_tb;
   localparam int TAGS = 128;
   localparam int PORTS = 16;
   localparam real LINK_RATIO = 15.593 / 12.475;
-  localparam real RESET_NS = 78.0;
+  localparam real RESET_NS = 124.7;
   localparam real SCAN_PERIOD = 40.0;
   localparam int FIRST_SWEEP_EDGE = 3;
   localparam int ACCEPT_EDGE = 258;

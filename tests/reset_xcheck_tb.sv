@@ -4,7 +4,7 @@ module reset_xcheck_tb;
 
   localparam realtime HIT_PERIOD = 12.475;
   localparam realtime LNK_PERIOD = 15.593;
-  localparam realtime RESET_LENGTH = 78.0;
+  localparam realtime RESET_LENGTH = 124.7;
   localparam int SWEEP_CYCLES = 256;
   localparam int SHOW = 20;
 

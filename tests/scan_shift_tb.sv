@@ -7,7 +7,7 @@ module scan_shift_tb;
   localparam int PATTERN_BITS = 64;
   localparam realtime SCAN_HALF = 20.0;
   localparam realtime SETTLE = 63.0;
-  localparam realtime RESET_LENGTH = 78.0;
+  localparam realtime RESET_LENGTH = 124.7;
   localparam int SHOW = 10;
 
   logic             clk_hit = 1'b0;
