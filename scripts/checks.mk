@@ -358,6 +358,57 @@ power-gates-bad:
 	  || { echo "FAIL power-gates-bad: the bad input was not made"; exit 1; }
 	$(call expect_failure,power-gates,clock edges in a cycle not selected,POWER_GATES_RTL="$(POWER_GATES_BAD_RTL)")
 
+# slot allocator against a reference of the slot counts, on the RTL
+ALLOCATOR_DIR = $(CHECK_BUILD)/allocator_bypass
+ALLOCATOR_RTL ?= rtl/slot_allocator.sv
+ALLOCATOR_ARGS ?=
+
+.PHONY: allocator-bypass allocator-bypass-bad
+allocator-bypass:
+	$(call need_files,$@,$(ALLOCATOR_RTL) $(CELL_MODELS)/sky130_fd_sc_hd.v)
+	@mkdir -p $(ALLOCATOR_DIR)
+	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	  rtl/dedx_pkg.sv rtl/clock_gate.sv $(ALLOCATOR_RTL) tests/slot_allocator_tb.sv > $(ALLOCATOR_DIR)/files.f
+	$(call run_check,$@,$(ALLOCATOR_DIR)/allocator_bypass.log,$(CHECK_PIN) \
+	  $(call sim_run,$(ALLOCATOR_DIR)/files.f,slot_allocator_tb) $(ALLOCATOR_ARGS))
+
+# Without the registered clear match the base count takes the look-ahead count after a
+# clear, which must fail the clear bypass case. The bench switches the allocator's own
+# assertions off, so that its comparison reports the fault and not base_exact.
+ALLOCATOR_BAD_RTL = $(BAD_INPUTS)/allocator-bypass/slot_allocator.sv
+
+allocator-bypass-bad:
+	@mkdir -p $(dir $(ALLOCATOR_BAD_RTL))
+	sed 's/else if (ahead_cleared\[s\])/else if (1'"'"'b0)/' $(ALLOCATOR_RTL) > $(ALLOCATOR_BAD_RTL)
+	@! cmp -s $(ALLOCATOR_RTL) $(ALLOCATOR_BAD_RTL) || { echo "FAIL allocator-bypass-bad: the edit changed nothing"; exit 1; }
+	$(call expect_failure,allocator-bypass,^FAIL clear bypass,ALLOCATOR_RTL=$(ALLOCATOR_BAD_RTL) ALLOCATOR_ARGS=+no_rtl_assertions)
+
+# trigger FIFO resets over the clk_lnk phase, at the derived and the specified length
+# The bench holds its own sync_2ff in place of rtl/sync_2ff.sv, which delays every Gray
+# pointer bit by up to the 6.0 ns crossing bound. The resets are swept three times: with a
+# change near a sampling edge taking a third edge at random, with every change taking three
+# edges, and in the worst case of the derivation, where the Gray bits and the copies of an
+# asserted reset or stop take three edges and the copies of a release take two. The sweep
+# at release 1.4's 78.0 ns and the shortest length that passes in the worst case are printed
+# as notes and fail nothing.
+FIFO_RESET_DIR = $(CHECK_BUILD)/fifo_reset
+FIFO_RESET_ARGS ?=
+
+.PHONY: fifo-reset-sweep fifo-reset-sweep-bad
+fifo-reset-sweep:
+	$(call need_files,$@,$(CELL_MODELS)/sky130_fd_sc_hd.v)
+	@mkdir -p $(FIFO_RESET_DIR)
+	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	  rtl/dedx_pkg.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/trigger_fifo.sv tests/fifo_reset_tb.sv \
+	  > $(FIFO_RESET_DIR)/files.f
+	$(call run_check,$@,$(FIFO_RESET_DIR)/fifo_reset.log,$(CHECK_PIN) \
+	  $(call sim_run,$(FIFO_RESET_DIR)/files.f,fifo_reset_tb) $(FIFO_RESET_ARGS))
+
+# Release 1.4's 78.0 ns for every reset must let a stale word out after a hit reset in the
+# worst case.
+fifo-reset-sweep-bad:
+	$(call expect_failure,fifo-reset-sweep,^FAIL hit reset [0-9]+ .78.0 ns at .* worst case.: stale word,FIFO_RESET_ARGS="+reset_ns=78.0 +sync_mode=worst")
+
 # the clk_hit tree level by level, its sink groups and latency histograms, and a picture
 CLOCK_LEVELS_DIR = $(CHECK_BUILD)/clock_levels
 CLOCK_LEVELS_PNG ?= $(CLOCK_LEVELS_DIR)/clock_tree.png
@@ -376,7 +427,8 @@ clock-levels:
 # Standard-cell area of a layout by the flow step that added or resized each cell and by
 # unit, the synthesized netlist's own slack, and the slack that placement loses before
 # setup repair. Each stage from scan to eco is run again from its input database with the
-# cells listed around every repair command, which splits a stage's changes among its steps.
+# cells listed around every repair command and the spare cell insertion, which splits a
+# stage's changes among its steps.
 # Nothing is written into FLOW_BUILD.
 AREA_DIR ?= $(CHECK_BUILD)/area
 AREA_FINAL_DEF ?= $(FLOW_BUILD)/final.def
