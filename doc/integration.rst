@@ -562,23 +562,26 @@ synchronizer in its own domain and needs no synchronization outside the block.
      - Clears
      - After release
    * - ``rst_hit_n``
-     - 78.0 ns
+     - 124.7 ns
      - every hit-side register, the configuration registers (to their defaults) and both
        sides of the trigger FIFO, whose words are lost. ``trg_valid`` is low from the third
        ``clk_lnk`` edge after assertion.
      - The pairing memories are swept for 256 cycles. Counting the first ``clk_hit`` edge
        with the pin high as edge 1, the first word taken is the one presented at edge 258.
    * - ``rst_lnk_n``
-     - 78.0 ns
+     - 124.7 ns
      - the link side and both sides of the trigger FIFO, whose words are lost.
        ``trg_valid`` falls at once, and results finished while the hit side's copy of the
        reset is asserted are discarded and counted in ``discard_count``.
      - ``trg_valid`` stays low until a word is written after the hit side's copy of the
        reset is released.
 
-The minimum of 78.0 ns is five ``clk_lnk`` periods and covers the FIFO's reset handshake in
-either domain with a period to spare (specification, `Minimum reset length`). Both resets
-together act as the hit reset.
+The minimum of 124.7 ns is eight ``clk_lnk`` periods and covers the FIFO's reset handshake
+in either domain, with every synchronizer taking its third edge, with 6.4 ns to spare
+(specification, `Minimum reset length`). Releases 1.0 to 1.4 gave 78.0 ns, which is too
+short for that case. Both resets together act as the hit reset. At the end of a test both
+resets are asserted before ``test_mode`` falls and held for the minimum after func mode
+resumes.
 
 Source rules
 ============

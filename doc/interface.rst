@@ -489,7 +489,9 @@ Where requests meet
 Reset timing
 ------------
 
-Both resets must be held for at least 78.0 ns. After ``rst_hit_n`` rises, counting the first
+Both resets must be held for at least 124.7 ns. At the end of a test both are asserted
+before ``test_mode`` falls and held for at least 124.7 ns after ``scan_en`` has fallen and
+the block has returned to func mode. After ``rst_hit_n`` rises, counting the first
 rising edge of ``clk_hit`` at which the pin is high as edge 1, the reset synchronizer releases
 the hit side after edge 2, the pairing sweep writes one entry at each of edges 3 to 258, and
 the first hit, configuration or track word that is taken is the one presented at edge 258.

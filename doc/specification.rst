@@ -301,6 +301,14 @@ counts as a clear of every slot. An assertion checks the base count of every val
 against a direct read of its slot count. The pairwise tag matches between the streams are
 also compared in C2 and registered.
 
+These look-ahead registers are loaded only in a cycle whose value a hit uses next. Each
+stream's count read ahead, its bypass matches and its tag matches with the lower streams sit
+behind a clock gate enabled by that stream's C2 valid, and its written count behind a gate
+enabled by its C3 valid. A stream without a hit keeps stale values, which no later hit reads:
+a hit in C3 was valid in C2 one cycle before, so its registers were loaded at the edge that
+brought it to C3, whatever the cycles before held. A tag match is used only when both of its
+streams hold a hit, and it is loaded with the higher stream.
+
 The index selects the bank ``b = (i[1:0] + h(tag)) mod 4``, with
 ``h(tag) = tag[1:0] xor tag[3:2] xor tag[5:4] xor {0, tag[6]}``, the word ``{tag, i[3]}`` and
 the half ``i[2]`` of that word. One slot therefore spans two words in each bank, and each
@@ -525,9 +533,11 @@ Shift is left by lowering ``test_mode`` first and ``scan_en`` at least 63 ns lat
 opposite order would present the capture condition (``test_mode`` high and ``scan_en``
 falling) and fire two pulses. The controller opens the gate for func mode only once it has
 seen both low. The clock controller simulation of the final netlist steps through func,
-shift, capture, shift and func. A scan load leaves every register, the allocator's look-ahead
-counts and copies among them, at the loaded values, so both resets must be applied after
-the test before the block is used in func mode.
+shift, capture, shift and func. A scan load leaves every register, the allocator's credits and look-ahead copies among
+them, at the loaded values. Both resets are therefore asserted before ``test_mode`` falls at
+the end of a test, and each is held for at least its minimum length (`Minimum reset length`_)
+after the controllers have returned to func mode, so that no func edge runs on a loaded
+state outside a reset.
 
 Resets
 ======
@@ -559,29 +569,41 @@ Minimum reset length
 --------------------
 
 A reset must last until the FIFO handshake has cleared the pointer that it resets and the
-far side's chain has sampled the cleared value, because the far side's copy of that pointer
-reads zero only while its clear is held and shows the chain's samples once the clear ends.
-Each two-flop copy takes two edges of its clock, or three when the first flop goes
-metastable, and each stop signal is one flop. A Gray pointer bit reaches the far chain
-within the 6.0 ns bound of ``constraints/crossings.sdc``. The worst case is the hit reset
-alone. The write pointer is cleared after the ``clk_lnk`` copy of the reset (three edges),
-the link side's stop flop (one edge), the ``clk_hit`` copy of that stop (three edges) and
-the pointer flop (one edge), and the cleared value must then cross within the bound before
-the link side's chain takes its last sample under the clear:
+far side's chain has sampled the cleared value, because the far side reopens as soon as the
+release reaches it and then reads its copy of that pointer from the chain. Each two-flop
+copy takes two edges of its clock, or three when the first flop goes metastable, so its
+output follows a change by up to three periods, and each stop signal and pointer is one
+more flop. A Gray pointer bit reaches the far chain within the 6.0 ns bound of
+``constraints/crossings.sdc``.
 
-    t_hit = 2 x 15.593 + 3 x 12.475 + 6.0 = 74.6 ns
+For the hit reset alone the write pointer is cleared at the latest after the ``clk_lnk``
+copy of the reset (three periods), the link side's stop flop (one), the ``clk_hit`` copy of
+that stop (three) and the pointer flop (one). The link side reads again one edge after its
+stop flop falls, which can be three ``clk_lnk`` edges after the release when the release's
+copy takes two edges. The chain output seen at that read may then be the sample of the
+first edge after the release, so the cleared pointer must reach the chain before the
+release:
 
-For the link reset alone the read side's pointer is cleared within the reset, after the
-``clk_hit`` copy (three edges), the write side's stop flop (one edge) and the ``clk_lnk``
-copy of that stop, and it must reach the write side's chain within the bound:
+    t_hit = 4 x 15.593 + 4 x 12.475 + 6.0 = 118.3 ns
 
-    t_lnk = 4 x 12.475 + 15.593 + 6.0 = 71.5 ns
+The link reset alone is the mirror case. The read pointer is cleared after the ``clk_hit``
+copy of the reset, the write side's stop flop, the ``clk_lnk`` copy of that stop and the
+pointer flop, and the write side, which tests for a full FIFO against its copy of the read
+pointer, writes again three ``clk_hit`` edges after the release:
 
-Both resets are therefore specified with a minimum length of five ``clk_lnk`` periods,
-78.0 ns, which covers either figure with at least 3.4 ns of margin. The bound on the
-Gray paths is part of this derivation and must not be raised above 9.0 ns. In shift and capture modes
-the handshake runs on ``scan_clk``, so a reset there must last at least eight ``scan_clk``
-edges, and a reset applied with the clocks stopped acts on the flops of its own domain only. The hit reset is followed by
+    t_lnk = 4 x 12.475 + 4 x 15.593 + 6.0 = 118.3 ns
+
+Both resets are therefore specified with a minimum length of eight ``clk_lnk`` periods,
+124.7 ns, which covers either figure with 6.4 ns of margin. Release 1.4 specified 78.0 ns
+from a derivation that took two edges for the copies on the assertion path and left out
+the stop and pointer flops. A sweep of each reset over the ``clk_lnk`` phase, with every
+synchronizer able to take its third edge and the Gray bits delayed to the bound, lets a
+stale word out at 78.0 ns and none at 118.3 ns, and in its worst case the hit reset first
+passes at about 96 ns (``make fifo-reset-sweep``). The bound on
+the Gray paths is part of this derivation and must not be raised above 9.0 ns. In shift
+and capture modes the handshake runs on ``scan_clk`` on both sides, so a reset there must
+last at least eight ``scan_clk`` periods and the bound, 326 ns, and a reset applied with
+the clocks stopped acts on the flops of its own domain only. The hit reset is followed by
 the 256-cycle pairing sweep, which the block performs by itself.
 
 Floorplan
@@ -676,6 +698,40 @@ or less in each domain. Power and the two slacks are goals of the sign-off confi
 and the clock-tree check holds the insertion and the skew. Release 1.3 keeps the power and
 hold goals, raises the setup goal to +0.05 ns and holds the insertion to 3.3 ns (`Clock
 structure and insertion budget`_).
+
+Release 1.5 holds power on the workload at tt to 87.0 mW again, spare registers included,
+after release 1.4 rose to 87.15 mW. The project's breakdown of the release 1.4 layout
+(``make power-breakdown``) put the rise on two causes against release 1.3: the clock pins of
+the allocator's 66 look-ahead registers, which were clocked in every cycle (+0.23 mW), and a
+``clk_hit`` tree of 1,151 cells (+0.39 mW). The look-ahead registers now sit behind clock
+gates on the valid of the hit that reads them (`Hit buffers`_), and the tree is built again
+over the smaller set of ungated sinks. On the release 1.5 layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share at tt, workload (``make power-breakdown``)
+     - Release 1.4 (mW)
+     - Release 1.5, run flow4 (mW)
+   * - clock pins of the ungated ``clk_hit`` flops
+     - 13.95 (3,871 flops)
+     - 13.72 (3,805 flops)
+   * - ``clk_hit`` tree
+     - 12.64
+     - 12.28
+   * - clock gates, controllers, other trees
+     - 1.02
+     - 1.04
+   * - setup repair cells
+     - 4.88
+     - 4.36
+   * - total
+     - 86.49
+     - 85.77
+
+The spare cells draw leakage alone, since every input is tied and no spare register is
+clocked, and the decap cells draw none in the model. Sign-off gives 86.12 mW for run flow4,
+an estimate like every figure here.
 
 Each new gate is a ``clock_gate`` inside the ``sram_256x32`` wrapper, with its test enable on
 ``scan_en`` as the existing functional gates have. In shift mode every gate passes
@@ -787,10 +843,128 @@ setup at placement, so a register copy would add area without removing the buffe
 they are left to the layout.
 
 The release 1.4 layout has 509,106 um2 of standard cells and draws 87.15 mW on the workload
-at tt, so both goals are missed and stand in the sign-off's pending list (runs signoff-13 and
-area-2). Setup repair fell from 76,506 to 50,869 um2, of which 36,267 um2 is buffering that
+at tt, so both goals of release 1.4 are missed (runs signoff-13 and area-2), and release 1.4
+is not signed off. Setup repair fell from 76,506 to 50,869 um2, of which 36,267 um2 is buffering that
 timing-driven global placement does on long nets for the 0.75 ns slew limit, with no setup
 miss left at placement.
+
+Release 1.5 holds the standard-cell area to release 1.4's 509,106 um2 plus the area of the
+spare cells that the flow inserts (`Spare cells`_), 5,078.6 um2, so to 514,184.6 um2, a goal
+of the sign-off configuration. Decap cells are not standard-cell area. The release 1.5
+layout (run flow4) has 514,031.7 um2, of which 5,078.6 um2 are spares, and the rest, 508,953
+um2, is 153 um2 below release 1.4.
+
+Spare cells
+===========
+
+A late change to the block must be made in metal alone once the base layers are fixed, so
+the layout carries spare cells for it. They are grouped in clusters. Every cluster holds
+one tie cell and three gates, and a cluster among dense logic also holds a register and two
+gates for wider functions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Area (um2)
+     - Serves
+   * - ``tie``
+     - ``conb_1``
+     - 3.75
+     - the tie net of the cluster's inputs, and a constant for a change
+   * - ``inv``
+     - ``inv_2``
+     - 3.75
+     - an inverted enable or select, or a buffer with the gate behind it
+   * - ``nand2``, ``nor2``
+     - ``nand2_1``, ``nor2_1``
+     - 3.75 each
+     - a gated enable, or a term added to a compare or a select
+   * - ``flop``
+     - ``dfrtp_1``
+     - 25.02
+     - a configuration bit, or a register added on a path
+   * - ``mux2``
+     - ``mux2_1``
+     - 11.26
+     - a select between two sources, or a load enable for the register
+   * - ``a21oi``
+     - ``a21oi_1``
+     - 5.00
+     - an and-or term in a compare or a select
+
+A gate cluster is 15.0 um2 and a register cluster 56.3 um2. The clusters are placed on a
+lattice of diamonds that reach 100 um from centre to corner, counted as x plus y along
+wires on met1 to met4, so that every point lies within 100 um of its diamond's centre. Each
+diamond that holds placed standard cells or signal pins gets one cluster, at the point
+nearest to all of them, or at the cell nearest that point where it falls on a macro. The
+clusters therefore follow the placed logic of every unit: the central channel, the channels
+between the macros and the cells at the pins. A second lattice, of diamonds that reach
+200 um, gives a register, a mux and an and-or-invert gate to the cluster nearest the
+middle of each of its diamonds' cells, so that a register is never far from the logic that
+a change may extend. The spares' area must not exceed 1% of the standard-cell area (5,091
+um2 of release 1.4's 509,106 um2). No standard cell of the final layout may lie farther
+than 125 um from the middle of a cluster, which leaves 25 um for the legalization of the
+clusters and the later repair cells, or farther than 300 um from a spare register. The
+floorplan check holds these limits on the placed block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release 1.5 layout (run flow4)
+     - Figure
+   * - clusters, of which with a register
+     - 176, 59
+   * - spare cells
+     - 881
+   * - area
+     - 5,078.6 um2, 0.998% of 509,106 um2
+   * - farthest standard cell from a cluster's middle
+     - 119.1 um
+   * - farthest standard cell from a spare register
+     - 241.6 um
+
+Every input of a spare, the register's clock, reset and data included, is tied to its
+cluster's net ``spare_cNNN_low`` from the tie cell's low output, and every output is left
+open. The register is therefore held in reset with its clock low. It draws no clock power,
+is no sink of the clock tree and is on no scan chain. Each spare is named
+``spare_cNNN_KIND``, with clusters numbered from the south-west, row by row of diamonds, and
+the hand-off view ``views/dedx_trigger_spares.txt`` lists every spare with its cell, place,
+orientation and tie net.
+
+A change uses a spare by moving its inputs from the tie net to the logic and connecting its
+output. A spare register used as a ``clk_hit`` register takes its clock from the nearest
+leaf net of the ungated ``clk_hit`` tree and its reset from the synchronized hit reset. The
+change must then time the new register with its real clock arrival, since the leaf was
+balanced without it, and check the domain's skew. A register added so is not scanned.
+
+The flow inserts the clusters in the place stage, after setup repair and before the last
+detailed placement (``flow/lib/spares.tcl``), so the scan chains, which are stitched after
+global placement, never reach them, and the clusters cover the repair buffers as well. The
+gates, the tie cells and the tie nets are marked ``dont_touch``, so no repair removes,
+resizes or buffers them. The registers are left free, because the tree builder stops at a
+fixed register. The ECO stages keep every spare.
+
+Decap
+=====
+
+The route stage fills the free rows with decap cells (``decap_12`` down to ``decap_3``)
+before detailed routing and closes the remaining gaps with fill cells, and the ECO stages
+place decap and fill again in the same way after their cell changes. Decap cells beside a
+tie cell are replaced by fill, because their npc layer breaks ``npc.2`` next to it. The
+decap cells are counted apart from the standard-cell area.
+
+The final layout of release 1.5 (run flow4) holds 154,225 decap cells of 1,825,089 um2, of
+which 94,248 are ``decap_12``. Their gate area, poly over diffusion in the kit's cell
+layouts, is 779,794 um2, which gives about 6.4 nF between ``VPWR`` and ``VGND`` with the
+4.15 to 4.23 nm gate oxides of the kit's 1.8 V device models (8.2 to 8.3 fF/um2), an
+estimate. The clock network and the clock pins of the registers draw about 27 mW at tt on
+the workload (``make power-breakdown`` on run flow4: 13.72 mW at the clock pins of the
+ungated flops, 12.28 mW in the tree and 1.04 mW in the gates and controllers), so about 190
+pC in each ``clk_hit`` cycle, mostly at the edges. Drawn from the decap alone that charge
+would lower the supply by about 29 mV, 1.6% of 1.8 V. Release 1.4's final layout held no
+decap, because its ECO closed the rows with fill alone.
 
 Sizes and margins
 =================
