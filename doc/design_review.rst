@@ -690,3 +690,118 @@ latency, throughput, pin and outline figures.
      - Both resets are required after a test before func mode. No RTL simulation of a
        capture runs with the allocator's assertions.
      - the four-state reset check on the final netlist
+
+Review of the look-ahead gates and spare cells
+==============================================
+
+Release 1.5 puts the allocator's look-ahead registers behind clock gates, qualifies the
+allocator's assertions for scan load and capture, adds spare cell clusters to the layout and
+keeps decap in the final layout. The change was reviewed from the specification, the
+allocator's RTL and the spare insertion script. A random bench written for the review, with
+a reference of every slot count, long idle runs, clears on both ports and
+resets between two edges, ran 39,205 hits and 80 resets without a mismatch and failed at
+once with either gate on the wrong valid. The cases worked without a fault were a hit after
+one or more idle cycles of its stream, with its tag written or cleared by another stream in
+those cycles or written in the cycle just before; a clear in the hit's own cycle, in the
+cycle before and right after an idle cycle, and two clears in one cycle; a reset that starts
+and ends between two edges while a stream is idle; hits of one tag on streams 0 and 3 when
+stream 3 was idle before; the gates' test enable in shift; the tie cells' fan-out (5 and 14
+loads); and the decap capacitance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 65
+     - A hit in the cycle after an idle cycle of its stream reads the look-ahead count, the
+       bypass matches and the tag matches loaded in the cycle before. With the gate enabled
+       by the C3 valid in place of the C2 valid, that load is one cycle late, and the hit
+       takes the count of an earlier cycle.
+     - high
+     - The look-ahead registers load on the stream's C2 valid and the written count on its
+       C3 valid (`Hit buffers` in the specification).
+     - ``base_exact`` in every bench run; with the C3 valid on the look-ahead gate 11 bench
+       runs failed, 8 of them on ``base_exact`` (``runs/spares-1.rst``);
+       ``make allocator-bypass``, idle cases
+   * - 66
+     - Row 60's clear and release cycles with the gates: a clear of the cycle before the hit
+       must reach the registered clear match although the stream was idle before, and a
+       release right after an idle cycle must not leave the slot's old count in the
+       look-ahead count.
+     - minor
+     - No change. The clear match is loaded in the hit's C2 cycle, in which the gate is
+       open, and a clear of the hit's own cycle still overrides every source of the base
+       count.
+     - ``make allocator-bypass`` (clear in the hit's cycle, the cycle before and after an
+       idle cycle, two clears), and ``make allocator-bypass-bad``, which fails with the clear
+       bypass removed; ``base_exact``
+   * - 67
+     - After a scan load the credits need not match the crossbar's queues. Once
+       ``test_mode`` and then ``scan_en`` fall, the first func edge writes a loaded queue
+       entry, returns a credit to a full count, and ``credit_bounded`` fires, in a sequence
+       that the old text allowed before the resets.
+     - minor
+     - Both resets are asserted before ``test_mode`` falls and held for their minimum length
+       after func mode resumes (`Clocking and modes` in the specification, ``Reset timing``
+       in ``doc/interface.rst``). ``credit_bounded`` is off in test mode.
+     - no project run: the bench never loads the scan chains in RTL. The review's scan-load
+       bench gave 143 failures in 144 probes of the old order
+   * - 68
+     - After a scan load ``base_exact`` compares loaded look-ahead copies with the slot
+       counts at the first func edge and fires.
+     - minor
+     - ``base_exact`` is off in test mode and at the first edge after it. From any state
+       one edge loads the copies and their bypass together with the slot state.
+     - the review's scan-load bench: 300 rounds without a failure, and 593 failures with the
+       first-edge qualification removed; no project run
+   * - 69
+     - Register clusters went only to diamonds of 200 or more cells. 3,284 cells lay more
+       than 125 um from a spare register, up to 990 um, among them edge pairing, the hit
+       inputs, the track queue and the FIFO.
+     - medium
+     - A second lattice of 200 um diamonds gives the cluster nearest the middle of each
+       diamond's cells a register, a mux and an and-or-invert gate. The farthest cell is
+       241.6 um from a spare register in run flow4.
+     - the floorplan check's spare reach (300 um from a spare register)
+   * - 70
+     - Diamonds "whose corners lie 100 um apart" do not put every point within 100 um of a
+       centre. The script's diamonds reach 100 um from centre to corner.
+     - minor
+     - Reworded in the specification and the script.
+     - reading
+   * - 71
+     - The droop estimate took the sign-off's clock power, which leaves out the registers'
+       clock pins, so the charge of a cycle was about half the real one.
+     - minor
+     - Restated with the clock pins: about 190 pC a cycle and 29 mV from the decap alone.
+     - reading; the figures of ``make power-breakdown`` on run flow4
+   * - 72
+     - The RTL comment credited the look-ahead registers' reset for a correct base count
+       after a short reset, but the C2 cycle of every hit reloads them, and the bench passes
+       with that reset removed.
+     - minor
+     - The comment gives the reason that holds. The reset is kept, so the bypass matches
+       stay known.
+     - reading
+   * - 73
+     - The minimum reset length of 78.0 ns (row 57) took two edges for the copies on the
+       assertion path and left out the stop and pointer flops. With the ``clk_lnk`` copy of a
+       hit reset, the link stop flop and the ``clk_hit`` copy of that stop each at their
+       latest, the write pointer is cleared up to 4 x 15.593 + 4 x 12.475 ns after the
+       assertion, and the link side, whose release copy took two edges, reads its chain
+       before the cleared pointer has reached it. A sweep with the synchronizers' third edge
+       let a stale word out after 58 to 84 of 156 hit resets of 78.0 ns.
+     - high
+     - The minimum is derived again, 118.3 ns for either reset alone, and both resets are
+       specified at eight ``clk_lnk`` periods, 124.7 ns (`Minimum reset length` in the
+       specification; ``Reset timing`` in ``doc/interface.rst``). The own benches apply
+       124.7 ns. The locked bench keeps its 78.0 ns resets, which its two-edge synchronizers
+       pass.
+     - ``make fifo-reset-sweep`` (no fault at 118.3 and 124.7 ns in three synchronizer
+       modes; the hit reset first passes at about 96 ns in the worst case) and
+       ``make fifo-reset-sweep-bad`` (78.0 ns must fail)
