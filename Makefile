@@ -55,7 +55,15 @@ doc/layout.png: flow/lib/layout_image.tcl
 	  > build/layout_picture.log 2>&1 || { tail -20 build/layout_picture.log; exit 1; }
 	convert build/layout_full.png -resize 360x -colors 64 -strip $@
 
+# the specification's picture of the spare cell clusters
+SPARE_PICTURE_LEF ?= $(FLOW_BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+doc/spares.png: scripts/spare_picture.py
+	@test -f $(LAYOUT_PICTURE_DEF) || { echo "no layout at $(LAYOUT_PICTURE_DEF)"; exit 1; }
+	python3 scripts/spare_picture.py $@ --def $(LAYOUT_PICTURE_DEF) --lef $(SPARE_PICTURE_LEF)
+
 .PHONY: picture
 picture:
 	rm -f doc/layout.png
 	$(MAKE) doc/layout.png
+	rm -f doc/spares.png
+	$(MAKE) doc/spares.png

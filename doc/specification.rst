@@ -925,6 +925,12 @@ floorplan check holds these limits on the placed block.
    * - farthest standard cell from a spare register
      - 241.6 um
 
+.. figure:: spares.png
+   :alt: spare clusters over the placed cells of the release 1.5 layout
+
+   Spare clusters of run flow4 over the placed cells (grey dots) and the eight SRAMs:
+   gate clusters in cyan (117) and clusters with a register in orange (59).
+
 Every input of a spare, the register's clock, reset and data included, is tied to its
 cluster's net ``spare_cNNN_low`` from the tie cell's low output, and every output is left
 open. The register is therefore held in reset with its clock low. It draws no clock power,
