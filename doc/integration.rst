@@ -1125,3 +1125,68 @@ and it now also rests on the 6.0 ns bound of the FIFO's Gray paths (section `Res
 resets must be applied after a test before the block is used in func mode. The area goal of
 500,000 um2 and the power goal of 87.0 mW are not met, so release 1.4 is not signed off
 (``signoff/pending``).
+
+Release 1.5
+===========
+
+Release 1.5 has the function, ports, pin shapes, pin order, outline and supply pins of
+release 1.4, and ``make pin-shapes`` holds its 238 pins and 418 pin shapes equal to those of
+release 1.1. Inside, the slot allocator's look-ahead registers are clocked only ahead of a
+hit, the layout carries spare cells for a later change in metal alone, and the final layout
+keeps its decap cells (specification, sections "Hit buffers", "Spare cells" and "Decap").
+Every cycle at the ports is as in release 1.4. The figures below are those of run flow4,
+whose layout signoff-15 and signoff-16 rebuilt unchanged, and of ``make power-breakdown`` on
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - standard-cell area, placed cells
+     - 509,106 um2, 45,353
+     - 514,032 um2 (5,079 um2 of spares), 45,818
+   * - power on the workload, tt (an estimate)
+     - 87.15 mW (sign-off); 86.49 mW by the project's breakdown
+     - 86.12 mW (sign-off); 85.77 mW by the project's breakdown
+   * - power on the workload, ss and ff (estimates, project's breakdown)
+     - 79.22 and 91.86 mW
+     - 78.63 and 91.07 mW
+   * - power in the idle window, tt (an estimate)
+     - 75.38 mW
+     - 74.60 mW
+   * - ``clk_hit`` insertion at ss, from the pin, and skew
+     - 2.764 to 3.006 ns, 0.242 ns
+     - 2.546 to 3.095 ns, 0.549 ns
+   * - ``clk_hit`` insertion at ff and skew
+     - 1.035 to 1.147 ns, 0.112 ns
+     - 0.970 to 1.180 ns, 0.210 ns
+   * - ``clk_lnk`` insertion at ss and ff
+     - 1.438 to 1.445 ns, 0.552 to 0.558 ns
+     - 1.445 to 1.461 ns, 0.553 to 0.558 ns
+   * - worst setup and hold inside the block
+     - +0.374 and +0.137 ns
+     - +0.326 and +0.135 ns
+   * - decap cells in the final layout
+     - none
+     - 154,225 cells, 1,825,089 um2, about 6.4 nF (an estimate)
+   * - spare cells
+     - none
+     - 176 clusters, 59 with a register, 881 cells
+
+Three things change for the chip. Both resets must now be held for at least 124.7 ns, eight
+``clk_lnk`` periods, in place of 78.0 ns (section `Resets`_), because the FIFO's reset
+handshake needs 118.3 ns when its synchronizers take their third edge. At the end of a scan
+test both resets are asserted before ``test_mode`` falls and held for that minimum after
+func mode resumes. The earliest ``clk_hit`` sink, the write port of ``u_hit_ram_0``, is
+clocked 0.22 ns earlier at ss than in release 1.4, so a top that balanced its clocks to the
+release 1.4 models must take the new clock arcs. The port budgets of the specification are
+unchanged and met at every corner in every mode.
+
+The spare cells are listed in ``views/dedx_trigger_spares.txt`` with their cell, place,
+orientation and tie net, for a change in metal alone on the routed database of this release,
+which ``make final`` rebuilds in ``build/flow/final.odb``. A spare register used for
+``clk_hit`` takes its clock from the nearest leaf of the ungated tree and must be timed with
+its real arrival, and it is not scanned. The spares draw leakage only and are counted in the
+standard-cell area.
