@@ -394,3 +394,50 @@ routed runs.
      - 0
      - 509,106
      - ``signoff-13.rst``
+   * - spares-flow1
+     - routed, gated look-ahead registers, spares inserted before place-stage repair, decap
+       kept by the ECO; partial sign-off failed the rtl check (memories inferred)
+     - +0.293 (flow)
+     - 0
+     - +0.131 (flow)
+     -
+     - 0 (router)
+     -
+     - ``spares-1.rst``
+   * - spares-flow2
+     - routed, spares inserted after setup repair at the middle of each diamond's cells
+     - +0.286 (flow)
+     - 0
+     - +0.138 (flow)
+     -
+     - 0 (router)
+     -
+     - ``spares-1.rst``
+   * - spares-flow3
+     - routed, flip-flops for the look-ahead copies, pins in the diamonds; partial sign-off
+     - +0.227
+     - 0
+     - +0.132
+     -
+     - 0 (router)
+     - 513,501
+     - ``spares-1.rst``
+   * - spares-flow4
+     - routed, register lattice of 200 um (release 1.5 layout); partial sign-off
+     - +0.326
+     - 0
+     - +0.135
+     -
+     - 0 (router)
+     - 514,032
+     - ``spares-1.rst``
+   * - signoff-15
+     - release 1.5 candidate at a584d12, ``make signoff SIGNOFF_ARGS=--record`` from a clean
+       checkout, SIGNOFF PASS from the sign-off command, own reset check failed to compile
+     - +0.326
+     - 0
+     - +0.135 (ff)
+     - 0
+     - 0
+     - 514,032
+     - ``signoff-15.rst``
