@@ -441,3 +441,13 @@ routed runs.
      - 0
      - 514,032
      - ``signoff-15.rst``
+   * - signoff-16
+     - release 1.5 at 86b3670, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout,
+       SIGNOFF PASS; every own check passed
+     - +0.326
+     - 0
+     - +0.135 (ff)
+     - 0
+     - 0
+     - 514,032
+     - ``signoff-16.rst``

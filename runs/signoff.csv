@@ -3,16 +3,16 @@ dedx_trigger,bench_cycles_per_track,8
 dedx_trigger,bench_engine_cycles_per_track,4
 dedx_trigger,bench_latency_hit_cycles,39.38
 dedx_trigger,bench_latency_ns,532.1
-dedx_trigger,cell_area_um2,509106
+dedx_trigger,cell_area_um2,514032
 dedx_trigger,core_area_um2,4.09546e+06
 dedx_trigger,die_area_um2,4.18201e+06
-dedx_trigger,excepted_endpoints,11040
+dedx_trigger,excepted_endpoints,11032
 dedx_trigger,exceptions,30
-dedx_trigger,hold_slack_ns,0.136856
+dedx_trigger,hold_slack_ns,0.135354
 dedx_trigger,max_delays_ns,32
 dedx_trigger,period_ns,12.475
-dedx_trigger,power_mw,87.1516
-dedx_trigger,setup_slack_ns,0.373801
-dedx_trigger,synth_cells,33402
-dedx_trigger,timed_endpoints,64370
-dedx_trigger,wire_length_um,2.73596e+06
+dedx_trigger,power_mw,86.1223
+dedx_trigger,setup_slack_ns,0.326255
+dedx_trigger,synth_cells,33800
+dedx_trigger,timed_endpoints,64390
+dedx_trigger,wire_length_um,2.70772e+06
