@@ -65,6 +65,54 @@ The four layouts
      - 86.12
      - 514,032
 
+.. list-table:: standard-cell area by step (um2, ``make area-breakdown``)
+   :header-rows: 1
+
+   * - Step
+     - Release 1.4
+     - flow3
+     - flow4
+   * - synthesized logic
+     - 367,600
+     - 369,059
+     - 368,921
+   * - scan flop replacement
+     - 54,681
+     - 54,709
+     - 54,709
+   * - clock tree and gate copies
+     - 21,519
+     - 19,909
+     - 20,361
+   * - setup repair
+     - 50,869
+     - 49,078
+     - 49,237
+   * - hold repair
+     - 5,558
+     - 4,816
+     - 5,953
+   * - slew and load repair
+     - 4,532
+     - 5,705
+     - 5,040
+   * - port buffers, scan enable tree, antennas, tie cells
+     - 4,347
+     - 5,270
+     - 4,732
+   * - spare cells
+     -
+     - 4,955
+     - 5,079
+   * - total
+     - 509,106
+     - 513,501
+     - 514,032
+   * - decap, apart from the total (cells, um2)
+     - none
+     - 154,178, 1,825,937
+     - 154,225, 1,825,089
+
 Spare placement
 ---------------
 
