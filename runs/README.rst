@@ -451,3 +451,12 @@ routed runs.
      - 0
      - 514,032
      - ``signoff-16.rst``
+   * - release-1.5
+     - ``signoff run --release`` on the build of signoff-16 at 6daf2ff, SIGNOFF PASS
+     - +0.326
+     - 0
+     - +0.135 (ff)
+     - 0
+     - 0
+     - 514,032
+     - ``release-1.5.rst``
