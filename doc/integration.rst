@@ -631,20 +631,20 @@ total that includes them.
      - Part
      - Power
    * - tt_025C_1v80
-     - whole block
-     - 98.1 mW, an estimate
+     - whole block, release 1.5 (run signoff-16)
+     - 86.12 mW, an estimate
    * - tt_025C_1v80
-     - standard cells (clock 14.0, sequential 17.0, combinational 10.3 mW)
-     - 41.3 mW
+     - standard cells (clock 12.7, sequential 17.1, combinational 9.9 mW)
+     - 39.7 mW
    * - tt_025C_1v80
-     - eight SRAMs
-     - 56.8 mW, an estimate
+     - eight SRAMs (view 14.4 mW, allowance 32.0 mW)
+     - 46.4 mW, an estimate
 
 The SRAM share is counted in two parts. The first is what the macros' typical view gives for
-the workload's activity, 24.8 mW for the eight macros (24.6 mW internal, 0.13 mW switching,
-0.08 mW leakage). The second is a flat 4.0 mW per macro that the sign-off limits add
-(``power.macro_mw``), 32.0 mW. The block total is the standard cells' 41.3 mW and both SRAM
-parts.
+the workload's activity, 14.4 mW for the eight macros (14.23 mW internal, 0.13 mW switching,
+0.08 mW leakage) since release 1.2 gates the port clocks. The second is a flat 4.0 mW per
+macro that the sign-off limits add (``power.macro_mw``), 32.0 mW. The block total is the
+standard cells' 39.7 mW and both SRAM parts.
 
 IR drop
 -------
@@ -656,15 +656,19 @@ IR drop
      - Static IR drop
      - Limit
    * - ``VGND``
-     - 0.035% (0.635 mV), an estimate, at ``u_pair_ram_3``
+     - 0.034% (0.609 mV), an estimate, at ``u_pair_ram_3``
      - 3%
    * - ``VPWR``
-     - 0.034% (0.608 mV), an estimate, at ``u_pair_ram_1``
+     - 0.032% (0.583 mV), an estimate, at ``u_pair_ram_1``
      - 3%
 
-The drop is taken at the workload power of 98.1 mW with each of the 91 met5 pin shapes of
-each net as an ideal supply. Any drop in the chip's grid up to those shapes is the chip's
-share of the 3% limit, which is not known here.
+The figures are those of release 1.5, run signoff-16 at commit 86b3670, and run release-1.5
+gave the same on its build. The drop is static and is taken at the workload power of
+86.12 mW at tt, the 4 mW per SRAM included, with each of the 91 met5 pin shapes of each net
+as an ideal supply. Both the power and the drop rest on the SRAM's typical-only view, so
+they are estimates. The worst points are the supply pins of pairing RAMs in the west
+column. Any drop in the chip's grid up to the block's pin shapes is the chip's share of the
+3% limit, which is not known here.
 
 Supply pins
 -----------

@@ -1,0 +1,364 @@
+==========================
+dedx_trigger release notes
+==========================
+
+A release of ``dedx_trigger`` is a commit from which ``make signoff`` rebuilds the block in a
+clean checkout. It is signed off when the sign-off command passes with the release bars,
+every own check passes and fails on its bad input, and ``signoff/pending`` is empty. Releases
+are listed newest first, and ``doc/integration.rst`` says what each one changes for the chip.
+
+Release 1.5
+===========
+
+Release 1.5 is commit 86b3670 and is signed off. ``make signoff`` from a clean checkout of it
+(run signoff-16, ``runs/signoff-16.rst``) gave ``SIGNOFF PASS`` for every check of the
+sign-off command with the goals of release 1.5, every own check passed and failed on its bad
+input, and ``signoff/pending`` was empty. The release bars passed on the same build at commit
+6daf2ff (run release-1.5, ``runs/release-1.5.rst``). An earlier candidate at a584d12 (run
+signoff-15) passed the sign-off command, but the own reset check failed to compile on the
+spare registers' probes, which commit d67d0fa corrected.
+
+The routed database of release 1.5 is ``build/flow/final.odb`` (with ``final.def``), and a
+later change in metal alone starts from it. ``make final`` rebuilds it from a clean checkout
+of 86b3670. The spare cells are listed in ``views/dedx_trigger_spares.txt``. The commits after
+86b3670 add records, documents and the spare cluster picture (``make picture``,
+``scripts/spare_picture.py``) only.
+
+Release 1.5 keeps the function, pins and outline of release 1.4 and prepares the layout for a
+late change in metal alone. What changed:
+
+* The layout carries 176 spare cell clusters of a tie cell and three gates, 59 of them with a
+  reset register, a mux and an and-or-invert gate, on two lattices over the placed cells
+  (specification, section "Spare cells"). Their inputs are tied low and their outputs open,
+  each is named ``spare_cNNN_KIND``, and ``views/dedx_trigger_spares.txt`` lists them.
+* The ECO stages place decap and fill again after their cell changes, so the final layout
+  keeps 154,225 decap cells where release 1.4 kept none (specification, section "Decap").
+* The slot allocator's 66 look-ahead registers are clocked only in a cycle whose value a hit
+  uses next (specification, section "Hit buffers", review rows 65 and 66), and its
+  assertions are qualified for scan load and capture.
+* The minimum reset length is derived again with every synchronizer's third edge, 118.3 ns,
+  and both resets are specified at 124.7 ns in place of 78.0 ns (review row 73). At the end of
+  a test both resets are asserted before ``test_mode`` falls.
+* New own tests in CI: ``make allocator-bypass`` (the allocator against a reference of its
+  slot counts, and a copy without the clear bypass that must fail) and ``make
+  fifo-reset-sweep`` (each reset over the ``clk_lnk`` phase with the Gray bits at their bound,
+  and 78.0 ns, which must let a stale word out).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (signoff-13, bf6c50d)
+     - Release 1.5 (signoff-16, 86b3670)
+   * - standard-cell area
+     - 509,106 um2 (goal 500,000, missed)
+     - 514,032 um2, of which 5,079 um2 of spares (goal 514,184.6)
+   * - synthesized logic, scan flops, clock tree
+     - 367,600, 54,681, 21,519 um2
+     - 368,921, 54,709, 20,361 um2
+   * - setup repair, hold repair, slew and load repair
+     - 50,869, 5,558, 4,532 um2
+     - 49,237, 5,953, 5,040 um2
+   * - decap
+     - none
+     - 154,225 cells, 1,825,089 um2
+   * - power on the workload at tt (an estimate, goal 87.0 mW)
+     - 87.15 mW (missed)
+     - 86.12 mW
+   * - worst setup, hold
+     - +0.374, +0.137 ns
+     - +0.326, +0.135 ns
+   * - clk_hit insertion at ss, skew
+     - 2.764 to 3.006 ns, 0.242 ns
+     - 2.546 to 3.095 ns, 0.549 ns
+   * - minimum reset length
+     - 78.0 ns
+     - 124.7 ns
+
+The area by step comes from ``make area-breakdown``, power by share from ``make
+power-breakdown``, and the layouts that decided the spare placement are in
+``runs/spares-1.rst``. The hand-off views of release 1.5 are in ``views/``. The ``clk_hit``
+tree of release 1.5 has 1,016 cells against 1,151 in release 1.4, with the tree builder's
+settings unchanged.
+
+Open items of release 1.5
+-------------------------
+
+* Release 1.4 missed two goals, which stay its record: the standard-cell area (509,106
+  against 500,000 um2, after three changes at different causes, ``runs/area-2.rst``) and
+  power on the workload at tt (87.15 against 87.0 mW, ``runs/signoff-13.rst``). What remains
+  of the layout's additions is mostly the buffering of long nets for the 0.75 ns slew limit
+  during timing-driven global placement, which no setup miss drives. Release 1.5 meets its
+  area goal with 153 um2 to spare, and its synthesized logic grew by 1,321 um2 with the
+  look-ahead gates.
+* The minimum reset length rose from 78.0 to 124.7 ns (review row 73). The locked bench still
+  applies 78.0 ns resets, which its two-edge synchronizers pass, and only ``make
+  fifo-reset-sweep`` models the third edge. Its worst case first passes at about 96 ns for
+  the hit reset, so the derivation's 118.3 ns is conservative by about 22 ns.
+* The locked bench never sends a hit of a tag in the cycle after a clear of that tag, which
+  its input contract excludes, so removing the clear bypass of the look-ahead read leaves
+  every bench run passing. ``make allocator-bypass`` checks it against a reference and fails
+  without it, and ``base_exact`` checks it in every bench run.
+* The qualification of ``base_exact`` and ``credit_bounded`` for a scan load was shown only
+  by a bench written for the review (``doc/design_review.rst``, rows 67 and 68). No project
+  run loads the scan chains in RTL.
+* The ``clk_hit`` skew of release 1.5 is 0.549 ns at ss against the limit of 0.6 ns, because
+  the write port of ``u_hit_ram_0`` behind its port gate is clocked 0.35 ns before the mean
+  sink. The tree builder's settings did not change, and its tree (1,016 cells) moves by up
+  to a tenth between layouts of nearly the same netlist.
+* In shift mode the hit reset's bounded path through the reset bypass to the slot counts has
+  +0.417 ns at ss (release 1.4: +2.99 ns), the worst shift figure.
+* Spare registers are unclocked and unscanned. A change that uses one must connect its clock
+  to a leaf of the ``clk_hit`` tree and time its real arrival. The spares use 0.998% of
+  release 1.4's standard-cell area, so the 1% limit leaves no room for more.
+* The timing models leave out the gating check of each clock controller's enable latch,
+  because the model writer turned it into a ``clk_lnk`` minimum period of 2.900 ns at ff where
+  the block meets the check at 2.6 ns (``runs/signoff-11.rst``). The block's own sign-off
+  times the check.
+* The ``clk_hit`` insertion of release 1.5 leaves 0.205 ns under the 3.3 ns that the layout
+  is held to and 0.405 ns under the 3.5 ns limit at ss (release 1.4: 0.29 and 0.49 ns). A
+  trunk built by the flow was refused by the tree builder on one tap net in every trial and
+  was not laid out (``runs/clock-2.rst``). The 3% IR drop that the specification allows would
+  add 0.2 to 0.3 ns at ss, which the margin to 3.5 ns covers. Layouts without a tree behind
+  the functional clock gates met the insertion as well but drew 3.5 mW more and missed the
+  power goal.
+* The power figures rest on the SRAM view, which charges 9.589 pJ on each clock edge of a
+  port whether it is selected or not. Whether the macro saves that much in silicon when its
+  port clock stops is not known here. Power is computed at tt only for the sign-off, and
+  ``make power-breakdown`` gives ss, tt, ff and an idle window.
+* Gating the write crossbar's queue entries and the slot registers (about 6 mW more) and power
+  recovery on global routes were tried and left out (``runs/power-2.rst``).
+* The equivalence checker proves the placed netlist equal to the RTL in CI, and the final
+  netlists of releases 1.3 to 1.5 once the flow's clock gate copies are merged into their
+  originals (``runs/signoff-11.rst``; release 1.5 in 76 s on three threads, on the final
+  netlist of run flow4, which signoff-16 rebuilt). The sign-off's rtl check of release 1.5
+  proves 26,423 of 26,643 compare points and rests the other 220 (multiplier products among
+  them) on 20,000 random cycles, not on a proof.
+* The clock gate bench (``tests/power_gates_tb.sv``) reads internal nets, so it runs on the
+  RTL only, as an own check, and not in the sign-off's mutant or coverage runs.
+* No case of the locked bench masks a stream in shift or capture mode, and the clock gate
+  bench has one capture case. The locked bench's cases of noise with wire 255 on a masked
+  stream 0 and of the 616-cycle clean restart run on one seed each, and its failure function
+  raises ``$error`` before its clock and reset probe reports, so a failing run loses them.
+* On a stream with an edge in nearly every cycle for long stretches a dead pairing entry
+  between 36,793 and 37,119 cycles old, modulo 36,864, can still pair
+  (``doc/interface.rst``).
+* Survivor 29 of the mutant draw of release 1.0 is proved equivalent only with the write
+  crossbar closing the credit loop (``runs/mutant-29.rst``).
+* The IR drop is fed over the block's 91 met5 pin shapes of each rail, and the chip's share
+  of the 3% budget is not known here.
+* The timing models leave out exceptions with ``-through`` or ``-to``, and the integration
+  notes say what the top must add. The func and capture constraints disable the arcs from the
+  held select inputs of each clock controller, so that the timer does not carry their slew
+  into the clock edge, and a top that times the block flat must read those lines too.
+* The test protocol gives the spacing of ``test_mode`` and ``scan_en`` changes in time
+  (63 ns) and needs at least 94 ns for a capture. A test program written for release 1.2's
+  four PLL cycles must be checked against it.
+* Masking stream 0 does not keep its noise out of the configuration
+  (``doc/design_review.rst``, row 40), so a failed stream 0 link must be stopped ahead of the
+  block.
+
+Release 1.4
+===========
+
+Release 1.4 is commit bf6c50d and is not signed off. ``make signoff`` from a clean checkout
+of it (run signoff-13, ``runs/signoff-13.rst``) passed every check of the sign-off command
+but two of its goals, and every own check passed. The standard-cell area was 509,106 um2
+against 500,000 (release 1.3: 535,196) after three changes at different causes
+(``runs/area-2.rst``), and power on the workload at tt was 87.15 mW against 87.0 (an
+estimate). Both misses were listed in ``signoff/pending``, and run signoff-14 repeated the
+sign-off command on the same build with that list (``SIGNOFF OPEN``). The misses stay the
+record of release 1.4. Release 1.5 meets its own area goal, release 1.4's figure plus its
+spare cells, and the power goal of 87.0 mW. A clean checkout of bf6c50d rebuilds release
+1.4.
+
+Release 1.4 keeps the function, pins and outline of release 1.3 and recovers standard-cell
+area at its cause, the setup repair that the layout spent on the slot allocator
+(``runs/area-1.rst``, specification section "Area"). What changed:
+
+* The slot allocator holds its own copy of each hit's C3 tag and valid, so the wires from the
+  conversion units end at a register. It reads the slot count a cycle ahead with a bypass of
+  the previous allocation and clear, and finds each stream's outcome for every number of
+  earlier takes of its tag in parallel (specification, section "Hit buffers"). Its outputs
+  are those of release 1.3 in every cycle.
+* The trigger FIFO holds each side's copy of the far Gray pointer at zero after its
+  synchronizer, where it used to gate the chain's input (specification, sections "Resets" and
+  "Minimum reset length", review rows 57 and 58).
+* Synthesis aims at 93.2% of each period, which leaves the 0.844 ns that placement took on
+  release 1.3's paths (specification, section "Synthesis aim").
+* The ECO repairs hold in shift mode in a second pass, and its design repair keeps 3% of the
+  slew limit in hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (signoff-12, bf323f2)
+     - Release 1.4 (signoff-13, bf6c50d)
+   * - standard-cell area (goal 500,000 um2)
+     - 535,196 um2
+     - 509,106 um2
+   * - synthesized logic, scan flops, clock tree
+     - 364,946, 54,257, 20,921 um2
+     - 367,600, 54,681, 21,519 um2
+   * - setup repair, hold repair, slew and load repair, the rest
+     - 76,506, 6,070, 7,461, 5,035 um2
+     - 50,869, 5,558, 4,532, 4,347 um2
+   * - cells synthesized, placed
+     - 33,074, 47,110
+     - 33,410, 45,353
+   * - power on the workload at tt (an estimate, goal 87.0 mW)
+     - 86.97 mW
+     - 87.15 mW
+   * - worst setup, hold
+     - +0.068, +0.102 ns
+     - +0.374, +0.137 ns
+   * - clk_hit insertion at ss, skew
+     - 2.881 to 3.161 ns, 0.280 ns
+     - 2.764 to 3.006 ns, 0.242 ns
+   * - equivalence of the final netlist with the RTL
+     - proved in 90 s
+     - proved in 82 s (three threads)
+
+The area by step comes from ``make area-breakdown`` on each layout (``runs/area-1.rst`` and
+``runs/area-2.rst``). The hand-off views of release 1.4 are in ``views/`` of commit bf6c50d.
+
+What remains of the layout's additions after the area work is mostly the buffering of long
+nets for the 0.75 ns slew limit during timing-driven global placement, which no setup miss
+drives. The project's power breakdown put the rise in power over release 1.3 on the clock
+pins of the allocator's 66 look-ahead registers, which were clocked in every cycle
+(+0.23 mW), and on a ``clk_hit`` tree of 1,151 cells (+0.39 mW) (specification, section
+"Power"). Release 1.5 gates those registers.
+
+Release 1.3
+===========
+
+Release 1.3 is commit c5ed0a6 and is signed off. ``make signoff`` from a clean checkout of
+commit bf323f2 (run signoff-12, ``runs/signoff-12.rst``) gave ``SIGNOFF PASS`` with the goals
+of release 1.3, every own check passed and failed on its bad input, and ``signoff/pending``
+was empty. Run release-1.3 passed with the release bars on that build at c5ed0a6
+(``runs/release-1.3.rst``), which differs from bf323f2 only in records and documents. A
+clean checkout of c5ed0a6 rebuilds release 1.3. The runs before it, signoff-10 and
+signoff-11, passed the sign-off command but failed the model-arcs check
+(``runs/signoff-10.rst``, ``runs/signoff-11.rst``).
+
+Release 1.3 keeps the function and pins of release 1.2 and gives the block a clock
+distribution designed for the insertion limit. The ``clk_hit`` insertion at ss falls from
+3.605 to 3.161 ns, under the 3.3 ns that the layout is held to. What changed:
+
+* Each clock controller selects its clock with a ``dlxtn`` enable latch, an inverter and three
+  NAND gates in place of the library clock gate and the ``mux2``, which takes 0.3 ns off the
+  controller (specification, section "Clock structure and insertion budget", review rows 48
+  to 56).
+* Controller A stands at the middle of its sinks' box, the tree builder starts again at each
+  clock pin and passes the controller, and the functional clock gates keep a tree of their own
+  and are copied by location only beyond 40 registers. The structures that were laid out and
+  the one that was not are in ``runs/clock-2.rst``.
+* ``scan_clk``'s delay cells ahead of controller B are sized in shift mode, and the lockup
+  latches are found by name.
+* The func and capture constraints disable the arcs from the held inputs of each controller's
+  select, so that the sign-off timing agrees with the timing models (``runs/signoff-10.rst``).
+* The final netlist is proved equal to the RTL once the flow's clock gate copies are merged
+  into their originals (``tools/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (signoff-8, 0e46676)
+     - Release 1.3 (signoff-12, bf323f2)
+   * - clk_hit insertion at ss, skew
+     - 3.350 to 3.605 ns, 0.255 ns
+     - 2.881 to 3.161 ns, 0.280 ns
+   * - clk_hit stages at ss: pin, controller, tree
+     - 0.597, 0.681, 2.327 ns
+     - 0.576, 0.382, 2.203 ns
+   * - power on the workload at tt (an estimate)
+     - 86.47 mW
+     - 86.97 mW
+   * - worst setup, hold
+     - +0.127, +0.074 ns
+     - +0.068, +0.102 ns
+   * - cells synthesized, placed
+     - 33,360, 45,376
+     - 33,074, 47,110
+   * - equivalence of the final netlist with the RTL
+     - undecided after 1,139 s
+     - equivalent, proved in 90 s
+
+The release 1.2 stage figures come from its layout rebuilt from commit 0e46676 (the same
+tree, ``runs/clock-2.rst``). The hand-off views of release 1.3 are in ``views/`` of commit
+c5ed0a6.
+
+Release 1.2
+===========
+
+Release 1.2 is commit 8faa918 and is not signed off. ``make signoff`` from a clean checkout of
+commit 0e46676 (run signoff-8, ``runs/signoff-8.rst``) gave ``SIGNOFF PASS`` with its power
+and slack goals, and the release bars passed on that build at 8faa918 (run release-1.2,
+``runs/release-1.2.rst``). The project's clock-tree check failed on the ``clk_hit``
+insertion of 3.605 ns at ss, over the 3.5 ns limit and over the check's 3.479 ns, the
+insertion of release 1.1, and that miss stood in ``signoff/pending``. Release 1.3 takes its
+place.
+
+Release 1.2 keeps the function and pins of release 1.1 and lowers its power. What changed:
+
+* ``stream_enable`` was folded into the RTL and the bench, so the block is laid out and signed
+  off from its own sources (run fold, ``runs/fold.rst``). The ECO build of release 1.1 left
+  the head of main.
+* Each port clock of the four bank RAMs and the write port clock of the four pairing RAMs
+  runs through a clock gate enabled by the port's select (specification, section "Power").
+  The SRAM view charges every clock edge, selected or not, and these ports idle in 19 to 83%
+  of the cycles. The breakdown that chose this change is ``runs/power-1.rst``, the trials
+  that decided it ``runs/power-2.rst``.
+* The flow places every functional clock gate at its loads' clock pins, centres each hit
+  input's delay in its window in the ECO stage and repairs hold to 0.08 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (signoff-6, 6918bed)
+     - Release 1.2 (signoff-8, 0e46676)
+   * - power on the workload at tt (an estimate)
+     - 98.17 mW
+     - 86.47 mW
+   * - worst setup, hold
+     - +0.0148, +0.0565 ns
+     - +0.127, +0.074 ns
+   * - clk_hit insertion at ss, skew
+     - 3.136 to 3.479 ns, 0.343 ns
+     - 3.350 to 3.605 ns, 0.255 ns
+   * - cells synthesized, placed
+     - 33,200; release 1.0's 46,465 and 235 added by the ECO
+     - 33,360, 45,376
+
+The hand-off views of release 1.2 are in ``views/`` of commit 8faa918.
+
+Release 1.1
+===========
+
+Release 1.1 is commit 6918bed and is signed off. It added ``stream_enable`` (address 0x05) as
+an ECO on the routed database of release 1.0. ``make eco-signoff ECO_SIGNOFF_ARGS=--release``
+from a clean checkout ended in ``SIGNOFF PASS`` with the release bars
+(``runs/release-1.1.rst``, figures of run eco-1). ``make signoff`` from a clean checkout of
+6918bed rebuilds and signs off releases 1.0 and 1.1 (runs signoff-6 and release-1.1).
+
+The ECO added 235 cells, removed none and resized 4 (``runs/eco-1.rst``). Run signoff-6
+recorded its figures: setup +0.015 ns and hold +0.057 ns at ss, 33,200 synthesized cells and
+98.2 mW at tt (an estimate). Main later folded ``stream_enable`` into the RTL and retired the
+ECO build (commits 14cddf0 and 3197063), so releases 1.0 and 1.1 are rebuilt from a
+checkout of 6918bed.
+
+The views of release 1.1 are in ``views/1.1`` of commit 6918bed, and its abstract is kept at
+``views/1.1/dedx_trigger.lef`` as the pin reference.
+
+Release 1.0
+===========
+
+Release 1.0 is commit 4ab72b1 and is signed off. ``make signoff SIGNOFF_ARGS=--release`` from
+a clean checkout of it ended in ``SIGNOFF PASS`` with the release bars
+(``runs/release-1.0.rst``), with setup +0.027 ns and hold +0.061 ns at ss and a ``clk_hit``
+insertion of 3.132 to 3.476 ns (run signoff-5). The same run recorded 33,285 synthesized
+cells, 46,465 placed cells of 529,945 um2 and 98.1 mW at tt (an estimate). Its views are in
+``views/`` of that commit.
