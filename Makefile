@@ -31,7 +31,7 @@ placed-checks: $(FLOW_BUILD)/place.odb
 	$(MAKE) checks checks-bad CHECK_NETLIST=$(FLOW_BUILD)/place.v
 
 # the checks of every landing
-ci: bench mutants power-gates power-gates-bad allocator-bypass allocator-bypass-bad fifo-reset-sweep fifo-reset-sweep-bad flow-reports equiv early check-floorplan check-floorplan-bad placed-checks
+ci: bench mutants power-gates power-gates-bad allocator-bypass allocator-bypass-bad fifo-reset-sweep fifo-reset-sweep-bad scan-capture scan-capture-bad flow-reports equiv early check-floorplan check-floorplan-bad placed-checks
 
 # the whole sign-off: layout to GDS and views, the sign-off run in every mode and corner,
 # and the project's own checks on the final netlist; any failure fails the target

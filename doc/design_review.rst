@@ -749,16 +749,22 @@ loads); and the decap capacitance.
      - Both resets are asserted before ``test_mode`` falls and held for their minimum length
        after func mode resumes (`Clocking and modes` in the specification, ``Reset timing``
        in ``doc/interface.rst``). ``credit_bounded`` is off in test mode.
-     - no project run: the bench never loads the scan chains in RTL. The review's scan-load
-       bench gave 143 failures in 144 probes of the old order
+     - ``make scan-capture`` (300 random loads of every functional flop in RTL, shift, capture
+       and the end of a test with the allocator's assertions on) and ``make scan-capture-bad``,
+       which fails with the test-mode qualification removed (2,096 ``credit_bounded``
+       failures). The review's scan-load bench gave 143 failures in 144 probes of the old
+       order
    * - 68
      - After a scan load ``base_exact`` compares loaded look-ahead copies with the slot
        counts at the first func edge and fires.
      - minor
      - ``base_exact`` is off in test mode and at the first edge after it. From any state
        one edge loads the copies and their bypass together with the slot state.
-     - the review's scan-load bench: 300 rounds without a failure, and 593 failures with the
-       first-edge qualification removed; no project run
+     - ``make scan-capture`` and ``make scan-capture-bad`` (4,129 ``base_exact`` failures
+       with both halves of the qualification removed). Either half alone passes there,
+       because the protocol asserts the resets before the first edge after test mode; only
+       the review's scan-load bench, which ended a test without them, showed the first-edge
+       half (593 failures without it)
    * - 69
      - Register clusters went only to diamonds of 200 or more cells. 3,284 cells lay more
        than 125 um from a spare register, up to 990 um, among them edge pairing, the hit
