@@ -202,11 +202,17 @@ package dedx_model;
     word_t readback_words [$];
     word_t error_words [$];
 
+    // readback and error words requested in these cycles are discarded by a link reset
+    int side_lost_from;
+    int side_lost_to;
+
     function new(int engine_count = 2);
       engines = engine_count;
       reset_hit();
       link_stopped = 0;
       new_droppable = 0;
+      side_lost_from = 0;
+      side_lost_to = -1;
     endfunction
 
     function void reset_hit();
@@ -643,7 +649,11 @@ package dedx_model;
         error_drop_count = saturate(error_drop_count, 1);
         return;
       end
-      error_words.push_back('{error_word(record.tag), cycle, new_droppable, 1'b0});
+      error_words.push_back('{error_word(record.tag), cycle, new_droppable, side_lost(cycle)});
+    endfunction
+
+    function bit side_lost(int cycle);
+      return cycle >= side_lost_from && cycle <= side_lost_to;
     endfunction
 
     // A pending side word leaves in the cycle after its request while the FIFO has room, which
@@ -672,7 +682,7 @@ package dedx_model;
         readback_drop_count = saturate(readback_drop_count, 1);
         return;
       end
-      readback_words.push_back('{readback_word(addr, read_register(addr)), cycle, new_droppable, 1'b0});
+      readback_words.push_back('{readback_word(addr, read_register(addr)), cycle, new_droppable, side_lost(cycle)});
     endfunction
 
     // One clk_hit edge with the words that the input registers take at it. Edges are paired

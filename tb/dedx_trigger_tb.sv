@@ -292,7 +292,7 @@ module dedx_trigger_tb;
 
   localparam int ENGINES = 2;
   localparam real LINK_RATIO = 15.593 / 12.475;
-  localparam real RESET_NS = 78.0;
+  localparam real RESET_NS = 124.7;
   localparam int ACCEPT_EDGE = 258;
   localparam int LATENCY_LIMIT = 48;
   localparam real SCAN_PERIOD = 40.0;
@@ -384,6 +384,8 @@ module dedx_trigger_tb;
   bit idle_junk = 1'b1;
   bit hold_pins = 1'b0;
   realtime record_time [int];
+  realtime hit_edge_time = 0;
+  realtime hit_period_seen = 0;
 
   // The age counter and the scrub also run at hit-side edges for which the model is not
   // stepped, in test modes and while the pins are held. The bench follows controller A as
@@ -443,6 +445,8 @@ module dedx_trigger_tb;
   always @(posedge clk_hit) begin
     cycle = cycle + 1;
     plan.cycle = cycle;
+    hit_period_seen = $realtime - hit_edge_time;
+    hit_edge_time = $realtime;
     if (trk_valid)
       record_time[cycle] = $realtime;
     follow_controller();
@@ -602,6 +606,7 @@ module dedx_trigger_tb;
 
   bit checking = 1'b0;
   realtime previous_link_edge = 0;
+  realtime link_period_seen = 0;
   int link_edges = 0;
   int quiet_from_edge = 1 << 30;
   int quiet_until_cycle = 0;
@@ -617,6 +622,7 @@ module dedx_trigger_tb;
     if (checking)
       sample();
     link_edges++;
+    link_period_seen = $realtime - previous_link_edge;
     previous_link_edge = $realtime;
   end
 
@@ -695,7 +701,7 @@ module dedx_trigger_tb;
     if (!model.take_expected(list, word, found, skipped))
       plan.fail($sformatf("%s word %h, expected %s", kind, word, expected));
     if (found.forbidden)
-      plan.fail($sformatf("%s word %h of cycle %0d was in the FIFO at the link reset", kind, word, found.origin));
+      plan.fail($sformatf("%s word %h of cycle %0d came out after the link reset had taken it", kind, word, found.origin));
   endfunction
 
   // wait for every expected word, then for stray ones
@@ -717,9 +723,70 @@ module dedx_trigger_tb;
 
   // resets
 
-  // assert one or both resets now for length_ns; the words of the first cycles after the
-  // hit reset are ignored by the block and not given to the model
+  // The first clk_hit edge whose word is decoded after the hit side's copy of a link reset
+  // released at release_time has fallen. The link side leaves reset at its second clk_lnk
+  // edge with the pin high, and the copy falls at the second clk_hit edge after that. An edge
+  // within tie of the event before it counts as after it for a negative tie and as before it
+  // for a positive one, so that the simulator's order of coinciding edges lies between the two.
+  function automatic int link_ready_edge(realtime release_time, realtime tie);
+    realtime link_edge;
+    realtime hit_edge;
+    int edge_number;
+    link_edge = previous_link_edge;
+    while (link_edge <= release_time + tie)
+      link_edge += link_period_seen;
+    link_edge += link_period_seen;
+    hit_edge = hit_edge_time;
+    edge_number = cycle;
+    while (hit_edge <= link_edge + tie) begin
+      hit_edge += hit_period_seen;
+      edge_number++;
+    end
+    return edge_number + 2;
+  endfunction
+
+  function automatic int first_edge_after(realtime moment);
+    return cycle + int'($floor((moment - hit_edge_time) / hit_period_seen)) + 1;
+  endfunction
+
+  // A write in the first cycle after a link reset that starts now, and its read in the first
+  // cycle after the hit side's copy of the reset has fallen, whose word must come out
+  function automatic int plan_link_access(bit [6:0] addr, bit [15:0] data);
+    realtime release_time;
+    int write_at;
+    int read_at;
+    release_time = $realtime + RESET_NS * 1ns;
+    write_at = plan.free_slot(0, first_edge_after(release_time));
+    read_at = link_ready_edge(release_time, 0.01ns);
+    if (write_at >= read_at)
+      plan.fail($sformatf("no cycle for a write between the link reset's release and cycle %0d", read_at));
+    plan.put_config(write_at, 1'b0, addr, data);
+    plan.put_config(read_at, 1'b1, addr, 16'd0);
+    return read_at;
+  endfunction
+
+  // The copy's release as the clocks give it, against the planned edges. The check comes
+  // 0.5 ns after the edge, before the next edge's words are given to the model.
+  task automatic follow_link_release(int earliest, int latest);
+    repeat (2)
+      @(posedge clk_lnk);
+    repeat (2)
+      @(posedge clk_hit);
+    #0.5ns;
+    if (cycle + 1 < earliest || cycle + 1 > latest)
+      plan.fail($sformatf("first cycle after the link reset's copy fell is %0d, planned as %0d to %0d", cycle + 1, earliest, latest));
+    model.new_droppable = 0;
+  endtask
+
+  // Assert one or both resets now for length_ns. The words of the first cycles after the hit
+  // reset are ignored by the block and not given to the model. Readback and error words
+  // requested from the third edge of a link reset to the edge before its copy on the hit side
+  // falls must never come out.
   task automatic pulse_reset(bit hit_side, bit link_side, real length_ns = RESET_NS);
+    realtime release_time;
+    int ready_early;
+    int ready_late;
+    release_time = $realtime + length_ns * 1ns;
     if (hit_side)
       rst_hit_n = 1'b0;
     if (link_side)
@@ -733,8 +800,12 @@ module dedx_trigger_tb;
       plan.last_config_read = -1000;
     end
     if (link_side && !hit_side) begin
+      ready_early = link_ready_edge(release_time, -0.01ns);
+      ready_late = link_ready_edge(release_time, 0.01ns);
       model.mark_reset_losses(cycle, 1'b1, LATENCY_LIMIT + 2, 4);
       model.new_droppable = 1;
+      model.side_lost_from = cycle + 3;
+      model.side_lost_to = ready_early - 2;
     end
     #0.1ns;
     if (link_side && trg_valid !== 1'b0)
@@ -750,10 +821,7 @@ module dedx_trigger_tb;
     end
     if (link_side && !hit_side)
       fork
-        begin
-          advance(10);
-          model.new_droppable = 0;
-        end
+        follow_link_release(ready_early, ready_late);
       join_none
   endtask
 
@@ -2447,21 +2515,56 @@ module dedx_trigger_tb;
     drain();
   endtask
 
+  // a readback written to the FIFO, a word on trg_valid, a track result and a record on their
+  // way, and hits being paired
+  function automatic bit traffic_in_flight();
+    bit readback_queued;
+    bit hits_paired;
+    readback_queued = 1'b0;
+    foreach (model.readback_words[i])
+      readback_queued |= model.readback_words[i].origin <= cycle - 3;
+    hits_paired = model.converted.size() > 0;
+    foreach (model.edges[i])
+      hits_paired |= !model.edges[i].scrub;
+    return trg_valid === 1'b1 && readback_queued && model.track_words.size() > 0 && model.records.size() > 0
+           && hits_paired;
+  endfunction
+
   task automatic resets_in_traffic(bit hit_side, bit link_side);
+    int tries;
+    int read_at;
     background_on = 1'b1;
     fork
       background_traffic();
     join_none
     advance(150 + int'($urandom % 50));
-    reset_at_random_phase(hit_side, link_side);
-    if (hit_side) begin
-      background_on = 1'b0;
-      probe_first_edge();
-      background_on = 1'b1;
-      fork
-        background_traffic();
-      join_none
+
+    // assert at a random point of a cycle that finds words in flight
+    tries = 0;
+    do begin
+      if (tries++ == 400)
+        plan.fail("no cycle with words in flight in both clock domains");
+      @(posedge clk_hit);
+      #((0.1 + 0.8 * real'($urandom % 1000) / 1000.0) * hit_period * 1ns);
+    end while (!traffic_in_flight());
+    background_on = 1'b0;
+    if (!hit_side) begin
+      background_value = (background_value + 1) % 16384;
+      read_at = plan_link_access(7'h67, 16'(background_value));
     end
+    pulse_reset(hit_side, link_side);
+
+    // first accesses
+    if (hit_side) begin
+      probe_first_edge();
+    end else begin
+      advance_to(read_at);
+      expect_readback(read_at, 16'(background_value));
+    end
+    background_on = 1'b1;
+    fork
+      background_traffic();
+    join_none
     advance(150);
     background_on = 1'b0;
     advance(20);
@@ -2823,16 +2926,22 @@ module dedx_trigger_tb;
     resets_in_traffic(1'b1, 1'b1);
 
     // The link reset is released 0.5 ns after a clk_hit edge, so the word driven 1 ns later
-    // is taken at the first edge after it; that word and the one before are both taken.
+    // is taken at the first edge after it; that word and the one before are both taken. A
+    // read in the first cycle after the copy of the reset has fallen returns the second.
     begin
       int edges_in_reset;
+      int read_at;
       edges_in_reset = int'($ceil((RESET_NS + 0.5) / hit_period));
       start = cycle;
       plan.put_edge(0, start + 1 + edges_in_reset, plan.config_word(1'b0, 7'h03, 16'd9));
       plan.put_edge(0, start + 2 + edges_in_reset, plan.config_word(1'b0, 7'h04, 16'd1234));
       @(posedge clk_hit);
       #((real'(edges_in_reset) * hit_period + 0.5 - RESET_NS) * 1ns);
+      read_at = link_ready_edge($realtime + RESET_NS * 1ns, 0.01ns);
+      plan.put_config(read_at, 1'b1, 7'h04, 16'd0);
       pulse_reset(1'b0, 1'b1);
+      advance_to(read_at);
+      expect_readback(read_at, 16'd1234);
       advance(40);
     end
     read_register(7'h03);
@@ -2890,6 +2999,7 @@ module dedx_trigger_tb;
     for (int kind = 0; kind < 3; kind++)
       for (int offset = -1; offset <= 9; offset++) begin
         int read_at;
+        int first_read;
         bit [15:0] value;
         value = 16'(100 + 16 * kind + offset + 1);
         write_register(7'h02, value);
@@ -2899,11 +3009,20 @@ module dedx_trigger_tb;
         #((0.15 + 0.7 * real'(offset + 1) / 11.0) * hit_period * 1ns);
         case (kind)
           0: pulse_reset(1'b1, 1'b0);
-          1: pulse_reset(1'b0, 1'b1);
+          1: begin
+            first_read = plan_link_access(7'h02, value + 16'd500);
+            pulse_reset(1'b0, 1'b1);
+          end
           default: pulse_reset(1'b1, 1'b1);
         endcase
-        if (kind != 1)
-          wait_ready();
+
+        // the first access after the reset: a hit reset restores the default of 256
+        if (kind != 1) begin
+          first_read = accept_from;
+          plan.put_config(first_read, 1'b1, 7'h02, 16'd0);
+        end
+        advance_to(first_read);
+        expect_readback(first_read, kind == 1 ? value + 16'd500 : 16'd256);
         advance(30);
         write_register(7'h02, value + 16'd1000);
         read_register(7'h02);
