@@ -120,6 +120,12 @@ LAYOUT_CONGESTION_LINES = GRT-9011
 # top the hit tree came out 0.4 ns later at ss (runs/clock-tree.rst).
 LAYOUT_CTS_OPTIONS =
 
+# The metal-only ECO's detailed route cures antennas with metal bridges alone, since the
+# router's default cure may add diode cells, and its final layout is checked for opens,
+# dead ends and rings by the tool's own wiring check.
+LAYOUT_ECO_ROUTE_OPTIONS = -bridge_antennas
+LAYOUT_ECO_CHECK_HOOK = tools/eco_checks.tcl
+
 # simulator runs of the block's own checks, from a file list and a top
 SIM_SEED ?= 1
 SIM_RUN = $(SIM_TOOL) sim --threads 1 --build-threads $(TOOL_THREADS) --seed $(SIM_SEED)

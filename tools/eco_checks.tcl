@@ -1,0 +1,1 @@
+puts "eco: wiring faults (opens, dead ends, rings) [check_wiring]"
