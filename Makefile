@@ -2,6 +2,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/dedx_trigger.toml
 SIGNOFF_CORES ?= 8
@@ -34,12 +35,14 @@ placed-checks: $(FLOW_BUILD)/place.odb
 ci: bench mutants power-gates power-gates-bad allocator-bypass allocator-bypass-bad fifo-reset-sweep fifo-reset-sweep-bad scan-capture scan-capture-bad flow-reports equiv early check-floorplan check-floorplan-bad placed-checks
 
 # the whole sign-off: layout to GDS and views, the sign-off run in every mode and corner,
-# and the project's own checks on the final netlist; any failure fails the target
+# and the project's own checks on the final netlist, then the same for the ECO of release
+# 1.6 on that layout; any failure fails the target
 signoff: final final-reports views
 	@status=0; \
 	$(MAKE) -k checks clock-tree checks-bad clock-tree-bad model-arcs model-arcs-bad pin-shapes pin-shapes-bad power-gates power-gates-bad \
 	  CHECK_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 clean:

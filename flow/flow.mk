@@ -263,7 +263,8 @@ endef
 # the small text views, which are committed in views/ as make views-commit writes them
 COMMITTED_VIEWS := dedx_trigger.lef $(foreach corner,$(VIEW_CORNERS),dedx_trigger_$(corner).lib) pin_order.txt \
   dedx_trigger_spares.txt
-VIEW_HEADER = python3 flow/lib/view_header.py $@ views-commit
+VIEWS_COMMIT_TARGET ?= views-commit
+VIEW_HEADER = python3 flow/lib/view_header.py $@ $(VIEWS_COMMIT_TARGET)
 
 $(VIEWS_DIR)/dedx_trigger.gds: $(FLOW_BUILD)/final.gds
 	@mkdir -p $(@D)

@@ -105,6 +105,7 @@ def main():
     tracer = Tracer(design, constants, roots)
     counts = Counter()
     spares = 0
+    used_spares = []
     own = Counter()
     own_names = {controller: [] for controller in CONTROLLERS}
     for instance in sorted(instances.values(), key=lambda item: item.name):
@@ -129,6 +130,8 @@ def main():
             root, _, reason = tracer.trace(net)
             if root in CONTROLLERS:
                 counts[(root, cell.kind)] += 1
+                if SPARE.match(instance.name):
+                    used_spares.append("%s behind %s" % (instance.name, root))
             elif root is None and SPARE.match(instance.name) and reason.startswith("constant 0"):
                 # an unused spare register is never clocked
                 spares += 1
@@ -148,6 +151,9 @@ def main():
             print("  " + name)
 
     print("spare registers with the clock tied low: %d" % spares)
+    print("spare registers in use, clocked through a controller: %d" % len(used_spares))
+    for name in used_spares:
+        print("  " + name)
     total = sum(counts.values())
     if total == 0:
         failures.append("no clock pin traced to a controller")

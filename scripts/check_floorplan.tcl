@@ -136,6 +136,37 @@ check "aspect" [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] \
 
 # macros
 set block [load_layout $env(CHECK_DEF)]
+
+# Spares that a change has used are logic now: each must have left its tie net, and is
+# renamed here so that the spare checks below leave it out.
+if {[info exists env(CHECK_USED_SPARES)] && $env(CHECK_USED_SPARES) ne ""} {
+  set used_faults {}
+  set used_area 0.0
+  set used_names [split [string trim [read [set stream [open $env(CHECK_USED_SPARES)]]]]]
+  close $stream
+  foreach name $used_names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regexp {^(spare_c[0-9]+)_[a-z0-9]+$} $name -> cluster]} {
+      lappend used_faults "$name missing"
+      continue
+    }
+    set moved 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getName] ne "${cluster}_low"} {
+        set moved 1
+      }
+    }
+    if {!$moved} {
+      lappend used_faults "$name still tied"
+    }
+    set master [$inst getMaster]
+    set used_area [expr {$used_area + [um $block [$master getWidth]] * [um $block [$master getHeight]]}]
+    $inst rename used_$name
+  }
+  check "used spares" [expr {[llength $used_names] > 0 && [llength $used_faults] == 0}] \
+    [format "%d cells, %.1f um2, counted as logic %s" [llength $used_names] $used_area [lrange $used_faults 0 3]]
+}
 set core [$block getCoreArea]
 set grid [[[$block getDataBase] getTech] getManufacturingGrid]
 set macros {}

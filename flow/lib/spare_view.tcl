@@ -7,11 +7,24 @@ set views [flow_path VIEWS_DIR $root_dir/build/views]
 open_stage final
 
 # one line a spare cell, by cluster and kind, with its tie net
+# A spare that a change has used, with an input off the tie net, is no longer listed.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set rows {}
+set used 0
 foreach inst [$block getInsts] {
   if {![regexp {^spare_c([0-9]+)_([a-z0-9]+)$} [$inst getName] -> cluster kind]} {
+    continue
+  }
+  set tied 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ne "spare_c${cluster}_low")} {
+      set tied 0
+    }
+  }
+  if {!$tied} {
+    incr used
     continue
   }
   lassign [$inst getLocation] x y
@@ -28,4 +41,4 @@ foreach row [lsort -index 0 $rows] {
   puts $out [join $row " "]
 }
 close $out
-puts "spare cells: [llength $rows] in the list"
+puts "spare cells: [llength $rows] in the list, $used used by a change"
