@@ -806,8 +806,154 @@ loads); and the decap capacitance.
      - The minimum is derived again, 118.3 ns for either reset alone, and both resets are
        specified at eight ``clk_lnk`` periods, 124.7 ns (`Minimum reset length` in the
        specification; ``Reset timing`` in ``doc/interface.rst``). The own benches apply
-       124.7 ns. The locked bench keeps its 78.0 ns resets, which its two-edge synchronizers
-       pass.
+       124.7 ns. The bench applies 124.7 ns since release 1.6 (row 83).
      - ``make fifo-reset-sweep`` (no fault at 118.3 and 124.7 ns in three synchronizer
        modes; the hit reset first passes at about 96 ns in the worst case) and
        ``make fifo-reset-sweep-bad`` (78.0 ns must fail)
+
+Review of the veto_off change
+=============================
+
+The change of release 1.6 was reviewed from the specification, the interface, the RTL patch
+and the spare mapping, working each case below cycle by cycle, with short simulations of the
+patched RTL and a trace of every new connection in the routed netlist of release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 74
+     - A write of ``veto_off`` in the cycle of a track result. Without delay a record
+       registered at r has its result registered at r + 38, and a write registered at w is
+       stored at w + 1, so the w - 37 record's result is registered at the storing edge and
+       keeps the old value, while the w - 36 record takes the new one. The first text promised
+       the old value to every earlier record whose dispatch did not wait, but records in
+       consecutive cycles (the second waits one cycle behind the first's slot read) and a
+       result held by a full FIFO, beside which the engine takes the next track, give the
+       new value at w - 37.
+     - minor
+     - The rule keeps the old value only for a result registered at r + 38 and allows either
+       value after any delay (interface, "Where requests meet"; specification, "Beta and
+       veto").
+     - ``test=config`` (records at w - 38, w - 37, w - 36 and w - 35, 0 to 1 and 1 to 0;
+       the w - 37 result at the storing edge); the model takes either value for a delayed
+       result
+   * - 75
+     - A write of ``veto_off`` during a link reset. Writes are taken during a link reset, so
+       0x8140 written then is stored, reads back after the release, and clears the veto of
+       the next fast track.
+     - none found
+     - none needed
+     - ``test=resets`` (``veto_across_resets``)
+   * - 76
+     - A write of ``veto_off`` during a hit reset, and a hit reset in the cycle of a write. A
+       write in flight when ``rst_hit_n`` is asserted is lost, and a stored 1 returns to 0
+       at the assertion, as for every register.
+     - none found
+     - none needed
+     - ``test=reset_sweep`` (``veto_reset_on_write``: the reset in the write's cycle and one
+       cycle after it); ``test=resets``
+   * - 77
+     - A readback of 0x02 with both fields: 0xF123 written reads 0x8123, a read and a write in
+       consecutive cycles return the old and the new value in order, and the mux that adds
+       bit 15 is selected at address 0x02 alone (all 128 addresses traced in the routed
+       netlist).
+     - none found
+     - none needed
+     - ``test=config`` (``veto_register`` and the whole-map readback); the ECO's equivalence
+       proof
+   * - 78
+     - The new register in scan shift and capture. On the ``beta_scale`` gate's leaf, which
+       ``scan_en`` opens in shift, it took bit 15 of stream 0's input register at every shift
+       edge; on the ungated leaf that the layout gives it (row 86) its mux loads that bit
+       only where the shifted state decodes a write of 0x02. The first text said that the
+       faults of its output and reset needed a second capture edge, but shift leaves it
+       holding a set value, so the first edge observes them. Only its clock and data faults
+       and those of its mux need both edges.
+     - minor
+     - Specification, "Release 1.6 change in metal", corrected.
+     - ``make eco-checks``: capture trace of the ECO netlist (the spare register behind
+       ``u_occ_hit``), the reset check with the register probed; no pattern test of the four
+       data and clock faults
+   * - 79
+     - ``veto_off`` drives three loads up to 720 um from its register, about 0.17 pF against
+       the 0.112 pF that a ``dfrtp_1`` may drive at ss. An inverter pair in its place still
+       gave 0.94 ns of slew against the design's 0.75 ns, a nor2 driving engine 1's veto
+       register 150 um away 1.17 ns, and the address decode of 0x02, drawn 150 um further to
+       the readback mux, 0.85 ns on all its loads (15 pins in all, sign-off run of the second
+       ECO layout).
+     - medium
+     - ``eco/spare_map.py`` holds every net of the patch to a reach of its driver at ss and
+       feeds a load beyond it through buffers of two spares each (specification, "Release
+       1.6 change in metal"); gate forms whose output spare cannot reach their register are
+       not taken.
+     - the ECO's sign-off (slew and capacitance)
+   * - 80
+     - The router's own antenna cure put a diode cell on the 150 um net into engine 1's veto
+       register, a new cell on a layout whose base layers are fixed.
+     - high
+     - The ECO's detailed route cures antennas with metal alone, and the routing stage fails
+       when a touched net changes its pins.
+     - the ECO's sign-off (``cells_added`` at most 0, antennas)
+   * - 81
+     - Each engine's ``sum_veto`` net, whose function no other net carries without met4, had
+       met4 wiring in release 1.5, and the ECO reroutes a touched net in whole, so the patch
+       cannot stay on met1 to met3.
+     - minor
+     - Not mended: four met4 wires and their via3 cuts are removed, and via3 and met4 are
+       listed among the changed masks. Keeping them needs a stage that cuts or adds one
+       branch of a routed net.
+     - the ECO's frozen check, which holds via4 and met5
+   * - 82
+     - The patch stage could not hold the clock nets' wider spacing once they were special
+       nets, and new wires came within it in 32 places on a trial patch.
+     - medium
+     - Each held net of a non-default rule carries a copy of its met1 to met3 metal widened
+       by the rule's extra spacing, and the stage fails on a touched wire nearer than that.
+     - ``eco/held_route.py`` checks; the ECO's sign-off (DRC)
+   * - 83
+     - The bench applied resets of 78.0 ns, below the specified 124.7 ns, so neither its
+       reset runs nor its figures showed the third synchronizer edge of row 73.
+     - medium
+     - The bench applies 124.7 ns to each reset alone and both together in mid-traffic, with
+       an access in the first cycle taken after each reset. A read at the link side copy's
+       own falling edge can still be lost, because the arbiter discards while the FIFO's
+       write side is stopped or clearing, one cycle beyond the copy, so the first link
+       access is made in the first full cycle after the copy falls.
+     - ``test=resets``, ``test=reset_sweep`` (40 seeds each passed)
+   * - 84
+     - With every flop at a random value from time 0 the bench's first cycles fail at
+       ``trg_valid`` during the link reset, because the simulator sees no falling edge on the
+       synchronized reset and the output register keeps its random value until the first
+       ``clk_lnk`` edge.
+     - minor
+     - Not mended: the bench starts from the simulator's zero state, and the reset is level
+       sensitive in the cells.
+     - ``make reset-xcheck`` on the final netlist (every control output known after reset)
+   * - 85
+     - With a random load in test mode the assertions of other units fire in shift and
+       capture: ``enqueue_room`` of the write crossbar, ``no_edge_in_sweep`` of edge pairing,
+       the start assertion of the sort engine and ``ripe_in_queue`` of the track queue. None
+       fires once the resets are asserted.
+     - minor
+     - Not mended in the released RTL: ``make scan-capture`` switches them off in test mode
+       and keeps the allocator's on.
+     - ``make scan-capture`` with ``+all_assertions`` shows them
+   * - 86
+     - The only spare register within 100 um of the ``beta_scale`` gate's leaf,
+       ``spare_c040_flop``, 89 um away, would leave a logic cell 305.5 um from the nearest
+       spare register once used, beyond the specification's 300 um, so a change there uses
+       up the spare plan's reach. The next registers lie 259 to 310 um from the leaf.
+     - minor
+     - ``eco/spare_map.py`` keeps the reach: it takes ``spare_c057_flop`` (291 um west), the
+       nearest register whose use keeps every cell within 300 um (241.6 um), on the ungated
+       leaf beside it, with its cluster's mux loading it on the gate's enable. A spare plan
+       that absorbs one use anywhere needs a second register wherever one register alone
+       holds a cell within 300 um, or a lattice of about 150 um.
+     - ``make eco-check-floorplan`` (used spares counted as logic, the rest within 125 and
+       300 um)

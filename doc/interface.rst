@@ -199,7 +199,7 @@ Trigger word (``trg_data``)
      - register address
      - tag of the dropped record
    * - ``[30]``
-     - veto (fast track)
+     - veto (fast track), cleared by ``veto_off`` (see where requests meet)
      - 0
      - 0
    * - ``[29]``
@@ -268,6 +268,12 @@ bits and unused addresses read 0. Writes to read-only or unused addresses are ig
      - 256
      - read, write
      - a track is fast when path length x 16 > ``beta_scale`` x station time
+   * - 0x02
+     - ``veto_off``
+     - ``[15]``
+     - 0
+     - read, write
+     - 1 clears the veto bit of every track word (release 1.6); bits ``[14:12]`` read 0
    * - 0x03
      - ``min_hits``
      - ``[4:0]``
@@ -350,6 +356,12 @@ bits and unused addresses read 0. Writes to read-only or unused addresses are ig
 The default curve is the identity, so a hit's charge equals its ToT. Counters saturate at
 65,535, and any write to a counter clears it.
 
+A write to 0x02 stores ``beta_scale`` and ``veto_off`` together from one data word, and a
+read returns both. ``veto_off`` serves calibration runs with cosmic-ray muons, which are all
+fast: while it is 1 their track words reach the trigger without the veto. The block still
+decides which tracks are fast, so a fast track is never flagged, and every other field and
+word type is unchanged.
+
 Transfers
 =========
 
@@ -389,7 +401,7 @@ edge. A track whose hits are partly masked reports only the hits of which both e
 taken: ``n`` counts them and the mean is formed over their charges. An edge taken alone
 pairs with nothing and is counted as an orphan once a later edge replaces it or the scrub
 empties it. A track all of whose hits were masked still gives its track word, with ``n`` of
-0, a mean of 0, no flag, and its veto from the record.
+0, a mean of 0, no flag, and its veto from the record unless ``veto_off`` clears it.
 
 Where requests meet
 -------------------
@@ -446,7 +458,15 @@ Where requests meet
        edge meets first is emptied by the scrub and counted then. A stream masked by a write
        registered at edge ``w`` and unmasked by one registered at ``w + 615`` or later
        restarts with every entry empty, if it kept the scrub rule before the mask
-   * - a ``stream_enable`` read and write
+   * - a ``veto_off`` write and track words
+     - a write in a configuration word registered at edge ``w`` applies to every track word
+       whose record is registered at edge ``w - 36`` or later. The track word of a record
+       registered at ``w - 37`` or earlier keeps the old value when its engine's result is
+       registered at edge r + 38 for a record registered at r, which holds when nothing
+       delays it. It may take either value when the result comes later, for example after a
+       dispatch behind the previous record's slot read, a busy engine or a pending write, or
+       behind a result that the FIFO holds
+   * - a ``stream_enable`` or ``veto_off`` read and write
      - a read returns the value of every write registered before it
    * - a configuration read closer than two cycles to the previous read
      - taken if the pending readback word leaves for the FIFO in the same cycle, otherwise
@@ -481,10 +501,13 @@ Where requests meet
        taken (edge 258) applies from edge 260
    * - ``rst_hit_n`` asserted while a write is in flight
      - a write is stored at the edge after its configuration word is registered; a reset
-       asserted before that edge loses it, and ``stream_enable`` is 0xF from the assertion on
+       asserted before that edge loses it, ``stream_enable`` is 0xF and ``veto_off`` is 0 from
+       the assertion on
    * - the first cycles after ``rst_lnk_n`` is released
      - ``trg_valid`` stays low until a word is written after the hit side's copy of the
-       reset is released
+       reset is released. A readback or track result made in the ``clk_hit`` cycle in which
+       the copy falls may still be discarded, because the FIFO's write side can finish its
+       clear one cycle later; one requested in the next cycle is taken
 
 Reset timing
 ------------

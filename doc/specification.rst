@@ -387,6 +387,19 @@ scale times the station time:
 A fast track is vetoed. A track that is not fast, has at least ``min_hits`` hits and a mean
 above ``mean_threshold`` is flagged.
 
+From release 1.6, bit 15 of register 0x02, ``veto_off``, switches the veto off for
+calibration runs with cosmic-ray muons. It is loaded in the cycles in which ``beta_scale``
+is, so every write to 0x02 stores both. While it is 1 each engine clears the veto bit as
+its result register is loaded, and the flag still takes the comparison, so a fast track is
+never flagged. A write registered at edge w is stored at w + 1 and applies to every result
+registered at w + 2 or later. Without waiting, the result of a record registered at edge r
+is registered at r + 38, so every record registered at w - 36 or later is reported without
+the veto, and a record registered at w - 37 or earlier keeps the old setting when its
+result is registered at r + 38. Any delay of the result (a dispatch behind the previous
+record's slot read, a busy engine, a pending write, or a result held by a full FIFO, which an
+engine takes a new track beside) may give it either setting. The register is added in
+metal alone (see "Release 1.6 change in metal").
+
 Trigger words and configuration
 -------------------------------
 
@@ -940,8 +953,10 @@ the hand-off view ``views/dedx_trigger_spares.txt`` lists every spare with its c
 orientation and tie net.
 
 A change uses a spare by moving its inputs from the tie net to the logic and connecting its
-output. A spare register used as a ``clk_hit`` register takes its clock from the nearest
-leaf net of the ungated ``clk_hit`` tree and its reset from the synchronized hit reset. The
+output. A spare register used as a ``clk_hit`` register takes its clock from a nearby leaf
+net of the ``clk_hit`` tree that clocks it in every cycle in which it must load, an ungated
+leaf or the leaf of a gate whose enable covers every such cycle, and its reset from the
+synchronized hit reset. The
 change must then time the new register with its real clock arrival, since the leaf was
 balanced without it, and check the domain's skew. A register added so is not scanned.
 
@@ -951,6 +966,119 @@ global placement, never reach them, and the clusters cover the repair buffers as
 gates, the tie cells and the tie nets are marked ``dont_touch``, so no repair removes,
 resizes or buffers them. The registers are left free, because the tree builder stops at a
 fixed register. The ECO stages keep every spare.
+
+Release 1.6 change in metal
+===========================
+
+Release 1.6 adds ``veto_off`` (see "Beta and veto") to the routed layout of release 1.5 in
+metal alone. Its base layers are fixed, so no cell is added, removed, moved or resized, fill,
+decap and tie cells included, and every wire outside the change stays as it is. The RTL,
+model and bench changes are patches in ``eco/`` that the build applies to a copy
+(``eco/eco.mk``).
+
+The patch is found by comparing the synthesis of the patched RTL with that of release 1.5,
+register input by register input (``eco/cone_patch.py``). Three inputs change and one
+register is new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register input
+     - New function
+     - Patch cell
+   * - ``u_config_registers.veto_off`` (new)
+     - data bit 15 of a write to 0x02
+     - a register with reset on the ``beta_scale`` gate's clock
+   * - veto bit of each engine's result register
+     - ``sum_veto`` and not ``veto_off``
+     - an and gate with one inverted input, for each engine
+   * - bit 15 of the pending readback word
+     - ``veto_off`` where the old function reads address 0x02, the old function elsewhere
+     - a two-input mux behind the old net, selected by the existing decode of address 0x02
+
+``eco/spare_map.py`` builds each patch cell from the spare kinds of one cluster and takes
+the nearest cluster to the cell's connections that still holds them and whose output spare
+reaches the registers it feeds. The and gate becomes an inverter and a nor gate, or a mux
+with one input left on the tie net. A register behind a clock gate takes a spare register
+within 100 um of the gate's leaf, clocked by that leaf. Failing that, it takes a spare
+register on the nearest leaf of the gate's input clock, with the cluster's mux in front
+that loads it while the gate's enable is high, which is the same register in func mode.
+Either way the spare registers left must keep every logic cell within the specification's
+300 um. Only one spare register lies within 100 um of the ``beta_scale`` gate's leaf
+(``spare_c040_flop``, 89 um), and using it would leave a cell 305.5 um from the nearest spare
+register, so ``veto_off`` takes ``spare_c057_flop``, 291 um west, on the ungated leaf beside
+it.
+
+Every net of the patch must stay within its driver's reach at ss under the 0.75 ns slew
+limit, taken as the half perimeter of the net's pins: 280 um for an inverter, 200 um for a
+mux, 150 um for a register, 120 um for a nand2 and 60 um for a nor2 or and-or-invert gate,
+and 290 um from the nearest pin of a net of the released layout to a new load on it. These
+figures come from the first ECO layout, in which an inverter over 365 um gave 0.85 ns and a
+nor2 over 150 um 1.17 ns. A load beyond reach is fed through a chain of buffers, each the
+nand2 of a cluster with its inputs joined and the inverter of the same cluster, heading for
+the nearest load left. The script fails rather than add a cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spares
+     - Serve
+   * - ``spare_c057_flop``, ``spare_c057_mux2``
+     - ``veto_off`` and its load mux, at 385.02, 742.56 um
+   * - ``spare_c066_inv``, ``spare_c066_nor2``
+     - veto bit of engine 0
+   * - ``spare_c073_mux2``
+     - veto bit of engine 1
+   * - ``spare_c059_mux2``
+     - bit 15 of the readback
+   * - nand2 and inverter of ``spare_c057``, ``c048``, ``c058``, ``c059``, ``c060`` and ``c067``
+     - six buffers that carry ``veto_off`` about 700 um east to the three gates above
+   * - nand2 and inverter of ``spare_c072``
+     - a buffer that carries the address decode of 0x02 to the readback mux
+
+The patch uses 20 spares of 9 clusters, 118.9 um2. Their places are listed in
+``build/eco/flow/reports/spares.txt`` and they are left out of the spare list of release 1.6
+(``views/1.6/dedx_trigger_spares.txt``).
+
+The register is clocked by the nearest leaf of the ungated ``clk_hit`` tree, the tree that
+feeds the ``beta_scale`` gate, so it sees an edge in every cycle, and its mux selects data
+bit 15 of the configuration word (bit 15 of stream 0's input register) while the gate's
+enable, a write of 0x02, is high, and its own output otherwise. It is therefore loaded in
+exactly the cycles in which ``beta_scale`` is. Its reset is the net that resets
+``beta_scale``. The leaf was balanced without it, so the layout is timed with its real clock
+arrival, and the skew of ``clk_hit`` is checked with it. It hangs on the tree behind
+controller A, so in capture it is clocked only through that controller.
+
+The register is on no scan chain. In shift mode it is clocked at every shift edge, and its
+mux loads data bit 15 only where the shifted state decodes a write of 0x02, so it leaves
+shift holding a value that the pattern sets. In capture it is loaded only by a write of 0x02
+in the captured cycle, as in func mode, and both resets at the end of a test clear it. Its
+output reaches three scanned registers through the patch gates, so the first capture edge
+observes the faults of its output and its reset as for a scanned register. The stuck-at
+faults of its clock and data pins and of the mux in front of it (twelve) are observed only by
+a pattern whose first capture edge stores a write of 0x02 and whose second observes it,
+which the patterns must then include. Against roughly 370,000 stuck-at faults of the block's
+cells that is about three in 100,000, so the coverage lost without such patterns is about
+0.003%.
+
+Only the patch's nets are routed. In a scratch session every other net is held as fixed
+wiring, the patch's nets are routed on met1 to met3, and their wiring is spliced into the
+patched layout (``eco/held_route.py``). The nets rerouted are the patch's 20 new nets (the
+register's output and mux, two for each of the seven buffers, and the outputs of the three
+gates and of the inverter in front of engine 0's nor gate), the 8 existing nets that gain a
+pin (the clock leaf, the write enable of 0x02, data bit 15, the reset, each engine's
+``sum_veto`` net, the readback's old input and the address decode), which the router routes
+anew in whole, and the tie nets of the 9 clusters used, which lose pins: 37 nets, the limit
+of the ECO's sign-off.
+
+The patch is routed on met1 to met3, and the router reaches the cells' pins through li1 and
+mcon, so the masks of li1, mcon, met1, via, met2, via2 and met3 change. The two ``sum_veto``
+nets that feed the engines' veto registers had met4 wiring in release 1.5, and no other net
+carries their function without it, so rerouting them in whole takes four met4 wires and their
+via3 cuts away: the via3 and met4 masks change by those removals alone. via4, met5 and the
+power grid stay as they are, held by the ECO's sign-off. Keeping met4 and via3 as well would
+need a stage that keeps a touched net's wiring and cuts or adds a branch, which the ECO stages
+do not have.
 
 Decap
 =====
