@@ -1194,3 +1194,51 @@ which ``make final`` rebuilds in ``build/flow/final.odb``. A spare register used
 ``clk_hit`` takes its clock from the nearest leaf of the ungated tree and must be timed with
 its real arrival, and it is not scanned. The spares draw leakage only and are counted in the
 standard-cell area.
+
+Release 1.6
+===========
+
+Release 1.6 is release 1.5 with one change made in metal alone: bit 15 of register 0x02,
+``veto_off`` (``doc/interface.rst``, "Registers"). While it is 1, bit 30 of every track word
+is 0, so the level-1 trigger receives the track words of a calibration run with cosmic-ray
+muons without the fast-track veto. The block still decides which tracks are fast, and a fast
+track is never flagged. A write to 0x02 stores ``beta_scale`` and ``veto_off`` together, a
+read of 0x02 returns both (bits 14 to 12 read 0), and both return to their defaults, 256
+and 0, on ``rst_hit_n``. The edge from which a write applies to track words is in the
+interface's table of requests that meet. Software that wrote 0x02 with bit 15 set, which
+release 1.5 ignored, now switches the veto off.
+
+The base layers are those of release 1.5: no cell was added, removed, moved or resized, and
+the pins, their shapes and order, the outline and the power grid are unchanged. The change
+uses 20 spare cells and reroutes 37 nets. The masks that change are li1, mcon, met1, via,
+met2, via2 and met3, where the patch is routed, and via3 and met4, from which four wires and
+their cuts of two rerouted nets are removed. via4 and met5 are unchanged. The figures below
+are those of run eco-2d, the layout that the release rebuilds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+     - Release 1.6
+   * - standard-cell area, placed cells
+     - 514,032 um2, 45,818
+     - 514,032 um2, 45,818 (20 spares now in use)
+   * - power on the workload, tt (an estimate)
+     - 86.12 mW
+     - 86.04 mW
+   * - ``clk_hit`` insertion at ss and skew
+     - 2.546 to 3.095 ns, 0.549 ns
+     - 2.546 to 3.096 ns, 0.549 ns
+   * - worst setup and hold inside the block
+     - +0.326 and +0.135 ns
+     - +0.326 and +0.135 ns
+   * - spare cells left
+     - 881 cells, 5,078.6 um2
+     - 861 cells, 4,959.8 um2
+
+The timing models of release 1.6 (``views/1.6``) differ from those of release 1.5 by the
+small timing changes of the rerouted nets, and the abstract only in the order in which it
+lists the supply pins. The spare
+list of release 1.6 leaves out the spares in use. ``make signoff`` rebuilds the release 1.5
+database and this change on it.

@@ -7,6 +7,69 @@ clean checkout. It is signed off when the sign-off command passes with the relea
 every own check passes and fails on its bad input, and ``signoff/pending`` is empty. Releases
 are listed newest first, and ``doc/integration.rst`` says what each one changes for the chip.
 
+Release 1.6
+===========
+
+Release 1.6 is commit 55322a6. ``make signoff`` from a clean checkout of it (run signoff-17,
+``runs/signoff-17.rst``) rebuilds release 1.5 and, on its routed database, the change of
+release 1.6 in metal alone, and runs the sign-off command and the own checks on both
+(``signoff/dedx_trigger.toml`` and ``signoff/dedx_trigger_eco.toml``). The release bars run
+on the ECO's configuration on the same build (run release-1.6). The layout of the change is
+that of run eco-2d (``runs/eco-2.rst``).
+
+What changed:
+
+* Register 0x02 gains bit 15, ``veto_off``, which clears the veto bit of every track word for
+  calibration runs with cosmic-ray muons (specification, "Beta and veto"; interface,
+  "Registers" and the rows on ``veto_off`` in "Where requests meet"). The RTL, model and
+  bench changes are patches in ``eco/`` that the build applies to a copy, so a checkout still
+  rebuilds release 1.5 from ``rtl/``.
+* The change is made on 20 spare cells of the release 1.5 layout with no cell added,
+  removed, moved or resized, and only its 37 nets are routed (specification, "Release 1.6
+  change in metal"). The masks li1, mcon, met1, via, met2, via2 and met3 change, and via3 and
+  met4 by the removal of four wires of two rerouted nets. via4, met5 and the power grid are
+  held by the ECO's sign-off.
+* The bench applies the specified 124.7 ns to each reset alone and both together in
+  mid-traffic, with an access in the first cycle taken after each reset (review row 83).
+* ``make scan-capture`` loads every functional flop at random in RTL and runs capture and the
+  end of a test with the allocator's assertions on, in CI (review rows 67 and 68).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run eco-2d)
+     - Release 1.5
+     - Release 1.6
+   * - setup and hold, worst of all modes
+     - +0.326 and +0.135 ns
+     - +0.326 and +0.135 ns
+   * - power on the workload at tt (an estimate)
+     - 86.12 mW
+     - 86.04 mW
+   * - standard-cell area
+     - 514,031.7 um2
+     - 514,031.7 um2
+   * - ``clk_hit`` skew at ss
+     - 0.549 ns
+     - 0.549 ns, with the new register
+   * - spares left, and their reach
+     - 881 cells; 119.1 and 241.6 um
+     - 861 cells; 119.1 and 241.6 um
+
+Open items of release 1.6:
+
+* The patch could not stay on met1 to met3: each engine's ``sum_veto`` net had met4 wiring,
+  and the ECO stages reroute a touched net in whole (review row 81).
+* The spare registers absorb one use near the configuration registers only at 291 um from
+  the clock leaf of ``beta_scale``, on an ungated leaf with a mux (review row 86).
+* The stuck-at faults of the new register's clock and data pins and its mux need a two-edge
+  capture pattern, which no project run makes.
+* A read at the link side copy's own falling edge after a link reset can be lost (review row
+  83); the bench makes the first link access one cycle later.
+* The assertions of four units other than the allocator fire on a random scan load in test
+  mode, and ``make scan-capture`` switches them off there (review row 85).
+* Mutant survivors 9 and 27 of the ECO's draw are killed by ``make allocator-bypass`` only.
+
 Release 1.5
 ===========
 

@@ -460,3 +460,39 @@ routed runs.
      - 0
      - 514,032
      - ``release-1.5.rst``
+   * - eco-2a
+     - ECO route of release 1.6, register by the gate's leaf; stopped by a diode cell
+     -
+     -
+     -
+     -
+     -
+     - 514,032
+     - ``eco-2.rst``
+   * - eco-2b
+     - ECO layout, antennas by metal bridges; spare register reach 305.5 um
+     - +0.41 (flow)
+     - 0
+     - +0.135 (flow)
+     - 0
+     - 0
+     - 514,032
+     - ``eco-2.rst``
+   * - eco-2c
+     - ECO layout, register on an ungated leaf; sign-off slew failed on 15 pins
+     - +0.326
+     - 0
+     - +0.135 (ff)
+     - 0
+     - 0
+     - 514,032
+     - ``eco-2.rst``
+   * - eco-2d
+     - ECO layout with buffers, sign-off of the ECO passed but record
+     - +0.326
+     - 0
+     - +0.135 (ff)
+     - 0
+     - 0
+     - 514,032
+     - ``eco-2.rst``
