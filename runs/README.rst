@@ -496,3 +496,14 @@ routed runs.
      - 0
      - 514,032
      - ``eco-2.rst``
+   * - signoff-17
+     - ``make signoff`` from a clean checkout of 55322a6: release 1.5 and its ECO, SIGNOFF PASS
+       on both
+     - +0.326
+     - 0
+     - +0.135 (ff)
+     - 0
+     - 0
+     - 514,032
+     - ``signoff-17.rst``
+
