@@ -10,12 +10,14 @@ are listed newest first, and ``doc/integration.rst`` says what each one changes 
 Release 1.6
 ===========
 
-Release 1.6 is commit 55322a6. ``make signoff`` from a clean checkout of it (run signoff-17,
-``runs/signoff-17.rst``) rebuilds release 1.5 and, on its routed database, the change of
-release 1.6 in metal alone, and runs the sign-off command and the own checks on both
-(``signoff/dedx_trigger.toml`` and ``signoff/dedx_trigger_eco.toml``). The release bars run
-on the ECO's configuration on the same build (run release-1.6). The layout of the change is
-that of run eco-2d (``runs/eco-2.rst``).
+Release 1.6 is commit 55322a6 and is signed off. ``make signoff`` from a clean checkout of it
+(run signoff-17, ``runs/signoff-17.rst``) rebuilt release 1.5 and, on its routed database,
+the change of release 1.6 in metal alone, and the sign-off command gave ``SIGNOFF PASS`` on
+both configurations (``signoff/dedx_trigger.toml`` and ``signoff/dedx_trigger_eco.toml``)
+with every own check passing and failing on its bad input, and ``signoff/pending`` empty.
+The release bars passed on the ECO's configuration on the same build at commit b80f779 (run
+release-1.6, ``runs/release-1.6.rst``). The layout of the change is that of run eco-2d
+(``runs/eco-2.rst``), which signoff-17 rebuilt byte for byte.
 
 What changed:
 

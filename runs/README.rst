@@ -506,4 +506,13 @@ routed runs.
      - 0
      - 514,032
      - ``signoff-17.rst``
-
+   * - release-1.6
+     - ``signoff run signoff/dedx_trigger_eco.toml --release`` on the build of signoff-17 at
+       b80f779, SIGNOFF PASS
+     - +0.326
+     - 0
+     - +0.135 (ff)
+     - 0
+     - 0
+     - 514,032
+     - ``release-1.6.rst``
