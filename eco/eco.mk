@@ -1,7 +1,7 @@
-# Release 1.6: the veto_off bit, made in metal alone on the routed database of release 1.5.
-# The released RTL, bench and flow stay as they are. The patches below are applied to a
-# copy, the copy is synthesized, its changed cones are put on spare cells of the released
-# layout, and only the nets of the patch are routed.
+# A change in metal alone on the routed database of a release. The released RTL, bench and
+# flow stay as they are. The patches in eco/ are applied to a copy, the copy is synthesized,
+# its changed cones are put on spare cells of the released layout, and only the nets of the
+# patch are routed. A change adds its own sign-off configuration and bench targets.
 ECO_BUILD ?= build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_SYNTH_DIR := $(ECO_BUILD)/synth
@@ -12,10 +12,8 @@ ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 ECO_START := $(FLOW_BUILD)
 ECO_SPARES := views/dedx_trigger_spares.txt
-ECO_SIGNOFF_CONFIG := signoff/dedx_trigger_eco.toml
 
-.PHONY: eco-src eco-synth eco-patch eco-layout eco-views eco-views-commit eco-bench eco-bench-release eco-check-floorplan eco-timing \
-  eco-checks eco-signoff
+.PHONY: eco-src eco-synth eco-patch eco-layout eco-views eco-check-floorplan eco-timing eco-checks
 
 # patched copy of the RTL and bench
 $(ECO_SRC)/stamp: $(wildcard rtl/*.sv tb/*.sv) $(ECO_PATCHES)
@@ -62,8 +60,8 @@ ECO_ENV = ECO_DIR=$(ECO_FLOW) ECO_START=$(ECO_START)/final.odb ECO_RELEASE_DEF=$
   FLOW_BUILD=$(ECO_START) FLOW_THREADS=$(TOOL_THREADS) ECO_LAYOUT_RUN="$(LAYOUT_RUN)" \
   ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_UPPER_CHANGES=$(ECO_UPPER_CHANGES) \
   ECO_ROUTE_OPTIONS="$(LAYOUT_ECO_ROUTE_OPTIONS)" ECO_CHECK_HOOK=$(LAYOUT_ECO_CHECK_HOOK)
-# The patch routes on met1 to met3. Two nets that it must reroute have met4 wiring in the
-# release, which the reroute takes away (specification, "Release 1.6 change in metal").
+# The patch routes on met1 to met3. A net that it must reroute loses any met4 wiring that it
+# has in the release.
 ECO_TOP_LAYER ?= met3
 ECO_UPPER_CHANGES ?= accept
 
@@ -97,44 +95,6 @@ eco-layout: $(ECO_FLOW)/final.odb
 eco-views: eco-layout
 	$(ECO_MAKE) views
 
-# the hand-off views of release 1.6, committed beside those of releases 1.1 and 1.5
-eco-views-commit: eco-views
-	@mkdir -p views/1.6
-	for file in $(COMMITTED_VIEWS); do cp $(ECO_VIEWS)/$$file views/1.6/$$file; done
-
-# the patched bench on the patched RTL, with coverage and mutants
-eco-bench: $(ECO_SRC)/stamp
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out $(ECO_BUILD)/signoff_bench
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants --out $(ECO_BUILD)/signoff_mutants
-
-# The bench patch alone, on the release 1.5 RTL: the runs with veto_off cases must fail
-# there, and the others must pass.
-ECO_RELEASE_BENCH := $(ECO_BUILD)/bench_release
-ECO_NEW_CASE_RUNS := config slots resets reset_sweep
-ECO_OTHER_RUNS := workload engine_rate latency latency_hit contention edges queue fifo_full
-eco-bench-release: $(ECO_SRC)/stamp
-	rm -rf $(ECO_RELEASE_BENCH)
-	mkdir -p $(ECO_RELEASE_BENCH)
-	cp -r rtl tb $(ECO_RELEASE_BENCH)/
-	patch -d $(ECO_RELEASE_BENCH) -p1 --no-backup-if-mismatch < eco/veto_off_tb.patch
-	sed 's#build/eco/src/#$(ECO_RELEASE_BENCH)/#' eco/design.json > $(ECO_RELEASE_BENCH)/design.json
-	printf '%s\n' 'include = "signoff/dedx_trigger.limits.toml"' 'design = "$(ECO_RELEASE_BENCH)/design.json"' \
-	  '[[macro]]' 'name = "sky130_sram_1kbyte_1rw1r_32x256_8"' \
-	  'lef = "$$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"' \
-	  'model = ["$(ECO_RELEASE_BENCH)/tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]' > $(ECO_RELEASE_BENCH)/bench.toml
-	@if signoff run $(ECO_RELEASE_BENCH)/bench.toml -j $(SIGNOFF_CORES) --only design,bench -v \
-	  --out $(ECO_RELEASE_BENCH)/signoff > $(ECO_RELEASE_BENCH)/bench.log 2>&1; then \
-	  echo "eco-bench-release: the veto_off cases passed on the release 1.5 RTL"; exit 1; fi
-	@for run in $(ECO_NEW_CASE_RUNS); do \
-	  grep -h "BENCH FAIL" $(ECO_RELEASE_BENCH)/signoff/bench/run.test=$$run.log | head -1 | sed "s/^/$$run: /" | grep . \
-	    || { echo "eco-bench-release: run $$run did not fail"; exit 1; }; \
-	done
-	@for run in $(ECO_OTHER_RUNS); do \
-	  grep -q "BENCH PASS" $(ECO_RELEASE_BENCH)/signoff/bench/run.test=$$run.log \
-	    || { echo "eco-bench-release: run $$run failed on the release 1.5 RTL"; exit 1; }; \
-	done
-	@echo "eco-bench-release: the veto_off cases fail on the release 1.5 RTL as intended, the other runs pass"
-
 # the project's own checks on the patched layout, each also on its bad input
 ECO_CHECK_VARS = CHECK_NETLIST=$(ECO_FLOW)/final.v CHECK_CHAIN_REPORT=$(ECO_START)/reports/scan_chains.rpt \
   CHECK_BUILD=$(ECO_BUILD)/checks CHECK_SYNTH_NETLIST=$(ECO_NETLIST) CHECK_FLOW=$(ECO_FLOW) \
@@ -152,16 +112,6 @@ eco-checks: $(ECO_SRC)/stamp
 	$(MAKE) --no-print-directory -k checks clock-tree checks-bad clock-tree-bad model-arcs model-arcs-bad \
 	  pin-shapes pin-shapes-bad power-gates power-gates-bad $(ECO_CHECK_VARS)
 	$(MAKE) --no-print-directory eco-check-floorplan
-
-# the ECO's sign-off: its layout and views, the own checks and the sign-off run
-ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
-
-eco-signoff: eco-views
-	@status=0; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory eco-bench-release || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_ARGS) || status=1; \
-	exit $$status
 
 # setup and hold of the patch's paths in every mode, on the patched layout and on the
 # release's for the register inputs that it rewires
@@ -184,4 +134,4 @@ eco-timing: eco-layout $(ECO_PATCH_POINTS)
 	  done; \
 	done
 	@echo "== patched layout"; cat $(ECO_FLOW)/reports/patch_timing.rpt
-	@echo "== release 1.5"; cat $(ECO_FLOW)/reports/patch_timing_release.rpt
+	@echo "== release"; cat $(ECO_FLOW)/reports/patch_timing_release.rpt

@@ -20,6 +20,7 @@ module config_registers
   input  logic             error_drop,
   output logic [11:0]      tot_max,
   output logic [11:0]      beta_scale,
+  output logic             veto_off,
   output logic [4:0]       min_hits,
   output logic [13:0]      mean_threshold,
   output logic [3:0]       stream_enable,
@@ -77,8 +78,10 @@ module config_registers
   always_ff @(posedge beta_scale_clk or negedge rst_n) begin
     if (!rst_n) begin
       beta_scale <= 12'd256;
+      veto_off <= 1'b0;
     end else begin
       beta_scale <= reg_wdata[11:0];
+      veto_off <= reg_wdata[15];
     end
   end
 
@@ -246,7 +249,7 @@ module config_registers
           case (reg_raddr)
             ADDR_ID: reg_rdata = {12'hded, 2'd0, 2'(ENGINES)};
             ADDR_TOT_MAX: reg_rdata = 16'(tot_max);
-            ADDR_BETA_SCALE: reg_rdata = 16'(beta_scale);
+            ADDR_BETA_SCALE: reg_rdata = {veto_off, 3'd0, beta_scale};
             ADDR_MIN_HITS: reg_rdata = 16'(min_hits);
             ADDR_MEAN_THRESHOLD: reg_rdata = 16'(mean_threshold);
             ADDR_STREAM_ENABLE: reg_rdata = 16'(stream_enable);

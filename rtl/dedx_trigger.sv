@@ -125,6 +125,7 @@ module dedx_trigger #(
   logic [15:0]             reg_rdata;
   logic [11:0]             tot_max;
   logic [11:0]             beta_scale;
+  logic                    veto_off;
   logic [4:0]              min_hits;
   logic [13:0]             mean_threshold;
   logic [3:0]              stream_enable;
@@ -596,6 +597,7 @@ module dedx_trigger #(
       .track_lost     (track_lost),
       .track_charges  (track_charges),
       .beta_scale     (beta_scale),
+      .veto_off       (veto_off),
       .min_hits       (min_hits),
       .mean_threshold (mean_threshold),
       .result_taken   (result_taken[e]),
@@ -680,6 +682,7 @@ module dedx_trigger #(
     .error_drop     (error_drop),
     .tot_max        (tot_max),
     .beta_scale     (beta_scale),
+    .veto_off       (veto_off),
     .min_hits       (min_hits),
     .mean_threshold (mean_threshold),
     .stream_enable  (stream_enable),

@@ -13,6 +13,7 @@ module sort_engine
   input  logic             track_lost,
   input  logic [16*14-1:0] track_charges,
   input  logic [11:0]      beta_scale,
+  input  logic             veto_off,
   input  logic [4:0]       min_hits,
   input  logic [13:0]      mean_threshold,
   input  logic             result_taken,
@@ -353,8 +354,9 @@ module sort_engine
     .gclk        (result_clk)
   );
 
+  // flag still takes the veto, so a fast track is never flagged
   always_ff @(posedge result_clk) begin
-    result_fields <= {sum_tag, sum_veto, flag, sum_overflow, sum_count, sum_lost, mean};
+    result_fields <= {sum_tag, sum_veto && !veto_off, flag, sum_overflow, sum_count, sum_lost, mean};
   end
 
   assign result_word = {TYPE_TRACK, result_fields[29:14], 8'd0, result_fields[13:0]};

@@ -22,6 +22,13 @@ package dedx_model;
   // tracks that one engine holds while its result waits for a full FIFO
   localparam int ENGINE_HOLD = 3;
 
+  // cycles between two starts of one engine
+  localparam int ENGINE_CYCLES = 8;
+
+  // A veto_off write registered at edge w reaches the result of a record registered at
+  // w - 36 or later, whose result is registered at w + 2 or later.
+  localparam int VETO_REACH = 36;
+
   typedef struct {
     int cycle;
     int stream;
@@ -51,12 +58,16 @@ package dedx_model;
   } record_t;
 
   // Origin is the cycle of the record or request. A reset marks the words that it may take
-  // as droppable, and those that a link reset must have taken as forbidden.
+  // as droppable, and those that a link reset must have taken as forbidden. A track word
+  // whose dispatch waited may show either veto bit after a late veto_off write.
   typedef struct {
     bit [39:0] word;
     int origin;
     bit droppable;
     bit forbidden;
+    bit fast;
+    bit waited;
+    bit either_veto;
   } word_t;
 
   function automatic int drop_count(int n);
@@ -120,6 +131,7 @@ package dedx_model;
     // configuration registers
     bit [11:0] tot_max;
     bit [11:0] beta_scale;
+    bit veto_off;
     bit [4:0] min_hits;
     bit [13:0] mean_threshold;
     bit [STREAMS-1:0] stream_enable;
@@ -186,6 +198,7 @@ package dedx_model;
     int clear_cycle [$];
     bit [6:0] clear_tag [$];
     int last_dispatch;
+    int engine_dispatch [3];
     int dispatch_count;
     int records_taken;
 
@@ -218,6 +231,7 @@ package dedx_model;
     function void reset_hit();
       tot_max = 12'd4095;
       beta_scale = 12'd256;
+      veto_off = 0;
       min_hits = 5'd4;
       mean_threshold = 14'd4096;
       stream_enable = '1;
@@ -274,6 +288,8 @@ package dedx_model;
       clear_cycle.delete();
       clear_tag.delete();
       last_dispatch = -1000;
+      for (int e = 0; e < 3; e++)
+        engine_dispatch[e] = -1000;
       dispatch_count = 0;
       records_taken = 0;
       fifo_used = 0;
@@ -312,7 +328,7 @@ package dedx_model;
       case (addr)
         7'h00: return 16'hDED0 + 16'(engines);
         7'h01: return 16'(tot_max);
-        7'h02: return 16'(beta_scale);
+        7'h02: return {veto_off, 3'd0, beta_scale};
         7'h03: return 16'(min_hits);
         7'h04: return 16'(mean_threshold);
         7'h05: return 16'(stream_enable);
@@ -345,7 +361,10 @@ package dedx_model;
       end
       case (addr)
         7'h01: tot_max = data[11:0];
-        7'h02: beta_scale = data[11:0];
+        7'h02: begin
+          beta_scale = data[11:0];
+          veto_off = data[15];
+        end
         7'h03: min_hits = data[4:0];
         7'h04: mean_threshold = data[13:0];
         7'h05: stream_enable = data[STREAMS-1:0];
@@ -590,23 +609,48 @@ package dedx_model;
 
     // track queue and dispatch
 
+    // The veto bit takes veto_off when the engine's result is registered. The model knows
+    // that edge only for a dispatch that did not wait: in the cycle in which its record's
+    // window elapsed, to a free engine, with the link running.
     function void make_track(record_t record, int cycle);
       bit [13:0] charges [$];
       int n;
+      int engine;
       bit [13:0] mean;
-      bit fast;
       bit flag;
+      word_t track;
       n = slot_count[record.tag];
       for (int i = 0; i < n; i++)
         charges.push_back(slot_charge[record.tag][i]);
       mean = truncated_mean(charges);
-      fast = (longint'(record.path) * 16) > (longint'(beta_scale) * longint'(record.station_time));
-      flag = !fast && n >= int'(min_hits) && mean > mean_threshold;
-      track_words.push_back('{track_word(record.tag, fast, flag, slot_overflow[record.tag], n,
-                                         slot_lost[record.tag], mean), record.arrival, new_droppable, 1'b0});
+      track.fast = (longint'(record.path) * 16) > (longint'(beta_scale) * longint'(record.station_time));
+      flag = !track.fast && n >= int'(min_hits) && mean > mean_threshold;
+      engine = dispatch_count % engines;
+      track.waited = cycle != record.arrival + WINDOW || cycle - engine_dispatch[engine] < ENGINE_CYCLES
+                     || link_stopped;
+      track.word = track_word(record.tag, track.fast && !veto_off, flag, slot_overflow[record.tag], n,
+                              slot_lost[record.tag], mean);
+      track.origin = record.arrival;
+      track.droppable = new_droppable;
+      track.forbidden = 0;
+      track.either_veto = 0;
+      track_words.push_back(track);
       clear_slot(record.tag);
       last_dispatch = cycle;
+      engine_dispatch[engine] = cycle;
       dispatch_count++;
+    endfunction
+
+    // a veto_off write registered at edge w, over the track words already made
+    function void reach_tracks(int cycle);
+      foreach (track_words[i]) begin
+        bit veto;
+        veto = track_words[i].fast && !veto_off;
+        if (track_words[i].origin >= cycle - VETO_REACH)
+          track_words[i].word[30] = veto;
+        else if (track_words[i].waited && track_words[i].word[30] != veto)
+          track_words[i].either_veto = 1;
+      end
     endfunction
 
     function void dispatch_edge(int cycle);
@@ -649,7 +693,8 @@ package dedx_model;
         error_drop_count = saturate(error_drop_count, 1);
         return;
       end
-      error_words.push_back('{error_word(record.tag), cycle, new_droppable, side_lost(cycle)});
+      error_words.push_back('{word: error_word(record.tag), origin: cycle, droppable: new_droppable,
+                              forbidden: side_lost(cycle), default: 1'b0});
     endfunction
 
     function bit side_lost(int cycle);
@@ -676,13 +721,16 @@ package dedx_model;
       addr = data[22:16];
       if (!data[23]) begin
         write_register(addr, data[15:0]);
+        if (addr == 7'h02)
+          reach_tracks(cycle);
         return;
       end
       if (side_blocked(readback_held)) begin
         readback_drop_count = saturate(readback_drop_count, 1);
         return;
       end
-      readback_words.push_back('{readback_word(addr, read_register(addr)), cycle, new_droppable, side_lost(cycle)});
+      readback_words.push_back('{word: readback_word(addr, read_register(addr)), origin: cycle,
+                                 droppable: new_droppable, forbidden: side_lost(cycle), default: 1'b0});
     endfunction
 
     // One clk_hit edge with the words that the input registers take at it. Edges are paired
@@ -708,6 +756,13 @@ package dedx_model;
         take_record(cycle, trk_data);
     endfunction
 
+    function bit agrees(word_t expected, bit [39:0] word);
+      bit [39:0] free;
+      free = '0;
+      free[30] = expected.either_veto;
+      return (expected.word | free) == (word | free);
+    endfunction
+
     // Words that a reset may have taken are skipped in order. List 0 holds track words,
     // 1 readback words and 2 error words.
     function bit take_expected(int list, bit [39:0] word, output word_t found, output int skipped);
@@ -721,7 +776,7 @@ package dedx_model;
           1: head = readback_words.pop_front();
           default: head = error_words.pop_front();
         endcase
-        if (head.word == word) begin
+        if (agrees(head, word)) begin
           found = head;
           return 1;
         end

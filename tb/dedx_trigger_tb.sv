@@ -590,6 +590,17 @@ module dedx_trigger_tb;
       plan.fail($sformatf("track word %h of tag %0d, expected mean %0d and flag %b", track_seen[tag], tag, mean, flag));
   endfunction
 
+  // a fast track without hits, and its veto bit once its word is out
+  task automatic check_fast_track(bit veto);
+    int at;
+    bit [6:0] tag;
+    at = plan.free_record_slot(cycle + 4);
+    tag = plan.take_tag(at);
+    plan.put_record(at, tag, 16'd3000, 16'd10);
+    drain();
+    expect_track(tag, 0, veto);
+  endtask
+
   // the model's word for the read decoded at edge at, before the link takes it
   function automatic void expect_readback(int at, bit [15:0] value);
     foreach (model.readback_words[i])
@@ -1067,6 +1078,57 @@ module dedx_trigger_tb;
     enable_register();
     enable_timing();
     masked_config_noise();
+
+    // veto_off
+    veto_register();
+    veto_timing();
+  endtask
+
+  // beta_scale and veto_off share 0x02. Each write is read back in the cycle after it, and
+  // bits 14 to 12 read 0.
+  task automatic veto_register();
+    bit [15:0] values [$];
+    values = '{16'h8100, 16'h7ABC, 16'hF123, 16'h0FFF, 16'hFFFF, 16'h8000};
+    repeat (6)
+      values.push_back(16'($urandom));
+    values.push_back(16'h0100);
+    foreach (values[i]) begin
+      int at;
+      at = plan.plan_write(7'h02, values[i], cycle + 3);
+      plan.put_config(at + 1, 1'b1, 7'h02, 16'($urandom));
+      advance_to(at + 1);
+      expect_readback(at + 1, values[i] & 16'h8FFF);
+    end
+    drain();
+  endtask
+
+  // A veto_off write at w between two fast tracks without hits, whose records come two
+  // cycles apart and are dispatched as their windows end. The records of w - 38 and w - 37
+  // keep the old value, because their results are registered at w and at w + 1, the edge
+  // that stores the write. Those of w - 36 and w - 35 take the new one. Each pair is tried
+  // with the veto switched off and on again.
+  task automatic veto_timing();
+    bit [6:0] tags [4][2];
+    bit vetoed [4][2];
+    for (int k = 0; k < 4; k++) begin
+      int w;
+      bit veto_off;
+      veto_off = k % 2 == 0;
+      w = cycle + 60;
+      plan.put_config(w, 1'b0, 7'h02, {veto_off, 15'd256});
+      for (int j = 0; j < 2; j++) begin
+        int record_at;
+        record_at = w - (k < 2 ? 38 : 37) + 2 * j;
+        tags[k][j] = plan.take_tag(record_at);
+        plan.put_record(record_at, tags[k][j], 16'(3000 + 10 * k + j), 16'd10);
+        vetoed[k][j] = j == 0 ? veto_off : !veto_off;
+      end
+      drain();
+    end
+    foreach (tags[k, j])
+      expect_track(tags[k][j], 0, vetoed[k][j]);
+    read_expect(7'h02, 16'd256);
+    drain();
   endtask
 
   // Every value of stream_enable with random unused bits, read back in the cycle after its
@@ -1497,6 +1559,38 @@ module dedx_trigger_tb;
       advance(10);
     end
     drain();
+
+    // A track with a mean above the threshold, slow at the limit, fast just above it and
+    // fast with a station time of 0. With veto_off the fast ones carry no veto and are
+    // still not flagged.
+    for (int veto_off = 1; veto_off >= 0; veto_off--) begin
+      bit [6:0] tags [3];
+      bit [15:0] paths [3];
+      bit [15:0] times [3];
+      bit [13:0] charges [$];
+      bit [13:0] mean;
+      paths = '{16'd1600, 16'd1601, 16'd65535};
+      times = '{16'd100, 16'd100, 16'd0};
+      write_register(7'h02, {1'(veto_off), 15'd256});
+      advance(10);
+      for (int h = 0; h < 8; h++)
+        charges.push_back(model.convert(h % 4, 12'(h < 3 ? 4000 : h == 7 ? 2005 : 2000)));
+      mean = truncated_mean(charges);
+      for (int k = 0; k < 3; k++) begin
+        at = cycle + 4;
+        tags[k] = plan.take_tag(at);
+        for (int h = 0; h < 8; h++)
+          plan.plan_hit(h % 4, plan.auto_wire(h % 4), at + 2 * (h / 4), at + 2 * (h / 4) + 1, tags[k], 16'($urandom),
+                        16'(h < 3 ? 4000 : h == 7 ? 2005 : 2000));
+        plan.put_record(at + 6, tags[k], paths[k], times[k]);
+        advance(10);
+      end
+      drain();
+      for (int k = 0; k < 3; k++) begin
+        expect_track(tags[k], 8, k > 0 && veto_off == 0);
+        expect_result(tags[k], mean, k == 0);
+      end
+    end
 
     // 20 hits on every tag, so that each slot's overflow flag waits for its dispatch
     advance(TAG_REUSE);
@@ -2955,6 +3049,40 @@ module dedx_trigger_tb;
     test_mode_phase();
     test_mode_exits();
     first_word_mask();
+    veto_across_resets();
+  endtask
+
+  // veto_off is kept over a link reset, and a write taken while the link side is held stays.
+  // A hit reset clears it, and a write presented while the hit reset is asserted is lost.
+  task automatic veto_across_resets();
+    drain();
+    write_register(7'h02, 16'h8100);
+    check_fast_track(1'b0);
+
+    // link reset alone
+    advance(1);
+    pulse_reset(1'b0, 1'b1);
+    advance(20);
+    read_expect(7'h02, 16'h8100);
+    check_fast_track(1'b0);
+
+    // write during a link reset
+    write_register(7'h02, 16'h0100);
+    check_fast_track(1'b1);
+    advance(1);
+    plan.put_config(cycle + 3, 1'b0, 7'h02, 16'h8140);
+    pulse_reset(1'b0, 1'b1);
+    advance(20);
+    read_expect(7'h02, 16'h8140);
+    check_fast_track(1'b0);
+
+    // write during a hit reset
+    advance(1);
+    plan.put_config(cycle + 3, 1'b0, 7'h02, 16'h8100);
+    pulse_reset(1'b1, 1'b0);
+    wait_ready();
+    read_expect(7'h02, 16'h0100);
+    check_fast_track(1'b1);
   endtask
 
   // After a hit reset every stream is enabled. A write of 0x2 in the first word taken (edge
@@ -2994,14 +3122,15 @@ module dedx_trigger_tb;
   endtask
 
 
-  // a reset started in each cycle of one readback word's trip through the FIFO
+  // a reset started in each cycle of one readback word's trip through the FIFO, with
+  // veto_off set by every other value
   task automatic test_reset_sweep();
     for (int kind = 0; kind < 3; kind++)
       for (int offset = -1; offset <= 9; offset++) begin
         int read_at;
         int first_read;
         bit [15:0] value;
-        value = 16'(100 + 16 * kind + offset + 1);
+        value = 16'(100 + 16 * kind + offset + 1) | (offset % 2 == 0 ? 16'h8000 : 16'h0000);
         write_register(7'h02, value);
         read_at = plan.plan_read(7'h02, cycle + 3);
         advance_to(read_at + offset - 1);
@@ -3029,8 +3158,24 @@ module dedx_trigger_tb;
         drain();
       end
     reset_on_write();
+    veto_reset_on_write();
     read_counters();
     drain();
+  endtask
+
+  // The same with a write that sets veto_off: after the reset 0x02 reads 256 and a fast
+  // track carries the veto.
+  task automatic veto_reset_on_write();
+    for (int late = 0; late < 2; late++) begin
+      int at;
+      at = plan.plan_write(7'h02, 16'h8123, cycle + 3);
+      advance_to(at + late);
+      #((0.3 * hit_period - 2.0) * 1ns);
+      pulse_reset(1'b1, 1'b0);
+      wait_ready();
+      read_expect(7'h02, 16'd256);
+      check_fast_track(1'b1);
+    end
   endtask
 
   // A hit reset asserted in the cycle that registers a stream_enable write of 0x6, and in
