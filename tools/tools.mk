@@ -23,7 +23,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 $(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
-	$(SYNTH_TOOL) tools/synth.tcl engines=$(ENGINES) threads=$(TOOL_THREADS) sdc=$(SYNTH_SDC) aim=$(SYNTH_AIM) \
+	SPEED_GRADE=$(SPEED_GRADE) $(SYNTH_TOOL) tools/synth.tcl engines=$(ENGINES) threads=$(TOOL_THREADS) sdc=$(SYNTH_SDC) aim=$(SYNTH_AIM) \
 	  netlist=$@ stages=$(SYNTH_DIR)/stages reports=$(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { rm -f $@; tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
