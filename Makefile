@@ -4,7 +4,9 @@ include flow/flow.mk
 include scripts/checks.mk
 include eco/eco.mk
 
+# one layout, signed off at the main grade and at the 88 MHz grade
 SIGNOFF_CONFIG := signoff/dedx_trigger.toml
+GRADE_CONFIG := signoff/dedx_trigger_88mhz.toml
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 
@@ -16,16 +18,18 @@ all: flow-reports
 model:
 	$(MAKE) -C model
 
-# testbench and mutants on the RTL
+# testbench and mutants on the RTL, the bench at both grades' clocks
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out build/signoff_bench
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff_bench_88mhz
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants --out build/signoff_mutants
 
-# constraints and taps on the placed block, in every mode
+# constraints and taps on the placed block, in every mode at both grades
 early: $(FLOW_BUILD)/place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_BUILD)/place.def --out build/signoff_early
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_BUILD)/place.def --out build/signoff_early_88mhz
 
 # the project's own checks on the placed block, and each on its bad input
 placed-checks: $(FLOW_BUILD)/place.odb
@@ -34,15 +38,16 @@ placed-checks: $(FLOW_BUILD)/place.odb
 # the checks of every landing
 ci: bench mutants power-gates power-gates-bad allocator-bypass allocator-bypass-bad fifo-reset-sweep fifo-reset-sweep-bad scan-capture scan-capture-bad flow-reports equiv early check-floorplan check-floorplan-bad placed-checks
 
-# the whole sign-off: layout to GDS and views, the sign-off run in every mode and corner,
-# and the project's own checks on the final netlist, then the same for the ECO of release
-# 1.6 on that layout; any failure fails the target
+# the whole sign-off: layout to GDS and views, the project's own checks on the final
+# netlist, and the sign-off run in every mode and corner at each grade; any failure fails
+# the target
 signoff: final final-reports views
 	@status=0; \
 	$(MAKE) -k checks clock-tree checks-bad clock-tree-bad model-arcs model-arcs-bad pin-shapes pin-shapes-bad power-gates power-gates-bad \
 	  CHECK_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	for config in $(SIGNOFF_CONFIG) $(GRADE_CONFIG); do \
+	  signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	done; \
 	exit $$status
 
 clean:

@@ -1,8 +1,9 @@
-# Every path between clk_hit and clk_lnk ends in the trigger FIFO. Each is bounded to 6.0 ns
-# without clock latency, under half the clk_hit period, so that a Gray pointer never has two
-# steps in flight and a word is stable long before its pointer is seen. The minimum reset
-# length rests on this bound as well. Hold has no meaning between the two clocks.
-set crossing_bound 6.0
+# Every path between clk_hit and clk_lnk ends in the trigger FIFO. Each is bounded to 5.5 ns
+# without clock latency, under half the clk_hit period of either grade, so that a Gray
+# pointer never has two steps in flight and a word is stable long before its pointer is
+# seen. The minimum reset length rests on this bound as well. Hold has no meaning between
+# the two clocks.
+set crossing_bound 5.5
 
 # write pointer into the read side
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_trigger_fifo.wr_gray*] -to [get_pins u_trigger_fifo.g_wr_sync*.u_sync.stage_1*/D]

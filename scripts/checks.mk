@@ -56,7 +56,7 @@ define netlist_probes
 	@cat $(3)/probes.log
 endef
 
-# clock controllers, RTL
+# clock controllers, RTL, at the clocks of both grades
 OCC_RTL_DIR = $(CHECK_BUILD)/occ_rtl
 
 occ-rtl:
@@ -65,8 +65,10 @@ occ-rtl:
 	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
 	  $(CONTROLLER_RTL) $(CHECK_CONTROLLER) tests/clock_controller_tb.sv > $(OCC_RTL_DIR)/files.f
 	$(call run_check,$@,$(OCC_RTL_DIR)/occ_rtl.log,$(CHECK_PIN) $(call sim_run,$(OCC_RTL_DIR)/files.f,clock_controller_tb))
+	@sed '1i -DGRADE_88MHZ' $(OCC_RTL_DIR)/files.f > $(OCC_RTL_DIR)/files_88mhz.f
+	$(call run_check,$@ at 88 MHz,$(OCC_RTL_DIR)/occ_rtl_88mhz.log,$(CHECK_PIN) $(call sim_run,$(OCC_RTL_DIR)/files_88mhz.f,clock_controller_tb))
 
-# clock controllers in the netlist
+# clock controllers in the netlist, at the clocks of both grades
 OCC_NETLIST_DIR = $(CHECK_BUILD)/occ_netlist
 
 occ-netlist:
@@ -74,6 +76,9 @@ occ-netlist:
 	$(call netlist_probes,$@,occ,$(OCC_NETLIST_DIR),$(OCC_NETLIST_DIR)/occ_outputs.svh)
 	$(call gate_files,$(OCC_NETLIST_DIR),$(CHECK_NETLIST) tests/clock_controller_tb.sv,-DNETLIST)
 	$(call run_check,$@,$(OCC_NETLIST_DIR)/occ_netlist.log,$(CHECK_PIN) $(call sim_gates,$(OCC_NETLIST_DIR)/files.f,clock_controller_tb))
+	@sed '1i -DGRADE_88MHZ' $(OCC_NETLIST_DIR)/files.f > $(OCC_NETLIST_DIR)/files_88mhz.f
+	$(call run_check,$@ at 88 MHz,$(OCC_NETLIST_DIR)/occ_netlist_88mhz.log,$(CHECK_PIN) \
+	  $(call sim_gates,$(OCC_NETLIST_DIR)/files_88mhz.f,clock_controller_tb))
 
 # clock sources in capture mode
 capture-trace:

@@ -2,8 +2,20 @@
 
 module clock_controller_tb;
 
-  localparam realtime HIT_PERIOD = 12.475;
-  localparam realtime LNK_PERIOD = 15.593;
+  // clocks of the 88 MHz grade or the main grade
+`ifdef GRADE_88MHZ
+  localparam realtime HIT_HIGH = 5.671;
+  localparam realtime HIT_LOW = 5.670;
+  localparam realtime LNK_HIGH = 7.088;
+  localparam realtime LNK_LOW = 7.087;
+`else
+  localparam realtime HIT_HIGH = 6.238;
+  localparam realtime HIT_LOW = 6.237;
+  localparam realtime LNK_HIGH = 7.797;
+  localparam realtime LNK_LOW = 7.796;
+`endif
+  localparam realtime HIT_PERIOD = HIT_HIGH + HIT_LOW;
+  localparam realtime LNK_PERIOD = LNK_HIGH + LNK_LOW;
   localparam realtime SCAN_HALF = 20.0;
   localparam realtime SETTLE = 63.0;
   localparam realtime RESET_LENGTH = 124.7;
@@ -23,15 +35,15 @@ module clock_controller_tb;
 
   // the 1 ps grid splits each period into two unequal halves
   always begin
-    #6.238 clk_hit = 1'b1;
-    #6.237 clk_hit = 1'b0;
+    #HIT_HIGH clk_hit = 1'b1;
+    #HIT_LOW clk_hit = 1'b0;
   end
 
   initial begin
     #3.1;
     forever begin
-      #7.797 clk_lnk = 1'b1;
-      #7.796 clk_lnk = 1'b0;
+      #LNK_HIGH clk_lnk = 1'b1;
+      #LNK_LOW clk_lnk = 1'b0;
     end
   end
 
@@ -222,6 +234,7 @@ module clock_controller_tb;
 
   // func, shift, capture, shift, func
   initial begin
+    $display("note clocks of %.3f and %.3f ns", HIT_PERIOD, LNK_PERIOD);
     #RESET_LENGTH;
     rst_hit_n = 1'b1;
     rst_lnk_n = 1'b1;
