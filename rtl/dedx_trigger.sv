@@ -198,6 +198,7 @@ module dedx_trigger #(
   edge_pairing u_edge_pairing_0 (
     .clk          (hit_clk),
     .rst_n        (hit_rst_n),
+    .test_mode    (test_mode),
     .edge_valid   (edge_valid[0]),
     .edge_wire    (edge_wire[0]),
     .edge_leading (edge_leading[0]),
@@ -269,6 +270,7 @@ module dedx_trigger #(
   edge_pairing u_edge_pairing_1 (
     .clk          (hit_clk),
     .rst_n        (hit_rst_n),
+    .test_mode    (test_mode),
     .edge_valid   (edge_valid[1]),
     .edge_wire    (edge_wire[1]),
     .edge_leading (edge_leading[1]),
@@ -339,6 +341,7 @@ module dedx_trigger #(
   edge_pairing u_edge_pairing_2 (
     .clk          (hit_clk),
     .rst_n        (hit_rst_n),
+    .test_mode    (test_mode),
     .edge_valid   (edge_valid[2]),
     .edge_wire    (edge_wire[2]),
     .edge_leading (edge_leading[2]),
@@ -409,6 +412,7 @@ module dedx_trigger #(
   edge_pairing u_edge_pairing_3 (
     .clk          (hit_clk),
     .rst_n        (hit_rst_n),
+    .test_mode    (test_mode),
     .edge_valid   (edge_valid[3]),
     .edge_wire    (edge_wire[3]),
     .edge_leading (edge_leading[3]),
@@ -485,6 +489,7 @@ module dedx_trigger #(
   write_crossbar u_write_crossbar (
     .clk           (hit_clk),
     .rst_n         (hit_rst_n),
+    .test_mode     (test_mode),
     .alloc_valid   (alloc_valid),
     .alloc_tag     (alloc_tag),
     .alloc_index   (alloc_index),
@@ -556,6 +561,7 @@ module dedx_trigger #(
     .clk            (hit_clk),
     .rst_n          (hit_rst_n),
     .scan_en        (scan_en),
+    .test_mode      (test_mode),
     .ready          (track_ready),
     .trk_valid      (trk_valid),
     .trk_data       (trk_data),
@@ -588,6 +594,7 @@ module dedx_trigger #(
       .clk            (hit_clk),
       .rst_n          (hit_rst_n),
       .scan_en        (scan_en),
+      .test_mode      (test_mode),
       .start          (engine_start[e]),
       .track_tag      (track_tag),
       .track_path     (track_path),
@@ -630,6 +637,7 @@ module dedx_trigger #(
     .wr_clk    (hit_clk),
     .wr_rst_n  (hit_rst_n),
     .scan_en   (scan_en),
+    .test_mode (test_mode),
     .wr_en     (fifo_wr_en),
     .wr_data   (fifo_wr_data),
     .full      (fifo_full),

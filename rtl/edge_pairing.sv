@@ -1,6 +1,7 @@
 module edge_pairing (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        edge_valid,
   input  logic [7:0]  edge_wire,
   input  logic        edge_leading,
@@ -242,6 +243,8 @@ module edge_pairing (
   // simulation of the netlist reads no unknown fields from the RAM after reset.
   assign ram_wr_data = sweeping ? '0 : s3_entry;
 
-  no_edge_in_sweep : assert property (@(posedge clk) disable iff (!rst_n) s3_update |-> !sweeping);
+  // ready holds edges back until the sweep ends, but a scan load can set sweeping with
+  // updates already in the pipeline
+  no_edge_in_sweep : assert property (@(posedge clk) disable iff (!rst_n || test_mode) s3_update |-> !sweeping);
 
 endmodule

@@ -4,6 +4,7 @@ module sort_engine
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             test_mode,
   input  logic             start,
   input  logic [6:0]       track_tag,
   input  logic [15:0]      track_path,
@@ -134,8 +135,9 @@ module sort_engine
     end
   end
 
-  // start needs the bank and the pair register
-  assert property (@(posedge clk) start |-> !pair_loaded || last_pair);
+  // start needs the bank and the pair register, but a scan load can send a start to an
+  // engine whose pair register it has also loaded
+  start_after_last_pair: assert property (@(posedge clk) disable iff (!rst_n || test_mode) start |-> !pair_loaded || last_pair);
 
   // input bank
   clock_gate u_bank_gate (

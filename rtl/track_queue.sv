@@ -6,6 +6,7 @@ module track_queue
   input  logic                                 clk,
   input  logic                                 rst_n,
   input  logic                                 scan_en,
+  input  logic                                 test_mode,
   input  logic                                 ready,
   input  logic                                 trk_valid,
   input  logic [38:0]                          trk_data,
@@ -312,6 +313,8 @@ module track_queue
   assign track_overflow = start_track.overflow;
   assign track_lost = start_track.lost;
 
-  ripe_in_queue: assert property (@(posedge clk) disable iff (!rst_n) !(ripe && occupancy == 6'd0));
+  // a scan load leaves the ripe count and the delay line out of step with the occupancy
+  // until the next reset
+  ripe_in_queue: assert property (@(posedge clk) disable iff (!rst_n || test_mode) !(ripe && occupancy == 6'd0));
 
 endmodule

@@ -2,6 +2,7 @@ module trigger_fifo (
   input  logic        wr_clk,
   input  logic        wr_rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        wr_en,
   input  logic [39:0] wr_data,
   output logic        full,
@@ -182,13 +183,15 @@ module trigger_fifo (
 
   assign read_side_open = !lnk_stop && !lnk_clear;
 
+  // a scan load leaves pointers and stop flags that need not agree until the
+  // next reset
   property head_word_launched;
-    @(posedge rd_clk) disable iff (!read_side_open)
+    @(posedge rd_clk) disable iff (!read_side_open || test_mode)
       $past(wr_ptr != rd_ptr && read_side_open, 4) && $past(read_side_open, 3)
         && $past(read_side_open, 2) && $past(read_side_open, 1)
         |-> rd_ptr != $past(rd_ptr, 4);
   endproperty
 
-  assert property (head_word_launched);
+  launched_in_time : assert property (head_word_launched);
 
 endmodule

@@ -3,6 +3,7 @@ module write_crossbar
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           test_mode,
   input  logic [STREAMS-1:0]             alloc_valid,
   input  logic [STREAMS*TAG_BITS-1:0]    alloc_tag,
   input  logic [STREAMS*4-1:0]           alloc_index,
@@ -78,8 +79,9 @@ module write_crossbar
       end
     end
 
-    // credits in the allocator keep every queue from overflowing
-    enqueue_room: assert property (@(posedge clk) disable iff (!rst_n) !(enqueue[q] && entry_valid[q][write_pointer[q]]));
+    // credits in the allocator keep every queue from overflowing, but a scan load leaves
+    // them and the allocations out of step with the entries until the next reset
+    enqueue_room: assert property (@(posedge clk) disable iff (!rst_n || test_mode) !(enqueue[q] && entry_valid[q][write_pointer[q]]));
   end
 
   // round robin per bank, starting after the stream served last

@@ -414,41 +414,52 @@ fifo-reset-sweep:
 fifo-reset-sweep-bad:
 	$(call expect_failure,fifo-reset-sweep,^FAIL hit reset [0-9]+ .78.0 ns at .* worst case.: stale word,FIFO_RESET_ARGS="+reset_ns=78.0 +sync_mode=worst")
 
-# The whole block from random scan loads through capture and the end of a test, with the
-# allocator's assertions on throughout. An assertion that fires ends the run with a
-# non-zero exit, which fails the check even after the bench's own PASS line.
+# The whole block from random scan loads through capture and the end of a test, with
+# every assertion on throughout. An assertion that fires ends the run with a non-zero
+# exit, which fails the check even after the bench's own PASS line.
 SCAN_CAPTURE_DIR = $(CHECK_BUILD)/scan_capture
-SCAN_CAPTURE_ALLOCATOR ?= rtl/slot_allocator.sv
+SCAN_CAPTURE_RTL ?= $(RTL_FILES)
 SCAN_CAPTURE_ARGS ?=
 
 .PHONY: scan-capture scan-capture-bad
 scan-capture:
-	$(call need_files,$@,$(SCAN_CAPTURE_ALLOCATOR) $(SRAM_MODEL) $(CELL_MODELS)/sky130_fd_sc_hd.v)
+	$(call need_files,$@,$(SCAN_CAPTURE_RTL) $(SRAM_MODEL) $(CELL_MODELS)/sky130_fd_sc_hd.v)
 	@mkdir -p $(SCAN_CAPTURE_DIR)
-	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(filter-out rtl/slot_allocator.sv,$(RTL_FILES)) $(SCAN_CAPTURE_ALLOCATOR) \
+	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(SCAN_CAPTURE_RTL) \
 	  $(SRAM_MODEL) $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v tests/scan_capture_tb.sv \
 	  > $(SCAN_CAPTURE_DIR)/files.f
 	$(call run_check,$@,$(SCAN_CAPTURE_DIR)/scan_capture.log,$(CHECK_PIN) \
 	  $(call sim_run,$(SCAN_CAPTURE_DIR)/files.f,scan_capture_tb) $(SCAN_CAPTURE_ARGS))
 
-# Without their test-mode qualification base_exact and credit_bounded see the loaded
-# look-ahead copies and credits in shift and capture, which must fail the run. Either half
-# of base_exact's qualification alone passes, because the protocol puts the first edge
-# after test mode inside the resets.
-SCAN_CAPTURE_BAD_RTL = $(BAD_INPUTS)/scan-capture/slot_allocator.sv
+# Without their test-mode qualification these assertions see the loaded state in shift and
+# capture, and each must fire in the run. Either half of base_exact's qualification alone
+# passes, because the protocol puts the first edge after test mode inside the resets.
+SCAN_CAPTURE_UNITS := slot_allocator write_crossbar edge_pairing sort_engine track_queue
+SCAN_CAPTURE_QUALIFIED := base_exact credit_bounded enqueue_room no_edge_in_sweep start_after_last_pair ripe_in_queue
+SCAN_CAPTURE_BAD_DIR = $(BAD_INPUTS)/scan-capture
+SCAN_CAPTURE_BAD_RTL = $(patsubst rtl/%,$(SCAN_CAPTURE_BAD_DIR)/%,$(RTL_FILES))
 SCAN_CAPTURE_BAD_LOG = $(BAD_BUILD)/scan_capture/scan_capture.log
 
 scan-capture-bad:
-	@mkdir -p $(dir $(SCAN_CAPTURE_BAD_RTL))
-	sed -e 's/disable iff (!rst_n || test_mode) $$past(test_mode) || /disable iff (!rst_n) /' \
-	  -e 's/disable iff (!rst_n || test_mode)/disable iff (!rst_n)/' $(SCAN_CAPTURE_ALLOCATOR) > $(SCAN_CAPTURE_BAD_RTL)
-	@! grep -q -e '|| test_mode' -e 'past(test_mode)' $(SCAN_CAPTURE_BAD_RTL) \
-	  || { echo "FAIL scan-capture-bad: a test-mode qualification is left"; exit 1; }
-	$(call expect_failure,scan-capture,^FAIL scan-capture: exit 1 after,SCAN_CAPTURE_ALLOCATOR=$(SCAN_CAPTURE_BAD_RTL))
-	@base=$$(grep -c "base_exact" $(SCAN_CAPTURE_BAD_LOG)); credit=$$(grep -c "credit_bounded" $(SCAN_CAPTURE_BAD_LOG)); \
-	echo "note scan-capture-bad: $$base failures of base_exact and $$credit of credit_bounded"; \
-	test $$base -gt 0 && test $$credit -gt 0 \
-	  || { echo "FAIL scan-capture-bad: the run failed without both assertions, log $(SCAN_CAPTURE_BAD_LOG)"; exit 1; }
+	@mkdir -p $(SCAN_CAPTURE_BAD_DIR)
+	cp $(RTL_FILES) $(SCAN_CAPTURE_BAD_DIR)/
+	@for unit in $(SCAN_CAPTURE_UNITS); do \
+	  sed -e 's/disable iff (!rst_n || test_mode) $$past(test_mode) || /disable iff (!rst_n) /' \
+	    -e 's/disable iff (!rst_n || test_mode)/disable iff (!rst_n)/' rtl/$$unit.sv > $(SCAN_CAPTURE_BAD_DIR)/$$unit.sv; \
+	  ! cmp -s rtl/$$unit.sv $(SCAN_CAPTURE_BAD_DIR)/$$unit.sv \
+	    || { echo "FAIL scan-capture-bad: the edit changed nothing in $$unit"; exit 1; }; \
+	  ! grep -q -e '|| test_mode' -e 'past(test_mode)' $(SCAN_CAPTURE_BAD_DIR)/$$unit.sv \
+	    || { echo "FAIL scan-capture-bad: a test-mode qualification is left in $$unit"; exit 1; }; \
+	done
+	$(call expect_failure,scan-capture,^FAIL scan-capture: exit 1 after,SCAN_CAPTURE_RTL="$(SCAN_CAPTURE_BAD_RTL)")
+	@missing=""; \
+	for name in $(SCAN_CAPTURE_QUALIFIED); do \
+	  count=$$(grep -c "Scope: .*\.$$name$$" $(SCAN_CAPTURE_BAD_LOG)); \
+	  echo "note scan-capture-bad: $$count failures of $$name"; \
+	  test $$count -gt 0 || missing="$$missing $$name"; \
+	done; \
+	test -z "$$missing" \
+	  || { echo "FAIL scan-capture-bad: no failure of$$missing, log $(SCAN_CAPTURE_BAD_LOG)"; exit 1; }
 
 # the clk_hit tree level by level, its sink groups and latency histograms, and a picture
 CLOCK_LEVELS_DIR = $(CHECK_BUILD)/clock_levels

@@ -423,31 +423,10 @@ module scan_capture_tb;
     load();
   endtask
 
-  // The other units' assertions are not qualified by test_mode and fire on a loaded
-  // state in shift or capture, so they are off from the start of each test until the
-  // resets are asserted. +all_assertions keeps them on.
-  bit all_assertions = 1'b0;
-
-  task automatic other_assertions(bit on);
-    if (all_assertions) begin
-      return;
-    end
-    if (on) begin
-      $asserton(0, dut.u_edge_pairing_0, dut.u_edge_pairing_1, dut.u_edge_pairing_2, dut.u_edge_pairing_3,
-                dut.u_write_crossbar, dut.u_track_queue, dut.g_engine[0].u_sort_engine,
-                dut.g_engine[1].u_sort_engine, dut.u_trigger_fifo);
-    end else begin
-      $assertoff(0, dut.u_edge_pairing_0, dut.u_edge_pairing_1, dut.u_edge_pairing_2, dut.u_edge_pairing_3,
-                 dut.u_write_crossbar, dut.u_track_queue, dut.g_engine[0].u_sort_engine,
-                 dut.g_engine[1].u_sort_engine, dut.u_trigger_fifo);
-    end
-  endtask
-
   task automatic run_round();
     // shift
     random_pins();
     phase();
-    other_assertions(1'b0);
     test_mode = 1'b1;
     #MODE_GAP;
     scan_en = 1'b1;
@@ -479,8 +458,6 @@ module scan_capture_tb;
     idle_pins();
     rst_hit_n = 1'b0;
     rst_lnk_n = 1'b0;
-    #1;
-    other_assertions(1'b1);
     phase();
     test_mode = 1'b0;
     #MODE_GAP;
@@ -510,13 +487,9 @@ module scan_capture_tb;
 
   initial begin
     void'($value$plusargs("rounds=%d", rounds));
-    all_assertions = $test$plusargs("all_assertions");
     #1;
     $display("note scan-capture: %0d registers of %0d bits loaded with random values in each load",
              loaded_registers, loaded_bits);
-    if (all_assertions) begin
-      $display("note scan-capture: every assertion of the block is on in every step");
-    end
 
     // power-up reset
     rst_hit_n = 1'b0;
