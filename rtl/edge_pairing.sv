@@ -58,6 +58,9 @@ module edge_pairing (
   logic [15:0] s2_time;
   logic [6:0]  s2_tag;
   entry_t      s2_read;
+  logic        s2_same_s3;
+  logic        s2_same_s4;
+  logic        s2_same_s5;
 
   logic        s3_update;
   logic [7:0]  s3_wire;
@@ -66,7 +69,6 @@ module edge_pairing (
   logic [7:0]  s4_wire;
   entry_t      s4_entry;
   logic        s5_update;
-  logic [7:0]  s5_wire;
   entry_t      s5_entry;
 
   entry_t      stored;
@@ -153,12 +155,18 @@ module edge_pairing (
   end
 
   // read-data register
+  // The bypass's wire compares are made a cycle early, against the wires of the
+  // updates that stand in S3, S4 and S5 in the decision's cycle, so that the
+  // decision starts from three registered matches instead of three 8-bit compares.
   always_ff @(posedge clk) begin
     s2_wire <= s1_wire;
     s2_leading <= s1_leading;
     s2_time <= s1_time;
     s2_tag <= s1_tag;
     s2_read <= ram_rd_data;
+    s2_same_s3 <= s1_wire == s2_wire;
+    s2_same_s4 <= s1_wire == s3_wire;
+    s2_same_s5 <= s1_wire == s4_wire;
   end
 
   // bypass, newest first
@@ -168,13 +176,13 @@ module edge_pairing (
   // undefined read data. A scrub that empties nothing is no update.
   always_comb begin
     stored = s2_read;
-    if (s5_update && s5_wire == s2_wire) begin
+    if (s5_update && s2_same_s5) begin
       stored = s5_entry;
     end
-    if (s4_update && s4_wire == s2_wire) begin
+    if (s4_update && s2_same_s4) begin
       stored = s4_entry;
     end
-    if (s3_update && s3_wire == s2_wire) begin
+    if (s3_update && s2_same_s3) begin
       stored = s3_entry;
     end
   end
@@ -230,7 +238,6 @@ module edge_pairing (
     s3_entry <= next_entry;
     s4_wire <= s3_wire;
     s4_entry <= s3_entry;
-    s5_wire <= s4_wire;
     s5_entry <= s4_entry;
     pair_tag <= s2_tag;
     pair_tot <= tot[11:0];
@@ -242,6 +249,9 @@ module edge_pairing (
   // The sweep writes whole zero words, not only a cleared open bit, so that a four-state
   // simulation of the netlist reads no unknown fields from the RAM after reset.
   assign ram_wr_data = sweeping ? '0 : s3_entry;
+
+  same_wire_exact : assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+    s2_same_s3 == (s2_wire == s3_wire) && s2_same_s4 == (s2_wire == s4_wire) && s2_same_s5 == (s2_wire == $past(s4_wire)));
 
   // ready holds edges back until the sweep ends, but a scan load can set sweeping with
   // updates already in the pipeline

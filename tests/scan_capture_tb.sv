@@ -116,6 +116,9 @@ module scan_capture_tb;
   `SCAN_LOAD(path.s2_time) \
   `SCAN_LOAD(path.s2_tag) \
   `SCAN_LOAD(path.s2_read) \
+  `SCAN_LOAD(path.s2_same_s3) \
+  `SCAN_LOAD(path.s2_same_s4) \
+  `SCAN_LOAD(path.s2_same_s5) \
   `SCAN_LOAD(path.s3_update) \
   `SCAN_LOAD(path.s3_wire) \
   `SCAN_LOAD(path.s3_entry) \
@@ -123,7 +126,6 @@ module scan_capture_tb;
   `SCAN_LOAD(path.s4_wire) \
   `SCAN_LOAD(path.s4_entry) \
   `SCAN_LOAD(path.s5_update) \
-  `SCAN_LOAD(path.s5_wire) \
   `SCAN_LOAD(path.s5_entry) \
   `SCAN_LOAD(path.pair_valid) \
   `SCAN_LOAD(path.pair_tag) \
