@@ -184,6 +184,63 @@ proc mean_latency {latencies} {
   return [expr {$sum / [llength $latencies]}]
 }
 
+# SRAM clock pins brought to the mean sink
+# The tree builder balances a gate's branch as a whole, and a gate in front of one
+# SRAM port is a branch of one sink whose gate stands in for tree levels. Such a
+# port came out up to 0.35 ns before the mean sink (release 1.5's u_hit_ram_0 write
+# port). A pin more than the tolerance early gets delay cells in front of it, each
+# sized to leave the smallest gap to the mean.
+proc balance_macro_clocks {clock} {
+  set corner $::setup_corner
+  set latencies [sink_latencies $clock $corner]
+  set mean [mean_latency $latencies]
+  set added 0
+  foreach row $latencies {
+    lassign $row name latency
+    set pin [get_pins $name]
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    set location [load_location [sta::sta_to_db_pin $pin]]
+    set location [list [microns [lindex $location 0]] [microns [lindex $location 1]]]
+    set cells 0
+    while {$mean - [pin_latency $pin $clock $corner] > $::macro_clock_tolerance} {
+      if {$cells >= $::macro_clock_max_delay_cells} {
+        error [format "%s: %.3f ns before the mean after %d delay cells" $name \
+                 [expr {$mean - [pin_latency $pin $clock $corner]}] $cells]
+      }
+      set cell [insert_buffer -buffer_cell [lindex $::macro_clock_delay_cells 0] -load_pins $pin \
+                  -location $location -buffer_name macro_clock_delay -net_name macro_clock_delay]
+      set cell_name [get_name $cell]
+      set best ""
+      foreach size $::macro_clock_delay_cells {
+        replace_cell $cell_name $size
+        set gap [expr {abs($mean - [pin_latency $pin $clock $corner])}]
+        if {$best eq "" || $gap < $best_gap} {
+          set best $size
+          set best_gap $gap
+        }
+      }
+      replace_cell $cell_name $best
+      set_dont_touch $cell
+      incr cells
+    }
+    if {$cells > 0} {
+      puts [format "%s: %s %.3f ns before the mean of %.3f ns, now %.3f ns after %d delay cells" $clock $name \
+              [expr {$mean - $latency}] $mean [expr {[pin_latency $pin $clock $corner] - $mean}] $cells]
+    }
+    incr added $cells
+  }
+  puts "$clock: $added delay cells in front of SRAM clock pins"
+}
+
+proc pin_latency {pin clock corner} {
+  estimate_parasitics -placement
+  lassign [clock_arrival $pin $clock $corner] early late
+  return [expr {($early + $late) / 2.0}]
+}
+
 # The func and capture constraints disable the held side of each controller's
 # select. Where scan_clk is traced on top of them, those arcs are enabled again.
 proc enable_held_select_arcs {} {

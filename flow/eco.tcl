@@ -31,8 +31,23 @@ proc eco_end {stage} {
 # spare, or the other way round. On each input whose setup or hold slack is
 # under its target, one delay cell or buffer of the path is swapped for the
 # cell that leaves the most slack on the tighter side, and the swap is kept
-# only if it improves that side.
+# only if it improves that side. One swap moves an input by 0.1 to 0.4 ns,
+# which in the faster grade's narrower window can leave it short of a target,
+# so such inputs get further rounds.
 proc center_input_delay {} {
+  set swapped 0
+  for {set round 1} {$round <= $::input_window_rounds} {incr round} {
+    set count [center_input_round]
+    puts "eco: round $round, $count input delay cells swapped"
+    incr swapped $count
+    if {$count == 0} {
+      break
+    }
+  }
+  puts "eco: $swapped input delay cells swapped"
+}
+
+proc center_input_round {} {
   set swapped 0
   foreach port [get_ports $::input_window_ports] {
     set best_score [window_score $port]
@@ -75,7 +90,7 @@ proc center_input_delay {} {
       incr swapped
     }
   }
-  puts "eco: $swapped input delay cells swapped"
+  return $swapped
 }
 
 # distance to the nearer of the setup and hold targets of an input port

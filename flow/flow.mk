@@ -5,9 +5,11 @@ endif
 FLOW_BUILD ?= build/flow
 FLOW_NETLIST ?= build/synth/dedx_trigger.v
 FLOW_SDC_DIR ?= constraints
+# The layout is built at the faster grade's constraints and signed off at both grades.
+SPEED_GRADE ?= 88mhz
 FLOW_REPORTS := $(FLOW_BUILD)/reports
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC_DIR=$(FLOW_SDC_DIR) \
-  FLOW_THREADS=$(TOOL_THREADS)
+  FLOW_THREADS=$(TOOL_THREADS) SPEED_GRADE=$(SPEED_GRADE)
 FLOW_MODES := func shift capture
 
 FLOW_COMMON := flow/setup.tcl flow/lib/common.tcl flow/lib/spares.tcl $(wildcard flow/settings/*.tcl)
@@ -137,7 +139,8 @@ check-floorplan-bad: $(FLOW_BUILD)/place.odb
 	  CHECK_SETTINGS=tests/cases/floorplan_bad/settings.tcl \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BAD_DIR)/check.log 2>&1; then \
 	  echo "check_floorplan passed a bad layout"; exit 1; fi
-	@for fault in "orientation" "edge" "chain" "signal layers" "frozen core" "spare cells" "spare reach"; do \
+	@for fault in "orientation" "edge" "chain" "signal layers" "frozen core" "spare cells" "spare reach" \
+	  "second spare register"; do \
 	  grep -q "FAIL.*$$fault" $(BAD_DIR)/check.log \
 	    || { echo "check_floorplan missed the fault: $$fault"; cat $(BAD_DIR)/check.log; exit 1; }; \
 	done
@@ -234,6 +237,17 @@ $(FLOW_REPORTS)/%_timing.rpt: $(FLOW_BUILD)/%.odb flow/lib/report_timing.tcl flo
 	    || { tail -20 $(FLOW_BUILD)/$*_$$mode.log; rm -f $@; exit 1; }; \
 	done
 	@cat $@
+
+# setup paths by class and by unit, with a slack histogram
+$(FLOW_REPORTS)/final_path_classes.rpt: $(FLOW_BUILD)/spef/final.stamp
+
+$(FLOW_REPORTS)/%_path_classes.rpt: $(FLOW_BUILD)/%.odb flow/lib/report_path_classes.tcl
+	REPORT_STAGE=$* $(FLOW_ENV) $(LAYOUT_RUN) flow/lib/report_path_classes.tcl > $(FLOW_BUILD)/$*_path_classes.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/$*_path_classes.log; rm -f $@; exit 1; }
+	@cat $@
+
+.PHONY: path-classes
+path-classes: $(FLOW_REPORTS)/place_path_classes.rpt $(FLOW_REPORTS)/final_path_classes.rpt
 
 .PHONY: cts route eco finish final final-reports
 cts: $(FLOW_BUILD)/cts.odb

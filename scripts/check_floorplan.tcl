@@ -37,7 +37,7 @@ set chain_count 8
 set chain_balance 0.10
 set spare_reach_limit 125.0
 set spare_register_reach_limit 300.0
-set spare_area_limit 5091.0
+set spare_area_limit 7415.0
 
 set passed 0
 set failed 0
@@ -561,7 +561,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-lassign [spare_reach $block] reach far_cell register_reach register_far_cell clusters
+lassign [spare_reach $block] reach far_cell register_reach register_far_cell second_reach second_far_cell clusters
 check "spare cells" [expr {$clusters > 0 && [llength $spare_faults] == 0 && $spare_area <= $spare_area_limit}] \
   [format "%d cells in %d clusters, %.1f um2 (at most %.0f), %d not tied or not open %s" \
      $spare_cells $clusters $spare_area $spare_area_limit [llength $spare_faults] [lrange $spare_faults 0 3]]
@@ -569,6 +569,14 @@ check "spare reach" [expr {$clusters > 0 && $reach <= $spare_reach_limit
                            && $register_reach <= $spare_register_reach_limit}] \
   [format "farthest cell %s at %.1f um from a cluster (at most %.0f), %s at %.1f um from a spare register (at most %.0f)" \
      $far_cell $reach $spare_reach_limit $register_far_cell $register_reach $spare_register_reach_limit]
+
+# Every cell needs a second spare register within the limit, so that a change can use any
+# one register. A layout that a change has already used spares in only needs the nearest.
+if {![info exists used_names]} {
+  check "second spare register" [expr {$clusters > 0 && $second_reach <= $spare_register_reach_limit}] \
+    [format "farthest cell %s at %.1f um from its second-nearest spare register (at most %.0f)" \
+       $second_far_cell $second_reach $spare_register_reach_limit]
+}
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]

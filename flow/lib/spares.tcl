@@ -1,11 +1,11 @@
 # spare cell clusters
 # The placed cells are grouped on a lattice of diamonds whose centres lie spare_reach from
 # their corners, so every cell lies within spare_reach (met1 to met4 wiring, x plus y) of its
-# diamond's centre. Each diamond that holds cells or pins gets one cluster, at the point
-# nearest to all of them (the middle of their extent along both diagonals), or at the cell
-# nearest that point where it lies in a macro. A second lattice, spare_register_reach from
-# centre to corner, gives the cluster nearest the middle of each of its diamonds' cells a
-# register and its gates.
+# diamond's centre. Each diamond that holds cells, ports or free core area gets one cluster,
+# at the point nearest to all of them (the middle of their extent along both diagonals), or
+# at the point nearest that one where it lies in a macro. Clusters that carry a register and
+# its gates are then chosen so that every cell and port has two of them within
+# spare_register_reach.
 proc insert_spare_cells {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -38,34 +38,105 @@ proc insert_spare_cells {} {
     }
   }
 
+  # The clock tree and the repairs after placement put cells where the placed logic left
+  # room, so every diamond with free core area gets a cluster, from points on a grid of
+  # half the reach outside the macros.
+  set core [$block getCoreArea]
+  set step [expr {$reach / 2}]
+  for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
+    for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
+      if {![inside_any $macros $x $y]} {
+        dict lappend regions [lattice_point $x $y $reach] [list $x $y]
+      }
+    }
+  }
+
   set anchors {}
   foreach key [lsort -index 0 -integer [lsort -index 1 -integer [dict keys $regions]]] {
     lappend anchors [group_anchor [dict get $regions $key] $macros]
   }
 
-  # register lattice over the placed cells
+  # Registers go to clusters chosen one at a time, each time the cluster that brings a
+  # register within reach of the most cells still short of two, so that any one register
+  # can be used and every cell keeps another. Cells are taken in bins of a tenth of the reach.
   set register_reach [expr {round($::spare_register_reach * [$block getDbUnitsPerMicron])}]
-  set register_regions [dict create]
+  set bin [expr {$register_reach / 10}]
+  set bins [dict create]
   foreach inst [$block getInsts] {
     if {[placed_logic_cell $inst]} {
       lassign [cell_center $inst] x y
-      dict lappend register_regions [lattice_point $x $y $register_reach] [list $x $y]
+      dict set bins [list [expr {$x / $bin}] [expr {$y / $bin}]] 1
     }
   }
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] eq "SIGNAL"} {
+      set box [$port getBBox]
+      dict set bins [list [expr {([$box xMin] + [$box xMax]) / 2 / $bin}] \
+                       [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]] 1
+    }
+  }
+  set points {}
+  foreach key [dict keys $bins] {
+    lassign $key bx by
+    lappend points [list [expr {$bx * $bin + $bin / 2}] [expr {$by * $bin + $bin / 2}]]
+  }
+  set covers {}
+  set covered_by [lrepeat [llength $points] {}]
+  set index 0
+  foreach anchor $anchors {
+    lassign $anchor ax ay
+    set list {}
+    set point_index 0
+    foreach point $points {
+      lassign $point x y
+      if {abs($x - $ax) + abs($y - $ay) <= $register_reach - $bin} {
+        lappend list $point_index
+        lset covered_by $point_index [list {*}[lindex $covered_by $point_index] $index]
+      }
+      incr point_index
+    }
+    lappend covers $list
+    incr index
+  }
+  set need [lrepeat [llength $points] 2]
+  set gain [lmap list $covers {llength $list}]
   set with_register {}
-  dict for {key points} $register_regions {
-    lassign [group_anchor $points $macros] x y
-    set nearest ""
+  while {1} {
+    set best ""
     set index 0
-    foreach anchor $anchors {
-      set distance [expr {abs([lindex $anchor 0] - $x) + abs([lindex $anchor 1] - $y)}]
-      if {$nearest eq "" || $distance < $nearest} {
-        set nearest $distance
-        set chosen $index
+    foreach value $gain {
+      if {$index ni $with_register && $value > 0 && ($best eq "" || $value > $best_gain)} {
+        set best $index
+        set best_gain $value
       }
       incr index
     }
-    lappend with_register $chosen
+    if {$best eq ""} {
+      break
+    }
+    lappend with_register $best
+    foreach point_index [lindex $covers $best] {
+      set left [lindex $need $point_index]
+      if {$left == 0} {
+        continue
+      }
+      lset need $point_index [incr left -1]
+      if {$left == 0} {
+        foreach other [lindex $covered_by $point_index] {
+          lset gain $other [expr {[lindex $gain $other] - 1}]
+        }
+      }
+    }
+    lset gain $best 0
+  }
+  set short 0
+  foreach left $need {
+    if {$left > 0} {
+      incr short
+    }
+  }
+  if {$short > 0} {
+    puts "spare cells: $short bins of placed cells have fewer than two clusters within register reach"
   }
 
   set cluster 0
@@ -117,7 +188,7 @@ proc insert_spare_cells {} {
     $low setDoNotTouch 1
     incr cluster
   }
-  puts [format "spare cells: %d clusters, %d with registers, %.1f um2, lattices of %d and %d um" \
+  puts [format "spare cells: %d clusters, %d with registers, %.1f um2, lattice of %d um, register reach %d um" \
           $cluster $registers $area $::spare_reach $::spare_register_reach]
   return $area
 }
@@ -184,8 +255,9 @@ proc site_width {} {
   return [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
 }
 
-# farthest placed cell from the middle of the nearest cluster, and from the nearest spare
-# register, x plus y: microns and cell of each, and the cluster count
+# farthest placed cell from the middle of the nearest cluster, from the nearest spare
+# register and from the second nearest, x plus y: microns and cell of each, and the
+# cluster count
 proc spare_reach {block} {
   set dbu [$block getDbUnitsPerMicron]
   set boxes [dict create]
@@ -207,46 +279,65 @@ proc spare_reach {block} {
     }
   }
   if {[dict size $boxes] == 0 || [llength $registers] == 0} {
-    return [list 0 "" 0 "" 0]
+    return [list 0 "" 0 "" 0 "" 0]
   }
   set centers {}
   dict for {cluster box} $boxes {
     lassign $box x0 y0 x1 y1
     lappend centers [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
   }
-  set worst {0 0}
-  set worst_cell {"" ""}
+
+  set worst {0 0 0}
+  set worst_cell {"" "" ""}
   foreach inst [$block getInsts] {
     if {![placed_logic_cell $inst]} {
       continue
     }
     lassign [cell_center $inst] x y
-    set index 0
-    foreach points [list $centers $registers] {
-      set best ""
-      foreach {cx cy} $points {
-        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-        if {$best eq "" || $distance < $best} {
-          set best $distance
-        }
+    set nearest ""
+    foreach {cx cy} $centers {
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
       }
-      if {$best > [lindex $worst $index]} {
-        lset worst $index $best
+    }
+    # a lone register leaves the second at Inf
+    set first Inf
+    set second Inf
+    foreach {rx ry} $registers {
+      set distance [expr {abs($x - $rx) + abs($y - $ry)}]
+      if {$distance < $first} {
+        set second $first
+        set first $distance
+      } elseif {$distance < $second} {
+        set second $distance
+      }
+    }
+    set index 0
+    foreach distance [list $nearest $first $second] {
+      if {$distance > [lindex $worst $index]} {
+        lset worst $index $distance
         lset worst_cell $index [$inst getName]
       }
       incr index
     }
   }
-  return [list [expr {double([lindex $worst 0]) / $dbu}] [lindex $worst_cell 0] \
-            [expr {double([lindex $worst 1]) / $dbu}] [lindex $worst_cell 1] [dict size $boxes]]
+  set result {}
+  foreach distance $worst cell $worst_cell {
+    lappend result [expr {double($distance) / $dbu}] $cell
+  }
+  return [list {*}$result [dict size $boxes]]
 }
 
 proc report_spare_reach {} {
-  lassign [spare_reach [ord::get_db_block]] reach cell register_reach register_cell clusters
+  lassign [spare_reach [ord::get_db_block]] reach cell register_reach register_cell \
+    second_reach second_cell clusters
   if {$clusters == 0} {
     error "spare cells: no cluster or no register in the layout"
   }
   puts [format "spare cells: %d clusters, farthest cell %s at %.1f um from the middle of a cluster" \
           $clusters $cell $reach]
   puts [format "spare cells: farthest cell %s at %.1f um from a spare register" $register_cell $register_reach]
+  puts [format "spare cells: farthest cell %s at %.1f um from its second spare register" \
+          $second_cell $second_reach]
 }

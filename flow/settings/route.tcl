@@ -36,3 +36,4 @@ foreach cell {dlygate4sd1_1 dlygate4sd2_1 dlygate4sd3_1 dlymetal6s2s_1 dlymetal6
 set input_window_ports {hit0_* hit1_* hit2_* hit3_*}
 set input_setup_target 0.07
 set input_hold_target 0.08
+set input_window_rounds 4

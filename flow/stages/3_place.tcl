@@ -10,6 +10,13 @@ read_constraints $main_mode
 source $flow_dir/clock.tcl
 place_clock_controllers
 
+# The controllers' cells on the PLL clock's path keep the sizes that the RTL gives
+# them. Sized to their load by the tree builder (nand2_8 to nand2_2, nand3_4 to
+# nand3_2), the hit controller and the wire into it took 0.28 ns more, which every
+# sink's insertion and every hit input's hold need carried (runs/grade-2.rst). The
+# scan clock's nand stays free for the delay cells that balance scan_clk.
+set_dont_touch [get_cells $controller_clock_cells]
+
 set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
 estimate_parasitics -placement
 repair_design

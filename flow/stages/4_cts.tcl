@@ -16,6 +16,9 @@ estimate_parasitics -placement
 build_clock_trees
 move_lockup_latches
 detailed_placement
+estimate_parasitics -placement
+balance_macro_clocks clk_hit
+detailed_placement
 # Repairs leave nets under case analysis alone, and the tree builder adds
 # clock gates on scan_en, so the test pins' trees are repaired with the pins
 # left free.

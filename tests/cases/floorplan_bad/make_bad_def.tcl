@@ -77,4 +77,34 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The spare registers within 400 um of the last one are taken out with their gates, so the
+# cells beside it keep one register and lose the second.
+set last ""
+foreach inst [$block getInsts] {
+  if {[string match spare_c*_flop [$inst getName]] && ($last eq "" || [$inst getName] > [$last getName])} {
+    set last $inst
+  }
+}
+set box [$last getBBox]
+set last_x [expr {([$box xMin] + [$box xMax]) / 2}]
+set last_y [expr {([$box yMin] + [$box yMax]) / 2}]
+set radius [expr {400 * [$block getDbUnitsPerMicron]}]
+set near {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_c[0-9]+)_flop$} [$inst getName] -> cluster] || $inst eq $last} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {abs($x - $last_x) + abs($y - $last_y) <= $radius} {
+    lappend near $cluster
+  }
+}
+foreach cluster $near {
+  foreach kind {flop mux2 a21oi} {
+    odb::dbInst_destroy [$block findInst ${cluster}_$kind]
+  }
+}
+
 write_def $env(BAD_DEF)
