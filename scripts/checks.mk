@@ -408,6 +408,9 @@ fifo-reset-sweep:
 	  > $(FIFO_RESET_DIR)/files.f
 	$(call run_check,$@,$(FIFO_RESET_DIR)/fifo_reset.log,$(CHECK_PIN) \
 	  $(call sim_run,$(FIFO_RESET_DIR)/files.f,fifo_reset_tb) $(FIFO_RESET_ARGS))
+	@sed '1i -DGRADE_88MHZ' $(FIFO_RESET_DIR)/files.f > $(FIFO_RESET_DIR)/files_88mhz.f
+	$(call run_check,$@ at 88 MHz,$(FIFO_RESET_DIR)/fifo_reset_88mhz.log,$(CHECK_PIN) \
+	  $(call sim_run,$(FIFO_RESET_DIR)/files_88mhz.f,fifo_reset_tb) $(FIFO_RESET_ARGS))
 
 # Release 1.4's 78.0 ns for every reset must let a stale word out after a hit reset in the
 # worst case.

@@ -6,6 +6,9 @@ package synchronizer_model;
   localparam int ALWAYS = 1;
   localparam int WORST = 2;
 
+  // the crossing bound of the constraints
+  localparam realtime GRAY_BOUND = 5.5;
+
   int      mode = RANDOM;
   int      late_percent = 50;
   realtime near = 1.0;
@@ -21,8 +24,21 @@ module fifo_reset_tb;
   import synchronizer_model::ALWAYS;
   import synchronizer_model::WORST;
 
-  localparam realtime LNK_PERIOD = 15.593;
-  localparam realtime DERIVED = 118.3;
+  // clocks and derived reset length of the 88 MHz grade or the main grade
+`ifdef GRADE_88MHZ
+  localparam realtime HIT_HIGH = 5.671;
+  localparam realtime HIT_LOW = 5.670;
+  localparam realtime LNK_HIGH = 7.088;
+  localparam realtime LNK_LOW = 7.087;
+  localparam realtime DERIVED = 107.6;
+`else
+  localparam realtime HIT_HIGH = 6.238;
+  localparam realtime HIT_LOW = 6.237;
+  localparam realtime LNK_HIGH = 7.797;
+  localparam realtime LNK_LOW = 7.796;
+  localparam realtime DERIVED = 117.8;
+`endif
+  localparam realtime LNK_PERIOD = LNK_HIGH + LNK_LOW;
   localparam realtime SPECIFIED = 124.7;
   localparam realtime OLD_SPECIFIED = 78.0;
   localparam realtime OFFSET_STEP = 0.1;
@@ -52,15 +68,15 @@ module fifo_reset_tb;
   logic [39:0] trg_data;
 
   always begin
-    #6.238 clk_hit = 1'b1;
-    #6.237 clk_hit = 1'b0;
+    #HIT_HIGH clk_hit = 1'b1;
+    #HIT_LOW clk_hit = 1'b0;
   end
 
   initial begin
     #3.1;
     forever begin
-      #7.797 clk_lnk = 1'b1;
-      #7.796 clk_lnk = 1'b0;
+      #LNK_HIGH clk_lnk = 1'b1;
+      #LNK_LOW clk_lnk = 1'b0;
     end
   end
 
@@ -371,7 +387,7 @@ module fifo_reset_tb;
     int      old_faulty_total;
     int      judged_resets;
 
-    gray_bound = 6.0;
+    gray_bound = synchronizer_model::GRAY_BOUND;
     sync_seed = 1;
     judged_resets = 0;
     void'($value$plusargs("gray_bound_ns=%f", gray_bound));
@@ -563,7 +579,7 @@ module sync_2ff (
   logic    d_seen;
   string   path;
   bit      gray = 1'b0;
-  realtime bound = 6.0;
+  realtime bound = synchronizer_model::GRAY_BOUND;
   realtime arrival = 0.0;
   int      state;
   int      seeded_with;
