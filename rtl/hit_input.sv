@@ -21,32 +21,51 @@ module hit_input #(
   localparam logic [7:0] CONFIG_WIRE = 8'd255;
 
   logic        word_valid;
+  logic        word_taken;
   logic [31:0] word;
   logic        config_word;
-  logic        config_input;
 
   // input register
   // The wire decode stays behind the register because the hit ports leave little
-  // of the cycle inside the block. Only a masked stream 0 decodes the wire ahead of
-  // it, so that configuration words still pass.
-  assign config_input = CONFIG_STREAM && (hit_data[31:24] == CONFIG_WIRE);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      word_valid <= 1'b0;
-    end else begin
-      word_valid <= hit_valid & ready & (enable | config_input);
-    end
-  end
-
+  // of the cycle inside the block, and each hit pin then reaches one register alone.
+  // Stream 0 registers its enable with the word, so that a masked stream still passes
+  // configuration words, decoded from the registered wire.
   always_ff @(posedge clk) begin
     word <= hit_data;
   end
 
-  // word fields
   assign config_word = CONFIG_STREAM && (word[31:24] == CONFIG_WIRE);
 
-  assign edge_valid = word_valid & ~config_word;
+  generate
+    if (CONFIG_STREAM) begin : g_config_valid
+      logic enable_seen;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          word_valid <= 1'b0;
+          enable_seen <= 1'b1;
+        end else begin
+          word_valid <= hit_valid & ready;
+          enable_seen <= enable;
+        end
+      end
+
+      assign word_taken = word_valid & (enable_seen | config_word);
+    end else begin : g_valid
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          word_valid <= 1'b0;
+        end else begin
+          word_valid <= hit_valid & ready & enable;
+        end
+      end
+
+      assign word_taken = word_valid;
+    end
+  endgenerate
+
+  // word fields
+  assign edge_valid = word_taken & ~config_word;
   assign edge_wire = word[31:24];
   assign edge_leading = word[23];
   assign edge_time = word[22:7];
@@ -55,7 +74,7 @@ module hit_input #(
   // configuration packets
   generate
     if (CONFIG_STREAM) begin : g_config
-      assign cfg_valid = word_valid & config_word;
+      assign cfg_valid = word_taken & config_word;
       assign cfg_read = word[23];
       assign cfg_addr = word[22:16];
       assign cfg_wdata = word[15:0];

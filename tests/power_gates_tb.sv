@@ -794,8 +794,8 @@ module power_gates_tb;
   bit [3:0] enabled_streams = 4'b1011;
 
   function automatic bit [3:0] input_valid();
-    return {dut.u_hit_input_3.word_valid, dut.u_hit_input_2.word_valid, dut.u_hit_input_1.word_valid,
-            dut.u_hit_input_0.word_valid};
+    return {dut.u_hit_input_3.word_taken, dut.u_hit_input_2.word_taken, dut.u_hit_input_1.word_taken,
+            dut.u_hit_input_0.word_taken};
   endfunction
 
   function automatic void check_inputs(bit [3:0] presented, string when);

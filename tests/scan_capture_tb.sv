@@ -10,6 +10,7 @@ module scan_capture_tb;
   localparam realtime MODE_GAP = 63.0;
   localparam realtime CAPTURE_LENGTH = 94.0;
   localparam realtime RESET_LENGTH = 124.7;
+  localparam realtime END_RESET_LENGTH = 171.5;
   localparam int SHIFT_PULSES = 3;
   localparam int FUNC_CYCLES = 16;
   localparam int SHOW = 20;
@@ -148,6 +149,7 @@ module scan_capture_tb;
   `LOAD_SYNC(dut.u_rst_hit_sync.u_sync)
   `LOAD_SYNC(dut.u_rst_lnk_sync.u_sync)
   `LOAD_HIT_INPUT(dut.u_hit_input_0)
+  `SCAN_LOAD(dut.u_hit_input_0.g_config_valid.enable_seen)
   `LOAD_HIT_INPUT(dut.u_hit_input_1)
   `LOAD_HIT_INPUT(dut.u_hit_input_2)
   `LOAD_HIT_INPUT(dut.u_hit_input_3)
@@ -464,7 +466,7 @@ module scan_capture_tb;
     test_mode = 1'b0;
     #MODE_GAP;
     scan_en = 1'b0;
-    #RESET_LENGTH;
+    #END_RESET_LENGTH;
     expect_state("FUNC", "end of test");
     rst_hit_n = 1'b1;
     rst_lnk_n = 1'b1;
