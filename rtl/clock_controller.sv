@@ -25,10 +25,12 @@ module clock_controller (
   logic   clock_enable;
   logic   scan_select;
 
-  // test mode holds these flops out of reset, so a reset pulse in shift or
-  // capture leaves the state alone. FUNC is both the reset value and what
-  // FUNC loads with test_mode low, which makes the asynchronous release safe.
-  assign controller_rst_n = rst_n | test_mode;
+  // Test mode and scan_en each hold these flops out of reset, so a reset pulse
+  // in shift or capture leaves the state alone, and a reset held at the end of
+  // a test opens the gate only once scan_en has fallen too. FUNC is both the
+  // reset value and what FUNC loads with test_mode low, which makes the
+  // asynchronous release safe.
+  assign controller_rst_n = rst_n | test_mode | scan_en;
 
   // pin synchronisers
   sync_2ff u_test_mode_sync (

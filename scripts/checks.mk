@@ -150,6 +150,10 @@ occ-rtl-bad:
 	@mkdir -p $(BAD_INPUTS)/occ-rtl
 	sed -f tests/cases/occ_rtl_bad/edit.sed $(CHECK_CONTROLLER) > $(BAD_INPUTS)/occ-rtl/clock_controller.sv
 	$(call expect_failure,occ-rtl,^FAIL capture: clk_hit gave 1 PLL pulses,CHECK_CONTROLLER=$(BAD_INPUTS)/occ-rtl/clock_controller.sv)
+	@# a controller that a held reset opens while scan_en is still high, as before release 2.0
+	sed 's/rst_n | test_mode | scan_en;/rst_n | test_mode;/' $(CHECK_CONTROLLER) > $(BAD_INPUTS)/occ-rtl/reset_gate.sv
+	@! cmp -s $(CHECK_CONTROLLER) $(BAD_INPUTS)/occ-rtl/reset_gate.sv || { echo "FAIL occ-rtl-bad: the reset gate edit changed nothing"; exit 1; }
+	$(call expect_failure,occ-rtl,^FAIL test_mode lowered in reset: clk_hit gave [0-9]+ PLL pulses,CHECK_CONTROLLER=$(BAD_INPUTS)/occ-rtl/reset_gate.sv)
 
 occ-netlist-bad:
 	$(call bad_netlist,occ-netlist)
@@ -207,6 +211,8 @@ clock-tree:
 # every clock buffer and inverter at its weakest size must break the insertion limit
 clock-tree-bad:
 	$(call expect_failure,clock-tree,FAIL clk_hit [A-Za-z0-9_]+: insertion,CLOCK_TREE_ENV=CHECK_WEAK_TREE=1)
+	@grep -q "^FAIL u_occ_hit.u_mux.u_cell: sky130_fd_sc_hd__nand2_2, not" $(BAD_BUILD)/clock_tree/clock_tree.log \
+	  || { echo "FAIL clock-tree-bad: the resized controller cell was not found"; exit 1; }
 
 # timing models against the routed block at the slow and fast corners
 VIEWS_DIR ?= build/views

@@ -11,10 +11,11 @@ if {[info exists env(CHECK_STAGE)]} {
 set out_file $env(CHECK_REPORT)
 
 # limits of the statement of work and the specification's stage budget at ss
-# The statement of work allows 3.5 ns of insertion. The routed layout is held to 3.3 ns so
-# that the spread between layouts of one netlist stays inside it (specification, section
-# "Clock structure and insertion budget"). At ff every stage is about 2.6 times faster.
-set skew_limit 0.6
+# The statement of work allows 3.5 ns of insertion and 0.6 ns of skew. The routed layout is
+# held to 3.3 ns so that the spread between layouts of one netlist stays inside it, and
+# since release 2.0 to 0.5 ns of skew (specification, section "Clock structure and insertion
+# budget"). At ff every stage is about 2.6 times faster.
+set skew_limit 0.5
 set insertion_limit 3.3
 array set budget {to_controller 0.60 controller 0.45 tree 2.15}
 set ff_speedup 2.6
@@ -24,7 +25,10 @@ set ::clock_tree_built 1
 read_constraints func
 read_parasitics $stage
 
-# A bad layout for the check's own test: every clock buffer and inverter at its weakest size.
+set failures 0
+
+# A bad layout for the check's own test: every clock buffer and inverter at its weakest size,
+# and the controllers' output nand at a smaller one.
 if {[info exists env(CHECK_WEAK_TREE)]} {
   set weakened 0
   foreach inst [get_cells *] {
@@ -38,6 +42,21 @@ if {[info exists env(CHECK_WEAK_TREE)]} {
     }
   }
   puts "note: $weakened clock buffers and inverters set to their weakest size"
+  foreach controller {u_occ_hit u_occ_lnk} {
+    unset_dont_touch [get_cells $controller.u_mux.u_cell]
+    replace_cell [get_cells $controller.u_mux.u_cell] sky130_fd_sc_hd__nand2_2
+  }
+}
+
+# controller cells on the PLL clock's path, at the sizes of the RTL
+foreach controller {u_occ_hit u_occ_lnk} {
+  foreach {cell master} {u_mux.u_clk0_nand sky130_fd_sc_hd__nand3_4 u_mux.u_cell sky130_fd_sc_hd__nand2_8} {
+    set found [get_property [get_cells $controller.$cell] ref_name]
+    if {$found ne $master} {
+      puts "FAIL $controller.$cell: $found, not $master"
+      incr failures
+    }
+  }
 }
 
 proc midway {arrival} {
@@ -47,7 +66,6 @@ proc midway {arrival} {
   return [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2.0}]
 }
 
-set failures 0
 set out [open $out_file w]
 puts $out "# $stage, func mode, extracted parasitics; latency from the clock pin in ns, midway between early and late"
 puts $out [format "%-8s %-13s %6s %7s %7s %7s %7s %9s %9s %7s" \

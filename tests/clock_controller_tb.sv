@@ -19,6 +19,7 @@ module clock_controller_tb;
   localparam realtime SCAN_HALF = 20.0;
   localparam realtime SETTLE = 63.0;
   localparam realtime RESET_LENGTH = 124.7;
+  localparam realtime END_RESET_LENGTH = 171.5;
   localparam realtime FUNC_WINDOW = 1000.0;
   localparam realtime TOLERANCE = 0.002;
   localparam int SHIFT_CYCLES = 16;
@@ -284,12 +285,18 @@ module clock_controller_tb;
     #SETTLE;
     close_window("shift out", '{0, 0}, '{0, 0}, 1'b1);
 
+    // end of the test, with both resets asserted before test_mode falls
+    rst_hit_n = 1'b0;
+    rst_lnk_n = 1'b0;
     open_window();
     test_mode = 1'b0;
     #(2 * SETTLE);
-    expect_none("test_mode lowered");
+    expect_none("test_mode lowered in reset");
 
     scan_en = 1'b0;
+    #END_RESET_LENGTH;
+    rst_hit_n = 1'b1;
+    rst_lnk_n = 1'b1;
     #SETTLE;
     open_window();
     #FUNC_WINDOW;
