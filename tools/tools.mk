@@ -17,7 +17,7 @@ SRAM_LIB := $(KIT_VIEWS)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_
 SYNTH_DIR ?= build/synth
 SYNTH_SDC ?= constraints/func.sdc
 # share of the period that synthesis aims at (specification, section "Synthesis aim")
-SYNTH_AIM ?= 0.932
+SYNTH_AIM ?= 0.926
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 $(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk
