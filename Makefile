@@ -44,7 +44,8 @@ ci: bench mutants power-gates power-gates-bad allocator-bypass allocator-bypass-
 signoff: final final-reports views
 	@status=0; \
 	$(MAKE) -k checks clock-tree checks-bad clock-tree-bad model-arcs model-arcs-bad pin-shapes pin-shapes-bad power-gates power-gates-bad \
-	  CHECK_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
+	  scan-capture scan-capture-bad allocator-bypass allocator-bypass-bad fifo-reset-sweep fifo-reset-sweep-bad \
+	  check-floorplan-final check-floorplan-bad CHECK_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	for config in $(SIGNOFF_CONFIG) $(GRADE_CONFIG); do \
 	  signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	done; \

@@ -18,7 +18,7 @@ SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_SOURCES := $(SRAM_VIEWS)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
   $(SRAM_VIEWS)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 
-.PHONY: floorplan scan place flow-reports check-floorplan check-floorplan-bad FORCE
+.PHONY: floorplan scan place flow-reports check-floorplan check-floorplan-final check-floorplan-bad FORCE
 FORCE:
 
 # A stage is redone when the content of its inputs changes: each .sum lists their
@@ -125,6 +125,10 @@ CHECK_ENV = FLOW_BUILD=$(FLOW_BUILD) CHECK_START_DEF=$(FLOW_BUILD)/floorplan.def
 
 check-floorplan: $(FLOW_BUILD)/place.odb
 	$(CHECK_ENV) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# the same on the final layout, where the repairs and the clock tree have added cells
+check-floorplan-final: $(FLOW_BUILD)/final.odb
+	$(CHECK_ENV) CHECK_DEF=$(FLOW_BUILD)/final.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # A layout with a turned macro, a pin on the wrong edge, a short scan chain, an unfrozen outline,
 # met5 among the signal layers, an untied spare input and missing spare clusters must fail the
