@@ -941,9 +941,11 @@ patched RTL and a trace of every new connection in the routed netlist of release
        the start assertion of the sort engine and ``ripe_in_queue`` of the track queue. None
        fires once the resets are asserted.
      - minor
-     - Not mended in the released RTL: ``make scan-capture`` switches them off in test mode
-       and keeps the allocator's on.
-     - ``make scan-capture`` with ``+all_assertions`` shows them
+     - Mended in release 2.0: each is qualified by ``test_mode`` at its cause, as the
+       allocator's are, and so is the trigger FIFO's ``launched_in_time``, which fired at one
+       seed of 61. ``make scan-capture`` runs with every assertion on.
+     - ``make scan-capture`` and its bad input, which strips the qualifications and needs
+       each named assertion to fail
    * - 86
      - The only spare register within 100 um of the ``beta_scale`` gate's leaf,
        ``spare_c040_flop``, 89 um away, would leave a logic cell 305.5 um from the nearest
@@ -954,6 +956,160 @@ patched RTL and a trace of every new connection in the routed netlist of release
        nearest register whose use keeps every cell within 300 um (241.6 um), on the ungated
        leaf beside it, with its cluster's mux loading it on the gate's enable. A spare plan
        that absorbs one use anywhere needs a second register wherever one register alone
-       holds a cell within 300 um, or a lattice of about 150 um.
-     - ``make eco-check-floorplan`` (used spares counted as logic, the rest within 125 and
-       300 um)
+       holds a cell within 300 um, or a lattice of about 150 um. Mended in release 2.0:
+       register clusters are chosen so that every cell has two registers within 275 um
+       (specification, "Spare cells").
+     - the floorplan check's second-register rule on the final layout (``make
+       check-floorplan-final``) and its bad input
+
+Review of the 88 MHz speed grade
+================================
+
+The plan of the speed grade, and then the specification as changed for it, were read
+against the statement of work by reviewers who had no part in them. Rows 87 to 89 come from
+the plan, rows 90 to 103 from the changed specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 87
+     - The hit ports kept at 8.1 ns maximum and 1.0 ns minimum at the 88 MHz grade leave
+       no window at ss: the 1.134 ns shorter period comes off the setup side alone, and
+       release 1.3's narrowest hit window of 1.008 ns becomes -0.126 ns.
+     - high
+     - The grade's port maxima keep the chip's shares of the cycle, each the stricter of
+       the share and the main grade's delay scaled with the period (7.372, 4.546, 6.273
+       ns), and the hit minimum stays 1.0 ns (specification, "Speed grades").
+     - hit input windows in ``runs/grade-1.rst`` and every layout's flow reports; sign-
+       off slack in both configurations
+   * - 88
+     - Raising the main grade's power goal to 89.6 mW with the grade would exceed the
+       specification's standing target of 88.3 mW.
+     - medium
+     - The main grade's goal is 88.3 mW and the 88 MHz grade's 97.1 mW, the same target
+       scaled with the clock; the area may grow 3% over release 1.5's goal, with what
+       the grade added given by unit and step.
+     - goals of both sign-off configurations; ``make area-breakdown`` and ``make power-
+       breakdown``
+   * - 89
+     - A locked pending row ``*`` lets any item be listed while the grade's work is
+       open, not only bench items.
+     - minor
+     - The row stays, since a miss of the grade after three attempts must be listable; a
+       release lists none under it.
+     - ``signoff run --release`` on both configurations
+   * - 90
+     - A track whose last edge comes 16 cycles after its record, as the input contract
+       allows, waits for its pending write: dispatch at record + 26, FIFO write at
+       record + 43. The latency budget counted 40 cycles.
+     - minor
+     - The specification counts 43 cycles, 558.5 ns at the 88 MHz grade and 614.4 ns at
+       the main grade with the read side's 5 ``clk_lnk`` cycles, within both limits.
+     - not run: the locked bench's latency runs send every edge before the record
+   * - 91
+     - The bench's 39.38 ``latency_hit_cycles`` is not a whole number, so it was read as
+       a mean, below the 40-cycle budget, and as leaving too little time for the read
+       side in ``latency_ns``.
+     - minor
+     - No change to the design: the figure is the maximum over the run's tracks of the
+       time to ``trg_valid`` with ``clk_lnk`` at a tenth of its period, in ``clk_hit``
+       cycles, so it holds a part cycle of the read side. The specification says so.
+     - ``test=latency_hit`` and ``test=latency`` at both grades
+   * - 92
+     - A Gray bit that arrives within the 5.5 ns bound but just after a ``clk_lnk`` edge
+       makes the read side take 5 ``clk_lnk`` edges, the whole allowance, where the
+       specification counted 4.
+     - minor
+     - The specification gives the 5 edges and the worst latency with them; the read
+       side's assertion of 4 holds in zero-delay simulation, which is where it runs.
+     - not run with delays on the pointer
+   * - 93
+     - The grade's power goal of 97.1 mW scales 88.3 mW, while release 1.5 held 87.0 mW.
+     - medium
+     - No change: 87.0 mW was release 1.4's and 1.5's recovery goal, and the grade is
+       priced against the specification's standing target (row 88).
+     - goals of both configurations; power breakdown against release 1.5
+   * - 94
+     - The area goal of 529,610 um2 was not derived in the specification.
+     - medium
+     - The specification's "Area" section derives it, 3% over release 1.5's goal, with
+       the breakdown by unit and step against release 1.5.
+     - goal of the main configuration; ``make area-breakdown``
+   * - 95
+     - The plan still said gates are copied beyond 40 registers (207 gates), while the
+       flow copies beyond 20.
+     - minor
+     - The specification gives copies of 20, 334 gates, their cost of about 0.26 mW and
+       the insertion they save (``runs/grade-2.rst``).
+     - ``runs/grade-2.rst`` trials; the clock-tree check
+   * - 96
+     - The controller cells are kept at their RTL sizes from the place stage on, but
+       nothing showed that a later stage leaves them so; resized, insertion returns to
+       about 3.3 ns.
+     - minor
+     - They are dont_touch in the database from the place stage on, and the clock-tree
+       check fails when a controller cell on the PLL path differs from the RTL's size.
+     - ``make clock-tree`` and ``make clock-tree-bad``
+   * - 97
+     - The hit input window stated as 2.4 to 3.2 ns does not follow from its own terms.
+     - minor
+     - The specification gives about 2.6 to 3.6 ns at the main grade and 2.6 to 3.2 ns
+       at the 88 MHz grade, with the insertion at its limit.
+     - the flow's window reports (``final_windows.rpt``)
+   * - 98
+     - The synthesis aim of 93.2% was derived from the main grade's period; at 11.341 ns
+       it leaves 0.771 ns, less than the 0.844 ns that placement takes.
+     - minor
+     - Synthesis aims 0.844 ns short of the build grade's period, 92.6%.
+     - synthesis of the release netlist; ``runs/grade-3.rst``
+   * - 99
+     - A reset in shift or capture mode was said to run the FIFO handshake on
+       ``scan_clk`` and to need 326 ns, but in shift every flop takes its scan input and
+       in capture each domain gets two PLL pulses.
+     - minor
+     - The specification states that a reset in test mode acts at once through the pin
+       on the flops with a reset and runs no handshake, and that the end-of-test reset
+       empties the FIFO.
+     - ``make scan-capture`` (the end-of-test reset from random loads)
+   * - 100
+     - The end-of-test reset was counted from the controllers' return to func mode,
+       which the tester cannot see.
+     - minor
+     - Both resets are held at least 171.5 ns after ``scan_en`` falls, three ``clk_lnk``
+       periods more than 124.7 ns.
+     - ``make scan-capture``, ``make occ-rtl`` and ``make occ-netlist``, which hold
+       171.5 ns
+   * - 101
+     - At a faster ``clk_hit`` with the bunch clock unchanged, eight bunch crossings
+       take 17.6 cycles and a long hit ages out, so every window counted in cycles
+       fails.
+     - minor
+     - The specification states that ``clk_hit`` stays twice the bunch clock at both
+       grades; a chip with the bunch clock unchanged needs the windows derived again.
+     - not run: it is outside the grade
+   * - 102
+     - A scrub that keeps its entry stands in S3 one cycle before an edge on the same
+       wire; a registered match bit alone would take the scrub's stale copy.
+     - medium
+     - The match bits are wire compares only, and each is taken with its slot's update
+       flag in the decision's cycle, as the RTL does (``s3_update && s2_same_s3``); the
+       specification says so.
+     - The match registers and the wires that they compare are loaded together at every
+       edge, so after the first edge each match equals its compare and the selection
+       equals release 1.6's in every cycle; ``same_wire_exact`` checks this in every bench
+       run. The pipeline model was not run again, since the entry selected is unchanged
+   * - 103
+     - A reset held as ``test_mode`` falls at the end of a test put both controllers in
+       FUNC while ``scan_en`` was still high, so flops still in shift got PLL pulses (10
+       of ``clk_hit`` and 8 of ``clk_lnk`` in 126 ns).
+     - medium
+     - The controller's reset is gated by ``test_mode`` and ``scan_en`` both low, and
+       the clock controller simulation ends its test with both resets held.
+     - ``make occ-rtl`` and ``make occ-netlist`` at both grades; ``make occ-rtl-bad``
+       with the old gate

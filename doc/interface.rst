@@ -22,7 +22,7 @@ Ports
      - 1
      -
      - west
-     - 80.16 MHz from the chip PLL (12.475 ns)
+     - 80.16 MHz from the chip PLL (12.475 ns), 88.18 MHz (11.341 ns) at the 88 MHz grade
    * - ``rst_hit_n``
      - in
      - 1
@@ -58,7 +58,8 @@ Ports
      - 1
      -
      - east
-     - 64.13 MHz from the link serializer PLL (15.593 ns), asynchronous to ``clk_hit``
+     - 64.13 MHz from the link serializer PLL (15.593 ns), 70.55 MHz (14.175 ns) at the 88 MHz
+       grade, asynchronous to ``clk_hit``
    * - ``rst_lnk_n``
      - in
      - 1
@@ -111,6 +112,34 @@ Ports
 The block has no back-pressure on any port. A hit, record or configuration word presented
 with its valid high is taken at the rising edge of ``clk_hit``, and a trigger word is
 launched at the rising edge of ``clk_lnk`` whenever the FIFO holds one.
+
+The block runs at either of two speed grades, the main grade at the clocks above and the
+88 MHz grade at both PLL clocks 10% faster. Every cycle count, register and rule of this
+document holds at both grades, and only the port budgets change with the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Main grade
+     - 88 MHz grade
+   * - ``hit0_*`` to ``hit3_*``
+     - input delay from the mean ``clk_hit`` arrival, maximum; from the pin edge, minimum
+     - 8.1 ns; 1.0 ns
+     - 7.372 ns; 1.0 ns
+   * - ``trk_valid``, ``trk_data``
+     - input delay, maximum; minimum
+     - 5.0 ns; 0 ns
+     - 4.546 ns; 0 ns
+   * - ``trg_valid``, ``trg_data``
+     - output delay, maximum; minimum
+     - 6.9 ns; 0 ns
+     - 6.273 ns; 0 ns
+   * - scan ports
+     - input and output delay in shift mode, maximum
+     - 16 ns
+     - 16 ns
 
 Word formats
 ============
@@ -512,9 +541,9 @@ Where requests meet
 Reset timing
 ------------
 
-Both resets must be held for at least 124.7 ns. At the end of a test both are asserted
-before ``test_mode`` falls and held for at least 124.7 ns after ``scan_en`` has fallen and
-the block has returned to func mode. After ``rst_hit_n`` rises, counting the first
+Both resets must be held for at least 124.7 ns at either grade. At the end of a test both
+are asserted before ``test_mode`` falls and held for at least 171.5 ns after ``scan_en`` has
+fallen, which leaves 124.7 ns after both clock controllers have returned to func mode. After ``rst_hit_n`` rises, counting the first
 rising edge of ``clk_hit`` at which the pin is high as edge 1, the reset synchronizer releases
 the hit side after edge 2, the pairing sweep writes one entry at each of edges 3 to 258, and
 the first hit, configuration or track word that is taken is the one presented at edge 258.

@@ -137,14 +137,16 @@ Stream masking
 The register ``stream_enable`` (address 0x05, bits ``[3:0]``, default 0xF) masks hit
 streams, so that the chamber keeps running when one deserializer link fails and sends
 noise. Bit ``k`` is ANDed into the valid input of stream ``k``'s input register, next to
-the pairing sweep's ready, so a word on a masked stream is never registered. It reaches no
+the pairing sweep's ready, so a word on a masked stream is never taken. It reaches no
 pairing decision, no counter and no later stage, and its cycle is free for the stream's scrub
 exactly as a cycle without a word. Nothing else in the pipeline changes.
 
 Configuration words must pass a masked stream 0, or a masked stream 0 could never be unmasked.
-Stream 0 therefore decodes wire 255 from ``hit0_data[31:24]`` ahead of its input register and
-takes a configuration word whatever bit 0 holds. This is the only decode ahead of an input
-register (see `Hit input delay window`_).
+Stream 0 therefore registers bit 0 of ``stream_enable`` beside its word and valid, decodes
+wire 255 from the registered word, and takes a configuration word whatever bit 0 held. No hit
+pin reaches its input register through logic (see `Hit input delay window`_). Up to release
+1.6 stream 0 decoded the wire ahead of its valid register, and that path set the narrowest
+hit windows at the 88 MHz grade (``runs/grade-3.rst``).
 
 ``stream_enable`` is an ordinary register on ``clk_hit``. Like every register it is stored at
 edge ``w + 1``, the edge after the one that registers its configuration word. A word presented
@@ -198,9 +200,13 @@ the decision register: the macro latches it at the start of cycle 4 and writes i
 falling edge of cycle 4. An edge of the same wire that arrives one, two or three cycles later
 reads an entry that does not yet hold the update. At a distance of three cycles the read and
 the write of the address fall on the same falling edge, which the macro leaves undefined.
-Three bypass registers (S3, S4 and S5) therefore hold the last three updates with their wire
-numbers, and the decision takes the newest one that matches the wire in place of the read
-data. An edge four or more cycles later reads the written entry. No stall is needed. The
+Three bypass registers (S3, S4 and S5) therefore hold the last three updates, and the
+decision takes the newest one that holds an update and whose wire matches, in place of the
+read data. The three wire compares are made in cycle 1, against the wires of the items that
+will stand in S3, S4 and S5 in cycle 2, and registered with the read data. In cycle 2 each
+match bit is taken with its slot's update flag, a register too, so a scrub that keeps its
+entry, which is no update, is passed over, and the decision's cycle starts from registered
+bits alone. An edge four or more cycles later reads the written entry. No stall is needed. The
 pipeline model (see `Protocol models`_) checks that every decision sees exactly the entry of
 a one-edge-at-a-time reference.
 
@@ -387,7 +393,7 @@ scale times the station time:
 A fast track is vetoed. A track that is not fast, has at least ``min_hits`` hits and a mean
 above ``mean_threshold`` is flagged.
 
-From release 1.6, bit 15 of register 0x02, ``veto_off``, switches the veto off for
+Bit 15 of register 0x02, ``veto_off``, switches the veto off for
 calibration runs with cosmic-ray muons. It is loaded in the cycles in which ``beta_scale``
 is, so every write to 0x02 stores both. While it is 1 each engine clears the veto bit as
 its result register is loaded, and the flag still takes the comparison, so a fast track is
@@ -397,8 +403,8 @@ is registered at r + 38, so every record registered at w - 36 or later is report
 the veto, and a record registered at w - 37 or earlier keeps the old setting when its
 result is registered at r + 38. Any delay of the result (a dispatch behind the previous
 record's slot read, a busy engine, a pending write, or a result held by a full FIFO, which an
-engine takes a new track beside) may give it either setting. The register is added in
-metal alone (see "Release 1.6 change in metal").
+engine takes a new track beside) may give it either setting. Release 1.6 added the register
+in metal alone (see `Changes in metal`_), and from release 2.0 it is in the RTL and scanned.
 
 Trigger words and configuration
 -------------------------------
@@ -472,7 +478,8 @@ Clocking and modes
 ``clk_hit`` and ``clk_lnk`` come from separate PLLs and are asynchronous. The only crossings
 are the FIFO's Gray pointers, its data words, which are read only after the write pointer
 that covers them has crossed, and the reset copies. Every Gray pointer bit is bounded to
-6.0 ns, below the shorter period, so no more than one pointer step is ever in flight, and
+5.5 ns, below the shorter period of either grade, so no more than one pointer step is ever
+in flight, and
 the minimum reset length rests on the same bound (`Minimum reset length`_).
 
 .. list-table::
@@ -527,8 +534,13 @@ two-flop synchronizers:
      - closed
      - FUNC when both are seen low; CLOSED when ``test_mode`` is seen high
 
-The controller's flops are reset by the domain's reset pin in func mode only, so a reset
-applied during a test never opens the gate. They are not scanned. Every other flop of the two
+The controller's flops are reset by the domain's reset pin in func mode only, with
+``test_mode`` and ``scan_en`` both low, so a reset applied during a test never opens the gate,
+and a reset held at the end of a test opens it only once ``scan_en`` has fallen. Before
+release 2.0 the reset was gated by ``test_mode`` alone, and a reset held as ``test_mode`` fell
+opened the gates while ``scan_en`` was still high, so that flops still in shift got PLL
+pulses (10 of ``clk_hit`` and 8 of ``clk_lnk`` in the clock controller simulation's 126 ns
+between the two falls). They are not scanned. Every other flop of the two
 fast domains is clocked only through a controller output. Functional clock gates
 (``sky130_fd_sc_hd__sdlclkp`` behind the ``clock_gate`` wrapper, test enable on ``scan_en``)
 sit in the tree, each with a short tree of its own, where the gate and that tree take the
@@ -539,18 +551,106 @@ The test protocol keeps ``scan_clk`` low around every change of ``test_mode`` an
 The spacings below count in cycles of the slower PLL clock, ``clk_lnk``, since four
 ``clk_hit`` cycles (49.9 ns) leave controller B's enable latched open and give a runt of 4 to
 6 ns on ``clk_lnk`` at some phases. Shift is entered by raising ``test_mode`` while
-``scan_en`` is low and then, at least 63 ns (four ``clk_lnk`` cycles) later, raising
-``scan_en``. A capture is started by lowering ``scan_en``, which then stays low for at least
-94 ns (six ``clk_lnk`` cycles), the time that both controllers need to give their two pulses.
+``scan_en`` is low and then, at least 63 ns (four ``clk_lnk`` cycles of the main grade, and
+4.4 of the 88 MHz grade) later, raising ``scan_en``. A capture is started by lowering
+``scan_en``, which then stays low for at least 94 ns (six ``clk_lnk`` cycles of the main
+grade, 6.6 of the 88 MHz grade), the time that both controllers need to give their two
+pulses. The same spacings therefore serve both grades.
 Shift is left by lowering ``test_mode`` first and ``scan_en`` at least 63 ns later. The
 opposite order would present the capture condition (``test_mode`` high and ``scan_en``
 falling) and fire two pulses. The controller opens the gate for func mode only once it has
 seen both low. The clock controller simulation of the final netlist steps through func,
-shift, capture, shift and func. A scan load leaves every register, the allocator's credits and look-ahead copies among
-them, at the loaded values. Both resets are therefore asserted before ``test_mode`` falls at
-the end of a test, and each is held for at least its minimum length (`Minimum reset length`_)
-after the controllers have returned to func mode, so that no func edge runs on a loaded
-state outside a reset.
+shift, capture, shift and func. A scan load leaves every register, the allocator's credits
+and look-ahead copies among them, at the loaded values. Both resets are therefore asserted
+before ``test_mode`` falls at the end of a test, and each is held for at least its minimum
+length (`Minimum reset length`_) after the controllers have returned to func mode, so that no
+func edge runs on a loaded state outside a reset. Controller B returns to func mode up to
+three ``clk_lnk`` periods after ``scan_en`` falls (46.8 ns at the main grade), so the tester
+holds both resets for at least 171.5 ns after that fall.
+
+Speed grades
+============
+
+The block is laid out once and signed off at two speed grades. The main grade runs at the
+clocks above. The 88 MHz grade runs both PLL clocks 10% faster, so that parts can be
+screened with a known frequency margin and a chip with faster PLLs can use the block, while
+``scan_clk`` stays at 40 ns. ``clk_hit`` stays twice the bunch clock at both grades, and a TDC
+bin a 32nd of a bunch crossing, so every window and bound that the specification counts in
+cycles holds at both. A chip that ran ``clk_hit`` faster with the bunch clock unchanged would
+need the reorder window, the entry ageing and the time-over-threshold limit derived again. PLL jitter does not shrink with the period, so both grades have
+the same clock uncertainties. ``constraints/grade.sdc`` holds each grade's periods and port
+maxima in one place, and the constraints take the grade from ``SPEED_GRADE`` (``main`` when
+it is not set, or ``88mhz``). The layout is built at the 88 MHz grade, which is the tighter
+one in every setup check, since hold does not depend on the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Main grade
+     - 88 MHz grade
+   * - ``clk_hit`` period
+     - 12.475 ns (80.16 MHz)
+     - 11.341 ns (88.18 MHz)
+   * - ``clk_lnk`` period
+     - 15.593 ns (64.13 MHz)
+     - 14.175 ns (70.55 MHz)
+   * - hit streams, input delay maximum, minimum
+     - 8.1, 1.0 ns
+     - 7.372, 1.0 ns
+   * - track records, input delay maximum
+     - 5.0 ns
+     - 4.546 ns
+   * - trigger words, output delay maximum
+     - 6.9 ns
+     - 6.273 ns
+   * - latency limit, track record to ``trg_valid``
+     - 48 ``clk_hit`` + 5 ``clk_lnk`` cycles, 676.7 ns
+     - 48 ``clk_hit`` + 5 ``clk_lnk`` cycles, 615.2 ns
+   * - workload power at tt, SRAM allowance
+     - 88.3 mW, 4 mW per SRAM
+     - 97.1 mW, 4.4 mW per SRAM
+   * - configuration
+     - ``signoff/dedx_trigger.toml``
+     - ``signoff/dedx_trigger_88mhz.toml``
+
+At the faster grade every block of the chip closes at the faster clocks, the deserializers
+and the serializer included, so the chip keeps its shares of the cycle at the ports (hit
+streams 65%, track records 40%, trigger words 44%). Each maximum is the stricter of that share
+and the main grade's delay scaled with the period (11.341 / 12.475): 0.65 x 11.341 = 7.372 ns
+against 7.364 ns for the hit streams, 4.536 ns against 5.0 x 0.9091 = 4.546 ns for the track
+records and 6.237 ns against 6.9 x 14.175 / 15.593 = 6.273 ns for the trigger words. The
+minimum delays stay, since hold does not scale. The time left inside the block falls from
+4.375 to 3.969 ns on the hit streams, from 7.475 to 6.795 ns on the track records and from
+8.693 to 7.902 ns on the trigger words. The hit inputs' delay window (`Sizes and margins`_)
+loses the 0.406 ns on its setup side alone, since its hold side counts from the pin edge
+against the whole insertion delay.
+
+The power target is the main grade's 88.3 mW scaled with the clock (88.3 x 88.18 / 80.16 =
+97.1 mW), and each SRAM's supply allowance is scaled alike (4.4 mW). No cycle of the design
+changes between the grades, so the latency limit of 48 ``clk_hit`` cycles holds at both, and
+the bench measures 39.38 cycles at each (484.7 ns at the 88 MHz grade, 532.1 ns at the main
+grade). Both grades have the same register map, including ``veto_off`` (register 0x02 bit
+15).
+
+The layout of release 1.6 re-run at the 88 MHz grade (``runs/grade-1.rst``) missed only on the
+hit inputs (setup +0.034 ns, hold +0.051 ns at ss) and on insertion (3.319 ns), and kept at
+least 0.418 ns on every internal path. Release 2.0 therefore adds no register and no cycle,
+and changes the design at these causes:
+
+* The tree builder had sized controller A's clock select cells to their load (``nand2_8`` to
+  ``nand2_2``, ``nand3_4`` to ``nand3_2``), which put 0.1 ns on every sink and, through the
+  hold need of the hit inputs, on every hit input's window. The place stage now keeps the
+  cells on each PLL clock's path through the controllers at the sizes of the RTL.
+* The hit inputs' delay cells, sized by hold repair on estimated wires, left some inputs at
+  their setup limit with hold to spare. The ECO stage now centres each input in its window in
+  up to four rounds of one cell swap each.
+* The gated SRAM port clocks came out up to 0.23 ns before the mean sink, the cause of
+  release 1.5's 0.549 ns of skew (`Clock structure and insertion budget`_). The clock tree
+  stage now puts delay cells in front of any SRAM clock pin more than 0.08 ns early.
+* The pairing decision's worst path ran from the read-data register through the bypass's
+  three wire compares. The compares are now registered a cycle earlier (`Edge pairing`_), so
+  back-to-back edges on one wire are still decided in one cycle.
 
 Resets
 ======
@@ -586,7 +686,7 @@ far side's chain has sampled the cleared value, because the far side reopens as 
 release reaches it and then reads its copy of that pointer from the chain. Each two-flop
 copy takes two edges of its clock, or three when the first flop goes metastable, so its
 output follows a change by up to three periods, and each stop signal and pointer is one
-more flop. A Gray pointer bit reaches the far chain within the 6.0 ns bound of
+more flop. A Gray pointer bit reaches the far chain within the 5.5 ns bound of
 ``constraints/crossings.sdc``.
 
 For the hit reset alone the write pointer is cleared at the latest after the ``clk_lnk``
@@ -597,27 +697,34 @@ copy takes two edges. The chain output seen at that read may then be the sample 
 first edge after the release, so the cleared pointer must reach the chain before the
 release:
 
-    t_hit = 4 x 15.593 + 4 x 12.475 + 6.0 = 118.3 ns
+    t_hit = 4 x 15.593 + 4 x 12.475 + 5.5 = 117.8 ns (main grade)
+    t_hit = 4 x 14.175 + 4 x 11.341 + 5.5 = 107.6 ns (88 MHz grade)
 
 The link reset alone is the mirror case. The read pointer is cleared after the ``clk_hit``
 copy of the reset, the write side's stop flop, the ``clk_lnk`` copy of that stop and the
 pointer flop, and the write side, which tests for a full FIFO against its copy of the read
 pointer, writes again three ``clk_hit`` edges after the release:
 
-    t_lnk = 4 x 12.475 + 4 x 15.593 + 6.0 = 118.3 ns
+    t_lnk = 4 x 12.475 + 4 x 15.593 + 5.5 = 117.8 ns (main grade)
+    t_lnk = 4 x 11.341 + 4 x 14.175 + 5.5 = 107.6 ns (88 MHz grade)
 
-Both resets are therefore specified with a minimum length of eight ``clk_lnk`` periods,
-124.7 ns, which covers either figure with 6.4 ns of margin. Release 1.4 specified 78.0 ns
+Both resets are therefore specified with a minimum length of 124.7 ns at either grade, eight
+``clk_lnk`` periods of the main grade, which covers the main grade's figure with 6.9 ns of
+margin and the 88 MHz grade's with 17.1 ns. The bench's resets of 124.7 ns lie above both.
+``make fifo-reset-sweep`` sweeps the resets at both grades' clocks. Release 1.4 specified 78.0 ns
 from a derivation that took two edges for the copies on the assertion path and left out
 the stop and pointer flops. A sweep of each reset over the ``clk_lnk`` phase, with every
 synchronizer able to take its third edge and the Gray bits delayed to the bound, lets a
-stale word out at 78.0 ns and none at 118.3 ns, and in its worst case the hit reset first
-passes at about 96 ns (``make fifo-reset-sweep``). The bound on
-the Gray paths is part of this derivation and must not be raised above 9.0 ns. In shift
-and capture modes the handshake runs on ``scan_clk`` on both sides, so a reset there must
-last at least eight ``scan_clk`` periods and the bound, 326 ns, and a reset applied with
-the clocks stopped acts on the flops of its own domain only. The hit reset is followed by
-the 256-cycle pairing sweep, which the block performs by itself.
+stale word out at 78.0 ns at the main grade and none at the derived lengths, and in its
+worst case the hit reset first passes at about 87 ns at the 88 MHz grade. The bound on the
+Gray paths is part of this derivation and must not be raised above 9.0 ns. In shift and
+capture modes ``test_mode`` bypasses the synchronizers, so a reset acts at once, through the
+pin, on every flop of its own domain that has a reset, and runs no handshake: in shift the
+flops take their scan inputs, and in capture each domain gets only two pulses. It leaves the
+FIFO's pointers, stop flags and copies at their reset values where they have a reset and at
+their loaded values otherwise, and the FIFO is emptied by the resets held at the end of the
+test. The hit reset is followed by the 256-cycle pairing sweep, which the block performs by
+itself.
 
 Floorplan
 =========
@@ -843,7 +950,7 @@ the pointer bound's required time to the clear path into that flop, so its estim
 the clock by 0.27 ns on a path that the layout never had to repair. The change costs no
 register.
 
-Synthesis aims at 93.2% of each clock period (`Synthesis aim`_), so that the slack that
+Synthesis aims at 92.6% of each clock period (`Synthesis aim`_), so that the slack that
 placement takes is left in synthesis, where the logic is built, and not bought back by the
 layout's sizing and buffering.
 
@@ -872,8 +979,8 @@ Spare cells
 
 A late change to the block must be made in metal alone once the base layers are fixed, so
 the layout carries spare cells for it. They are grouped in clusters. Every cluster holds
-one tie cell and three gates, and a cluster among dense logic also holds a register and two
-gates for wider functions:
+one tie cell and three gates, and most clusters also hold a register and two gates for
+wider functions:
 
 .. list-table::
    :header-rows: 1
@@ -910,39 +1017,54 @@ gates for wider functions:
 A gate cluster is 15.0 um2 and a register cluster 56.3 um2. The clusters are placed on a
 lattice of diamonds that reach 100 um from centre to corner, counted as x plus y along
 wires on met1 to met4, so that every point lies within 100 um of its diamond's centre. Each
-diamond that holds placed standard cells or signal pins gets one cluster, at the point
-nearest to all of them, or at the cell nearest that point where it falls on a macro. The
-clusters therefore follow the placed logic of every unit: the central channel, the channels
-between the macros and the cells at the pins. A second lattice, of diamonds that reach
-200 um, gives a register, a mux and an and-or-invert gate to the cluster nearest the
-middle of each of its diamonds' cells, so that a register is never far from the logic that
-a change may extend. The spares' area must not exceed 1% of the standard-cell area (5,091
-um2 of release 1.4's 509,106 um2). No standard cell of the final layout may lie farther
-than 125 um from the middle of a cluster, which leaves 25 um for the legalization of the
-clusters and the later repair cells, or farther than 300 um from a spare register. The
-floorplan check holds these limits on the placed block.
+diamond that holds placed standard cells, signal pins or free core area gets one cluster,
+at the point nearest to all of them, or at the point nearest that one where it falls on a
+macro. The clusters therefore cover the placed logic of every unit and also the core area
+that is still empty at placement, where the clock tree and the later repairs put cells.
+
+Every standard cell must lie within 300 um of at least two spare registers, so that it
+still lies within 300 um of an unused one after a change has used any register. The
+clusters that hold a register are chosen one at a time, each time the cluster that brings a
+register within 275 um of the most placed cells and pins that still have fewer than two, until
+every one has two. The 25 um left of the limit serve the legalization of the clusters and
+the cells that later stages add. A register lattice cannot do this at a like cost: a
+lattice's register stands at the cluster nearest the middle of its diamond's cells, up to
+the gate reach from it, and two lattices offset by their reach of 175 um took 144 registers
+and still left a cell 320.9 um from its second (``runs/grade-2.rst``).
+
+No standard cell of the final layout may lie farther than 125 um from the middle of a
+cluster, which leaves 25 um for the legalization of the clusters and the later repair
+cells. The spares' area must not exceed 1.4% of the standard-cell area goal (7,415 um2 of
+529,610 um2). The gate clusters take about 210 diamonds of the 2.57 mm2 of core outside the
+macros, 3.1 thousand um2, and the registers about 90, 3.7 thousand um2, because the logic lies
+in channels between the macros and a register's diamond covers much macro area. The budget
+leaves room for about ten more register clusters. The floorplan check holds these limits on
+the placed block. On a layout in which a change has used spares it holds every cell within
+300 um of one unused register only.
 
 .. list-table::
    :header-rows: 1
 
-   * - Release 1.5 layout (run flow4)
+   * - Final layout (run grade-2, layout g7)
      - Figure
    * - clusters, of which with a register
-     - 176, 59
+     - 207, 92
    * - spare cells
-     - 881
+     - 1,104
    * - area
-     - 5,078.6 um2, 0.998% of 509,106 um2
+     - 6,906.6 um2, 1.30% of 529,610 um2
    * - farthest standard cell from a cluster's middle
-     - 119.1 um
+     - 118.7 um
    * - farthest standard cell from a spare register
-     - 241.6 um
+     - 246.8 um
+   * - farthest standard cell from its second spare register
+     - 296.9 um
 
 .. figure:: spares.png
-   :alt: spare clusters over the placed cells of the release 1.5 layout
+   :alt: spare clusters over the placed cells of the release 2.0 layout
 
-   Spare clusters of run flow4 over the placed cells (grey dots) and the eight SRAMs:
-   gate clusters in cyan (117) and clusters with a register in orange (59).
+   Spare clusters of the release 2.0 layout over the placed cells (grey dots) and the eight
+   SRAMs: gate clusters in cyan and clusters with a register in orange.
 
 Every input of a spare, the register's clock, reset and data included, is tied to its
 cluster's net ``spare_cNNN_low`` from the tie cell's low output, and every output is left
@@ -967,118 +1089,17 @@ gates, the tie cells and the tie nets are marked ``dont_touch``, so no repair re
 resizes or buffers them. The registers are left free, because the tree builder stops at a
 fixed register. The ECO stages keep every spare.
 
-Release 1.6 change in metal
-===========================
+Changes in metal
+================
 
-Release 1.6 adds ``veto_off`` (see "Beta and veto") to the routed layout of release 1.5 in
-metal alone. Its base layers are fixed, so no cell is added, removed, moved or resized, fill,
-decap and tie cells included, and every wire outside the change stays as it is. The RTL,
-model and bench changes are patches in ``eco/`` that the build applies to a copy
-(``eco/eco.mk``).
-
-The patch is found by comparing the synthesis of the patched RTL with that of release 1.5,
-register input by register input (``eco/cone_patch.py``). Three inputs change and one
-register is new:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Register input
-     - New function
-     - Patch cell
-   * - ``u_config_registers.veto_off`` (new)
-     - data bit 15 of a write to 0x02
-     - a register with reset on the ``beta_scale`` gate's clock
-   * - veto bit of each engine's result register
-     - ``sum_veto`` and not ``veto_off``
-     - an and gate with one inverted input, for each engine
-   * - bit 15 of the pending readback word
-     - ``veto_off`` where the old function reads address 0x02, the old function elsewhere
-     - a two-input mux behind the old net, selected by the existing decode of address 0x02
-
-``eco/spare_map.py`` builds each patch cell from the spare kinds of one cluster and takes
-the nearest cluster to the cell's connections that still holds them and whose output spare
-reaches the registers it feeds. The and gate becomes an inverter and a nor gate, or a mux
-with one input left on the tie net. A register behind a clock gate takes a spare register
-within 100 um of the gate's leaf, clocked by that leaf. Failing that, it takes a spare
-register on the nearest leaf of the gate's input clock, with the cluster's mux in front
-that loads it while the gate's enable is high, which is the same register in func mode.
-Either way the spare registers left must keep every logic cell within the specification's
-300 um. Only one spare register lies within 100 um of the ``beta_scale`` gate's leaf
-(``spare_c040_flop``, 89 um), and using it would leave a cell 305.5 um from the nearest spare
-register, so ``veto_off`` takes ``spare_c057_flop``, 291 um west, on the ungated leaf beside
-it.
-
-Every net of the patch must stay within its driver's reach at ss under the 0.75 ns slew
-limit, taken as the half perimeter of the net's pins: 280 um for an inverter, 200 um for a
-mux, 150 um for a register, 120 um for a nand2 and 60 um for a nor2 or and-or-invert gate,
-and 290 um from the nearest pin of a net of the released layout to a new load on it. These
-figures come from the first ECO layout, in which an inverter over 365 um gave 0.85 ns and a
-nor2 over 150 um 1.17 ns. A load beyond reach is fed through a chain of buffers, each the
-nand2 of a cluster with its inputs joined and the inverter of the same cluster, heading for
-the nearest load left. The script fails rather than add a cell.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Spares
-     - Serve
-   * - ``spare_c057_flop``, ``spare_c057_mux2``
-     - ``veto_off`` and its load mux, at 385.02, 742.56 um
-   * - ``spare_c066_inv``, ``spare_c066_nor2``
-     - veto bit of engine 0
-   * - ``spare_c073_mux2``
-     - veto bit of engine 1
-   * - ``spare_c059_mux2``
-     - bit 15 of the readback
-   * - nand2 and inverter of ``spare_c057``, ``c048``, ``c058``, ``c059``, ``c060`` and ``c067``
-     - six buffers that carry ``veto_off`` about 700 um east to the three gates above
-   * - nand2 and inverter of ``spare_c072``
-     - a buffer that carries the address decode of 0x02 to the readback mux
-
-The patch uses 20 spares of 9 clusters, 118.9 um2. Their places are listed in
-``build/eco/flow/reports/spares.txt`` and they are left out of the spare list of release 1.6
-(``views/1.6/dedx_trigger_spares.txt``).
-
-The register is clocked by the nearest leaf of the ungated ``clk_hit`` tree, the tree that
-feeds the ``beta_scale`` gate, so it sees an edge in every cycle, and its mux selects data
-bit 15 of the configuration word (bit 15 of stream 0's input register) while the gate's
-enable, a write of 0x02, is high, and its own output otherwise. It is therefore loaded in
-exactly the cycles in which ``beta_scale`` is. Its reset is the net that resets
-``beta_scale``. The leaf was balanced without it, so the layout is timed with its real clock
-arrival, and the skew of ``clk_hit`` is checked with it. It hangs on the tree behind
-controller A, so in capture it is clocked only through that controller.
-
-The register is on no scan chain. In shift mode it is clocked at every shift edge, and its
-mux loads data bit 15 only where the shifted state decodes a write of 0x02, so it leaves
-shift holding a value that the pattern sets. In capture it is loaded only by a write of 0x02
-in the captured cycle, as in func mode, and both resets at the end of a test clear it. Its
-output reaches three scanned registers through the patch gates, so the first capture edge
-observes the faults of its output and its reset as for a scanned register. The stuck-at
-faults of its clock and data pins and of the mux in front of it (twelve) are observed only by
-a pattern whose first capture edge stores a write of 0x02 and whose second observes it,
-which the patterns must then include. Against roughly 370,000 stuck-at faults of the block's
-cells that is about three in 100,000, so the coverage lost without such patterns is about
-0.003%.
-
-Only the patch's nets are routed. In a scratch session every other net is held as fixed
-wiring, the patch's nets are routed on met1 to met3, and their wiring is spliced into the
-patched layout (``eco/held_route.py``). The nets rerouted are the patch's 20 new nets (the
-register's output and mux, two for each of the seven buffers, and the outputs of the three
-gates and of the inverter in front of engine 0's nor gate), the 8 existing nets that gain a
-pin (the clock leaf, the write enable of 0x02, data bit 15, the reset, each engine's
-``sum_veto`` net, the readback's old input and the address decode), which the router routes
-anew in whole, and the tie nets of the 9 clusters used, which lose pins: 37 nets, the limit
-of the ECO's sign-off.
-
-The patch is routed on met1 to met3, and the router reaches the cells' pins through li1 and
-mcon, so the masks of li1, mcon, met1, via, met2, via2 and met3 change. The two ``sum_veto``
-nets that feed the engines' veto registers had met4 wiring in release 1.5, and no other net
-carries their function without it, so rerouting them in whole takes four met4 wires and their
-via3 cuts away: the via3 and met4 masks change by those removals alone. via4, met5 and the
-power grid stay as they are, held by the ECO's sign-off. Keeping met4 and via3 as well would
-need a stage that keeps a touched net's wiring and cuts or adds a branch, which the ECO stages
-do not have.
+A change after the base layers are fixed is made in metal alone on the routed database of
+the release, with the spare cells above. The RTL, model and bench changes stay patches in
+``eco/``, which the build applies to a copy, the changed register cones are found by
+comparing the two syntheses and mapped onto spares, and only the patch's nets are routed
+(``eco/README.rst``, ``eco/eco.mk``). Such a change gets its own sign-off configuration with
+a ``[frozen]`` table. Release 1.6 made ``veto_off`` so on the layout of release 1.5 (20
+spares, 37 nets, ``runs/eco-2.rst``); release 2.0 has it in the RTL as an ordinary scanned
+configuration register.
 
 Decap
 =====
@@ -1119,9 +1140,11 @@ Synthesis aim
 Placement takes slack from paths that synthesis timed with wire loads by fan-out alone. On
 the release 1.3 layout, before setup repair, the 3,884 endpoints whose paths carry no net of
 16 or more pins lost 0.244 ns at the median and 0.844 ns at the 90th percentile
-(``runs/area-1.rst``). Synthesis therefore aims at 1 - 0.844 / 12.475 = 93.2% of each
-clock period (``SYNTH_AIM``), 0.844 ns short of the ``clk_hit`` period and 1.06 ns short of
-``clk_lnk``'s, with the constraints' uncertainties unchanged.
+(``runs/area-1.rst``). Synthesis therefore aims 0.844 ns short of the ``clk_hit``
+period at the grade that the layout is built for, 1 - 0.844 / 11.341 = 92.6% of each clock
+period at the 88 MHz grade (``SYNTH_AIM``), 1.05 ns short of ``clk_lnk``'s, with the
+constraints' uncertainties unchanged. Release 1.5 and earlier aimed at 93.2% of the main
+grade's periods.
 Nets of 16 pins and more are left out of the figure, because the layout builds their trees
 anew whatever synthesis does.
 
@@ -1141,11 +1164,20 @@ Latency
 -------
 
 The limit is 48 ``clk_hit`` cycles from the edge that registers ``trk_valid`` to the
-trigger word in the FIFO, plus 5 ``clk_lnk`` cycles to the port, 676.7 ns in all. The
-budget is W (23) for the window, 3 from dispatch to the engine's start, at most 12 in the
-engine, 1 in the arbiter and 1 for the FIFO write, 40 cycles. The FIFO's read side adds two
-``clk_lnk`` cycles of pointer synchronization, one for the read and one for the output
-register, 4 of the allowed 5, which an assertion on the read side checks.
+trigger word in the FIFO, plus 5 ``clk_lnk`` cycles to the port, 676.7 ns in all at the main
+grade and 615.2 ns at the 88 MHz grade. The budget is W (23) for the window, 3 from dispatch
+to the engine's start, at most 12 in the engine, 1 in the arbiter and 1 for the FIFO write,
+40 cycles. A record is dispatched only once no write for its tag is queued, so a track whose
+last edge comes 16 cycles after its record, as the input contract allows, waits until that
+hit is in its bank (record + 26) and reaches the FIFO at record + 43: 43 cycles, the longest
+without contention. The bench's latency runs send the edges ahead of the record and measure
+up to 39.38 cycles, the maximum over their tracks and clock phases, and no run sends an edge
+16 cycles late (``doc/design_review.rst``, row 90). The FIFO's read side adds two ``clk_lnk``
+cycles of pointer synchronization, one for the read and one for the output register, 4 of the
+allowed 5, which an assertion on the read side checks in zero-delay simulation. A Gray bit
+that arrives within the 5.5 ns bound but after the next ``clk_lnk`` edge takes one edge
+more, so the read side then uses all 5 cycles. The worst case, 43 x 11.341 + 5 x 14.175 =
+558.5 ns at the 88 MHz grade and 614.4 ns at the main grade, stays within both limits.
 
 Throughput
 ----------
@@ -1279,7 +1311,12 @@ The following choices were examined against this budget (``runs/clock-2.rst``):
   was no better than with trees behind the gates, and the copies and the tree that drives
   them cost 3.5 mW on the workload, which took the power at tt to 90.3 mW against the
   88.3 mW goal. Each gate therefore keeps a tree of its own, which the builder sizes and
-  balances, and a gate is copied only where it has over 40 registers (207 gates in all).
+  balances, and a gate is copied only where it has over 20 registers (334 gates in
+  all). Release 1.5 copied gates beyond 40 registers. Each such copy then drove its
+  registers through two inverter levels of its own, so the gated registers were the latest
+  sinks, and the routed insertion of one netlist varied from 2.97 to 3.41 ns between
+  layouts (``runs/grade-2.rst``). With copies of 20 the latest sink fell by 0.04 to 0.38 ns
+  at the tree stage, for about 0.26 mW.
 * A trunk built by script, of ``clkinv_16`` halving the controller's loads along the longer
   side of their box down to 8 or 32 taps, with the builder's local trees below the taps.
   The builder refused a tree on one tap net in every trial, so it was not laid out. Its upper
@@ -1296,9 +1333,18 @@ func trees left the link registers 0.5 ns early and the shift skew over 0.6 ns. 
 latches hang on controller A's output, so they keep half a ``scan_clk`` period whatever the
 hit tree's depth.
 
-The clock-tree check holds ``clk_hit`` and ``clk_lnk`` to 3.3 ns and 0.6 ns of skew at every
-corner, ``scan_clk`` in shift mode to the same skew, and reports each stage against this
-budget at ss and ff.
+The tree stage keeps the controllers' cells on each PLL clock's path at the sizes of the
+RTL. Sized to their load by the builder (``nand3_2`` and ``nand2_2``), controller A and the
+wire into it took 0.28 ns more. A gate in front of one SRAM port is a branch of one sink,
+which the builder balanced coarsely: release 1.5's 0.549 ns of skew came from the write port
+of ``u_hit_ram_0``, clocked 0.35 ns before the mean sink, and the first layouts of release
+2.0 showed six SRAM ports 0.15 to 0.23 ns early at the tree stage. After the tree, every
+SRAM clock pin more than 0.08 ns before the mean sink at ss gets one or two delay cells in
+front of it, each sized to leave the smallest gap.
+
+The clock-tree check holds ``clk_hit`` and ``clk_lnk`` to 3.3 ns and 0.5 ns of skew at every
+corner (the statement of work allows 0.6 ns), ``scan_clk`` in shift mode to the same skew, and
+reports each stage against this budget at ss and ff.
 
 Hit input delay window
 ----------------------
@@ -1310,14 +1356,17 @@ registers, which leaves ``12.475 - 8.1 = 4.375`` ns for the path inside the bloc
 the input register's clock arrives a full insertion delay later. With 3.3 ns of insertion at
 ss the path must be at least ``3.3 - 1.0 + 0.05`` ns plus the hold time, about 2.4 ns, and
 the clock's 5% derate takes about 0.17 ns from each side. The input paths thus need between
-about 2.4 and 3.2 ns at ss, and hold at ss, not at ff, is the binding side of the window. The hold delay buffers sit in each
-stream's channel beside its input registers, and the flow reports every hit input's window at
-ss and ff.
+about 2.6 and 3.6 ns at ss at the main grade, and between 2.6 and 3.2 ns at the 88 MHz grade,
+with the insertion at its limit, and hold at ss, not at ff, is the binding side of the
+window. Every 0.1 ns less insertion widens the window by as much on its hold side. The hold
+delay buffers sit in each stream's channel beside its input registers, and the flow reports
+every hit input's window at ss and ff. At the 88 MHz grade the setup side is 7.372 ns from the mean arrival in an
+11.341 ns period, which leaves 3.969 ns, 0.406 ns less, while the hold side does not change
+(`Speed grades`_).
 
-Stream 0's valid input register also sees ``hit0_data[31:24]`` through the configuration
-wire decode, which takes about 0.7 ns at ss. Its path must be padded to the lower end of the
-window like the data bits, and it is held to the window that the flow reports for
-``hit0_valid``.
+Each hit pin reaches one input register and nothing else, so each input's longest and
+shortest paths run through the same delay cells, and the ECO stage can centre each one in its
+window alone.
 
 Protocol models
 ===============
