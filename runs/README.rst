@@ -516,3 +516,75 @@ routed runs.
      - 0
      - 514,032
      - ``release-1.6.rst``
+   * - mult-88-*, conv-88-*
+     - synthesis of the 12 x 10 multiplier and of the conversion unit at 11.341 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``multiplier-2.rst``
+   * - grade-1
+     - routed at the 88 MHz grade, release 1.6's flow and folded netlist
+     - +0.034 (flow)
+     - 0
+     - +0.137 (flow; +0.051 at ss)
+     -
+     -
+     -
+     - ``grade-1.rst``
+   * - g2
+     - routed at the 88 MHz grade, controller sizes kept, hit inputs centred; sign-off power, slack, clocks
+     - +0.165
+     - 0
+     - +0.135
+     -
+     -
+     -
+     - ``grade-2.rst``
+   * - g3
+     - routed, pairing compares registered early, SRAM clock pins balanced
+     - +0.066 (flow)
+     - 0
+     - +0.134 (flow)
+     -
+     -
+     -
+     - ``grade-2.rst``
+   * - g4
+     - routed, spare registers on two offset lattices; floorplan check failed
+     - +0.067 (flow)
+     - 0
+     - +0.133 (flow)
+     -
+     -
+     -
+     - ``grade-2.rst``
+   * - g5
+     - routed, register clusters chosen for two in reach; insertion 3.406 ns
+     - +0.006 (flow)
+     - 0
+     - +0.131 (flow)
+     -
+     -
+     -
+     - ``grade-2.rst``
+   * - g6
+     - routed, gate copies of 20; a repair buffer 137.8 um from a cluster
+     - +0.085 (flow)
+     - 0
+     - +0.135 (flow)
+     -
+     -
+     -
+     - ``grade-2.rst``
+   * - g7
+     - routed, a cluster in every diamond with free core area
+     - +0.090 (flow)
+     - 0
+     - +0.139 (flow)
+     -
+     -
+     -
+     - ``grade-2.rst``
