@@ -143,7 +143,7 @@ SYNTH_TIMING_DIR ?= build/checks/area/synth
 synth-timing:
 	@test -s $(SYNTH_NETLIST) || { echo "FAIL synth-timing: $(SYNTH_NETLIST) is missing"; exit 1; }
 	@mkdir -p $(SYNTH_TIMING_DIR)
-	$(SYNTH_TOOL) tools/synth_timing.tcl netlist=$(SYNTH_NETLIST) sdc=$(SYNTH_SDC) reports=$(SYNTH_TIMING_DIR) \
+	SPEED_GRADE=$(SPEED_GRADE) $(SYNTH_TOOL) tools/synth_timing.tcl netlist=$(SYNTH_NETLIST) sdc=$(SYNTH_SDC) reports=$(SYNTH_TIMING_DIR) \
 	  > $(SYNTH_TIMING_DIR)/timing.log 2>&1 || { tail -20 $(SYNTH_TIMING_DIR)/timing.log; exit 1; }
 	grep -h -E "FLOW-04[0456]" $(SYNTH_DIR)/synth.log > $(SYNTH_TIMING_DIR)/notes.txt
 	@grep -E "^(worst slack|tns)" $(SYNTH_TIMING_DIR)/timing.log
