@@ -510,7 +510,7 @@ define area_stage
 	@echo "area-breakdown: $(1) again from $(3).odb"
 	@env $(4) AREA_SNAPSHOTS=$(AREA_STEPS)/$(1)/snapshots AREA_STAGE_SCRIPT=flow/stages/$(2) \
 	  FLOW_BUILD=$(AREA_STEPS)/$(1)/build FLOW_SDC_DIR=$(FLOW_SDC_DIR) FLOW_THREADS=$(TOOL_THREADS) \
-	  $(LAYOUT_RUN) scripts/area_steps.tcl > $(AREA_STEPS)/$(1)/steps.log 2>&1 \
+	  SPEED_GRADE=$(SPEED_GRADE) $(LAYOUT_RUN) scripts/area_steps.tcl > $(AREA_STEPS)/$(1)/steps.log 2>&1 \
 	  || { tail -20 $(AREA_STEPS)/$(1)/steps.log; echo "FAIL area-breakdown: $(1) stopped"; exit 1; }
 
 endef
