@@ -4,7 +4,7 @@
 # diamond's centre. Each diamond that holds cells, ports or free core area gets one cluster,
 # at the point nearest to all of them (the middle of their extent along both diagonals), or
 # at the point nearest that one where it lies in a macro. Clusters that carry a register and
-# its gates are then chosen so that every cell and port has two of them within
+# its gates are then chosen so that every cell, port and SRAM pin has two of them within
 # spare_register_reach.
 proc insert_spare_cells {} {
   set block [ord::get_db_block]
@@ -73,6 +73,22 @@ proc insert_spare_cells {} {
       set box [$port getBBox]
       dict set bins [list [expr {([$box xMin] + [$box xMax]) / 2 / $bin}] \
                        [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]] 1
+    }
+  }
+
+  # Repairs after placement buffer the SRAMs' pins where the channel may hold no logic yet.
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        dict set bins [list [expr {$x / $bin}] [expr {$y / $bin}]] 1
+      }
     }
   }
   set points {}
