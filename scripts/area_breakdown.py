@@ -42,7 +42,7 @@ ADDED_NAMES = [
     (r"^(load_slew|max_cap|wire)", "slew_load"),
     (r"^port_buffer", "port"),
     (r"^(scan_enable_buffer|scan_out_buffer|scan_lockup)", "scan_test"),
-    (r"^(clkbuf|lockup_clock|scan_clk_delay)|_split\d+$", "clock"),
+    (r"^(clkbuf|lockup_clock|scan_clk_delay|macro_clock_delay)|_split\d+$", "clock"),
     (r"^(antbuf|antload|ANTENNA)", "antenna"),
 ]
 SPARE = re.compile(r"^spare_")
