@@ -588,3 +588,39 @@ routed runs.
      -
      -
      - ``grade-2.rst``
+   * - g8
+     - routed, synthesis aim 92.6%; hold miss at ss on the decode into ``word_valid``
+     - +0.068 (flow)
+     - 0
+     - +0.139 (flow; -0.029 at ss)
+     -
+     -
+     -
+     - ``grade-3.rst``
+   * - g9
+     - routed, controller reset gated by ``scan_en``
+     - +0.027 (flow)
+     - 0
+     - +0.135 (flow)
+     -
+     -
+     -
+     - ``grade-3.rst``
+   * - g10
+     - routed, stream 0's decode behind its register, centring over both paths and in pairs
+     - +0.068 (flow)
+     - 0
+     - +0.137 (flow)
+     -
+     -
+     -
+     - ``grade-3.rst``
+   * - g11
+     - routed, register clusters covering the SRAM pins; the release layout
+     - +0.086 (flow)
+     - 0
+     - +0.133 (flow)
+     -
+     -
+     -
+     - ``grade-3.rst``

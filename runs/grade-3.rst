@@ -41,6 +41,11 @@ flow's own reports.
      - +0.068; +0.144, +0.137
      - 2.962 to 3.254, 0.292
      - 0.549
+   * - g11
+     - register clusters chosen to cover the SRAM pins too
+     - +0.086; +0.220, +0.133
+     - 2.807 to 3.044, 0.237
+     -
 
 The hit windows
 ---------------
@@ -67,6 +72,20 @@ cell. Where one cell's step overshot (``hit3_data[6]``: two ``dlygate4sd3_1`` of
 for one delay cell and a ``buf_1`` for the port buffer). Every hit input then met the flow's
 targets of +0.07 ns setup and +0.08 ns hold but ``hit0_data[25]`` at +0.068 ns.
 
+Spare registers
+---------------
+
+A first ``make signoff`` of g10's commit stopped at the floorplan check of the final layout::
+
+   FAIL second spare register: farthest cell rebuffer13559 at 304.8 um from its second-nearest spare register (at most 300)
+
+The inverter, added by setup repair on global routes, stood beside ``u_hit_ram_3`` in the east
+channel at (1,573, 2,040 um), where no cell stood at placement, so the register choice had not
+covered it. The register clusters now cover the SRAMs' pins twice as well: 96 registers in
+place of 94, 7,086.8 um2 of spares, and on g11 every cell within 247.8 um of its second
+register. That run was stopped once this was found; its sign-off of the main grade had then
+passed every check it had reached.
+
 The tree
 --------
 
@@ -77,5 +96,5 @@ All stayed within 3.3 ns and 0.5 ns of skew.
 Not run
 -------
 
-These layouts had no sign-off run, DRC or LVS. The sign-off of release 2.0 ran on g10's
-commit (``signoff-18.rst``).
+These layouts had no complete sign-off run, DRC or LVS. The sign-off of release 2.0 ran on
+g11's commit (``signoff-18.rst``).
