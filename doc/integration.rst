@@ -5,7 +5,9 @@ dE/dx trigger block: chip integration
 ``dedx_trigger`` is delivered as a flat hard block on sky130hd with eight
 ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros and one power domain (``VPWR``, ``VGND``). It
 runs on two asynchronous PLL clocks, ``clk_hit`` (12.475 ns) and ``clk_lnk`` (15.593 ns),
-each through a clock controller of its own, and on ``scan_clk`` (40 ns) while shifting.
+each through a clock controller of its own, and on ``scan_clk`` (40 ns) while shifting. From
+release 2.0 the same block is also signed off at an 88 MHz grade with both PLL clocks 10%
+faster (section `Release 2.0`_).
 Signals use met1 to met4, so the chip may route over the block on met5 only. Ports, word
 formats and registers are given in the interface specification, the internal design in the
 specification.
@@ -17,8 +19,10 @@ figures of release 1.1 are recorded in ``runs/eco-1.rst``. Release 1.2 lays out 
 function anew, and what it changes for the chip is given in section `Release 1.2`_ with the
 figures of its sign-off run signoff-8. Release 1.3 keeps that function with a new clock
 structure, given in section `Release 1.3`_ with the figures of run signoff-12, and the
-section `Insertion delay`_ already gives its figures. Figures that rest on the SRAMs'
-typical-only timing or power view are estimates and are marked so.
+section `Insertion delay`_ already gives its figures. Release 2.0 gives both grades, with the
+figures of run signoff-18, in section `Release 2.0`_, which takes precedence over the earlier
+sections where they differ. Figures that rest on the SRAMs' typical-only timing or power view
+are estimates and are marked so.
 
 .. list-table::
    :header-rows: 1
@@ -1237,8 +1241,72 @@ are those of run eco-2d, the layout that the release rebuilds.
      - 881 cells, 5,078.6 um2
      - 861 cells, 4,959.8 um2
 
-The timing models of release 1.6 (``views/1.6``) differ from those of release 1.5 by the
-small timing changes of the rerouted nets, and the abstract only in the order in which it
-lists the supply pins. The spare
+The timing models of release 1.6 (``views/1.6`` at commit 55322a6) differ from those of
+release 1.5 by the small timing changes of the rerouted nets, and the abstract only in the
+order in which it lists the supply pins. The spare
 list of release 1.6 leaves out the spares in use. ``make signoff`` rebuilds the release 1.5
 database and this change on it.
+
+Release 2.0
+===========
+
+Release 2.0 is one layout signed off at two speed grades. The main grade runs at the clocks
+above. The 88 MHz grade runs ``clk_hit`` at 11.341 ns (88.18 MHz) and ``clk_lnk`` at
+14.175 ns (70.55 MHz), 10% faster, with ``scan_clk`` unchanged and ``clk_hit`` still twice
+the bunch clock. A chip uses the grade's constraints by setting ``SPEED_GRADE=88mhz`` before
+reading ``constraints/func.sdc``, ``shift.sdc`` or ``capture.sdc``. Both grades have the
+same pins, pin shapes and order (those of release 1.1, ``make pin-shapes``), outline, supply
+pins, timing models and abstract, and every cycle at the ports is as in release 1.6. Register
+0x02 bit 15, ``veto_off``, is now an ordinary scanned register in the RTL. The figures are
+those of run signoff-18 at commit bab39ec and the project's own checks in that run; power,
+IR drop and every figure through the SRAMs rest on its typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Main grade
+     - 88 MHz grade
+   * - clocks ``clk_hit``, ``clk_lnk``
+     - 12.475 ns, 15.593 ns
+     - 11.341 ns, 14.175 ns
+   * - hit port budget, maximum from the mean arrival; minimum from the pin edge
+     - 8.1 ns; 1.0 ns
+     - 7.372 ns; 1.0 ns
+   * - track port budget, maximum
+     - 5.0 ns
+     - 4.546 ns
+   * - trigger port budget, maximum
+     - 6.9 ns
+     - 6.273 ns
+   * - worst setup and hold inside the block, all modes, ss and ff
+     - +0.465 and +0.133 ns
+     - +0.059 and +0.133 ns
+   * - power on the workload at tt (an estimate)
+     - 87.20 mW (target 88.3 mW)
+     - 95.88 mW (target 97.1 mW)
+   * - static IR drop, worst rail (an estimate)
+     - 0.034% (0.609 mV)
+     - 0.037% (0.669 mV)
+   * - latency, bench, record to ``trg_valid``
+     - 532.1 ns, 39.38 ``clk_hit`` cycles
+     - 484.7 ns, 39.38 ``clk_hit`` cycles
+   * - ``clk_hit`` insertion at ss, skew
+     - 2.807 to 3.044 ns, 0.237 ns
+     - the same
+   * - ``clk_lnk`` insertion at ss, skew
+     - 1.351 to 1.365 ns, 0.014 ns
+     - the same
+
+The insertion and skew do not depend on the grade. Release 1.5's 0.549 ns of ``clk_hit`` skew
+came from a gated SRAM write port clocked 0.35 ns early, and the tree stage now brings every
+early SRAM clock pin to the mean sink (specification, "Clock structure and insertion
+budget"). The standard-cell area is 525,015 um2 against release 1.6's 514,032 um2, with 1,120
+spare cells of 7,086.8 um2 (``views/dedx_trigger_spares.txt``), so every cell lies within
+300 um of two spare registers.
+
+No cycle at the ports changed, and the interface holds at both grades. At the end of a test
+both resets must now be held 171.5 ns after ``scan_en`` falls, and a reset applied in shift or
+capture mode runs no FIFO handshake. The hit ports' windows are 0.406 ns narrower at the 88 MHz
+grade on their setup side, so a chip that runs the grade must meet the grade's port maxima.
+Releases 1.5 and 1.6, with their views, rebuild from a checkout of commit 55322a6.

@@ -7,6 +7,100 @@ clean checkout. It is signed off when the sign-off command passes with the relea
 every own check passes and fails on its bad input, and ``signoff/pending`` is empty. Releases
 are listed newest first, and ``doc/integration.rst`` says what each one changes for the chip.
 
+Release 2.0
+===========
+
+Release 2.0 is commit bab39ec and is signed off at both grades. One layout is signed off at two speed
+grades: the main grade at the specification's clocks (``signoff/dedx_trigger.toml``) and the
+88 MHz grade at both PLL clocks 10% faster (``signoff/dedx_trigger_88mhz.toml``). ``make
+signoff`` from a clean checkout of it (run signoff-18, ``runs/signoff-18.rst``) gave ``SIGNOFF PASS`` on both configurations,
+with every own check passing and failing on its bad input, and ``signoff/pending`` empty. The
+release bars ran on both configurations on the same build (run release-2.0,
+``runs/release-2.0.rst``).
+
+What changed:
+
+* The 88 MHz grade: ``clk_hit`` at 11.341 ns and ``clk_lnk`` at 14.175 ns, with port maxima of
+  7.372, 4.546 and 6.273 ns, chosen with the periods in ``constraints/grade.sdc``
+  (specification, "Speed grades"). The layout is built at this grade. No cycle changes: the
+  latency is 39.38 ``clk_hit`` cycles at both grades in the bench, 484.7 ns at the 88 MHz grade.
+* ``veto_off`` (register 0x02 bit 15), made in metal in release 1.6, is in the RTL as an
+  ordinary scanned configuration register.
+* Stream 0 registers its enable bit with the word and decodes the configuration wire behind
+  its input register, so every hit pin reaches one register alone. The edge pairing's bypass
+  compares are registered a cycle before the decision. Both keep every cycle at the ports.
+* The clock controllers are reset only with ``test_mode`` and ``scan_en`` both low. Before,
+  a reset held as ``test_mode`` fell at the end of a test opened the gates while ``scan_en``
+  was still high (review row 103). The end-of-test resets are held 171.5 ns after ``scan_en``
+  falls.
+* The clock tree keeps the controllers' cells at their RTL sizes, copies gates beyond 20
+  registers and brings early SRAM clock pins to the mean sink, which fixes the cause of
+  release 1.5's 0.549 ns of skew. The ECO stage centres every hit input in its window.
+* Spare register clusters are chosen so that every cell has two within 275 um, so one use
+  anywhere keeps the 300 um reach (review row 86), and every diamond with free core area has a
+  cluster.
+* The assertions of five more units are qualified by ``test_mode`` at their cause, and ``make
+  scan-capture`` runs with every assertion on (review row 85).
+* ``make signoff`` runs both configurations and, besides the checks of release 1.6, the
+  floorplan check on the final layout, scan-capture, allocator-bypass and the FIFO reset sweep
+  at both grades' clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run signoff-18)
+     - Release 1.6
+     - Release 2.0, main grade
+     - Release 2.0, 88 MHz grade
+   * - setup and hold, worst of all modes
+     - +0.326 and +0.135 ns
+     - +0.465 and +0.133 ns
+     - +0.059 and +0.133 ns
+   * - power on the workload at tt (an estimate)
+     - 86.04 mW
+     - 87.20 mW
+     - 95.88 mW
+   * - standard-cell area
+     - 514,032 um2
+     - 525,015 um2
+     - the same layout
+   * - ``clk_hit`` insertion at ss, skew
+     - 2.546 to 3.096 ns, 0.549 ns
+     - 2.807 to 3.044 ns, 0.237 ns
+     - the same layout
+   * - latency, bench
+     - 532.1 ns, 39.38 cycles
+     - 532.1 ns, 39.38 cycles
+     - 484.7 ns, 39.38 cycles
+   * - spares
+     - 861 cells left, 4,959.8 um2
+     - 1,120 cells, 7,086.8 um2, 96 registers
+     - the same layout
+
+``make area-breakdown`` and ``make power-breakdown`` on the layouts of releases 1.5 and 2.0
+give the grade's cost by step and unit: 10,983 um2 more, mostly the clock tree's gate copies
+(+4,374 um2), setup repair (+4,055 um2) and the spares (+2,008 um2), and at the main grade's
+clocks 86.97 against 85.69 mW at tt, mostly the clock gates and controllers (+0.39 mW), setup
+repair (+0.34 mW) and the ``clk_hit`` tree (+0.23 mW) (specification, "Area").
+
+Open items of release 2.0:
+
+* At the 88 MHz grade setup at ss has +0.059 ns against the goal of +0.05 ns, on the hit
+  inputs, whose window moves with the clock tree: layouts of nearly one netlist put the mean
+  ``clk_hit`` sink between 2.92 and 3.09 ns at ss (``runs/grade-3.rst``).
+* The locked bench sends every edge of a track before its record, so no run shows the longest
+  latency without contention, 43 cycles (review row 90), and no run times the read side with
+  the Gray pointers' flight (row 92).
+* The pipeline model was not run again after the pairing compares were registered (row 102).
+* The multiplier stays the synthesis operator: a Dadda tree with a carry-select adder was no
+  faster and 6 to 16% larger (``runs/multiplier-2.rst``).
+* Mutant survivors 9 and 27 pass the bench and are killed by ``make allocator-bypass`` only.
+* A read at the link side copy's own falling edge after a link reset can be lost (row 83), and
+  the bench fails from Verilator's random initial state (row 84).
+* Power and IR drop rest on the SRAM view's typical corner; the chip's share of the 3% drop is
+  not known here.
+* Masking stream 0 does not keep its noise out of the configuration (row 40).
+
 Release 1.6
 ===========
 

@@ -974,6 +974,52 @@ of the sign-off configuration. Decap cells are not standard-cell area. The relea
 layout (run flow4) has 514,031.7 um2, of which 5,078.6 um2 are spares, and the rest, 508,953
 um2, is 153 um2 below release 1.4.
 
+Release 2.0 lays the block out at the 88 MHz grade, which takes more setup repair, and carries
+a larger spare plan. Its goal is release 1.5's goal with 3% for the grade, 514,184.6 x 1.03 =
+529,610 um2, counted as in release 1.5: spares in, decap, taps and fill out. The release
+layout has 525,014.8 um2, 10,983 um2 (2.1%) more than release 1.5's 514,031.7 um2 (``make
+area-breakdown`` on both layouts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of the flow
+     - Release 1.5 (um2)
+     - Release 2.0 (um2)
+     - Added
+   * - synthesized logic
+     - 368,921
+     - 369,427
+     - +505
+   * - clock tree buffers and gate copies
+     - 20,361
+     - 24,735
+     - +4,374
+   * - setup repair
+     - 49,237
+     - 53,292
+     - +4,055
+   * - spare cells
+     - 5,079
+     - 7,087
+     - +2,008
+   * - scan enable tree, scan outputs, lockup latch
+     - 3,038
+     - 3,643
+     - +606
+   * - scan flops, hold, slew, ports, antennas, ties
+     - 67,396
+     - 66,830
+     - -565
+   * - total
+     - 514,032
+     - 525,015
+     - +10,983
+
+By unit the slot allocator grew by 5,922 um2 (mostly setup repair on its slot counts), the
+clock network by 4,377 um2 (the gate copies of 20 registers and the SRAM pins' delay cells)
+and the two engines by 1,440 um2, while the track queue fell by 3,323 um2.
+
 Spare cells
 ===========
 
@@ -1025,8 +1071,9 @@ that is still empty at placement, where the clock tree and the later repairs put
 Every standard cell must lie within 300 um of at least two spare registers, so that it
 still lies within 300 um of an unused one after a change has used any register. The
 clusters that hold a register are chosen one at a time, each time the cluster that brings a
-register within 275 um of the most placed cells and pins that still have fewer than two, until
-every one has two. The 25 um left of the limit serve the legalization of the clusters and
+register within 275 um of the most placed cells, ports and SRAM pins that still have fewer than
+two, until every one has two. The SRAM pins count because repairs after placement buffer
+their nets in channels that are still empty at placement. The 25 um left of the limit serve the legalization of the clusters and
 the cells that later stages add. A register lattice cannot do this at a like cost: a
 lattice's register stands at the cluster nearest the middle of its diamond's cells, up to
 the gate reach from it, and two lattices offset by their reach of 175 um took 144 registers
@@ -1036,35 +1083,35 @@ No standard cell of the final layout may lie farther than 125 um from the middle
 cluster, which leaves 25 um for the legalization of the clusters and the later repair
 cells. The spares' area must not exceed 1.4% of the standard-cell area goal (7,415 um2 of
 529,610 um2). The gate clusters take about 210 diamonds of the 2.57 mm2 of core outside the
-macros, 3.1 thousand um2, and the registers about 90, 3.7 thousand um2, because the logic lies
-in channels between the macros and a register's diamond covers much macro area. The budget
-leaves room for about ten more register clusters. The floorplan check holds these limits on
-the placed block. On a layout in which a change has used spares it holds every cell within
+macros, 3,100 um2, and the registers about 95, 4,000 um2, because the logic lies in channels
+between the macros and a register's diamond covers much macro area. The budget leaves room
+for about eight more register clusters. The floorplan check holds these limits on the placed
+block and on the final layout. On a layout in which a change has used spares it holds every cell within
 300 um of one unused register only.
 
 .. list-table::
    :header-rows: 1
 
-   * - Final layout (run grade-2, layout g7)
+   * - Final layout of release 2.0 (``make check-floorplan-final``)
      - Figure
    * - clusters, of which with a register
-     - 207, 92
+     - 208, 96
    * - spare cells
-     - 1,104
+     - 1,120
    * - area
-     - 6,906.6 um2, 1.30% of 529,610 um2
+     - 7,086.8 um2, 1.34% of 529,610 um2
    * - farthest standard cell from a cluster's middle
      - 118.7 um
    * - farthest standard cell from a spare register
-     - 246.8 um
+     - 223.8 um
    * - farthest standard cell from its second spare register
-     - 296.9 um
+     - 247.8 um
 
 .. figure:: spares.png
    :alt: spare clusters over the placed cells of the release 2.0 layout
 
    Spare clusters of the release 2.0 layout over the placed cells (grey dots) and the eight
-   SRAMs: gate clusters in cyan and clusters with a register in orange.
+   SRAMs: gate clusters in cyan (112) and clusters with a register in orange (96).
 
 Every input of a spare, the register's clock, reset and data included, is tied to its
 cluster's net ``spare_cNNN_low`` from the tie cell's low output, and every output is left
