@@ -624,3 +624,21 @@ routed runs.
      -
      -
      - ``grade-3.rst``
+   * - signoff-18
+     - ``make signoff`` from a clean checkout of bab39ec, both grades: SIGNOFF PASS on both
+     - +0.465; +0.059 at the 88 MHz grade
+     - 0
+     - +0.133 (ff)
+     - 0
+     - 0
+     - 525,015
+     - ``signoff-18.rst``
+   * - release-2.0
+     - ``signoff run --release`` on both configurations on the build of signoff-18, SIGNOFF PASS on both
+     - +0.465; +0.059 at the 88 MHz grade
+     - 0
+     - +0.133 (ff)
+     - 0
+     - 0
+     - 525,015
+     - ``release-2.0.rst``
