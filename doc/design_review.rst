@@ -1101,9 +1101,10 @@ the plan, rows 90 to 103 from the changed specification.
        flag in the decision's cycle, as the RTL does (``s3_update && s2_same_s3``); the
        specification says so.
      - The match registers and the wires that they compare are loaded together at every
-       edge, so after the first edge each match equals its compare and the selection
-       equals release 1.6's in every cycle; ``same_wire_exact`` checks this in every bench
-       run. The pipeline model was not run again, since the entry selected is unchanged
+       edge, and ``same_wire_exact`` checks in every bench run that each match equals its
+       compare. The pipeline model takes the registered matches with their update flags and
+       finds no error, and its variant ``bare_match``, which takes a match without its flag,
+       fails on this case (run model-2)
    * - 103
      - A reset held as ``test_mode`` falls at the end of a test put both controllers in
        FUNC while ``scan_en`` was still high, so flops still in shift got PLL pulses (10

@@ -1422,7 +1422,7 @@ Two Murphi models in ``model/`` check the protocols before the RTL. The first co
 edge and slot messages at the smallest size at which they collide (two wires, two tags,
 edges reordered within the window, track records, slot release and tag reuse). The second
 steps the pairing pipeline cycle by cycle with the SRAM's timing, the RAM entries and the
-three bypass registers, the age stamps and the scrub. Both finish without error, and ten
+three bypass registers, the age stamps and the scrub. Both finish without error, and eleven
 variants, each with one rule broken, give the counterexamples listed in ``model/README.rst``,
 each of which is a case of the testbench. The models settled these points:
 
@@ -1446,6 +1446,10 @@ each of which is a case of the testbench. The models settled these points:
 * A scrub must be decided against the bypassed entry, not the read data, and its orphan is
   counted only when it empties an open entry that is no longer young, never for the edge
   term of the decision.
+* Each registered match bit must be taken with its slot's update flag in the decision's
+  cycle. A scrub that keeps its entry still leaves its wire and an empty word in S3, and an
+  edge of that wire one cycle behind it would otherwise decide on the empty word and miss
+  the open entry.
 
 The pipeline model has one timestamp value, so it checks the age stamp and the scrub but not
 the ToT window, which the bench covers. Larger sizes did not finish within the time set for

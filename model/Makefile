@@ -18,6 +18,7 @@ VARIANTS := \
   raw_scrub:pairing_pipeline:s/SCRUB_BYPASS:\ true/SCRUB_BYPASS:\ false/ \
   stale_copy:pairing_pipeline:s/STALE_SCRUB_COPY:\ false/STALE_SCRUB_COPY:\ true/ \
   hidden_retire:pairing_pipeline:s/RETIRE_COPY:\ true/RETIRE_COPY:\ false/ \
+  bare_match:pairing_pipeline:s/MATCH_WITH_UPDATE:\ true/MATCH_WITH_UPDATE:\ false/ \
   short_live:pairing_pipeline:s/DECISION_YOUNG_STEPS:\ YOUNG_STEPS/DECISION_YOUNG_STEPS:\ YOUNG_STEPS\ -\ 1/ \
   long_live:pairing_pipeline:s/DECISION_YOUNG_STEPS:\ YOUNG_STEPS/DECISION_YOUNG_STEPS:\ YOUNG_STEPS\ +\ 1/
 

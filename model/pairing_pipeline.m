@@ -25,6 +25,7 @@ const
   SCRUB_BYPASS: true;
   RETIRE_COPY: true;
   STALE_SCRUB_COPY: false;
+  MATCH_WITH_UPDATE: true;
   DECISION_YOUNG_STEPS: YOUNG_STEPS;
 
   AGE_CYCLES: AGE_STEP * AGE_STAMPS;
@@ -62,10 +63,11 @@ type
     expected_orphan: boolean;
   end;
 
-  -- bypass = false stands for a write that the bypass registers do not see
+  -- decision of an edge or a scrub, update is the flag that the bypass takes with its match
   update_t: record
     valid: boolean;
-    bypass: boolean;
+    write: boolean;
+    update: boolean;
     wire: wire_t;
     entry: entry_t;
   end;
@@ -87,6 +89,11 @@ var
   stage3: update_t;
   stage4: update_t;
   stage5: update_t;
+
+  -- registered wire compares of the event in S2
+  s2_same_s3: boolean;
+  s2_same_s4: boolean;
+  s2_same_s5: boolean;
 
 procedure empty_entry(var e: entry_t);
 begin
@@ -114,7 +121,8 @@ end;
 procedure idle_update(var u: update_t);
 begin
   u.valid := false;
-  undefine u.bypass;
+  undefine u.write;
+  undefine u.update;
   undefine u.wire;
   undefine u.entry;
 end;
@@ -153,9 +161,15 @@ begin
   end;
 end;
 
-function bypass_hit(u: update_t; w: wire_t; depth: 1..3): boolean;
+function bypass_hit(u: update_t; same: boolean; depth: 1..3): boolean;
 begin
-  return depth <= BYPASS_REGISTERS & u.valid & u.bypass & u.wire = w;
+  return depth <= BYPASS_REGISTERS & same & (u.update | !MATCH_WITH_UPDATE);
+end;
+
+-- an empty stage stands for the end of the sweep and matches no wire
+function same_wire(e: event_t; u: update_t): boolean;
+begin
+  return e.valid & u.valid & e.wire = u.wire;
 end;
 
 function count(b: boolean): 0..1;
@@ -181,6 +195,9 @@ begin
   idle_update(stage3);
   idle_update(stage4);
   idle_update(stage5);
+  s2_same_s3 := false;
+  s2_same_s4 := false;
+  s2_same_s5 := false;
 end;
 
 ruleset valid: boolean; w: wire_t; leading: boolean; timestamp: time_t; tag: tag_t do
@@ -194,7 +211,7 @@ ruleset valid: boolean; w: wire_t; leading: boolean; timestamp: time_t; tag: tag
       live: boolean;
       paired: boolean;
       orphan: boolean;
-      write: update_t;
+      port: update_t;
       read: entry_t;
       arrival: event_t;
       stamp: stamp_t;
@@ -210,21 +227,21 @@ ruleset valid: boolean; w: wire_t; leading: boolean; timestamp: time_t; tag: tag
         if stage2.scrub & !SCRUB_BYPASS then
           bypassed := false;
         elsif NEWEST_FIRST then
-          if bypass_hit(stage3, x, 1) then
+          if bypass_hit(stage3, s2_same_s3, 1) then
             used := stage3.entry;
-          elsif bypass_hit(stage4, x, 2) then
+          elsif bypass_hit(stage4, s2_same_s4, 2) then
             used := stage4.entry;
-          elsif bypass_hit(stage5, x, 3) then
+          elsif bypass_hit(stage5, s2_same_s5, 3) then
             used := stage5.entry;
           else
             bypassed := false;
           end;
         else
-          if bypass_hit(stage5, x, 3) then
+          if bypass_hit(stage5, s2_same_s5, 3) then
             used := stage5.entry;
-          elsif bypass_hit(stage4, x, 2) then
+          elsif bypass_hit(stage4, s2_same_s4, 2) then
             used := stage4.entry;
-          elsif bypass_hit(stage3, x, 1) then
+          elsif bypass_hit(stage3, s2_same_s3, 1) then
             used := stage3.entry;
           else
             bypassed := false;
@@ -235,21 +252,23 @@ ruleset valid: boolean; w: wire_t; leading: boolean; timestamp: time_t; tag: tag
         assert used = stage2.expected "decision uses another entry than the reference";
 
         live := used.open & young(used, step, DECISION_YOUNG_STEPS);
+        decision.valid := true;
+        decision.wire := x;
         if stage2.scrub then
           paired := false;
           orphan := used.open & !live;
+          empty_entry(decision.entry);
           if orphan then
             empty_entry(held);
-            decision.valid := true;
-            decision.bypass := RETIRE_COPY;
-            decision.wire := x;
-            decision.entry := held;
+            decision.write := true;
+            decision.update := RETIRE_COPY;
           else
+            -- S3 still loads the scrub's wire and an empty word, as the RTL does, so only
+            -- the update flag keeps the next edge of the wire from taking them
             held := used;
+            decision.write := STALE_SCRUB_COPY;
+            decision.update := STALE_SCRUB_COPY;
             if STALE_SCRUB_COPY then
-              decision.valid := true;
-              decision.bypass := true;
-              decision.wire := x;
               decision.entry := read_data;
             end;
           end;
@@ -257,9 +276,8 @@ ruleset valid: boolean; w: wire_t; leading: boolean; timestamp: time_t; tag: tag
           paired := pairs(used, live, stage2.leading, stage2.timestamp, stage2.tag);
           orphan := used.open & !paired;
           next_entry(used, live, step, stage2.leading, stage2.timestamp, stage2.tag, held);
-          decision.valid := true;
-          decision.bypass := true;
-          decision.wire := x;
+          decision.write := true;
+          decision.update := true;
           decision.entry := held;
         end;
 
@@ -278,21 +296,23 @@ ruleset valid: boolean; w: wire_t; leading: boolean; timestamp: time_t; tag: tag
         cover stage2.scrub & orphan & stage1.valid & !stage1.scrub & stage1.wire = x
           "edge directly behind a retiring scrub";
         cover !stage2.scrub & paired & !bypassed "pair on the read data";
+        cover !stage2.scrub & s2_same_s3 & !stage3.update & used.open
+          "edge directly behind a scrub that keeps an open entry";
       end;
     end;
 
     -- falling edge, write port latched from the decision register one cycle earlier
-    write := stage4;
+    port := stage4;
     undefine read;
     if stage1.valid then
       read := ram[stage1.wire];
-      if write.valid & write.wire = stage1.wire then
+      if port.valid & port.write & port.wire = stage1.wire then
         undefine read;
         read.known := false;
       end;
     end;
-    if write.valid then
-      ram[write.wire] := write.entry;
+    if port.valid & port.write then
+      ram[port.wire] := port.entry;
     end;
 
     -- sequential reference, a free cycle scrubs the pointer's entry
@@ -352,6 +372,9 @@ ruleset valid: boolean; w: wire_t; leading: boolean; timestamp: time_t; tag: tag
       end;
     end;
     reference_cycle := (reference_cycle + 1) % AGE_CYCLES;
+    s2_same_s3 := same_wire(stage1, decision);
+    s2_same_s4 := same_wire(stage1, stage3);
+    s2_same_s5 := same_wire(stage1, stage4);
     stage5 := stage4;
     stage4 := stage3;
     stage3 := decision;
@@ -365,7 +388,13 @@ end;
 invariant "ram matches the reference once a wire is quiet"
   forall w: wire_t do
     (stage0.valid & stage0.wire = w) | (stage1.valid & stage1.wire = w)
-    | (stage2.valid & stage2.wire = w) | (stage3.valid & stage3.wire = w)
-    | (stage4.valid & stage4.wire = w)
+    | (stage2.valid & stage2.wire = w) | (stage3.valid & stage3.write & stage3.wire = w)
+    | (stage4.valid & stage4.write & stage4.wire = w)
     | ram[w] = reference[w]
   endforall;
+
+-- S5 keeps its wire for this check alone, the RTL has no S5 wire register
+invariant "match bits equal their wire compares"
+  s2_same_s3 = same_wire(stage2, stage3)
+  & s2_same_s4 = same_wire(stage2, stage4)
+  & s2_same_s5 = same_wire(stage2, stage5);
