@@ -36,7 +36,7 @@ placed-checks: $(FLOW_BUILD)/place.odb
 	$(MAKE) checks checks-bad CHECK_NETLIST=$(FLOW_BUILD)/place.v
 
 # the checks of every landing
-ci: bench mutants power-gates power-gates-bad allocator-bypass allocator-bypass-bad fifo-reset-sweep fifo-reset-sweep-bad scan-capture scan-capture-bad flow-reports equiv early check-floorplan check-floorplan-bad placed-checks
+ci: bench mutants power-gates power-gates-bad allocator-bypass allocator-bypass-bad fifo-reset-sweep fifo-reset-sweep-bad scan-capture scan-capture-bad latency-corners latency-corners-bad flow-reports equiv early check-floorplan check-floorplan-bad placed-checks
 
 # the whole sign-off: layout to GDS and views, the project's own checks on the final
 # netlist, and the sign-off run in every mode and corner at each grade; any failure fails
@@ -45,7 +45,7 @@ signoff: final final-reports views
 	@status=0; \
 	$(MAKE) -k checks clock-tree checks-bad clock-tree-bad model-arcs model-arcs-bad pin-shapes pin-shapes-bad power-gates power-gates-bad \
 	  scan-capture scan-capture-bad allocator-bypass allocator-bypass-bad fifo-reset-sweep fifo-reset-sweep-bad \
-	  check-floorplan-final check-floorplan-bad CHECK_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
+	  latency-corners latency-corners-bad check-floorplan-final check-floorplan-bad CHECK_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	for config in $(SIGNOFF_CONFIG) $(GRADE_CONFIG); do \
 	  signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	done; \

@@ -1011,7 +1011,10 @@ the plan, rows 90 to 103 from the changed specification.
      - minor
      - The specification counts 43 cycles, 558.5 ns at the 88 MHz grade and 614.4 ns at
        the main grade with the read side's 5 ``clk_lnk`` cycles, within both limits.
-     - not run: the locked bench's latency runs send every edge before the record
+     - ``make latency-corners`` at both grades (``runs/latency-corners.rst``), 42 cycles to
+       the FIFO write and at most 538.5 ns at the 88 MHz grade and 591.5 ns at the main
+       grade to ``trg_valid``, and ``make latency-corners-bad`` with dispatch two cycles
+       later (44 cycles)
    * - 91
      - The bench's 39.38 ``latency_hit_cycles`` is not a whole number, so it was read as
        a mean, below the 40-cycle budget, and as leaving too little time for the read
@@ -1028,7 +1031,9 @@ the plan, rows 90 to 103 from the changed specification.
      - minor
      - The specification gives the 5 edges and the worst latency with them; the read
        side's assertion of 4 holds in zero-delay simulation, which is where it runs.
-     - not run with delays on the pointer
+     - ``make latency-corners`` at both grades with each Gray bit landing just after a
+       ``clk_lnk`` edge (5 edges, 4 with zero delay), and ``make latency-corners-bad`` with
+       a third flop after the write pointer's synchronizers (6 edges)
    * - 93
      - The grade's power goal of 97.1 mW scales 88.3 mW, while release 1.5 held 87.0 mW.
      - medium

@@ -1218,13 +1218,21 @@ to the engine's start, at most 12 in the engine, 1 in the arbiter and 1 for the 
 last edge comes 16 cycles after its record, as the input contract allows, waits until that
 hit is in its bank (record + 26) and reaches the FIFO at record + 43: 43 cycles, the longest
 without contention. The bench's latency runs send the edges ahead of the record and measure
-up to 39.38 cycles, the maximum over their tracks and clock phases, and no run sends an edge
-16 cycles late (``doc/design_review.rst``, row 90). The FIFO's read side adds two ``clk_lnk``
-cycles of pointer synchronization, one for the read and one for the output register, 4 of the
-allowed 5, which an assertion on the read side checks in zero-delay simulation. A Gray bit
-that arrives within the 5.5 ns bound but after the next ``clk_lnk`` edge takes one edge
-more, so the read side then uses all 5 cycles. The worst case, 43 x 11.341 + 5 x 14.175 =
-558.5 ns at the 88 MHz grade and 614.4 ns at the main grade, stays within both limits.
+up to 39.38 cycles, the maximum over their tracks and clock phases. ``make latency-corners``
+sends the last edge 16 cycles after the record and measures 42 cycles from the record to the
+FIFO write at both grades, one fewer than counted. The arbiter has no register, and the FIFO
+takes a result at the edge after the engine registers it, so the budget's cycles for the
+arbiter and the write are one cycle. The FIFO's read side adds two ``clk_lnk`` cycles of
+pointer synchronization, one for the read and one for the output register, 4 of the allowed 5
+cycles. The same check replaces the pointer synchronizers by a model that resolves every
+change one edge late and counts the ``clk_lnk`` edges from the FIFO write to ``trg_valid``.
+It measures 4 with no delay on the pointer, where the read side's assertion holds. A Gray bit
+that arrives within the 5.5 ns bound but after the next ``clk_lnk`` edge takes one edge more,
+so the read side then uses all 5 cycles, which the check measures with each bit landing
+0.1 ns after the edge. The worst case, 43 x 11.341 + 5 x 14.175 = 558.5 ns at the 88 MHz
+grade and 614.4 ns at the main grade, stays within both limits. Over a sweep of the
+``clk_lnk`` phase the check measures at most 538.5 ns at the 88 MHz grade and 591.5 ns at the
+main grade from the record to ``trg_valid``.
 
 Throughput
 ----------

@@ -423,6 +423,56 @@ fifo-reset-sweep:
 fifo-reset-sweep-bad:
 	$(call expect_failure,fifo-reset-sweep,^FAIL hit reset [0-9]+ .78.0 ns at .* worst case.: stale word,FIFO_RESET_ARGS="+reset_ns=78.0 +sync_mode=worst")
 
+# latency corners of the whole block at both grades' clocks, against the model
+# The bench holds its own sync_2ff in place of rtl/sync_2ff.sv, which can land each Gray
+# pointer bit just after a sampling edge within the 5.5 ns crossing bound and resolve every
+# pointer change one edge late. longest_track sends tracks whose last edge comes 16 cycles
+# after the record, with the read side at its worst, and late_gray counts the clk_lnk edges
+# from each FIFO write to trg_valid with and without the late bit. Both sweep the clk_lnk
+# phase over one period.
+LATENCY_CORNER_DIR = $(CHECK_BUILD)/latency_corners
+LATENCY_CORNER_RTL ?= $(filter-out rtl/sync_2ff.sv,$(RTL_FILES))
+LATENCY_CORNER_CASES ?= longest_track late_gray
+
+# one case at both grades
+define latency_corner_run
+	$(call run_check,latency-corners $(1),$(LATENCY_CORNER_DIR)/$(1).log,$(CHECK_PIN) $(call sim_run,$(LATENCY_CORNER_DIR)/files.f,latency_corner_tb) +case=$(1) +trace)
+	$(call run_check,latency-corners $(1) at 88 MHz,$(LATENCY_CORNER_DIR)/$(1)_88mhz.log,$(CHECK_PIN) $(call sim_run,$(LATENCY_CORNER_DIR)/files_88mhz.f,latency_corner_tb) +case=$(1) +trace)
+
+endef
+
+.PHONY: latency-corners latency-corners-bad
+latency-corners:
+	$(call need_files,$@,$(LATENCY_CORNER_RTL) $(SRAM_MODEL) $(CELL_MODELS)/sky130_fd_sc_hd.v tb/dedx_model.sv)
+	@mkdir -p $(LATENCY_CORNER_DIR)
+	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(LATENCY_CORNER_RTL) $(SRAM_MODEL) $(CELL_MODELS)/primitives.v \
+	  $(CELL_MODELS)/sky130_fd_sc_hd.v tb/dedx_model.sv tests/latency_corner_tb.sv > $(LATENCY_CORNER_DIR)/files.f
+	@sed '1i -DGRADE_88MHZ' $(LATENCY_CORNER_DIR)/files.f > $(LATENCY_CORNER_DIR)/files_88mhz.f
+	$(foreach case,$(LATENCY_CORNER_CASES),$(call latency_corner_run,$(case)))
+
+# A track queue whose dispatch waits two cycles more after the tag's last pending write
+# must exceed the 43 cycles of the longest track. One cycle more still passes, because the
+# count holds one cycle above the 42 that the RTL takes. A FIFO with a third flop after the
+# write pointer's synchronizers must exceed the read side's 5 clk_lnk edges.
+LATENCY_CORNER_BAD = $(BAD_INPUTS)/latency-corners
+LATENCY_DISPATCH_RTL = $(patsubst rtl/%,$(LATENCY_CORNER_BAD)/dispatch/%,$(LATENCY_CORNER_RTL))
+LATENCY_FIFO_RTL = $(patsubst rtl/%,$(LATENCY_CORNER_BAD)/fifo/%,$(LATENCY_CORNER_RTL))
+
+latency-corners-bad:
+	@mkdir -p $(LATENCY_CORNER_BAD)/dispatch $(LATENCY_CORNER_BAD)/fifo
+	cp $(LATENCY_CORNER_RTL) $(LATENCY_CORNER_BAD)/dispatch/
+	sed 's/^  assign dispatch = ripe && !query_pending/  logic [1:0] pending_after;\n\n  always_ff @(posedge clk) begin\n    pending_after <= {pending_after[0], query_pending};\n  end\n\n  assign dispatch = ripe \&\& !query_pending \&\& !(|pending_after)/' \
+	  rtl/track_queue.sv > $(LATENCY_CORNER_BAD)/dispatch/track_queue.sv
+	@! cmp -s rtl/track_queue.sv $(LATENCY_CORNER_BAD)/dispatch/track_queue.sv \
+	  || { echo "FAIL latency-corners-bad: the dispatch edit changed nothing"; exit 1; }
+	$(call expect_failure,latency-corners,^FAIL longest track: 44 clk_hit cycles from the record to the FIFO write,LATENCY_CORNER_RTL="$(LATENCY_DISPATCH_RTL)" LATENCY_CORNER_CASES=longest_track)
+	cp $(LATENCY_CORNER_RTL) $(LATENCY_CORNER_BAD)/fifo/
+	sed 's/^  assign wr_gray_at_rd = lnk_clear ? \(.*\) : wr_gray_seen;/  logic [4:0] wr_gray_held;\n\n  always_ff @(posedge rd_clk) begin\n    wr_gray_held <= wr_gray_seen;\n  end\n\n  assign wr_gray_at_rd = lnk_clear ? \1 : wr_gray_held;/' \
+	  rtl/trigger_fifo.sv > $(LATENCY_CORNER_BAD)/fifo/trigger_fifo.sv
+	@! cmp -s rtl/trigger_fifo.sv $(LATENCY_CORNER_BAD)/fifo/trigger_fifo.sv \
+	  || { echo "FAIL latency-corners-bad: the FIFO edit changed nothing"; exit 1; }
+	$(call expect_failure,latency-corners,^FAIL late Gray bit: 6 clk_lnk edges from the FIFO write to trg_valid,LATENCY_CORNER_RTL="$(LATENCY_FIFO_RTL)" LATENCY_CORNER_CASES=late_gray)
+
 # The whole block from random scan loads through capture and the end of a test, with
 # every assertion on throughout. An assertion that fires ends the run with a non-zero
 # exit, which fails the check even after the bench's own PASS line.
