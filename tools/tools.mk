@@ -16,14 +16,16 @@ SRAM_LIB := $(KIT_VIEWS)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_
 # synthesis
 SYNTH_DIR ?= build/synth
 SYNTH_SDC ?= constraints/func.sdc
-# share of the period that synthesis aims at (specification, section "Synthesis aim")
+# share of the period that synthesis aims at (specification, section "Synthesis aim"), at the
+# faster grade's constraints; every layout variant takes this one netlist
 SYNTH_AIM ?= 0.926
+SYNTH_GRADE ?= 88mhz
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 $(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
-	SPEED_GRADE=$(SPEED_GRADE) $(SYNTH_TOOL) tools/synth.tcl engines=$(ENGINES) threads=$(TOOL_THREADS) sdc=$(SYNTH_SDC) aim=$(SYNTH_AIM) \
+	SPEED_GRADE=$(SYNTH_GRADE) $(SYNTH_TOOL) tools/synth.tcl engines=$(ENGINES) threads=$(TOOL_THREADS) sdc=$(SYNTH_SDC) aim=$(SYNTH_AIM) \
 	  netlist=$@ stages=$(SYNTH_DIR)/stages reports=$(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { rm -f $@; tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
@@ -143,7 +145,7 @@ SYNTH_TIMING_DIR ?= build/checks/area/synth
 synth-timing:
 	@test -s $(SYNTH_NETLIST) || { echo "FAIL synth-timing: $(SYNTH_NETLIST) is missing"; exit 1; }
 	@mkdir -p $(SYNTH_TIMING_DIR)
-	SPEED_GRADE=$(SPEED_GRADE) $(SYNTH_TOOL) tools/synth_timing.tcl netlist=$(SYNTH_NETLIST) sdc=$(SYNTH_SDC) reports=$(SYNTH_TIMING_DIR) \
+	SPEED_GRADE=$(SYNTH_GRADE) $(SYNTH_TOOL) tools/synth_timing.tcl netlist=$(SYNTH_NETLIST) sdc=$(SYNTH_SDC) reports=$(SYNTH_TIMING_DIR) \
 	  > $(SYNTH_TIMING_DIR)/timing.log 2>&1 || { tail -20 $(SYNTH_TIMING_DIR)/timing.log; exit 1; }
 	grep -h -E "FLOW-04[0456]" $(SYNTH_DIR)/synth.log > $(SYNTH_TIMING_DIR)/notes.txt
 	@grep -E "^(worst slack|tns)" $(SYNTH_TIMING_DIR)/timing.log
