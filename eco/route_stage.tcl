@@ -1,7 +1,7 @@
 source [file join [file dirname [file normalize [info script]]] .. flow setup.tcl]
 source $flow_dir/lib/common.tcl
 load_settings
-source $flow_dir/settings/route.tcl
+load_stage_settings route
 set_threads
 
 read_kit

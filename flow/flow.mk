@@ -2,6 +2,14 @@ ifndef LAYOUT_RUN
 include tools/tools.mk
 endif
 
+# The layout variant chooses the outline and the macro placement. The main layout is
+# the release layout, and each other variant has its make settings in flow/VARIANT.mk
+# and its floorplan settings in flow/settings/VARIANT/.
+LAYOUT_VARIANT ?= main
+export LAYOUT_VARIANT
+ifneq ($(LAYOUT_VARIANT),main)
+include flow/$(LAYOUT_VARIANT).mk
+endif
 FLOW_BUILD ?= build/flow
 FLOW_NETLIST ?= build/synth/dedx_trigger.v
 FLOW_SDC_DIR ?= constraints
@@ -9,10 +17,11 @@ FLOW_SDC_DIR ?= constraints
 SPEED_GRADE ?= 88mhz
 FLOW_REPORTS := $(FLOW_BUILD)/reports
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC_DIR=$(FLOW_SDC_DIR) \
-  FLOW_THREADS=$(TOOL_THREADS) SPEED_GRADE=$(SPEED_GRADE)
+  FLOW_THREADS=$(TOOL_THREADS) SPEED_GRADE=$(SPEED_GRADE) LAYOUT_VARIANT=$(LAYOUT_VARIANT)
 FLOW_MODES := func shift capture
 
-FLOW_COMMON := flow/setup.tcl flow/lib/common.tcl flow/lib/spares.tcl $(wildcard flow/settings/*.tcl)
+FLOW_COMMON := flow/setup.tcl flow/lib/common.tcl flow/lib/spares.tcl $(wildcard flow/settings/*.tcl) \
+  $(wildcard flow/settings/$(LAYOUT_VARIANT)/*.tcl)
 FLOW_SDC := $(wildcard $(FLOW_SDC_DIR)/*.sdc)
 SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_SOURCES := $(SRAM_VIEWS)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
@@ -120,7 +129,7 @@ flow-reports: $(FLOW_REPORTS)/place_timing.rpt $(FLOW_REPORTS)/place.png \
   $(FLOW_REPORTS)/place_congestion.rpt $(FLOW_REPORTS)/place_congestion.png
 
 # the floorplan and scan targets, held against the placed block
-CHECK_ENV = FLOW_BUILD=$(FLOW_BUILD) CHECK_START_DEF=$(FLOW_BUILD)/floorplan.def \
+CHECK_ENV = FLOW_BUILD=$(FLOW_BUILD) LAYOUT_VARIANT=$(LAYOUT_VARIANT) CHECK_START_DEF=$(FLOW_BUILD)/floorplan.def \
   CHECK_DEF=$(FLOW_BUILD)/place.def
 
 check-floorplan: $(FLOW_BUILD)/place.odb
@@ -134,9 +143,10 @@ check-floorplan-final: $(FLOW_BUILD)/final.odb
 # met5 among the signal layers, an untied spare input and missing spare clusters must fail the
 # check, each for its own reason.
 BAD_DIR := $(FLOW_BUILD)/check_bad
+FLOOR_BAD_FAULTS = $(if $(filter compact,$(LAYOUT_VARIANT)),"channel rows" "slot")
 check-floorplan-bad: $(FLOW_BUILD)/place.odb
 	@mkdir -p $(BAD_DIR)
-	FLOW_BUILD=$(FLOW_BUILD) BAD_SOURCE_DEF=$(FLOW_BUILD)/place.def BAD_DEF=$(BAD_DIR)/place.def \
+	FLOW_BUILD=$(FLOW_BUILD) LAYOUT_VARIANT=$(LAYOUT_VARIANT) BAD_SOURCE_DEF=$(FLOW_BUILD)/place.def BAD_DEF=$(BAD_DIR)/place.def \
 	  openroad -no_init -no_splash -exit tests/cases/floorplan_bad/make_bad_def.tcl > $(BAD_DIR)/make.log 2>&1 \
 	  || { tail -20 $(BAD_DIR)/make.log; exit 1; }
 	@if $(CHECK_ENV) CHECK_DEF=$(BAD_DIR)/place.def \
@@ -144,7 +154,7 @@ check-floorplan-bad: $(FLOW_BUILD)/place.odb
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BAD_DIR)/check.log 2>&1; then \
 	  echo "check_floorplan passed a bad layout"; exit 1; fi
 	@for fault in "orientation" "edge" "chain" "signal layers" "frozen core" "spare cells" "spare reach" \
-	  "second spare register"; do \
+	  "second spare register" $(FLOOR_BAD_FAULTS); do \
 	  grep -q "FAIL.*$$fault" $(BAD_DIR)/check.log \
 	    || { echo "check_floorplan missed the fault: $$fault"; cat $(BAD_DIR)/check.log; exit 1; }; \
 	done
@@ -281,8 +291,9 @@ endef
 # the small text views, which are committed in views/ as make views-commit writes them
 COMMITTED_VIEWS := dedx_trigger.lef $(foreach corner,$(VIEW_CORNERS),dedx_trigger_$(corner).lib) pin_order.txt \
   dedx_trigger_spares.txt
+COMMITTED_VIEWS_DIR ?= views
 VIEWS_COMMIT_TARGET ?= views-commit
-VIEW_HEADER = python3 flow/lib/view_header.py $@ $(VIEWS_COMMIT_TARGET)
+VIEW_HEADER = python3 flow/lib/view_header.py $@ "$(VIEWS_COMMIT_TARGET)"
 
 $(VIEWS_DIR)/dedx_trigger.gds: $(FLOW_BUILD)/final.gds
 	@mkdir -p $(@D)
@@ -337,8 +348,8 @@ views: $(VIEW_FILES) scripts/check_views.py
 
 # The sign-off's rebuilt check holds these copies equal to the views just built.
 views-commit: views
-	@mkdir -p views
-	for file in $(COMMITTED_VIEWS); do cp $(VIEWS_DIR)/$$file views/$$file; done
+	@mkdir -p $(COMMITTED_VIEWS_DIR)
+	for file in $(COMMITTED_VIEWS); do cp $(VIEWS_DIR)/$$file $(COMMITTED_VIEWS_DIR)/$$file; done
 
 # A LEF without the trg_valid pin and a slow timing model under the fast name
 # must fail the check, each for its own reason.

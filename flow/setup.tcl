@@ -15,6 +15,15 @@ set view_dir $build_dir/views
 set netlist [flow_path FLOW_NETLIST $root_dir/build/synth/$design.v]
 set sdc_dir [flow_path FLOW_SDC_DIR $root_dir/constraints]
 set modes {func shift capture}
+
+# layout variant: main, or compact for the square slot of the inner chambers' chip
+set layout_variant main
+if {[info exists ::env(LAYOUT_VARIANT)] && $::env(LAYOUT_VARIANT) ne ""} {
+  set layout_variant $::env(LAYOUT_VARIANT)
+}
+if {$layout_variant ni {main compact}} {
+  error "unknown layout variant $layout_variant"
+}
 set main_mode func
 
 # kit

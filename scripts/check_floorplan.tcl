@@ -1,9 +1,8 @@
 set root_dir [file dirname [file dirname [file normalize [info script]]]]
 source $root_dir/flow/setup.tcl
 source $flow_dir/lib/spares.tcl
-foreach stage {floorplan scan place} {
-  source $flow_dir/settings/$stage.tcl
-}
+source $flow_dir/lib/common.tcl
+load_settings
 if {[info exists env(CHECK_SETTINGS)] && $env(CHECK_SETTINGS) ne ""} {
   source $env(CHECK_SETTINGS)
 }
@@ -38,6 +37,21 @@ set chain_balance 0.10
 set spare_reach_limit 125.0
 set spare_register_reach_limit 300.0
 set spare_area_limit 7415.0
+set slot {}
+set column_orientations {pairing R0 bank R0}
+set channel_rows_allowed 1
+
+# The compact layout fills the square slot of the inner chambers' chip, with rows kept out
+# of the pin channels and the pairing RAMs turned FN.
+if {$layout_variant eq "compact"} {
+  set target_utilization 0.549
+  set target_aspect 1.0
+  set frozen_core {1859.32 1857.76}
+  set frozen_die {1879.56 1879.52}
+  set slot {1880.0 1880.0}
+  set column_orientations {pairing MY bank R0}
+  set channel_rows_allowed 0
+}
 
 set passed 0
 set failed 0
@@ -132,10 +146,20 @@ set ok [expr {abs($die_width - $frozen_die_width) <= $outline_tolerance
 check "frozen die" $ok [format "%.2f x %.2f um" $die_width $die_height]
 set aspect [expr {$core_height / $core_width}]
 check "aspect" [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] \
-  [format "height over width %.3f, west and east long" $aspect]
+  [format "height over width %.3f against %.1f" $aspect $target_aspect]
+
 
 # macros
 set block [load_layout $env(CHECK_DEF)]
+
+if {[llength $slot] == 2} {
+  lassign $slot slot_width slot_height
+  set die [$block getDieArea]
+  set width [um $block [$die dx]]
+  set height [um $block [$die dy]]
+  check "slot" [expr {$width <= $slot_width && $height <= $slot_height}] \
+    [format "die %.2f x %.2f um in a slot of %.0f x %.0f um" $width $height $slot_width $slot_height]
+}
 
 # Spares that a change has used are logic now: each must have left its tie net, and is
 # renamed here so that the spare checks below leave it out.
@@ -295,6 +319,84 @@ if {[llength $pairing_x] == 4 && [llength $bank_x] == 4} {
 }
 check "macro columns" $order_ok "pairing RAMs west from stream 0 at the south, bank RAMs east"
 
+set turned {}
+foreach inst $macros {
+  foreach {column orient} $column_orientations {
+    set pattern [string map {%d *} [set ${column}_pattern]]
+    if {[string match $pattern [$inst getName]] && [$inst getOrient] ne $orient} {
+      lappend turned "[$inst getName] [$inst getOrient]"
+    }
+  }
+}
+check "column orientation" [expr {[llength $turned] == 0}] \
+  [expr {[llength $turned] ? "not as planned: $turned" : "pairing RAMs [dict get $column_orientations pairing], bank RAMs [dict get $column_orientations bank]"}]
+
+# Pin channels run from the core edge to each RAM and between the RAMs of a column, halos
+# included. Rows stand only in the repeater band beside each north face.
+if {!$channel_rows_allowed} {
+  set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+  set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
+  set channels {}
+  foreach column {pairing bank} {
+    set boxes {}
+    foreach inst $macros {
+      if {[string match [string map {%d *} [set ${column}_pattern]] [$inst getName]]} {
+        set box [$inst getBBox]
+        lappend boxes [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+      }
+    }
+    set bottom [$core yMin]
+    set below_ram 0
+    foreach box [lsort -integer -index 0 $boxes] {
+      lassign $box low high left right
+      lappend channels [list [expr {$left - $halo}] $bottom [expr {$right + $halo}] $low $below_ram]
+      set bottom $high
+      set below_ram 1
+    }
+    lappend channels [list [expr {$left - $halo}] $bottom [expr {$right + $halo}] [$core yMax] 1]
+  }
+  set stray_rows 0
+  set band_rows 0
+  foreach channel $channels {
+    lassign $channel left bottom right top above_ram
+    set band_top [expr {$bottom + $halo + ($repeater_rows + 1) * $row_step}]
+    set band_ys {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMin] >= $right || [$box xMax] <= $left || [$box yMin] >= $top || [$box yMax] <= $bottom} {
+        continue
+      }
+      if {$above_ram && [$box yMin] >= $bottom + $halo && [$box yMax] <= $band_top} {
+        if {[$box yMin] ni $band_ys} {
+          lappend band_ys [$box yMin]
+        }
+        incr band_rows
+      } else {
+        incr stray_rows
+      }
+    }
+    if {[llength $band_ys] > $repeater_rows} {
+      incr stray_rows [expr {[llength $band_ys] - $repeater_rows}]
+    }
+  }
+  check "channel rows" [expr {$stray_rows == 0 && [llength $channels] == 10}] \
+    "$stray_rows rows in [llength $channels] pin channels outside the repeater bands, $band_rows row pieces in bands of $repeater_rows rows"
+}
+
+# column insets from the core edges
+set pairing_left [lindex [lsort -integer $pairing_x] 0]
+set bank_right {}
+foreach inst $macros {
+  if {[string match [string map {%d *} $bank_pattern] [$inst getName]]} {
+    lappend bank_right [[$inst getBBox] xMax]
+  }
+}
+set pairing_inset [um $block [expr {$pairing_left - [$core xMin]}]]
+set bank_inset [um $block [expr {[$core xMax] - [lindex [lsort -integer $bank_right] end]}]]
+check "column insets" [expr {abs($pairing_inset - $pairing_column_inset) < 1.0 && abs($bank_inset - $bank_column_inset) < 1.0}] \
+  [format "pairing column %.2f um, bank column %.2f um inside the core edges (%s and %s)" \
+     $pairing_inset $bank_inset $pairing_column_inset $bank_column_inset]
+
 # pins
 set die [$block getDieArea]
 set edge_tolerance [expr {[$block getDbUnitsPerMicron]}]
@@ -343,7 +445,8 @@ foreach bterm [$block getBTerms] {
   }
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   if {[regexp {^hit(\d)_} $name -> stream] && [info exists channel_bottom($stream)]} {
-    if {$y < $channel_bottom($stream) || $y > $channel_top($stream)} {
+    lappend hit_y($stream) $y
+    if {$channel_rows_allowed && ($y < $channel_bottom($stream) || $y > $channel_top($stream))} {
       lappend wrong_channel $name
     }
   }
@@ -359,9 +462,23 @@ check "pin edges" [expr {[llength $wrong_edge] == 0}] \
            : "every port on its edge"}]
 check "pin layers used" [expr {[llength $wrong_layer] == 0}] \
   [expr {[llength $wrong_layer] ? "[lindex $wrong_layer 0]" : "signal pins up to $highest, supply pins on $power_layer"}]
+# A stream's 33 pins are longer than a compact channel, so there the group is centred on it,
+# or as near as the core edge lets it.
+if {!$channel_rows_allowed} {
+  for {set k 0} {$k < 4} {incr k} {
+    set ys [expr {[info exists hit_y($k)] ? $hit_y($k) : {}}]
+    set half_span [expr {([llength $ys] - 1) * $pin_pitch * [$block getDbUnitsPerMicron] / 2.0}]
+    set centre [expr {($channel_bottom($k) + $channel_top($k)) / 2.0}]
+    set centre [expr {min(max($centre, [$core yMin] + $half_span), [$core yMax] - $half_span)}]
+    set mean [expr {[llength $ys] ? [tcl::mathop::+ {*}$ys] / double([llength $ys]) : -1e9}]
+    if {[um $block [expr {abs($mean - $centre)}]] > 2 * $pin_pitch} {
+      lappend wrong_channel [format "stream %d centred %.1f um off" $k [um $block [expr {$mean - $centre}]]]
+    }
+  }
+}
 check "hit pins" [expr {[llength $wrong_channel] == 0}] \
   [expr {[llength $wrong_channel] ? "outside their channel: [lrange $wrong_channel 0 3]" \
-           : "each stream opposite its channel"}]
+           : ($channel_rows_allowed ? "each stream opposite its channel" : "each stream centred on its channel")}]
 check "clock pins" [expr {[llength $clock_pins] == 0}] \
   [expr {[llength $clock_pins] ? "away from mid-height: $clock_pins" : "clk_hit and rst_hit_n at mid-height"}]
 

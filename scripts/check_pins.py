@@ -1,7 +1,8 @@
 """Compare the pin shapes of a block abstract with those of a reference abstract.
 
 Every signal and supply pin must be present in both, with the same direction and the same
-port rectangles on the same layers.
+port rectangles on the same layers. With --order, which suits a layout of another outline,
+each signal pin must instead stand on the same edge and layer, in the same order along it.
 """
 import argparse
 import re
@@ -48,14 +49,71 @@ def pin_shapes(path):
     return pins
 
 
+def block_size(path):
+    """(width, height) from the LEF macro's SIZE line."""
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if words[:1] == ["SIZE"] and len(words) >= 4 and words[2] == "BY":
+                return float(words[1]), float(words[3])
+    raise SystemExit(f"check_pins: {path} has no SIZE line")
+
+
+def edge_order(path, pins):
+    """{edge: [pin, ...]} along each edge, west and east from the south, south from the west."""
+    width, height = block_size(path)
+    edges = {}
+    for pin, (direction, shapes) in pins.items():
+        if not shapes:
+            raise SystemExit(f"check_pins: {path}: pin {pin} has no shape")
+        layer, (x0, y0, x1, y1) = shapes[0]
+        distances = {"west": x0, "east": width - x1, "south": y0, "north": height - y1}
+        edge = min(distances, key=distances.get)
+        if distances[edge] > 1.0:
+            continue
+        position = (y0 + y1) / 2 if edge in ("west", "east") else (x0 + x1) / 2
+        edges.setdefault(edge, []).append((position, pin, layer))
+    return {edge: [(pin, layer) for _, pin, layer in sorted(rows)] for edge, rows in edges.items()}
+
+
+def compare_order(built_path, built, reference_path, reference):
+    failures = 0
+    built_edges = edge_order(built_path, built)
+    reference_edges = edge_order(reference_path, reference)
+    for edge in sorted(set(built_edges) | set(reference_edges)):
+        ours = built_edges.get(edge, [])
+        theirs = reference_edges.get(edge, [])
+        if ours == theirs:
+            continue
+        failures += 1
+        for index, (mine, other) in enumerate(zip(ours + [None] * len(theirs), theirs + [None] * len(ours))):
+            if mine != other:
+                print(f"FAIL pin order {edge}: position {index} holds {mine}, reference {other}")
+                break
+    pins = sum(len(rows) for rows in reference_edges.values())
+    if failures:
+        print(f"FAIL pin-order: {failures} edges differ from the reference")
+        return 1
+    counts = ", ".join(f"{edge} {len(rows)}" for edge, rows in sorted(reference_edges.items()))
+    print(f"PASS pin-order: {pins} edge pins in the reference's order and layers ({counts})")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--lef", required=True, help="abstract to check")
     parser.add_argument("--reference", required=True, help="abstract of the released block")
+    parser.add_argument("--order", action="store_true", help="compare edges, layers and order only")
     arguments = parser.parse_args()
 
     built = pin_shapes(arguments.lef)
     reference = pin_shapes(arguments.reference)
+    if arguments.order:
+        missing = sorted(set(built) ^ set(reference))
+        if missing:
+            print(f"FAIL pin-order: pins in one abstract only: {missing[:4]}")
+            return 1
+        return compare_order(arguments.lef, built, arguments.reference, reference)
     failures = 0
     for pin in sorted(set(built) | set(reference)):
         if pin not in built:

@@ -3,11 +3,21 @@ ifndef SIM_RUN
 include tools/tools.mk
 endif
 
-CHECK_NETLIST ?= build/flow/final.v
+# the layout variant's folders, when the flow's settings are not read
+ifndef FLOW_BUILD
+LAYOUT_VARIANT ?= main
+ifneq ($(LAYOUT_VARIANT),main)
+include flow/$(LAYOUT_VARIANT).mk
+endif
+FLOW_BUILD ?= build/flow
+endif
+export LAYOUT_VARIANT
+
+CHECK_NETLIST ?= $(FLOW_BUILD)/final.v
 CHECK_DEF ?= $(CHECK_NETLIST:.v=.def)
-CHECK_FLOORPLAN_DEF ?= build/flow/floorplan.def
+CHECK_FLOORPLAN_DEF ?= $(FLOW_BUILD)/floorplan.def
 CHECK_SYNTH_NETLIST ?= build/synth/dedx_trigger.v
-CHECK_CHAIN_REPORT ?= build/flow/reports/scan_chains.rpt
+CHECK_CHAIN_REPORT ?= $(FLOW_BUILD)/reports/scan_chains.rpt
 CHECK_CONTROLLER ?= rtl/clock_controller.sv
 CHECK_BUILD ?= build/checks
 CHECK_TIMEOUT ?= 240
@@ -199,7 +209,7 @@ checks-bad:
 # skew and insertion of the routed trees at every corner
 CLOCK_TREE_STAGE ?= final
 CLOCK_TREE_DIR = $(CHECK_BUILD)/clock_tree
-CHECK_FLOW ?= build/flow
+CHECK_FLOW ?= $(FLOW_BUILD)
 
 .PHONY: clock-tree clock-tree-bad
 clock-tree:
@@ -312,25 +322,31 @@ power-breakdown:
 	  > $(POWER_DIR)/idle.txt
 	@for file in $(POWER_CORNERS) idle; do echo "== $$file"; sed -n '1,/^total/p' $(POWER_DIR)/$$file.txt; done
 
-# pin shapes of the rebuilt abstract against those of release 1.1
+# pin shapes of the rebuilt abstract against those of release 1.1, or for a layout of another
+# outline their edges, layers and order
 PIN_REFERENCE := views/1.1/dedx_trigger.lef
-PIN_LEF ?= build/views/dedx_trigger.lef
+PIN_LEF ?= $(VIEWS_DIR)/dedx_trigger.lef
 PIN_BAD_DIR = $(CHECK_BUILD)/bad/pin_shapes
+PIN_CHECK_ARGS ?=
+PIN_BAD_OFFSET ?= 0.46
+PIN_BAD_FAULT ?= FAIL pin trg_valid: shapes differ
 
 .PHONY: pin-shapes pin-shapes-bad
 pin-shapes:
 	$(call need_files,$@,$(PIN_LEF) $(PIN_REFERENCE))
-	$(call run_check,$@,$(CHECK_BUILD)/pin_shapes.log,python3 scripts/check_pins.py --lef $(PIN_LEF) --reference $(PIN_REFERENCE))
+	$(call run_check,$@,$(CHECK_BUILD)/pin_shapes.log,python3 scripts/check_pins.py --lef $(PIN_LEF) --reference $(PIN_REFERENCE) $(PIN_CHECK_ARGS))
 
-# The first rectangle of trg_valid moved up by 0.46 um must fail the check.
+# The first rectangle of trg_valid moved up must fail the check: by 0.46 um for the shapes,
+# and past its neighbours for the order.
 pin-shapes-bad:
 	$(call need_files,$@,$(PIN_LEF))
 	@mkdir -p $(PIN_BAD_DIR)
-	python3 tests/cases/pin_shapes_bad/move_pin.py $(PIN_LEF) trg_valid 0.46 > $(PIN_BAD_DIR)/dedx_trigger.lef
-	@if python3 scripts/check_pins.py --lef $(PIN_BAD_DIR)/dedx_trigger.lef --reference $(PIN_REFERENCE) \
+	python3 tests/cases/pin_shapes_bad/move_pin.py $(PIN_LEF) trg_valid $(PIN_BAD_OFFSET) > $(PIN_BAD_DIR)/dedx_trigger.lef
+	@if python3 scripts/check_pins.py --lef $(PIN_BAD_DIR)/dedx_trigger.lef --reference $(PIN_REFERENCE) $(PIN_CHECK_ARGS) \
 	  > $(PIN_BAD_DIR)/check.log 2>&1; then echo "FAIL pin-shapes-bad: a moved pin passed"; exit 1; fi
-	@grep -q "FAIL pin trg_valid: shapes differ" $(PIN_BAD_DIR)/check.log \
+	@grep -q "$(PIN_BAD_FAULT)" $(PIN_BAD_DIR)/check.log \
 	  || { cat $(PIN_BAD_DIR)/check.log; echo "FAIL pin-shapes-bad: wrong failure"; exit 1; }
+	@grep FAIL $(PIN_BAD_DIR)/check.log | head -2
 	@echo "PASS pin-shapes-bad: fails as intended"
 
 # SRAM port clock gates, an idle unit waking and masking in capture mode, on the RTL. The
@@ -396,7 +412,7 @@ allocator-bypass-bad:
 
 # trigger FIFO resets over the clk_lnk phase, at the derived and the specified length
 # The bench holds its own sync_2ff in place of rtl/sync_2ff.sv, which delays every Gray
-# pointer bit by up to the 6.0 ns crossing bound. The resets are swept three times: with a
+# pointer bit by up to the 5.5 ns crossing bound. The resets are swept three times: with a
 # change near a sampling edge taking a third edge at random, with every change taking three
 # edges, and in the worst case of the derivation, where the Gray bits and the copies of an
 # asserted reset or stop take three edges and the copies of a release take two. The sweep

@@ -10,7 +10,7 @@ proc setting {name default} {
 
 set floorplan_def [setting CHECK_FLOORPLAN_DEF $build_dir/floorplan.def]
 set synth_netlist [setting CHECK_SYNTH_NETLIST $netlist]
-set target 46.0
+set target [expr {$layout_variant eq "compact" ? 54.9 : 46.0}]
 set tolerance 1.0
 
 proc finish {ok message} {

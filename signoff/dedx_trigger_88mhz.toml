@@ -1,4 +1,5 @@
-include = ["signoff/dedx_trigger_88mhz.limits.toml", "signoff/dedx_trigger_layout.toml"]
+include = ["signoff/dedx_trigger_88mhz.limits.toml", "signoff/dedx_trigger_layout.toml",
+           "signoff/dedx_trigger_main.toml"]
 design = "design_88mhz.json"
 patience = 3
 

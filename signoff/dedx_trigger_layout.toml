@@ -1,10 +1,5 @@
-# The layout, its memories, crossings and scan, and the hand-off views, common to both speed
-# grades. Each grade's configuration adds its limits, clocks and goals.
-
-[vars]
-layout = "build/flow"
-netlist = "build/synth/dedx_trigger.v"
-views = "build/views"
+# The layout, its memories, crossings and scan, and the hand-off views, common to every
+# configuration. Each adds its limits, clocks, goals and the layout variant's folders.
 
 [files]
 synth = "$netlist"
@@ -86,39 +81,28 @@ reason = "each clock controller's enable latch, open while its PLL clock is low,
 # make views-commit copies the small text views into views/, and each must equal the one
 # that make views has just built from this layout.
 [[rebuilt]]
-committed = "views/dedx_trigger.lef"
+committed = "$committed/dedx_trigger.lef"
 built = "$views/dedx_trigger.lef"
 
 [[rebuilt]]
-committed = "views/dedx_trigger_ss_100C_1v60.lib"
+committed = "$committed/dedx_trigger_ss_100C_1v60.lib"
 built = "$views/dedx_trigger_ss_100C_1v60.lib"
 
 [[rebuilt]]
-committed = "views/dedx_trigger_tt_025C_1v80.lib"
+committed = "$committed/dedx_trigger_tt_025C_1v80.lib"
 built = "$views/dedx_trigger_tt_025C_1v80.lib"
 
 [[rebuilt]]
-committed = "views/dedx_trigger_ff_n40C_1v95.lib"
+committed = "$committed/dedx_trigger_ff_n40C_1v95.lib"
 built = "$views/dedx_trigger_ff_n40C_1v95.lib"
 
 [[rebuilt]]
-committed = "views/pin_order.txt"
+committed = "$committed/pin_order.txt"
 built = "$views/pin_order.txt"
 
 [[rebuilt]]
-committed = "views/dedx_trigger_spares.txt"
+committed = "$committed/dedx_trigger_spares.txt"
 built = "$views/dedx_trigger_spares.txt"
-
-# outline frozen with the RTL: 46% starting utilization at 1:1.5 from the synthesized cell area
-[[goal]]
-figure = "core_width_um"
-min = 1652.0
-max = 1653.5
-
-[[goal]]
-figure = "core_height_um"
-min = 2477.0
-max = 2479.0
 
 # release 1.3 keeps the hold margin of release 1.1 and holds setup to 0.05 ns at ss, so that a
 # shorter clock tree gives no margin away; both grades keep both

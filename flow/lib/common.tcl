@@ -1,6 +1,15 @@
+# settings of a stage, then those of the layout variant where it has its own
+proc load_stage_settings {stage} {
+  uplevel #0 [list source $::flow_dir/settings/$stage.tcl]
+  set variant $::flow_dir/settings/$::layout_variant/$stage.tcl
+  if {$::layout_variant ne "main" && [file exists $variant]} {
+    uplevel #0 [list source $variant]
+  }
+}
+
 proc load_settings {} {
   foreach stage {floorplan scan place} {
-    uplevel #0 [list source $::flow_dir/settings/$stage.tcl]
+    load_stage_settings $stage
   }
 }
 

@@ -1,5 +1,6 @@
 source [file join [file dirname [file normalize [info script]]] .. setup.tcl]
-source $flow_dir/settings/floorplan.tcl
+source $flow_dir/lib/common.tcl
+load_settings
 
 read_lef $tech_lef
 read_lef $cell_lef

@@ -20,6 +20,10 @@ set bank_pattern {*u_hit_ram_%d*}
 set pairing_column_inset 120
 set bank_column_inset 100
 set pairing_channel 190
+set channel_sizing uniform
+set channel_rows 1
+set repeater_rows 0
+set repeater_band_blockage 0
 set pairing_orientation N
 set bank_orientation N
 set macro_halo 10
@@ -33,6 +37,7 @@ set macro_top_offset 0.8
 
 # pins
 set pin_pitch 2.76
+set clock_pins_at middle
 set scan_pin_gap 20
 
 # power grid

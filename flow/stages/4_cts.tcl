@@ -2,7 +2,7 @@ source [file join [file dirname [file normalize [info script]]] .. setup.tcl]
 source $flow_dir/lib/common.tcl
 source $flow_dir/clock.tcl
 load_settings
-source $flow_dir/settings/cts.tcl
+load_stage_settings cts
 set_threads
 
 open_stage place

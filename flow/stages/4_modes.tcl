@@ -1,7 +1,7 @@
 source [file join [file dirname [file normalize [info script]]] .. setup.tcl]
 source $flow_dir/lib/common.tcl
 load_settings
-source $flow_dir/settings/cts.tcl
+load_stage_settings cts
 set_threads
 
 # Test modes are repaired after func, each in a session of its own: capture

@@ -1,8 +1,8 @@
 source [file join [file dirname [file normalize [info script]]] .. setup.tcl]
 source $flow_dir/lib/common.tcl
 load_settings
-source $flow_dir/settings/cts.tcl
-source $flow_dir/settings/route.tcl
+load_stage_settings cts
+load_stage_settings route
 set_threads
 
 open_stage cts

@@ -2,7 +2,7 @@ source [file join [file dirname [file normalize [info script]]] .. setup.tcl]
 source $flow_dir/lib/common.tcl
 source $flow_dir/lib/spares.tcl
 load_settings
-source $flow_dir/settings/route.tcl
+load_stage_settings route
 set_threads
 
 open_stage eco

@@ -2,8 +2,8 @@ source [file join [file dirname [file normalize [info script]]] .. setup.tcl]
 source $flow_dir/lib/common.tcl
 source $flow_dir/eco.tcl
 load_settings
-source $flow_dir/settings/cts.tcl
-source $flow_dir/settings/route.tcl
+load_stage_settings cts
+load_stage_settings route
 set_threads
 
 # Capture mode holds every path of func mode and adds the reset pins, which

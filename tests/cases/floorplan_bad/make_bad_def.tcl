@@ -107,4 +107,23 @@ foreach cluster $near {
   }
 }
 
+# compact layout: a row laid back into the middle of the pin channel above pairing RAM 1,
+# and the die widened past the slot
+if {$layout_variant eq "compact"} {
+  foreach inst [$block getInsts] {
+    if {[string match *u_pair_ram_1* [$inst getName]] && [[$inst getMaster] isBlock]} {
+      set ram $inst
+    }
+  }
+  set box [$ram getBBox]
+  set row [lindex [$block getRows] 0]
+  set site [$row getSite]
+  set height [$site getHeight]
+  set y [expr {[$box yMax] + 30 * [$block getDbUnitsPerMicron]}]
+  set y [expr {$y - ($y - [[$block getCoreArea] yMin]) % $height}]
+  odb::dbRow_create $block channel_row $site [$box xMin] $y R0 HORIZONTAL 100 [$site getWidth]
+  set die [$block getDieArea]
+  $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 20 * [$block getDbUnitsPerMicron]}] [$die yMax]]
+}
+
 write_def $env(BAD_DEF)
