@@ -58,6 +58,7 @@ COMMAND_GROUPS = {
     "repair_design": "slew_load",
     "clock_tree_synthesis": "clock",
     "repair_antennas": "antenna",
+    "center_input_delay": "hold",
 }
 
 

@@ -55,20 +55,22 @@ foreach command {global_placement repair_design repair_timing clock_tree_synthes
   wrap_step $command
 }
 
-# The place stage defines insert_spare_cells when it sources flow/lib/spares.tcl, so the
-# proc is wrapped after each source. A second source would replace the wrapper, which is
-# then put back.
-proc wrap_spares args {
-  if {[info procs insert_spare_cells] eq ""
-      || [string match *original_insert_spare_cells* [info body insert_spare_cells]]} {
-    return
+# The place stage defines insert_spare_cells when it sources flow/lib/spares.tcl, and the
+# ECO stage center_input_delay with flow/eco.tcl, so each proc is wrapped after each source.
+# A second source would replace the wrapper, which is then put back.
+proc wrap_sourced args {
+  foreach command {insert_spare_cells center_input_delay} {
+    if {[info procs $command] eq ""
+        || [string match *original_$command* [info body $command]]} {
+      continue
+    }
+    if {[info commands original_$command] ne ""} {
+      rename original_$command ""
+    }
+    wrap_step $command
   }
-  if {[info commands original_insert_spare_cells] ne ""} {
-    rename original_insert_spare_cells ""
-  }
-  wrap_step insert_spare_cells
 }
-trace add execution source leave wrap_spares
+trace add execution source leave wrap_sourced
 
 foreach command {write_db write_def write_verilog} {
   rename $command original_$command
