@@ -1119,3 +1119,171 @@ the plan, rows 90 to 103 from the changed specification.
        the clock controller simulation ends its test with both resets held.
      - ``make occ-rtl`` and ``make occ-netlist`` at both grades; ``make occ-rtl-bad``
        with the old gate
+
+Review of the compact layout
+============================
+
+The plan of the compact layout and its locked limits were read against the statement of work
+and release 2.0 before the layout was built, and rows 104 to 109 come from that reading. The
+specification's section "Compact layout", written from the first layouts, was then read by
+two reviewers who had no part in it and had only the statement of work and the
+specification, one for the floorplan and one for clocks, timing and power. Rows 110 to 122
+come from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 104
+     - The square outline and 54.9% starting utilization depart from the statement's 1:1.5
+       outline with long west and east edges and its 46%, while the plan said every other
+       target was the main grade's.
+     - high
+     - The specification states both departures and their reason, the square slot. The
+       main layout keeps 1:1.5 and 46%, and the compact layout's locked limits hold its die
+       to the slot.
+     - ``make check-floorplan-final`` with ``LAYOUT_VARIANT=compact`` (aspect 1.0, starting
+       utilization 54.90%, slot) and its bad layout; die goal of ``dedx_trigger_compact``
+   * - 105
+     - Between two pairing RAMs pass the lower RAM's north face, the upper RAM's south face,
+       the stream's registered word, clocks, resets and scan enable, 112 to 125 nets
+       against 76 counted, up to 117% of a 53.5 um channel's tracks where rails stand.
+     - high
+     - The channels are sized from the connected nets that cross each, kept free of rows
+       but for the repeater bands, and the pairing RAMs are turned FN so that only four port
+       1 pins face the hit strip.
+     - the floorplan report's channel table (loads 46% to 71%); global routing without
+       overflow in runs compact-1 to compact-5
+   * - 106
+     - Centring each hit group on its RAM's lower channel would put ``clk_hit`` at y 489 um,
+       about 0.14 to 0.22 ns more insertion.
+     - medium
+     - Each group is centred on the channel above its RAM, so stream 1's group and
+       ``clk_hit`` stand near mid-height, and release 1.1's order is kept.
+     - ``make pin-shapes`` with ``LAYOUT_VARIANT=compact`` (order against release 1.1);
+       ``make clock-tree`` (2.855 to 3.089 ns at ss)
+   * - 107
+     - The fallback of two columns of two banks needs 1,029.6 um with halos and inset, more
+       than the east half, and does not relieve the pairing column.
+     - medium
+     - No fixed fallback. Another arrangement is derived from the channel counts if a
+       channel or the middle region congests. The first arrangement routed without overflow
+       and was kept.
+     - ``runs/compact-1.rst`` to ``runs/compact-3.rst``
+   * - 108
+     - Controllers at the centroid of their sinks gave 3.393 ns of insertion against 3.151
+       ns at the middle of the sinks' bounding box in release 1.3's clock work.
+     - minor
+     - Controllers at the middle of their sinks' bounding box, as in release 2.0.
+     - ``make clock-tree`` on the compact layout
+   * - 109
+     - A core of 1,859.8 um snaps to 4,043 sites and a die 0.02 um wider than the slot.
+     - minor
+     - The core is 4,042 sites by 683 rows (1,859.32 x 1,857.76 um), the die 1,879.56 x
+       1,879.52 um.
+     - core goals of ``dedx_trigger_compact``; the floorplan check's frozen core, frozen
+       die and slot rules
+   * - 110
+     - The compact layout drops the statement's 46% and 1:1.5, though no target may be
+       relaxed.
+     - high
+     - No change to the layout. The slot of the second chip cannot hold 46% at 1:1.5
+       (4.12 mm2, 1.66 x 2.48 mm), the main layout keeps both targets, and the compact
+       layout is the plan's derivative with limits of its own (row 104). The README lists
+       the compact layout's outline and utilization as its own targets.
+     - as row 104
+   * - 111
+     - The die limit of 3,530,000 to 3,534,400 um2 passes a die of 1,890 x 1,868 um, 10 um
+       wider than the slot, or one of 4,044 sites.
+     - medium
+     - The configuration's goals hold the core to 4,042 sites by 683 rows, and the
+       floorplan check holds each side of the die to 1,880 um. The specification says so.
+     - goals ``core_width_um`` and ``core_height_um``; ``make check-floorplan-bad`` with
+       ``LAYOUT_VARIANT=compact`` (a die 20 um wider fails "slot")
+   * - 112
+     - The hit window of 3.06 to 3.34 ns and 1.59 to 1.88 ns did not follow from the
+       insertion of 2.746 to 2.989 ns: with the late clock at the input registers the hold
+       side is about 2.0 to 2.2 ns.
+     - high
+     - The figures had been read from an earlier layout's report. The specification now
+       gives the compact layout's own window at ss, 1.70 to 1.98 ns on the hold side and
+       3.05 to 3.55 ns on the setup side, as timed with the scan flop's 0.43 ns setup and
+       -0.16 ns hold times, and the ff figures.
+     - the flow's ``final_windows.rpt``; sign-off setup and hold on the hit inputs
+   * - 113
+     - The floorplan check's rule of no rows in a channel fails the plan's own repeater
+       bands, and nothing holds the column insets.
+     - medium
+     - Rows in a channel may stand only in the band beside the north face below it, at most
+       two, and the column insets of 70 and 30 um are checked. Utilization, pin edges,
+       chains, signal layers and spares were already held.
+     - ``make check-floorplan-final`` and ``make check-floorplan-bad`` (a row in the middle
+       of a channel fails "channel rows")
+   * - 114
+     - The face table gave every RAM 42 south and 34 north pins, so the bank channel counts
+       did not follow from it, and single nets into the strip (stream enable, sweep ready,
+       input register reset) were not counted.
+     - minor
+     - The floorplan report prints the connected pins of each RAM by face from the netlist
+       (pairing 41, 33, 4, 9; bank 41, 29, 9, 4 on the south, north, west and east faces
+       as placed), which give the counts. The uncounted single nets, at most three a
+       channel, keep every load under 73%.
+     - the floorplan report
+   * - 115
+     - The bank RAMs were said to stay N because neither face can face the core edge, yet
+       their east face does.
+     - minor
+     - The reason is given as it is: in N the nine port 0 pins face the crossbar, and the
+       four port 1 pins on the east face reach a channel through the 20 um east strip.
+     - specification, "Compact layout"
+   * - 116
+     - 27.56 fF was put at about 200 um of wire; at the specification's 0.3 fF/um it is
+       about 90 um, so the reason for the bands was understated.
+     - minor
+     - The specification gives about 80 um with the buffer's input and the band's distance
+       of about 12 um from the pins.
+     - sign-off electrical check of the compact layout (no pin over its limit)
+   * - 117
+     - The area goal of 529,610 um2 carries 3% for the 88 MHz grade, while the compact
+       layout is built at the main grade.
+     - minor
+     - The goal is kept. The compact layout lays out the netlist synthesized at the 88 MHz
+       grade's aim, which the allowance covers, and it measures 516,097 um2.
+     - goal ``cell_area_um2``; ``make area-breakdown`` of both layouts
+   * - 118
+     - The half-cycle SRAM read data paths now cross channels of up to 480 um, and no
+       figure or margin was given for them.
+     - medium
+     - The specification gives their worst slack at ss, 3.58 ns, an estimate on the SRAM's
+       typical view.
+     - ``make path-classes`` with ``LAYOUT_VARIANT=compact``
+   * - 119
+     - IR drop was not among the compact layout's targets, though its straps are fewer and
+       longer.
+     - medium
+     - The targets give it, 0.032% at 4 mW per SRAM, an estimate.
+     - sign-off IR check of ``dedx_trigger_compact``
+   * - 120
+     - The targets held ``clk_hit`` at ss alone, not ``clk_lnk``, ``scan_clk`` in shift, or
+       ff.
+     - medium
+     - The targets give every domain at ss and ff. The clock-tree check holds them all,
+       and the scan clock's delay cells are balanced again on each layout.
+     - ``make clock-tree`` and ``make clock-tree-bad`` on the compact layout
+   * - 121
+     - The compact layout has fewer free rows for decap, so the clock's charge would lower
+       the supply more than the main layout's estimate of 29 mV.
+     - medium
+     - The specification gives the compact layout's decap and its estimate. No target of
+       the statement of work bounds it.
+     - specification, "Compact layout"
+   * - 122
+     - The setup and hold goals were cited to "Speed grades", while release 1.3 set them.
+     - minor
+     - The citation names release 1.3's goals in section "Power".
+     - specification, "Compact layout"

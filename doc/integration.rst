@@ -1310,3 +1310,107 @@ both resets must now be held 171.5 ns after ``scan_en`` falls, and a reset appli
 capture mode runs no FIFO handshake. The hit ports' windows are 0.406 ns narrower at the 88 MHz
 grade on their setup side, so a chip that runs the grade must meet the grade's port maxima.
 Releases 1.5 and 1.6, with their views, rebuild from a checkout of commit 55322a6.
+
+Release 2.1: compact layout
+===========================
+
+Release 2.1 adds a second layout of release 2.0's netlist, ``dedx_trigger_compact``, for a
+square slot of 1,880 x 1,880 um, signed off at the main grade alone. The release 2.0 layout
+stays as it is, with its views in ``views/``, and the compact layout's views are in
+``views/compact/`` (abstract, timing models at ss, tt and ff, pin order and spare list). Both
+layouts have the same ports, pin order and layers, clocks, constraints, modes, resets and test
+procedure, and every cycle at the ports is as in release 2.0. The figures are those of the
+compact layout's sign-off run compact-5 and the project's own checks on it. Power, IR drop and every figure through
+the SRAMs rest on their typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Compact layout
+     - Release 2.0 layout
+   * - die
+     - 1,879.56 x 1,879.52 um (3.533 mm2)
+     - 1,673.02 x 2,499.68 um (4.182 mm2)
+   * - core, origin in the die
+     - 1,859.32 x 1,857.76 um at 10.12, 10.88 um
+     - 1,652.78 x 2,477.92 um at 10.12, 10.88 um
+   * - utilization at the start
+     - 54.90%
+     - 46.35%
+   * - worst setup and hold, all modes, ss and ff
+     - +0.072 and +0.133 ns
+     - +0.465 and +0.133 ns
+   * - power on the workload at tt (an estimate)
+     - 86.74 mW
+     - 87.20 mW
+   * - static IR drop, worst rail (an estimate)
+     - 0.032% (0.581 mV)
+     - 0.034% (0.609 mV)
+   * - ``clk_hit`` insertion at ss, skew
+     - 2.855 to 3.089 ns, 0.234 ns
+     - 2.807 to 3.044 ns, 0.237 ns
+   * - ``clk_lnk`` insertion at ss, skew
+     - 1.376 to 1.387 ns, 0.010 ns
+     - 1.351 to 1.365 ns, 0.014 ns
+   * - standard-cell area, spares
+     - 513,640 um2, 940 spare cells of 6,291.0 um2
+     - 525,015 um2, 1,120 spare cells of 7,086.8 um2
+
+The compact layout's tightest check is the reset bypass in test modes, where ``rst_hit_n``
+reaches the farthest flop of its domain 0.072 ns inside the constraints' 10 ns bound at ss.
+The hit inputs meet their port budgets with at least 0.217 ns of setup and 0.315 ns of hold
+slack at ss.
+
+Signal pins lie on the die edge with the shapes and layers of the main layout, met3 on the
+west and east edges and met2 on the south edge, and release 1.1's order along each edge
+(``make pin-shapes`` with ``LAYOUT_VARIANT=compact``). Their centres, in um from the die's
+lower left corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+     - Centre
+   * - west
+     - ``hit0_valid``, ``hit0_data[0]`` to ``[31]``
+     - y 423.98 to 512.38
+   * - west
+     - ``hit1_valid``, ``hit1_data[0]`` to ``[14]``
+     - y 880.26 to 921.74
+   * - west
+     - ``rst_hit_n``, ``clk_hit``
+     - y 927.18, 933.30
+   * - west
+     - ``hit1_data[15]`` to ``[31]``
+     - y 938.74 to 982.94
+   * - west
+     - ``hit2_valid``, ``hit2_data[0]`` to ``[31]``
+     - y 1348.10 to 1436.50
+   * - west
+     - ``hit3_valid``, ``hit3_data[0]`` to ``[31]``
+     - y 1779.22 to 1867.62
+   * - south
+     - ``trk_valid``, ``trk_data[0]`` to ``[38]``
+     - x 907.35 to 1014.99
+   * - south
+     - ``scan_clk``, ``scan_en``, ``test_mode``
+     - x 1034.77, 1037.53, 1040.29
+   * - south
+     - ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
+     - x 1043.05 to 1084.45
+   * - east
+     - ``trg_valid``, ``trg_data[0]`` to ``[17]``
+     - y 878.90 to 928.54
+   * - east
+     - ``rst_lnk_n``, ``clk_lnk``
+     - y 933.98, 940.10
+   * - east
+     - ``trg_data[18]`` to ``[39]``
+     - y 945.54 to 1003.34
+
+West pins are centred at x 0.40 um, east pins at x 1879.16 um and south pins at y 0.245 um,
+and ``views/compact/pin_order.txt`` lists all 236. The supply pins are met5 shapes over the
+block's horizontal straps, as in the main layout. Signals use met1 to met4, so the chip may
+route over the compact layout on met5 only.

@@ -742,7 +742,374 @@ south pins. Controller A sits near the middle of the ``clk_hit`` sinks and is fe
 ``clk_hit`` pin at mid-height of the west edge. Every macro is placed in orientation N or FN
 on the manufacturing grid with a halo. Signals use met1 to met4, and met5 carries power only.
 ``VPWR`` and ``VGND`` have met1 followpin rails, met4 vertical and met5 horizontal straps, and
-a macro grid that joins each SRAM's ``vccd1`` and ``vssd1`` straps.
+a macro grid that joins each SRAM's ``vccd1`` and ``vssd1`` straps. The second layout, for the
+square slot of the inner chambers' chip, is given in section `Compact layout`_.
+
+Compact layout
+==============
+
+The inner chambers' concentrator chip gives the block a square slot of 1,880 x 1,880 um,
+15.5% less area than the main layout's die, with the same edge for each interface: hit
+streams on the west, track records, scan and clock control on the south, trigger words on the
+east. The compact layout is a second layout of the same synthesized netlist for that slot.
+It is the level ``dedx_trigger_compact`` with the top module ``dedx_trigger``, signed off at
+the main grade's clocks, port budgets and modes (``signoff/dedx_trigger_compact.toml``), and
+released beside the main layout, which it leaves unchanged. The flow takes the layout variant
+from ``LAYOUT_VARIANT`` (``main`` or ``compact``), as the constraints take the speed grade,
+and builds the compact layout in ``build/flow_compact`` and its views in
+``build/views_compact``. Its own settings are ``flow/settings/compact/``, which the flow reads
+after each stage's settings of the main layout, and it is laid out at the main grade's
+constraints.
+
+.. figure:: compact.png
+   :alt: compact layout, pairing RAMs turned FN in the west column, bank RAMs in the east
+         column, logic in the middle region and pin channels between the RAMs
+
+   The routed compact layout.
+
+Outline
+-------
+
+The core is 4,042 sites by 683 rows, 1,859.32 x 1,857.76 um or 3.454 mm2, with the main
+layout's margins, so the die is 1,879.56 x 1,879.52 um (3,532,671 um2) and fits the slot.
+The synthesized cells (370,574 um2) and the eight macros (1,525,700 um2) fill 54.9% of the
+core at the start. The statement of work's outline of 1 : 1.5 with long west and east edges
+and its 46% starting utilization would need a core of 4.12 mm2, 1.66 x 2.48 mm, which the
+slot cannot hold, and the largest core in the slot gives 54.9%. The compact layout therefore
+departs from both targets, and the main layout keeps them. The compact configuration's goals
+hold the core to 4,042 sites by 683 rows, its locked limits hold the die area to 3,530,000 to
+3,534,400 um2, and the floorplan check holds each side of the die to the slot's 1,880 um.
+
+Macros and pin channels
+-----------------------
+
+The pairing RAMs stand in a column 70 um inside the west core edge, stream 0 at the south,
+and the bank RAMs in a column 30 um inside the east core edge. The middle region between the
+columns is 800 um wide and holds every unit, the pairing logic included. The hit input
+registers and their hold delay sit in the 60 um strip between the hit pins and the pairing
+column. Each RAM has pins on all four faces. On the south face are port 0's write data, mask
+and clock, one bit of ``addr0`` and four bits of ``addr1``, on the north face port 1's read
+data, clock and one bit of ``addr1``, all on met4. The other bits of ``addr0`` with ``csb0``
+and ``web0`` are on the west face, and three bits of ``addr1`` with ``csb1`` on the east
+face, on met3. The floorplan report lists the connected pins of each RAM by face as placed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RAMs
+     - Orientation
+     - South
+     - North
+     - West
+     - East
+   * - pairing
+     - FN
+     - 41
+     - 33
+     - 4
+     - 9
+   * - bank
+     - N
+     - 41
+     - 29
+     - 9
+     - 4
+
+Signals cannot cross a RAM, because met1 to met3 are obstructed over it and its met4 runs
+vertically, so every south and north face and every pin that faces a core edge is reached
+through a horizontal pin channel. A column of four RAMs has five channels (below each RAM and
+above the column), which share 1,857.76 - 4 x 397.5 = 267.76 um. The pairing RAMs are turned
+FN, so that their nine port 0 pins on the west face look into the middle region and only port
+1's four pins look into the hit strip. The bank RAMs stay N, which puts their nine port 0
+pins toward the crossbar in the middle region. Their four port 1 pins then face the east core
+edge and reach a channel through the 20 um strip beside it.
+
+The floorplan counts the nets that cross each channel from the netlist: the south face of the
+RAM above, the north face of the RAM below with its pins that face the core edge, and the
+ports that turn into the channel (a hit stream's registered word of 33 nets, ``clk_hit`` and
+``rst_hit_n`` in the middle channel of the pairing column, and the 41 trigger outputs with
+``clk_lnk`` and ``rst_lnk_n`` in the middle channel of the bank column), with three more for
+the clock branches, scan enable and scan chain into the strip behind a channel that carries
+ports. Single nets such as a stream's enable, the sweep's ready and the input register reset
+are not counted. There are at most three of them in a channel, and with them no load exceeds
+73%. The column's 267.76 um is shared out in proportion to the counts, and each RAM's top edge
+is then set on the 6.9 um pitch at which its met4 pins get routing access.
+
+No row is placed in a channel, so met1 and met3 keep their tracks there, except for a
+repeater band of two rows beside each north face, outside the macro's halo. A RAM's read data
+pins may drive only 27.56 fF, about 80 um of wire at ss (0.3 fF/um) with the input of a buffer,
+and the middle of a 480 um face reaches no channel mouth within that. The first compact
+layout, without the bands, left 211 read data pins over the limit at ss (``runs/compact-1.rst``).
+With the bands the repair's buffers stand about 12 um from the pins, and global placement
+keeps logic out of the bands with a soft placement blockage. Against the router's share of the
+tracks (half of met1 and 80% of met3), where a band's rails take met1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Channel
+     - Height (um)
+     - Band (um)
+     - Nets
+     - met1 tracks
+     - met3 tracks
+     - Usable
+     - Load
+   * - pairing
+     - 0 (below RAM 0)
+     - 27.12
+     - 0
+     - 41
+     - 79
+     - 39
+     - 71
+     - 58%
+   * - pairing
+     - 1, 2, 3
+     - 64.80
+     - 5.44
+     - 114 to 116
+     - 174
+     - 95
+     - 163
+     - 70% to 71%
+   * - pairing
+     - 4 (above RAM 3)
+     - 46.24
+     - 5.44
+     - 73
+     - 120
+     - 68
+     - 114
+     - 64%
+   * - bank
+     - 0
+     - 34.02
+     - 0
+     - 41
+     - 100
+     - 50
+     - 90
+     - 46%
+   * - bank
+     - 1, 3
+     - 57.90
+     - 5.44
+     - 74
+     - 154
+     - 85
+     - 145
+     - 51%
+   * - bank
+     - 2 (middle)
+     - 92.40
+     - 5.44
+     - 120
+     - 255
+     - 135
+     - 236
+     - 51%
+   * - bank
+     - 4
+     - 25.54
+     - 5.44
+     - 33
+     - 59
+     - 37
+     - 59
+     - 56%
+
+The floorplan report (``build/flow_compact/reports/floorplan.rpt``) prints these tables. The
+SRAM clock gates, the SRAM clock pin delay cells and the spare clusters stand at the channel
+mouths and in the repeater bands. Every macro has a 10 um halo. The floorplan check holds the
+orientations (pairing RAMs FN, bank RAMs N), the column insets, the halos, the manufacturing
+grid, and rows in a channel only within the band beside a north face.
+
+Pins
+----
+
+The pins keep release 1.1's order and layers along each edge, which ``make pin-shapes``
+checks against release 1.1's abstract with ``LAYOUT_VARIANT=compact``. Their positions are
+new and given in ``doc/integration.rst``. As in the main layout, each stream's group of 33
+pins is centred on the channel above its pairing RAM, so stream 1's group stands near the west
+edge's mid-height. A group spans about 88 um and overhangs its channel, and its wires turn
+into the channel in the strip. Stream 1's channel is centred 9.5 um below mid-height, so
+``rst_hit_n`` and ``clk_hit`` go into that group at their place in release 1.1's order (after
+``hit1_data[14]``), each with a free slot beside it. Stream 3's group is centred as near its
+46 um channel as the core's top edge lets it. The trigger word group, ``clk_lnk`` and
+``rst_lnk_n`` stand at mid-height of the east edge, opposite the bank column's middle channel,
+and the track record and scan groups at the south edge below the middle region.
+
+Clocks, timing and power
+------------------------
+
+The clock structure is the main layout's, built again for the new placement: controllers at
+the middle of their sinks' bounding box, gate copies of at most 20 registers, delay cells at
+SRAM clock pins more than 0.08 ns early, and the scan clock balanced again through both
+controllers. The ``clk_hit`` limits are those of the main layout, skew at most 0.5 ns and
+insertion at most 3.3 ns at ss.
+
+At the main grade each hit input's window is set by its own register's clock, which arrives
+at about 2.76 ns early and 3.08 ns late at ss, with the scan flop's setup of 0.43 ns and hold
+of -0.16 ns. The path from the pin to the register must take 1.70 to 1.98 ns or more for hold
+and at most 3.05 to 3.55 ns for setup at ss, so the narrowest window is 1.20 ns, and at ff it
+needs only 0.11 to 0.24 ns for hold. Hold repair sizes the delay from placement estimates, and
+the ECO stage then moves each input whose setup slack is under 0.30 ns or hold slack under
+0.15 ns toward the middle of its window (``flow/settings/compact/route.tcl``), because sign-off
+read the setup side 0.046 ns worse than the flow (``runs/compact-3.rst``).
+
+The SRAM read data paths keep half a cycle over channels of up to 480 um. Their worst slack
+at ss is 3.58 ns (``make path-classes``), an estimate on the SRAM's typical view. In shift and
+capture modes ``rst_hit_n`` reaches every flop of its domain through the reset bypass within
+the 10 ns bound of the constraints, and the longest of these paths, across the middle region
+to the pairing logic, is the layout's tightest setup check.
+
+The power grid is the main layout's, with the macro grid over each RAM's straps, and the
+static IR drop at 4 mW per SRAM is held to 3% per rail. The spare clusters follow the rules
+of section `Spare cells`_, chosen again on the compact placement. The route stage fills the
+free rows with decap as in section `Decap`_. The compact layout has fewer free rows, about
+1.04 mm2 of decap against the main layout's 1.81 mm2, which gives about 3.7 nF and, drawn from
+the decap alone, about 50 mV (2.8% of 1.8 V) for the clock network's charge in a cycle, an
+estimate against the main layout's 29 mV. No target of the statement of work bounds it.
+
+Targets
+-------
+
+The compact layout is held to the main grade's targets, as the main layout's sections derive
+them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Derivation
+   * - die
+     - 3,530,000 to 3,534,400 um2, each side at most 1,880 um
+     - the slot, with the core of 4,042 sites by 683 rows
+   * - setup, hold at ss and ff in every mode
+     - at least +0.05 ns, +0.0565 ns
+     - the goals of release 1.3 (section `Power`_)
+   * - workload power at tt
+     - at most 88.3 mW
+     - the standing target of release 1.2 (section `Power`_)
+   * - standard-cell area, spares in, decap, taps and fill out
+     - at most 529,610 um2
+     - 3% over release 1.5's goal for the netlist synthesized at the 88 MHz grade's aim,
+       which the compact layout shares (section `Area`_)
+   * - skew and insertion at ss and ff, ``clk_hit``, ``clk_lnk``, ``scan_clk`` in shift
+     - 0.5 ns and 3.3 ns for ``clk_hit``, 0.6 ns and 3.5 ns for the others
+     - the main layout's limits (section `Clock structure and insertion budget`_)
+   * - static IR drop per rail, 4 mW per SRAM
+     - 3%
+     - the statement of work
+   * - scan chains
+     - 8 within 10%
+     - the statement of work
+   * - spare cells
+     - 1.4% of the area goal, every cell within 125 um of a cluster and 300 um of two spare
+       registers
+     - section `Spare cells`_
+
+Area and power against the main layout
+--------------------------------------
+
+``make area-breakdown`` and ``make power-breakdown`` on the compact layout and on release
+2.0's layout (runs compact-5 and signoff-18) set what the outline saved or cost. The compact layout has
+11,375 um2 less standard-cell area. Most of it is setup repair, because the main layout is
+built at the 88 MHz grade's constraints and the compact layout at the main grade's, so the
+outline's own share is smaller than the total:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Release 2.0 layout (um2)
+     - Compact layout (um2)
+     - Difference (um2)
+   * - synthesized logic and scan flops
+     - 424,014
+     - 424,008
+     - -6
+   * - clock tree buffers and gate copies
+     - 24,735
+     - 24,042
+     - -693
+   * - setup repair
+     - 53,292
+     - 44,261
+     - -9,031
+   * - hold repair
+     - 5,691
+     - 5,579
+     - -111
+   * - slew and load repair
+     - 5,011
+     - 5,488
+     - +477
+   * - port buffers, scan enable tree, antennas, tie cells
+     - 5,185
+     - 3,971
+     - -1,214
+   * - spare cells
+     - 7,087
+     - 6,291
+     - -796
+   * - total
+     - 525,015
+     - 513,640
+     - -11,375
+   * - decap, apart from the total
+     - 1,814,091
+     - 1,042,845
+     - -771,246
+
+By unit the slot allocator took 5,060 um2 less and the track queue 1,612 um2 less, both
+mostly setup repair, while the edge pairing units took 1,948 um2 more: their logic moved from
+the channels beside their RAMs into the middle region, and their read data and write port
+wires now cross the channels. The repair of read data loads in the repeater bands shows as
+the 477 um2 more of slew and load repair. The square outline shortens the wires from
+2.750 m to 2.653 m (-3.5%), with more met1 inside the middle region and less met3 and met4,
+and the wire capacitance at tt from 476.2 to 451.6 pF (-5.2%). The scan enable tree and the
+spares cost less because the cells lie closer together. The decap falls by 43% with the free
+rows.
+
+Power on the workload at tt falls from 87.20 to 86.74 mW (-0.46 mW): switching -0.27 mW with
+the wire capacitance, the clock network -0.24 mW and the combinational cells -0.23 mW, with
+the SRAMs' 46.42 mW unchanged (sign-off's shares of runs compact-5 and signoff-18). ``make power-breakdown``
+puts the difference on the same causes, 86.97 against 86.27 mW by its own reckoning:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share at tt
+     - Release 2.0 layout (mW)
+     - Compact layout (mW)
+   * - SRAM allowance and view
+     - 46.23
+     - 46.23
+   * - clock pins of the ungated ``clk_hit`` flops
+     - 13.66
+     - 13.66
+   * - ``clk_hit`` tree
+     - 12.51
+     - 12.34
+   * - setup repair
+     - 4.68
+     - 4.32
+   * - logic and registers
+     - 7.49
+     - 7.43
+   * - clock gates, controllers, other trees
+     - 1.43
+     - 1.37
+   * - hold, slew and load repair, port buffers, leakage, antennas
+     - 0.97
+     - 0.93
+   * - total
+     - 86.97
+     - 86.27
 
 Power
 =====

@@ -642,3 +642,66 @@ routed runs.
      - 0
      - 525,015
      - ``release-2.0.rst``
+   * - model-2
+     - ``make model``, both Murphi models and 11 variants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``model-2.rst``
+   * - latency-corners
+     - ``make latency-corners`` on the RTL at both grades' clocks, 42 cycles and 5 ``clk_lnk`` edges
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``latency-corners.rst``
+   * - compact-1
+     - compact layout, sign-off FAIL (211 read data pins over their capacitance limit)
+     - +0.615
+     - 0
+     - +0.141 (ff)
+     - 0
+     - 0
+     - 513,813
+     - ``compact-1.rst``
+   * - compact-2
+     - repeater bands with a soft blockage, sign-off FAIL (setup goal on a hit input)
+     - +0.032
+     - 0
+     - +0.134 (ff)
+     - 0
+     - 0
+     - 516,097
+     - ``compact-2.rst``
+   * - compact-3
+     - compact ECO targets for the hit inputs, sign-off FAIL (record only); pin order fails
+     - +0.088
+     - 0
+     - +0.134 (ff)
+     - 0
+     - 0
+     - 516,097
+     - ``compact-3.rst``
+   * - compact-4
+     - clock pins at stream 1's channel centre, stopped: pin order fails
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ``compact-3.rst``
+   * - compact-5
+     - clock pins inside stream 1's group, sign-off FAIL (record only)
+     - +0.072
+     - 0
+     - +0.133 (ff)
+     - 0
+     - 0
+     - 513,640
+     - ``compact-3.rst``
