@@ -7,6 +7,78 @@ clean checkout. It is signed off when the sign-off command passes with the relea
 every own check passes and fails on its bad input, and ``signoff/pending`` is empty. Releases
 are listed newest first, and ``doc/integration.rst`` says what each one changes for the chip.
 
+Release 2.1
+===========
+
+Release 2.1 is commit 5786a39 and is signed off on all three configurations. It adds
+the compact layout, a second layout of release 2.0's netlist for a square slot of 1,880 x
+1,880 um, signed off at the main grade (``signoff/dedx_trigger_compact.toml``), and keeps the
+release 2.0 layout, rebuilt bit for bit and signed off again at both grades. ``make signoff``
+from a clean checkout of it (run signoff-19, ``runs/signoff-19.rst``) gave ``SIGNOFF PASS`` on
+``signoff/dedx_trigger.toml``, ``signoff/dedx_trigger_88mhz.toml`` and
+``signoff/dedx_trigger_compact.toml``, with every own check passing on both layouts and
+failing on its bad input, and ``signoff/pending`` empty. The release bars ran on all three
+configurations on the same build (run release-2.1, ``runs/release-2.1.rst``).
+
+What changed:
+
+* The layout variant (``LAYOUT_VARIANT``, ``main`` or ``compact``) selects the outline, macro
+  placement, pin channels and the compact layout's own ECO targets; each variant builds in
+  folders of its own (specification, "Compact layout"). Synthesis takes its grade from
+  ``SYNTH_GRADE``, so both layouts read one netlist.
+* The compact layout: core of 4,042 sites by 683 rows, 54.9% at the start, pairing RAMs FN
+  70 um and bank RAMs N 30 um inside the core edges, pin channels sized from the nets that
+  cross each, no rows in them but for a two-row repeater band beside each north face for the
+  read data buffers (``runs/compact-1.rst`` to ``runs/compact-3.rst``), and release 1.1's pin
+  order at new positions (``doc/integration.rst``).
+* ``make latency-corners`` runs the longest track without contention (42 cycles, 43 counted)
+  and the read side with a Gray bit landing just after a ``clk_lnk`` edge (5 edges) at both
+  grades' clocks, in CI (review rows 90 and 92, ``runs/latency-corners.rst``).
+* The pipeline model follows the registered pairing compares, and both models pass again with
+  a new variant for the scan case of review row 102 (``runs/model-2.rst``).
+* The floorplan check holds the compact layout's rules (slot, square outline, 54.9%, channel
+  rows, column insets and orientations), the pin check holds the compact abstract's order, and
+  every own check that reads a layout runs on both layouts in ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run signoff-19)
+     - Release 2.0 layout, main grade
+     - Compact layout
+   * - setup and hold, worst of all modes
+     - +0.465 and +0.133 ns
+     - +0.072 and +0.133 ns
+   * - power on the workload at tt (an estimate)
+     - 87.20 mW
+     - 86.74 mW
+   * - standard-cell area
+     - 525,015 um2
+     - 513,640 um2
+   * - die
+     - 1,673.02 x 2,499.68 um
+     - 1,879.56 x 1,879.52 um
+   * - ``clk_hit`` insertion at ss, skew
+     - 2.807 to 3.044 ns, 0.237 ns
+     - 2.855 to 3.089 ns, 0.234 ns
+   * - static IR drop (an estimate)
+     - 0.034%
+     - 0.032%
+
+Open items of release 2.1:
+
+* The compact layout departs from the statement of work's 46% and 1:1.5, which its slot
+  cannot hold, and is signed off against limits of its own (review rows 104 and 110).
+* The compact layout's reset bypass in test modes has +0.072 ns at ss against the goal of
+  +0.05 ns, and the main layout's hit inputs at the 88 MHz grade +0.059 ns.
+* The compact layout's decap, about 1.04 mm2, would let the clock's charge lower the supply
+  by about 50 mV within a cycle, an estimate that no target bounds (review row 121).
+* The longest track takes 42 cycles against the 43 counted, and the 5-edge read side is
+  measured on the RTL with a synchronizer model, not on a netlist with delays.
+* The items of release 2.0 below that were not closed here stay open: mutant survivors 9 and
+  27, rows 83 and 84, the typical-only SRAM views, the timing models' omissions, row 40, and the
+  unclocked spare registers.
+
 Release 2.0
 ===========
 

@@ -998,8 +998,8 @@ them:
      - at most 529,610 um2
      - 3% over release 1.5's goal for the netlist synthesized at the 88 MHz grade's aim,
        which the compact layout shares (section `Area`_)
-   * - skew and insertion at ss and ff, ``clk_hit``, ``clk_lnk``, ``scan_clk`` in shift
-     - 0.5 ns and 3.3 ns for ``clk_hit``, 0.6 ns and 3.5 ns for the others
+   * - skew and insertion at ss, tt and ff, ``clk_hit``, ``clk_lnk``, ``scan_clk`` in shift
+     - 0.5 ns of skew in each domain, 3.3 ns of insertion
      - the main layout's limits (section `Clock structure and insertion budget`_)
    * - static IR drop per rail, 4 mW per SRAM
      - 3%

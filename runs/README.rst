@@ -705,3 +705,21 @@ routed runs.
      - 0
      - 513,640
      - ``compact-3.rst``
+   * - signoff-19
+     - ``make signoff`` from a clean checkout of 5786a39, SIGNOFF PASS on all three configurations
+     - +0.465; +0.059 at the 88 MHz grade; +0.072 compact
+     - 0
+     - +0.133 (ff)
+     - 0
+     - 0
+     - 525,015; 513,640 compact
+     - ``signoff-19.rst``
+   * - release-2.1
+     - ``signoff run --release`` on the three configurations on the build of signoff-19, SIGNOFF PASS on all three
+     - as signoff-19
+     - 0
+     - +0.133 (ff)
+     - 0
+     - 0
+     - 525,015; 513,640 compact
+     - ``release-2.1.rst``

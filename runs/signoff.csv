@@ -33,3 +33,20 @@ dedx_trigger_88mhz,setup_slack_ns,0.059418
 dedx_trigger_88mhz,synth_cells,33616
 dedx_trigger_88mhz,timed_endpoints,64595
 dedx_trigger_88mhz,wire_length_um,2.75015e+06
+dedx_trigger_compact,bench_cycles_per_track,8
+dedx_trigger_compact,bench_engine_cycles_per_track,4
+dedx_trigger_compact,bench_latency_hit_cycles,39.38
+dedx_trigger_compact,bench_latency_ns,532.1
+dedx_trigger_compact,cell_area_um2,513640
+dedx_trigger_compact,core_area_um2,3.45417e+06
+dedx_trigger_compact,die_area_um2,3.53267e+06
+dedx_trigger_compact,excepted_endpoints,11064
+dedx_trigger_compact,exceptions,30
+dedx_trigger_compact,hold_slack_ns,0.133423
+dedx_trigger_compact,max_delays_ns,31.5
+dedx_trigger_compact,period_ns,12.475
+dedx_trigger_compact,power_mw,86.7378
+dedx_trigger_compact,setup_slack_ns,0.072351
+dedx_trigger_compact,synth_cells,33616
+dedx_trigger_compact,timed_endpoints,64609
+dedx_trigger_compact,wire_length_um,2.65255e+06
