@@ -18,7 +18,10 @@ from a clean checkout of it (run signoff-19, ``runs/signoff-19.rst``) gave ``SIG
 ``signoff/dedx_trigger.toml``, ``signoff/dedx_trigger_88mhz.toml`` and
 ``signoff/dedx_trigger_compact.toml``, with every own check passing on both layouts and
 failing on its bad input, and ``signoff/pending`` empty. The release bars ran on all three
-configurations on the same build (run release-2.1, ``runs/release-2.1.rst``).
+configurations on the same build (run release-2.1, ``runs/release-2.1.rst``). ``make
+signoff`` from a clean checkout on a replacement machine (run signoff-20,
+``runs/signoff-20.rst``) rebuilt both final DEFs bit for bit, with the same figures and
+``SIGNOFF PASS`` on all three configurations.
 
 What changed:
 

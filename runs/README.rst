@@ -723,3 +723,12 @@ routed runs.
      - 0
      - 525,015; 513,640 compact
      - ``release-2.1.rst``
+   * - signoff-20
+     - ``make signoff`` from a clean checkout of 3454380 on a replacement machine, SIGNOFF PASS on all three configurations, final DEFs equal to signoff-19's
+     - as signoff-19
+     - 0
+     - +0.133 (ff)
+     - 0
+     - 0
+     - 525,015; 513,640 compact
+     - ``signoff-20.rst``
