@@ -2,7 +2,6 @@
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
-include eco/eco.mk
 
 # the main layout, signed off at the main grade and at the 88 MHz grade, and the compact
 # layout of the same netlist, signed off at the main grade
@@ -48,11 +47,11 @@ compact-placed:
 	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) --early build/flow_compact/place.def --out build/signoff_early_compact
 
 # the checks of every landing
-ci: bench mutants power-gates power-gates-bad allocator-bypass allocator-bypass-bad fifo-reset-sweep fifo-reset-sweep-bad scan-capture scan-capture-bad latency-corners latency-corners-bad flow-reports equiv early check-floorplan check-floorplan-bad placed-checks compact-placed
+ci: bench mutants power-gates power-gates-bad allocator-bypass allocator-bypass-bad fifo-reset-sweep fifo-reset-sweep-bad scan-capture scan-capture-bad latency-corners latency-corners-bad side-order side-order-bad flow-reports equiv early check-floorplan check-floorplan-bad placed-checks compact-placed
 
 # the project's own checks on the RTL, and those that read a layout, run on each layout
 RTL_CHECKS := power-gates power-gates-bad scan-capture scan-capture-bad allocator-bypass allocator-bypass-bad \
-  fifo-reset-sweep fifo-reset-sweep-bad latency-corners latency-corners-bad
+  fifo-reset-sweep fifo-reset-sweep-bad latency-corners latency-corners-bad side-order side-order-bad
 LAYOUT_CHECKS := checks checks-bad clock-tree clock-tree-bad model-arcs model-arcs-bad pin-shapes pin-shapes-bad \
   check-floorplan-final check-floorplan-bad
 

@@ -350,7 +350,7 @@ bits and unused addresses read 0. Writes to read-only or unused addresses are ig
      - ``[15:0]``
      - 0
      - counter
-     - reads dropped because a readback word was pending
+     - reads dropped because the decoder had no place for their readback words
    * - 0x10
      - ``discard_count``
      - ``[15:0]``
@@ -362,7 +362,7 @@ bits and unused addresses read 0. Writes to read-only or unused addresses are ig
      - ``[15:0]``
      - 0
      - counter
-     - error words dropped because one was pending
+     - error words dropped because the decoder had no place for them, or pushed out by a read
    * - 0x20 + 8s + j
      - breakpoint ``bp[j]`` of stream ``s``, j = 1 to 7
      - ``[11:0]``
@@ -409,7 +409,9 @@ truncated mean of their charges. A tag must not be used by a new track's first e
 than one a cycle, nor on average at more than ``ENGINES`` / 8 a cycle.
 
 Track words leave in the order of their records. Readback and error words leave in the order
-of their requests. A readback or error word and a track word that are both waiting for the
+of their requests, and in either order when requested in the same cycle. A readback word is
+requested at the edge that registers its read, and an error word at the edge that registers
+its dropped record. A readback or error word and a track word that are both waiting for the
 FIFO are written alternately, so their relative order is otherwise free.
 
 Masked streams
@@ -497,10 +499,18 @@ Where requests meet
        behind a result that the FIFO holds
    * - a ``stream_enable`` or ``veto_off`` read and write
      - a read returns the value of every write registered before it
-   * - a configuration read closer than two cycles to the previous read
-     - taken if the pending readback word leaves for the FIFO in the same cycle, otherwise
-       dropped and counted in ``readback_drop_count``; with an idle arbiter and a FIFO with
-       room no read is dropped
+   * - a configuration read while the decoder holds a readback word
+     - taken if that word is written to the FIFO in the read's cycle, or if the FIFO is not
+       full and no other readback word is held. An error word held beside the readback word
+       is then dropped and counted in ``error_drop_count``. Otherwise the read is dropped and
+       counted in ``readback_drop_count``. A read at least two cycles after the previous read
+       is never dropped while the FIFO is not full in its cycle and the cycle before, also when
+       an older error word and a track word are written ahead of the previous readback word
+   * - an error word when the decoder holds another error word, two words, or one word and
+       takes a read in the same cycle (an error word reaches the decoder in the cycle after its
+       record's edge)
+     - dropped and counted in ``error_drop_count``. The decoder holds at most two readback and
+       error words, at most one of them an error word
    * - a readback of a counter and the events that it counts
      - the readback gives the value after every event registered before the cycle in which
        the read is decoded. For ``orphan_count`` the event is the decision of the edge or

@@ -415,10 +415,27 @@ come from the packet decoder, and when both kinds wait, the arbiter alternates b
 An engine's result is held while the FIFO is full.
 
 Configuration words arrive on stream 0 under the reserved wire 255. A write is stored at the
-edge after the one that registers the word. A read produces one readback word. The
-decoder holds one pending readback word, so reads must be at least two cycles apart, and a
-read that finds the pending word occupied is dropped and counted. An error word is held the
-same way.
+edge after the one that registers the word. A read produces one readback word.
+
+The decoder keeps readback and error words in two places, in the order of their requests,
+and offers the oldest to the arbiter. The request of a readback word is the edge that
+registers its read, and that of an error word is the edge that registers its dropped record.
+An error word reaches the decoder one cycle after that edge. It is placed ahead of a read
+decoded in its own cycle, and ahead of a held readback word whose read shares its record's
+edge, so that such a readback word does not hold the error word back. After the word written
+in the current cycle has left, the places take new words as follows:
+
+* A read is taken when no readback word remains, or when one remains and the FIFO is not
+  full. In the second case an error word that remains beside it is dropped and counted.
+  Otherwise the read is dropped and counted.
+* An error word is taken when no other error word remains and a place is still free after
+  the read of the same cycle. Otherwise it is dropped and counted.
+
+Reads must be at least two cycles apart. While the decoder holds a word, the arbiter writes
+one in at least one of any two consecutive cycles in which the FIFO is not full, so a read two or more
+cycles after the previous one is never dropped while the FIFO is not full in its own cycle
+and the one before. This holds when an older error word and a track word are written ahead
+of the previous read's readback word, which then waits beside the new one.
 
 The FIFO has 16 words of 40 flops on the ``clk_hit`` side, 5-bit Gray pointers passed through
 two-flop synchronizers, and a read side that puts out one word per ``clk_lnk`` cycle in a
@@ -1513,7 +1530,10 @@ comparing the two syntheses and mapped onto spares, and only the patch's nets ar
 (``eco/README.rst``, ``eco/eco.mk``). Such a change gets its own sign-off configuration with
 a ``[frozen]`` table. Release 1.6 made ``veto_off`` so on the layout of release 1.5 (20
 spares, 37 nets, ``runs/eco-2.rst``); release 2.0 has it in the RTL as an ordinary scanned
-configuration register.
+configuration register. The decoder's word queue of release 2.2 adds 19 flops and their
+scan, more than the spare registers can carry, so release 2.2 is a new layout run. The
+scripts stay in ``eco/`` outside the build and run from a checkout of release 2.1 (commit
+5786a39).
 
 Decap
 =====

@@ -17,7 +17,7 @@ module config_registers
   input  logic             record_drop,
   input  logic             readback_drop,
   input  logic             discard,
-  input  logic             error_drop,
+  input  logic [1:0]       error_drop,
   output logic [11:0]      tot_max,
   output logic [11:0]      beta_scale,
   output logic             veto_off,
@@ -126,7 +126,7 @@ module config_registers
     count_step[6] = {2'd0, record_drop};
     count_step[7] = {2'd0, readback_drop};
     count_step[8] = {2'd0, discard};
-    count_step[9] = {2'd0, error_drop};
+    count_step[9] = {1'b0, error_drop};
   end
 
   // a write clears a counter and drops the events of its own cycle.

@@ -115,7 +115,7 @@ module dedx_trigger #(
   logic [39:0]             fifo_wr_data;
   logic                    discard;
   logic                    readback_drop;
-  logic                    error_drop;
+  logic [1:0]              error_drop;
 
   // registers
   logic                    reg_we;
@@ -660,6 +660,7 @@ module dedx_trigger #(
     .error_valid   (error_valid),
     .error_tag     (error_tag),
     .side_taken    (side_taken),
+    .fifo_full     (fifo_full),
     .reg_we        (reg_we),
     .reg_waddr     (reg_waddr),
     .reg_wdata     (reg_wdata),

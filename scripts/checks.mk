@@ -489,6 +489,49 @@ latency-corners-bad:
 	  || { echo "FAIL latency-corners-bad: the FIFO edit changed nothing"; exit 1; }
 	$(call expect_failure,latency-corners,^FAIL late Gray bit: 6 clk_lnk edges from the FIFO write to trg_valid,LATENCY_CORNER_RTL="$(LATENCY_FIFO_RTL)" LATENCY_CORNER_CASES=late_gray)
 
+# Order of readback and error words on trg_*, at the ports alone: readback and error words
+# in the order of their requests (the edge that registers the read or the dropped record),
+# track words in record order, reads two cycles apart never dropped, and the drop counters
+# read back against the words that came. read_at_37 and read_at_38 put one read into a burst
+# of 40 records at the main grade's clocks, and read_sweep moves it from R+30 to R+44;
+# reads_every_other and read_pairs send 80 records with reads two and one cycles apart,
+# with a link clock four times as fast. +case=NAME in SIDE_ORDER_ARGS runs one case.
+SIDE_ORDER_DIR = $(CHECK_BUILD)/side_order
+SIDE_ORDER_RTL ?= $(RTL_FILES)
+SIDE_ORDER_ARGS ?=
+
+.PHONY: side-order
+side-order:
+	$(call need_files,$@,$(SIDE_ORDER_RTL) $(SRAM_MODEL) $(CELL_MODELS)/sky130_fd_sc_hd.v tests/side_order_tb.sv)
+	@mkdir -p $(SIDE_ORDER_DIR)
+	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(SIDE_ORDER_RTL) $(SRAM_MODEL) $(CELL_MODELS)/primitives.v \
+	  $(CELL_MODELS)/sky130_fd_sc_hd.v tests/side_order_tb.sv > $(SIDE_ORDER_DIR)/files.f
+	$(call run_check,$@,$(SIDE_ORDER_DIR)/side_order.log,$(CHECK_PIN) \
+	  $(call sim_run,$(SIDE_ORDER_DIR)/files.f,side_order_tb) $(SIDE_ORDER_ARGS))
+
+# A decoder that queues each error word behind a readback word queued in the cycle before
+# must lose tag 39's error word of read_at_37. One without a second readback place must
+# drop a read made two cycles after the previous one.
+SIDE_ORDER_BAD = $(BAD_INPUTS)/side-order
+SIDE_ORDER_BEHIND_RTL = $(patsubst rtl/%,$(SIDE_ORDER_BAD)/behind/%,$(RTL_FILES))
+SIDE_ORDER_ONE_RTL = $(patsubst rtl/%,$(SIDE_ORDER_BAD)/one/%,$(RTL_FILES))
+
+.PHONY: side-order-bad
+side-order-bad:
+	@mkdir -p $(SIDE_ORDER_BAD)/behind $(SIDE_ORDER_BAD)/one
+	cp $(RTL_FILES) $(SIDE_ORDER_BAD)/behind/
+	sed "s/^  assign error_ahead = .*/  assign error_ahead = 1'b0;/" rtl/packet_decoder.sv \
+	  > $(SIDE_ORDER_BAD)/behind/packet_decoder.sv
+	@! cmp -s rtl/packet_decoder.sv $(SIDE_ORDER_BAD)/behind/packet_decoder.sv \
+	  || { echo "FAIL side-order-bad: the order edit changed nothing"; exit 1; }
+	$(call expect_failure,side-order,^FAIL read_at_37: error word of tag 39 missing,SIDE_ORDER_RTL="$(SIDE_ORDER_BEHIND_RTL)" SIDE_ORDER_ARGS=+case=read_at_37)
+	cp $(RTL_FILES) $(SIDE_ORDER_BAD)/one/
+	sed "s/(left_reads == 2'd0 || (left_reads == 2'd1 \&\& !fifo_full))/(left_reads == 2'd0)/" rtl/packet_decoder.sv \
+	  > $(SIDE_ORDER_BAD)/one/packet_decoder.sv
+	@! cmp -s rtl/packet_decoder.sv $(SIDE_ORDER_BAD)/one/packet_decoder.sv \
+	  || { echo "FAIL side-order-bad: the place edit changed nothing"; exit 1; }
+	$(call expect_failure,side-order,^FAIL reads_every_other: .*no readback word of .* 2 cycles after the previous read,SIDE_ORDER_RTL="$(SIDE_ORDER_ONE_RTL)" SIDE_ORDER_ARGS=+case=reads_every_other)
+
 # The whole block from random scan loads through capture and the end of a test, with
 # every assertion on throughout. An assertion that fires ends the run with a non-zero
 # exit, which fails the check even after the bench's own PASS line.

@@ -301,11 +301,15 @@ module scan_capture_tb;
   end
 
   // configuration
-  `SCAN_LOAD(dut.u_packet_decoder.readback_valid)
-  `SCAN_LOAD(dut.u_packet_decoder.error_pending)
-  `SCAN_LOAD(dut.u_packet_decoder.readback_addr)
-  `SCAN_LOAD(dut.u_packet_decoder.readback_data)
-  `SCAN_LOAD(dut.u_packet_decoder.pending_tag)
+  `SCAN_LOAD(dut.u_packet_decoder.word_valid)
+  `SCAN_LOAD(dut.u_packet_decoder.word_error)
+  `SCAN_LOAD(dut.u_packet_decoder.readback_fresh)
+
+  for (genvar p = 0; p < 2; p++) begin : g_load_side
+    `SCAN_LOAD(dut.u_packet_decoder.word_field[p])
+    `SCAN_LOAD(dut.u_packet_decoder.word_data[p])
+  end
+
   `SCAN_LOAD(dut.u_config_registers.tot_max)
   `SCAN_LOAD(dut.u_config_registers.beta_scale)
   `SCAN_LOAD(dut.u_config_registers.mean_threshold)
