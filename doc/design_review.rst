@@ -1287,3 +1287,58 @@ come from them.
      - minor
      - The citation names release 1.3's goals in section "Power".
      - specification, "Compact layout"
+
+Review of the decoder's word order
+==================================
+
+Release 2.2 queues readback and error words in the decoder in the order of their requests.
+The change was read, cycle by cycle, against the rules it must keep (order of requests, the
+read spacing rule, track order and the alternation, the counters, and the locked bench's
+behaviour with a full FIFO) by a reviewer who had no part in it and had the RTL, the
+specification and the interface. No simulation was run for the review. Rows 123 to 126 come
+from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 123
+     - The case of a read at R+37 into a burst of records at R to R+39 keeps the error words
+       of tags 36, 37 and 39 only when the arbiter's last write before the burst was a track
+       word or none. After an earlier readback word the first engine result goes ahead of
+       the error word of tag 36 at R+38, so tag 37's error word finds two words held, and
+       the words leave as error 36, readback, error 38 with ``error_drop_count`` 2.
+     - medium
+     - No change. The order of requests holds in both phases, and the error words that are
+       kept depend on the alternation with track words, as without the read. Two places
+       cannot hold tag 37's error word in that phase, and a third would keep tag 38's
+       instead of tag 39's.
+     - ``make side-order`` (cases from reset, so with no earlier word)
+   * - 124
+     - The interface's row for error words counted the decoder's words before the cycle's
+       write, so with the words of tag 36 and the readback held at R+38 it gave a drop for
+       tag 37's error word, which the RTL keeps because tag 36's word is written in that
+       cycle.
+     - minor
+     - The row counts the words held after the word written in the error word's cycle.
+     - ``make side-order``, case ``read_at_37``
+   * - 125
+     - The counter table gave readback and error drops as a lack of place. With the FIFO full
+       and one readback word held, a read is dropped although a place is free, and an error
+       word is dropped beside a held error word.
+     - minor
+     - The table gives the conditions as in "Where requests meet".
+     - interface, register table
+   * - 126
+     - During a link reset the write side's full flag can be stale while every word is
+       discarded. With two readback words held and the FIFO just full, the first cycle of the
+       reset discarded one, saw the FIFO full and dropped and counted a new read, where the
+       interface says words made during a link reset are discarded uncounted.
+     - minor
+     - The second readback place is also open while the link side is in reset.
+     - reading of the RTL; the locked bench's link reset runs

@@ -350,7 +350,8 @@ bits and unused addresses read 0. Writes to read-only or unused addresses are ig
      - ``[15:0]``
      - 0
      - counter
-     - reads dropped because the decoder had no place for their readback words
+     - reads dropped because a readback word was held and the FIFO was full or a second one
+       was held
    * - 0x10
      - ``discard_count``
      - ``[15:0]``
@@ -362,7 +363,7 @@ bits and unused addresses read 0. Writes to read-only or unused addresses are ig
      - ``[15:0]``
      - 0
      - counter
-     - error words dropped because the decoder had no place for them, or pushed out by a read
+     - error words dropped on arrival, or pushed out by a read
    * - 0x20 + 8s + j
      - breakpoint ``bp[j]`` of stream ``s``, j = 1 to 7
      - ``[11:0]``
@@ -501,14 +502,14 @@ Where requests meet
      - a read returns the value of every write registered before it
    * - a configuration read while the decoder holds a readback word
      - taken if that word is written to the FIFO in the read's cycle, or if the FIFO is not
-       full and no other readback word is held. An error word held beside the readback word
-       is then dropped and counted in ``error_drop_count``. Otherwise the read is dropped and
-       counted in ``readback_drop_count``. A read at least two cycles after the previous read
+       full (or the link side is in reset) and no other readback word is held. An error word
+       held beside the readback word is then dropped and counted in ``error_drop_count``.
+       Otherwise the read is dropped and counted in ``readback_drop_count``. A read at least two cycles after the previous read
        is never dropped while the FIFO is not full in its cycle and the cycle before, also when
        an older error word and a track word are written ahead of the previous readback word
-   * - an error word when the decoder holds another error word, two words, or one word and
-       takes a read in the same cycle (an error word reaches the decoder in the cycle after its
-       record's edge)
+   * - an error word when, after the word written in its cycle, the decoder still holds
+       another error word or two words, or holds one word and takes a read in that cycle (an
+       error word reaches the decoder in the cycle after its record's edge)
      - dropped and counted in ``error_drop_count``. The decoder holds at most two readback and
        error words, at most one of them an error word
    * - a readback of a counter and the events that it counts

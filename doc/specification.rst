@@ -426,8 +426,9 @@ edge, so that such a readback word does not hold the error word back. After the 
 in the current cycle has left, the places take new words as follows:
 
 * A read is taken when no readback word remains, or when one remains and the FIFO is not
-  full. In the second case an error word that remains beside it is dropped and counted.
-  Otherwise the read is dropped and counted.
+  full or the link side is in reset, when every word is discarded. In the second case an
+  error word that remains beside it is dropped and counted. Otherwise the read is dropped and
+  counted.
 * An error word is taken when no other error word remains and a place is still free after
   the read of the same cycle. Otherwise it is dropped and counted.
 

@@ -661,6 +661,7 @@ module dedx_trigger #(
     .error_tag     (error_tag),
     .side_taken    (side_taken),
     .fifo_full     (fifo_full),
+    .wr_ready      (fifo_wr_ready),
     .reg_we        (reg_we),
     .reg_waddr     (reg_waddr),
     .reg_wdata     (reg_wdata),

@@ -12,6 +12,7 @@ module packet_decoder
   input  logic [6:0]  error_tag,
   input  logic        side_taken,
   input  logic        fifo_full,
+  input  logic        wr_ready,
   output logic        reg_we,
   output logic [6:0]  reg_waddr,
   output logic [15:0] reg_wdata,
@@ -74,13 +75,17 @@ module packet_decoder
   // A second readback word is taken only while the FIFO has room, and it pushes out a
   // waiting error word. This keeps a read two cycles after the previous one from being
   // dropped when an older error word and a track word are written before its readback.
+  // During a link reset every word is discarded and the full flag can be stale, so a read
+  // is then always taken.
+  logic fifo_room;
   logic read_request;
   logic readback_accept;
   logic error_accept;
   logic error_evict;
 
+  assign fifo_room = !fifo_full || !wr_ready;
   assign read_request = cfg_valid && cfg_read;
-  assign readback_accept = read_request && (left_reads == 2'd0 || (left_reads == 2'd1 && !fifo_full));
+  assign readback_accept = read_request && (left_reads == 2'd0 || (left_reads == 2'd1 && fifo_room));
   assign error_evict = readback_accept && left_words == 2'd2;
   assign error_accept = error_valid && !left_has_error && left_words + 2'(readback_accept) < 2'd2;
   assign readback_drop = read_request && !readback_accept;

@@ -526,7 +526,7 @@ side-order-bad:
 	  || { echo "FAIL side-order-bad: the order edit changed nothing"; exit 1; }
 	$(call expect_failure,side-order,^FAIL read_at_37: error word of tag 39 missing,SIDE_ORDER_RTL="$(SIDE_ORDER_BEHIND_RTL)" SIDE_ORDER_ARGS=+case=read_at_37)
 	cp $(RTL_FILES) $(SIDE_ORDER_BAD)/one/
-	sed "s/(left_reads == 2'd0 || (left_reads == 2'd1 \&\& !fifo_full))/(left_reads == 2'd0)/" rtl/packet_decoder.sv \
+	sed "s/(left_reads == 2'd0 || (left_reads == 2'd1 \&\& fifo_room))/(left_reads == 2'd0)/" rtl/packet_decoder.sv \
 	  > $(SIDE_ORDER_BAD)/one/packet_decoder.sv
 	@! cmp -s rtl/packet_decoder.sv $(SIDE_ORDER_BAD)/one/packet_decoder.sv \
 	  || { echo "FAIL side-order-bad: the place edit changed nothing"; exit 1; }
