@@ -921,10 +921,10 @@ patched RTL and a trace of every new connection in the routed netlist of release
        reset runs nor its figures showed the third synchronizer edge of row 73.
      - medium
      - The bench applies 124.7 ns to each reset alone and both together in mid-traffic, with
-       an access in the first cycle taken after each reset. A read at the link side copy's
-       own falling edge can still be lost, because the arbiter discards while the FIFO's
-       write side is stopped or clearing, one cycle beyond the copy, so the first link
-       access is made in the first full cycle after the copy falls.
+       an access in the first cycle taken after each reset. The interface gives the window
+       after a link reset at the pins: counting the first ``clk_hit`` edge after
+       ``rst_lnk_n`` rises as edge 1, a read registered at edge 7 or later is answered, and
+       earlier ones may be discarded as during the reset.
      - ``test=resets``, ``test=reset_sweep`` (40 seeds each passed)
    * - 84
      - With every flop at a random value from time 0 the bench's first cycles fail at

@@ -568,8 +568,10 @@ synchronizer in its own domain and needs no synchronization outside the block.
    * - ``rst_hit_n``
      - 124.7 ns
      - every hit-side register, the configuration registers (to their defaults) and both
-       sides of the trigger FIFO, whose words are lost. ``trg_valid`` is low from the third
-       ``clk_lnk`` edge after assertion.
+       sides of the trigger FIFO. Words already in the FIFO may still be launched at the
+       first two ``clk_lnk`` edges after the assertion, or the first three when a
+       synchronizer takes its third edge. Every other word is lost, and no stale or repeated
+       word follows.
      - The pairing memories are swept for 256 cycles. Counting the first ``clk_hit`` edge
        with the pin high as edge 1, the first word taken is the one presented at edge 258.
    * - ``rst_lnk_n``
@@ -578,7 +580,11 @@ synchronizer in its own domain and needs no synchronization outside the block.
        ``trg_valid`` falls at once, and results finished while the hit side's copy of the
        reset is asserted are discarded and counted in ``discard_count``.
      - ``trg_valid`` stays low until a word is written after the hit side's copy of the
-       reset is released.
+       reset is released. Counting the first ``clk_hit`` edge after ``rst_lnk_n`` rises as
+       edge 1, a read registered at edge 7 or later is answered, a record dropped at edge 6
+       or later gives its error word, and a track result registered at edge 8 or later is
+       written. Earlier ones may still be discarded as during the reset. Without a
+       synchronizer's third edge the write side takes words again from edge 4, 5 or 6.
 
 The minimum of 124.7 ns is eight ``clk_lnk`` periods and covers the FIFO's reset handshake
 in either domain, with every synchronizer taking its third edge, with 6.4 ns to spare
@@ -601,7 +607,7 @@ The hit and track sources must keep these rules, on which the trigger words depe
   cycles with two engines, and the bound holds through a link reset, because results are
   discarded while it lasts.
 * Records arrive at most one a cycle and on average at no more than ``ENGINES`` / 8 (0.25) a
-  cycle.
+  cycle (over a run, so bursts of one a cycle are allowed).
 * Configuration reads are at least two cycles apart.
 
 Open pairing entries are aged (specification, `Entry ageing`). An entry is live up to an
@@ -742,7 +748,8 @@ is kept here as the pin reference of release 1.1.
      - a copy of the extraction
    * - constraints, per mode
      - ``dedx_trigger_<mode>.sdc``
-     - ``write_sdc`` after reading the mode's constraints on the routed database
+     - ``write_sdc`` after reading the mode's constraints on the routed database, written at
+       the 88 MHz grade, at which the layout is built
    * - pin order
      - ``pin_order.txt``
      - a copy of the floorplan's pin report (edge, layer, position and port)

@@ -59,7 +59,7 @@ Ports
      -
      - east
      - 64.13 MHz from the link serializer PLL (15.593 ns), 70.55 MHz (14.175 ns) at the 88 MHz
-       grade, asynchronous to ``clk_hit``
+       grade, asynchronous to ``clk_hit``; runs in every mode
    * - ``rst_lnk_n``
      - in
      - 1
@@ -407,7 +407,8 @@ the track may arrive more than 16 ``clk_hit`` cycles after the record. The recor
 word gives ``n``, the number of hits that were written to the slot (at most 16), and the
 truncated mean of their charges. A tag must not be used by a new track's first edge within
 384 ``clk_hit`` cycles of the previous record with that tag. Records must not arrive at more
-than one a cycle, nor on average at more than ``ENGINES`` / 8 a cycle.
+than one a cycle, nor on average at more than ``ENGINES`` / 8 a cycle (over a run, so bursts
+of one a cycle are allowed).
 
 Track words leave in the order of their records. Readback and error words leave in the order
 of their requests, and in either order when requested in the same cycle. A readback word is
@@ -462,7 +463,8 @@ Where requests meet
    * - hits of one tag on several streams in one cycle
      - consecutive indices in stream order, stream 0 first
    * - a 17th and later hit of a slot
-     - dropped, counted in ``overflow_count``, overflow bit set in the track word
+     - dropped, counted in ``overflow_count``, overflow bit set in the track word; it takes no
+       crossbar credit and is never counted as lost
    * - a hit whose crossbar queue (stream and bank) has no room
      - dropped before its index is used, counted in ``lost_count``, lost bit set; ``n`` does
        not count it
@@ -471,7 +473,8 @@ Where requests meet
        allocator before dispatch is in the mean
    * - a record that finds the track queue (32 records) full
      - dropped and counted in ``record_drop_count``; an error word with its tag follows, and
-       its slot is cleared W cycles later
+       its slot is cleared W cycles later. A record dispatched in the new record's cycle still
+       holds its entry, which is free from the next cycle
    * - a configuration write and a hit in conversion
      - a curve value written by a configuration word registered at edge w applies to every
        hit whose completing edge is registered at edge w - 2 or later; a hit completed at
@@ -498,6 +501,9 @@ Where requests meet
        delays it. It may take either value when the result comes later, for example after a
        dispatch behind the previous record's slot read, a busy engine or a pending write, or
        behind a result that the FIFO holds
+   * - a ``beta_scale``, ``min_hits`` or ``mean_threshold`` write and track words
+     - a track word may use the old or the new value of each when the write is registered
+       between its record and its result
    * - a ``stream_enable`` or ``veto_off`` read and write
      - a read returns the value of every write registered before it
    * - a configuration read while the decoder holds a readback word
@@ -517,17 +523,25 @@ Where requests meet
        the read is decoded. For ``orphan_count`` the event is the decision of the edge or
        free cycle, so a read decoded in cycle ``r`` counts the orphans of edges and free
        cycles taken by the input register at edge ``r - 4`` or earlier, and a clearing write
-       decoded in cycle ``w`` removes those taken at edge ``w - 3`` or earlier
+       decoded in cycle ``w`` removes those taken at edge ``w - 3`` or earlier. For the other
+       counters a read decoded in cycle ``r`` counts the 17th and later hits and the lost hits
+       whose completing edge is taken at edge ``r - 8`` or earlier, the records dropped at
+       edge ``r - 2`` or earlier and the error words dropped for them on arrival, the error
+       words pushed out by a read decoded in cycle ``r - 1`` or earlier, the reads dropped at
+       edge ``r - 1`` or earlier and the results discarded in cycle ``r - 1`` or earlier. A
+       clearing write decoded in cycle ``w`` removes the events that a read decoded in cycle
+       ``w + 1`` would count
    * - readback words and track words waiting together
      - written alternately
    * - a full FIFO
      - engine results are held, and further records wait in the track queue; each engine
-       holds up to three tracks (a result, a finished list and a list being merged), so with
-       the link stopped 16 words in the FIFO, 3 x ``ENGINES`` tracks in the engines and 32
-       records in the queue are taken before a record is dropped
+       holds up to three tracks (a result, a finished list and a list being merged), so 16
+       words in the FIFO, 3 x ``ENGINES`` tracks in the engines and 32 records in the queue are
+       held before a record is dropped
    * - ``rst_hit_n`` asserted in any cycle of a FIFO transfer
-     - every word not yet launched at ``trg_valid`` is lost; no stale or repeated word
-       follows, and ``trg_valid`` is low from the third ``clk_lnk`` edge after assertion
+     - words already in the FIFO may still be launched at the first two ``clk_lnk`` edges
+       after the assertion, or the first three when a synchronizer takes its third edge.
+       Every other word is lost, and no stale or repeated word follows
    * - ``rst_lnk_n`` asserted in any cycle of a FIFO transfer
      - ``trg_valid`` falls at once; every word in the FIFO is lost, and results finished while
        the hit side's copy of the reset is asserted are discarded and counted in
@@ -545,9 +559,11 @@ Where requests meet
        the assertion on
    * - the first cycles after ``rst_lnk_n`` is released
      - ``trg_valid`` stays low until a word is written after the hit side's copy of the
-       reset is released. A readback or track result made in the ``clk_hit`` cycle in which
-       the copy falls may still be discarded, because the FIFO's write side can finish its
-       clear one cycle later; one requested in the next cycle is taken
+       reset is released. Counting the first ``clk_hit`` edge after ``rst_lnk_n`` rises as
+       edge 1, a read registered at edge 7 or later is answered, a record dropped at edge 6 or
+       later gives its error word, and a track result registered at edge 8 or later is
+       written. Earlier ones may still be discarded as during the reset. Without a
+       synchronizer's third edge the write side takes words again from edge 4, 5 or 6
 
 Reset timing
 ------------

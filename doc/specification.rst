@@ -127,9 +127,13 @@ Cycle 0 is the rising edge of ``clk_hit`` at which ``hit_input`` registers a hit
    * - 7
      - allocation register A
      - slot index, bank, word and half of the hit
-   * - 8 and later
-     - crossbar queue, bank write register
-     - the bank's macro latches the write and writes at the following falling edge
+   * - 8
+     - crossbar queue
+     - the bank's round robin can choose the hit in this cycle
+   * - 9 and later
+     - bank write register
+     - loaded at the edge that returns the queue's credit; the macro latches the write at the
+       next edge and writes at that cycle's falling edge
 
 Stream masking
 --------------
@@ -1639,8 +1643,8 @@ records in 16 cycles, during which 4 leave, then needs 6 + 16 - 4 = 18 entries, 
 the sustained rate continues around the burst. With three engines the figures rise to 25.
 The queue therefore has 32 entries, so every record of such a burst gives a trigger word.
 While the FIFO is full each engine holds up to three tracks (a result waiting for the
-arbiter, a finished list and a list being merged), so with the link stopped the block takes
-16 + 3 x ``ENGINES`` + 32 records before the next one is dropped.
+arbiter, a finished list and a list being merged), so 16 words in the FIFO, 3 x ``ENGINES``
+tracks in the engines and 32 records in the queue are held before a record is dropped.
 
 Tag reuse interval
 ------------------

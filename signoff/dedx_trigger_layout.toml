@@ -39,7 +39,7 @@ reason = "each domain's synchronized reset is copied into the other domain throu
 [[crossing]]
 scheme = "qualified"
 from = ["u_trigger_fifo.g_entry*.word"]
-reason = "FIFO words are written a cycle or more before the write pointer that covers them, and read only after that pointer has crossed"
+reason = "a FIFO word is written at the edge that advances the write pointer and is read only after that pointer has passed the read side's two-flop chain, at least two clk_lnk periods later, against the 5.5 ns bound"
 
 [[crossing]]
 scheme = "other"
