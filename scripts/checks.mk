@@ -493,9 +493,10 @@ latency-corners-bad:
 # in the order of their requests (the edge that registers the read or the dropped record),
 # track words in record order, reads two cycles apart never dropped, and the drop counters
 # read back against the words that came. read_at_37 and read_at_38 put one read into a burst
-# of 40 records at the main grade's clocks, and read_sweep moves it from R+30 to R+44;
-# reads_every_other and read_pairs send 80 records with reads two and one cycles apart,
-# with a link clock four times as fast. +case=NAME in SIDE_ORDER_ARGS runs one case.
+# of 40 records at the main grade's clocks, read_sweep moves it from R+30 to R+44 and
+# pair_sweep moves two reads one cycle apart over the same burst; reads_every_other and
+# read_pairs send 80 records with reads two and one cycles apart, with a link clock four
+# times as fast. +case=NAME in SIDE_ORDER_ARGS runs one case.
 SIDE_ORDER_DIR = $(CHECK_BUILD)/side_order
 SIDE_ORDER_RTL ?= $(RTL_FILES)
 SIDE_ORDER_ARGS ?=

@@ -587,11 +587,26 @@ module side_order_tb;
           judge();
           if (readback_drops != 0) fail($sformatf("%sreadback_drop_count %0d, expected 0", where(), readback_drops));
         end
+      // two reads one cycle apart moved over the burst of read_at_37, the first readback
+      // word leaving as the second read and an error word arrive
+      "pair_sweep":
+        for (int at = 30; at <= 43; at++) begin
+          clear_plan();
+          fast_link = 1'b0;
+          plan_burst(40);
+          run_name = $sformatf("reads at R+%0d and R+%0d", at, at + 1);
+          written[7'h41] = 16'h0155;
+          written[7'h42] = 16'h02AA;
+          add_read(at, 7'h41);
+          add_read(at + 1, 7'h42);
+          run();
+          judge();
+        end
       default: fail("unknown case");
     endcase
   endtask
 
-  string cases [$] = '{"read_at_37", "read_at_38", "reads_every_other", "read_pairs", "read_sweep"};
+  string cases [$] = '{"read_at_37", "read_at_38", "reads_every_other", "read_pairs", "read_sweep", "pair_sweep"};
 
   initial begin
     #4000000;
