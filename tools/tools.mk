@@ -128,6 +128,10 @@ LAYOUT_CTS_OPTIONS =
 LAYOUT_ECO_ROUTE_OPTIONS = -bridge_antennas
 LAYOUT_ECO_CHECK_HOOK = tools/eco_checks.tcl
 
+# The antenna stage limits the nets that it routes again to met1 to met3 with the tool's
+# own per-net layer range, which OpenROAD's commands lack.
+LAYOUT_NET_LAYERS_HOOK = tools/net_layers.tcl
+
 # simulator runs of the block's own checks, from a file list and a top
 SIM_SEED ?= 1
 SIM_RUN = $(SIM_TOOL) sim --threads 1 --build-threads $(TOOL_THREADS) --seed $(SIM_SEED)
