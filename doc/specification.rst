@@ -1560,6 +1560,21 @@ pC in each ``clk_hit`` cycle, mostly at the edges. Drawn from the decap alone th
 would lower the supply by about 29 mV, 1.6% of 1.8 V. Release 1.4's final layout held no
 decap, because its ECO closed the rows with fill alone.
 
+Antennas
+========
+
+The route stage repairs antennas on the global routes with 30% margin below the kit's
+ratios, and the detailed router cures what remains with metal bridges, diodes or repeaters.
+The router's own antenna check joins the pieces of a layer that meet through lower layers.
+Sign-off's check, OpenROAD's, counts each piece of a layer with what reaches it through the
+layers below alone, so a met4 SRAM pin whose wire reaches the driver only over a bridge on
+another met4 piece passes the first and fails the second. The antenna stage after the ECO
+stages therefore runs OpenROAD's check on the eco stage's DEF and routes every net that it
+lists again on met1 to met3, with only the ways into the pins on met4, so that each met4 pin
+piece reaches its driver through lower layers. The final stage checks the result again with
+the router's check. In release 2.2 the main layout had one such net (``net10849``, the write
+data of ``u_hit_ram_3`` bits 0 and 16) and the compact layout none.
+
 Sizes and margins
 =================
 

@@ -208,8 +208,21 @@ $(FLOW_BUILD)/eco.sum: $(FLOW_COMMON) flow/eco.tcl flow/stages/7_eco.tcl $(FLOW_
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.sum
 	$(call run_stage,eco,7_eco.tcl,ECO_MODE=shift ECO_FROM=eco_capture ECO_TO=eco)
 
+# nets that sign-off's antenna check would fail, routed again
+$(FLOW_BUILD)/eco_antenna_nets.txt: $(FLOW_BUILD)/eco.odb flow/setup.tcl flow/lib/antenna_nets.tcl
+	ANTENNA_STAGE=eco $(FLOW_ENV) $(EXTRACT_RUN) flow/lib/antenna_nets.tcl > $(FLOW_BUILD)/eco_antenna_nets.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/eco_antenna_nets.log; rm -f $@; exit 1; }
+	@tail -1 $(FLOW_BUILD)/eco_antenna_nets.log
+
+$(FLOW_BUILD)/antenna.sum: $(FLOW_COMMON) flow/eco.tcl flow/stages/8_antenna.tcl $(LAYOUT_NET_LAYERS_HOOK) $(FLOW_BUILD)/eco.odb \
+  $(FLOW_BUILD)/eco_antenna_nets.txt FORCE
+	$(input_sum)
+
+$(FLOW_BUILD)/antenna.odb: $(FLOW_BUILD)/antenna.sum
+	$(call run_stage,antenna,8_antenna.tcl,ANTENNA_LAYERS_HOOK=$(LAYOUT_NET_LAYERS_HOOK))
+
 # final views, rule check of the routed database
-$(FLOW_BUILD)/final.sum: $(FLOW_COMMON) flow/stages/6_finish.tcl $(FLOW_BUILD)/eco.odb FORCE
+$(FLOW_BUILD)/final.sum: $(FLOW_COMMON) flow/stages/6_finish.tcl $(FLOW_BUILD)/antenna.odb FORCE
 	$(input_sum)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.sum

@@ -5,7 +5,7 @@ load_settings
 load_stage_settings route
 set_threads
 
-open_stage eco
+open_stage antenna
 global_connect
 check_placement
 check_supplies
