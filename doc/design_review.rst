@@ -56,8 +56,9 @@ Review of the plan
      - 128 reads back to back gained 0.2 words a cycle on the 16-word FIFO and lost 10 to 15
        readback words, while strict priority held engine results for 128 cycles.
      - medium
-     - Reads must be two cycles apart, the decoder keeps one pending word and drops a read
-       that finds it occupied, and the arbiter alternates.
+     - Reads must be two cycles apart, the decoder drops and counts a read that finds no
+       place for its word (one place, and since release 2.2 a second while the FIFO is not
+       full, rows 123 to 126), and the arbiter alternates.
      - bench run ``test=config`` passes
    * - 6
      - A Gray pointer bound of one ``clk_lnk`` period (15.593 ns) exceeds the write period,

@@ -1421,3 +1421,51 @@ West pins are centred at x 0.40 um, east pins at x 1879.16 um and south pins at 
 and ``views/compact/pin_order.txt`` lists all 236. The supply pins are met5 shapes over the
 block's horizontal straps, as in the main layout. Signals use met1 to met4, so the chip may
 route over the compact layout on met5 only.
+
+Release 2.2
+===========
+
+Release 2.2 changes the order in which readback and error words leave. The packet decoder
+keeps them in two places in the order of their requests (the edge that registers the read or
+the dropped record), and words of one cycle may leave in either order. A second readback
+word is held while the FIFO is not full, so a read at least two cycles after the previous one
+is never dropped while the FIFO is not full in its cycle and the one before, and an error
+word held beside it is then dropped and counted (interface, "Where requests meet"). Reads
+still must be at least two cycles apart. No other cycle at the ports changed, and the pins,
+pin shapes and order, outlines, supply pins, clocks, constraints, modes and test procedure
+are those of release 2.1. Both layouts are new runs of the changed netlist, so the abstracts,
+timing models and spare lists in ``views/`` and ``views/compact/`` are new. The figures are
+those of run signoff-22 at commit fa5e06b; power, IR drop and every figure through the SRAMs
+rest on the typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Main layout, main grade
+     - Main layout, 88 MHz grade
+     - Compact layout
+   * - worst setup and hold inside the block, all modes, ss and ff
+     - +0.069 and +0.126 ns
+     - +0.069 and +0.126 ns
+     - +0.555 and +0.131 ns
+   * - power on the workload at tt (an estimate)
+     - 86.17 mW
+     - 94.74 mW
+     - 85.67 mW
+   * - static IR drop, worst rail (an estimate)
+     - 0.034% (0.609 mV)
+     - 0.037% (0.670 mV)
+     - 0.032% (0.581 mV)
+   * - ``clk_hit`` insertion at ss, skew
+     - 2.708 to 2.980 ns, 0.271 ns
+     - the same
+     - 2.728 to 2.987 ns, 0.259 ns
+   * - standard-cell area, spares
+     - 523,839 um2, 1,133 spare cells of 7,225.7 um2
+     - the same
+     - 516,729 um2, 935 spare cells of 6,302.3 um2
+
+The worst setup check of the main layout at both grades is the reset bypass in test modes,
+``rst_hit_n`` to the edge pairing's registers, which does not depend on the grade.
+

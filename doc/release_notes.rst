@@ -7,6 +7,76 @@ clean checkout. It is signed off when the sign-off command passes with the relea
 every own check passes and fails on its bad input, and ``signoff/pending`` is empty. Releases
 are listed newest first, and ``doc/integration.rst`` says what each one changes for the chip.
 
+Release 2.2
+===========
+
+Release 2.2 is commit fa5e06b and is signed off on all three configurations. Its packet
+decoder sends readback and error words in the order of their requests, so both layouts are
+new runs of the changed netlist. ``make signoff`` from a clean checkout of it (run
+signoff-22, ``runs/signoff-22.rst``) gave ``SIGNOFF PASS`` on ``signoff/dedx_trigger.toml``,
+``signoff/dedx_trigger_88mhz.toml`` and ``signoff/dedx_trigger_compact.toml``, with every own
+check passing on both layouts and failing on its bad input, and ``signoff/pending`` empty.
+The release bars ran on all three configurations on the same build (run release-2.2,
+``runs/release-2.2.rst``).
+
+What changed:
+
+* The decoder keeps readback and error words in two places in request order, at most one of
+  them an error word, and a second readback word is taken while the FIFO is not full or the
+  link side is in reset, pushing out an error word held beside the first (specification,
+  "Trigger words and configuration"; ``runs/side-order.rst``; review rows 123 to 126).
+  ``error_drop`` can count two in one cycle.
+* ``make side-order`` drives the block at its ports with a read into a burst of dropped
+  records, reads every other cycle and in pairs, and checks the order, the counters and the
+  read spacing rule, with two bad decoders in ``make side-order-bad``; both run in CI.
+* The flow routes again, below met4, every net that sign-off's antenna check would fail
+  (specification, "Antennas"; ``runs/signoff-21.rst``).
+* The metal-change scripts of ``eco/`` are outside the build and run from a checkout of
+  release 2.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run signoff-22)
+     - Main layout, main grade
+     - Main layout, 88 MHz grade
+     - Compact layout
+   * - setup and hold, worst of all modes
+     - +0.069 and +0.126 ns
+     - +0.069 and +0.126 ns
+     - +0.555 and +0.131 ns
+   * - power on the workload at tt (an estimate)
+     - 86.17 mW
+     - 94.74 mW
+     - 85.67 mW
+   * - standard-cell area
+     - 523,839 um2
+     - the same
+     - 516,729 um2
+   * - ``clk_hit`` insertion at ss, skew
+     - 2.708 to 2.980 ns, 0.271 ns
+     - the same
+     - 2.728 to 2.987 ns, 0.259 ns
+   * - static IR drop (an estimate)
+     - 0.034%
+     - 0.037%
+     - 0.032%
+
+Open items of release 2.2:
+
+* The compact layout departs from the statement of work's 46% and 1:1.5, which its slot
+  cannot hold, and is signed off against limits of its own (review rows 104 and 110).
+* The main layout's reset bypass in test modes has +0.069 ns at ss at both grades against
+  the goal of +0.05 ns.
+* After an earlier readback word, a read into a burst of dropped records keeps fewer error
+  words than from reset (review row 123).
+* Mutant survivors 8 and 27 are killed by ``make allocator-bypass`` only and survivor 13 by
+  ``make side-order`` only.
+* The items of release 2.1 that were not closed here stay open: the compact layout's decap
+  (row 121), the longest track's 42 cycles against 43 and the read side measured on the RTL,
+  row 84, the typical-only SRAM views, the timing models' omissions, row 40 and the
+  unclocked spare registers.
+
 Release 2.1
 ===========
 

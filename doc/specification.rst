@@ -1535,10 +1535,10 @@ comparing the two syntheses and mapped onto spares, and only the patch's nets ar
 (``eco/README.rst``, ``eco/eco.mk``). Such a change gets its own sign-off configuration with
 a ``[frozen]`` table. Release 1.6 made ``veto_off`` so on the layout of release 1.5 (20
 spares, 37 nets, ``runs/eco-2.rst``); release 2.0 has it in the RTL as an ordinary scanned
-configuration register. The decoder's word queue of release 2.2 adds 19 flops and their
-scan, more than the spare registers can carry, so release 2.2 is a new layout run. The
-scripts stay in ``eco/`` outside the build and run from a checkout of release 2.1 (commit
-5786a39).
+configuration register. The decoder's word queue of release 2.2 adds 19 flops, which must
+be scanned like every functional flop, while the spare registers are not, so release 2.2 is
+a new layout run. The scripts stay in ``eco/`` outside the build and run from a checkout of
+release 2.1 (commit 5786a39).
 
 Decap
 =====

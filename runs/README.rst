@@ -732,3 +732,39 @@ routed runs.
      - 0
      - 525,015; 513,640 compact
      - ``signoff-20.rst``
+   * - side-order
+     - ``make side-order`` on the release 2.1 RTL (all five cases fail on order) and on the ordered decoder queue (all pass)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``side-order.rst``
+   * - signoff-21
+     - ``make signoff`` from a clean checkout of 773bf49, stopped after the main configuration: antenna FAIL on one net
+     - +0.080 (flow's final table, 88 MHz grade)
+     - 0
+     - +0.134 (flow, ff)
+     - 0
+     - 0
+     - -
+     - ``signoff-21.rst``
+   * - signoff-22
+     - ``make signoff`` from a clean checkout of fa5e06b with the antenna stage, SIGNOFF PASS on all three configurations
+     - +0.069 at both grades; +0.555 compact
+     - 0
+     - +0.126 (ff)
+     - 0
+     - 0
+     - 523,839; 516,729 compact
+     - ``signoff-22.rst``
+   * - release-2.2
+     - ``signoff run --release`` on the three configurations on the build of signoff-22
+     - as signoff-22
+     - 0
+     - +0.126 (ff)
+     - 0
+     - 0
+     - 523,839; 516,729 compact
+     - ``release-2.2.rst``
